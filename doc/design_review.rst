@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan,
+and was read again while the specification was written. Each row is a fault shown by a concrete
+case, with the fix that went into the specification and the test or run that covers it. Rows
+R1 to R15 are the review of the plan. Rows S1 to S5 come from a second reading of the plan, and
+rows D1 onwards were found while the specification and the RTL were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Stage 1 bucket 40 holds flow C, slot 3 valid at 5000. Flow A's request for slot 3 at the
+       same index commits in stage 0, but its timestamp 6000 was forwarded to stage 1 anyway, so
+       C's acknowledgment reads 1000 instead of 2000.
+     - serious
+     - A macro write happens only on commit, and the bypass follows the commit.
+     - bench run ``collide``
+   * - R2
+     - Request PSN 9 then ACK 9 back to back in one stage. The ACK's 53 bits of results depend on
+       the request's commit, which arrives 450 ps into the cycle.
+     - serious
+     - Only one-bit results are selected late in P2; the predecessor's slot is folded into the
+       count and latencies in P3 with its commit registered.
+     - bench run ``collide``; bypass model
+   * - R3
+     - The flow entry kept only the last acknowledged bucket, so ACK 8 after ACK 7 probed one
+       bucket twice, or ACK 11 after ACK 3 never released PSNs 4 to 7.
+     - serious
+     - The entry keeps the number of outstanding PSNs.
+     - bench runs ``workload`` and ``flows``
+   * - R4
+     - A four-bucket ACK on an idle monitor left after 17 or 18 cycles, against 16.
+     - serious
+     - The top's probe flops drive the macro address, one collector merge cycle, FIFO
+       pass-through: 12 cycles, 15 for four buckets.
+     - bench figure ``event_to_sample_cycles``
+   * - R5
+     - ACK 23, an event of another flow, then request 24: with two forwarding sources the request
+       stored a distance of 3 instead of 1.
+     - serious
+     - Forward from the events one, two and three ahead.
+     - bench run ``flows``; flow-state loop model
+   * - R6
+     - With four slots the bucket needed 147 bits against 128.
+     - minor
+     - Four-slot layout of 35-bit tag, 13-bit age stamp and four 20-bit timestamps.
+     - not run: ``SLOTS`` stays 8
+   * - R7
+     - During reset no configuration write arrives, so gated configuration flops get no edge and
+       stay unknown; a counter reset in mid-traffic keeps its value.
+     - serious
+     - ``clock_gate`` is enabled while the internal reset is asserted.
+     - four-state simulation after reset; bench run ``reset``
+   * - R8
+     - The age stamp was refreshed on every insert, so a slot refilled every 10 M ticks wrapped
+       its 24-bit latency unseen after 20 M ticks.
+     - serious
+     - The stamp is written when a bucket starts; the age limit is capped at 254 units of 2^16
+       ticks; an over-age bucket releases nothing and counts an eviction.
+     - bench run ``ageing``
+   * - R9
+     - With a 71 um partition the ``north`` strip was 36 um, too small for the 37.6 um flow-state
+       macros with halo.
+     - serious
+     - The top's height is the larger of width over 2.5 and the height that leaves 40 um in
+       ``north``.
+     - floorplan check on both revisions
+   * - R10
+     - Four-bucket ACKs at full rate filled the queue and a configuration write behind them was
+       dropped; with ``sample_ready`` low a counter read lost its own reply.
+     - serious
+     - The last queue entry and the last FIFO entry are kept for configuration traffic; one read
+       outstanding.
+     - bench run ``config``
+   * - R11
+     - Epoch 15 wraps to 0, and an unsigned compare called the old bucket newer, so it blocked
+       the stage until it aged out.
+     - minor
+     - Any other epoch at the same flow slot and base is stale.
+     - bench run ``flows`` (16 or more retransmissions)
+   * - R12
+     - "7,000 um2 gives 80 by 88 um" read as cell area makes 115% utilization with the macros.
+     - serious
+     - Core area is (cells + macros) / 0.5, from the first synthesis.
+     - floorplan check (utilization by the specification's measure)
+   * - R13
+     - At one feed point a bump, the partition row read about 2.6% of drop at the top alone,
+       against a 2.0% share.
+     - serious
+     - Shares of 0.5% to the partition and 2.5% to the top; bumps modelled as pad footprints.
+     - ``signoff`` ir at both levels
+   * - R14
+     - Commit path from ``u_stage0`` to ``u_stage3``: a 100 / 350 / 400 ps split left 21 ps,
+       while clock derate costs 22 to 27 ps and a port buffer 35 ps.
+     - serious
+     - 125 / 320 / 370 ps split, pins under 330 um apart, partition insertion under 150 ps.
+     - partition port budgets; flat timing at SS
+   * - R15
+     - A top balanced to a partition view that counted the clock port's driving cell missed hold
+       by 27 ps.
+     - minor
+     - Views from the routed partition, one corner per session, from an SDC without that cell.
+     - flat timing at FF
+   * - S1
+     - Age limit 0x80, a stale bucket with stamp 0x0010 reclaimed at 0x0200 by request 40: the
+       stamp stayed, so request 41 reclaimed it again and ACK 41 found it over age.
+     - serious
+     - The age stamp is written on every insert that starts a bucket, empty or reclaimed, and the
+       write registers of the bypass carry it.
+     - bench run ``ageing``
+   * - S2
+     - A configuration write takes the reserved queue entry while the head runs four probes, and
+       a read in the next cycle is dropped; the sender waits for its reply forever.
+     - serious
+     - Configuration packets must be at least four cycles apart. The head leaves at least every
+       four cycles, so one reserved entry is then enough.
+     - bench run ``config``
+   * - S3
+     - Flows A and B share a flow slot. A's request replaces B's entry; B's ACK then replaced A's
+       entry too, so neither flow was sampled.
+     - serious
+     - Only requests allocate or replace an entry. A release whose key does not match changes
+       nothing and issues no probe.
+     - bench run ``flows``
+   * - S4
+     - From the ``clk`` pin, 943 - 28 - 613 = 302 ps reach the sample pins, while the port flops
+       are clocked after the top's trunk and up to 150 ps of partition-aligned insertion.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers, and the integration
+       notes ask the telemetry block's clock to be balanced to it. Output flops sit at the pins.
+     - ``signoff`` timing, port budgets and port skew
+   * - S5
+     - Requests 0 to 39 outstanding and one ACK 39: four probes left 0 to 7 in place, unreleased
+       and never probed again.
+     - serious
+     - A flow's requests are tracked within four buckets of its first unacknowledged PSN. A
+       request beyond is not inserted and counts as an insert overflow, so every tracked request
+       that an ACK covers is released within four probes.
+     - bench run ``window``
+   * - D1
+     - Go-back-N from PSN 10 with highest 20: if every retransmitted request that is not newer
+       than the highest advanced the epoch, PSNs 10 to 20 would each land in a new epoch and no
+       later ACK would match them.
+     - serious
+     - A retransmission sets the highest PSN to its own, so only its first request advances the
+       epoch.
+     - bench run ``flows``
+   * - D2
+     - A request finds the lowest stage empty while older PSNs of its bucket sit in stage 2, so
+       one bucket is split across two stages and "newest" has no single source.
+     - minor
+     - The sample's newest latency is the smallest released latency, so the merge is free of
+       order across stages.
+     - bench run ``collide``
+   * - D3
+     - A configuration write of AGE_LIMIT is applied where the seeds are, at the probe stage,
+       while the three events ahead are still in the table stages.
+     - minor
+     - The interface description states that the order is free for those three events.
+     - bench run ``config``

@@ -1,0 +1,352 @@
+Specification of the RDMA completion-latency monitor
+====================================================
+
+The monitor sits beside one ingress pipeline of a 51.2 Tb/s switch and measures how long each
+RDMA request waits for its response or acknowledgment. It takes one 128-bit event per cycle at
+943 ps (1.06 GHz at SS, 0.63 V, 100 C) and returns 64-bit latency samples to the telemetry block.
+The switch has eight of them, one per ingress pipeline.
+
+It is built in ASAP7 as two levels. The partition ``table_stage`` is one stage of the bucket table,
+hardened once and placed four times (``u_stage0`` in the west to ``u_stage3`` in the east). The top
+``latency_monitor`` holds the event input, the flow state, the event queue, the hash and probe
+issue, the insert priority, the collector and the configuration registers. A second revision of
+the top, ``north``, gives a strip along the north edge to a parser stage of the neighbouring
+pipeline and reuses the partition unchanged.
+
+The ports, formats, registers and ordering rules are in the interface description, which this
+document does not repeat. Names of levels, clocks, modes and ports are fixed.
+
+Names
+-----
+
+=========================  ==================================================================
+item                       name
+=========================  ==================================================================
+top level                  ``latency_monitor``, revisions ``base`` and ``north``
+partition                  ``table_stage``, instances ``u_stage0`` to ``u_stage3``
+modes                      ``func``, ``shift``
+clocks                     ``core_clk`` on ``clk``, 943 ps, mode ``func``;
+                           ``scan_clk`` on ``clk``, 4 ns, mode ``shift``
+reset                      ``rst_n``, active low, asserted asynchronously, released through
+                           ``reset_synchronizer``
+SRAM                       ``fakeregfile_128x64`` (two ports, 128 x 64, separate ``rclk`` and
+                           ``wclk`` tied to one clock) behind ``sram_2p_128x64``
+clock gate                 ``ICGx*`` behind ``clock_gate``
+=========================  ==================================================================
+
+Data structures
+---------------
+
+Flow state
+~~~~~~~~~~
+
+The flow state is direct-mapped on the low nine bits of the flow key (the flow slot), 512 entries
+in four macros. Slot bits 1:0 select the macro and bits 8:2 the row. An entry is one 64-bit word:
+
+=======  ==========  ===============================================
+bits     field       meaning
+=======  ==========  ===============================================
+63:41    tag         flow key bits 31:9
+40:37    epoch       retransmit epoch
+36:13    highest     highest request PSN
+12:0     pending     outstanding PSNs, saturating at 8191
+=======  ==========  ===============================================
+
+The 512 entry valid bits are flip-flops, so reset empties the flow state in one cycle.
+
+Bucket
+~~~~~~
+
+A bucket is one row across the four macros of a stage (256 bits) and holds up to eight
+consecutive PSNs of one flow and epoch. The slot of a PSN is ``psn[2:0]`` and its base is
+``psn[23:3]``.
+
+=======  ==========  =======  =============================================================
+macro    bits        width    field
+=======  ==========  =======  =============================================================
+0        33:0        34       tag ``{flow_slot[8:0], base[20:0], epoch[3:0]}``
+0        49:34       16       age stamp, ``timestamp[31:16]`` of the insert that started it
+0        63:50       14       unused, written 0
+1        63:0        64       request ``timestamp[23:0]`` of slots 0 and 1, and bits 15:0 of
+                              slot 2
+2        63:0        64       bits 23:16 of slot 2, slots 3 and 4, bits 7:0 of slot 5
+3        63:0        64       bits 23:8 of slot 5, slots 6 and 7
+=======  ==========  =======  =============================================================
+
+Put plainly, macros 1 to 3 hold the 192-bit concatenation ``{ts7, ts6, ..., ts0}`` with slot 0 in
+the least significant bits of macro 1. The eight slot valid bits of each of the 128 buckets are
+flip-flops (1,024 a stage). A write uses the macro's bit mask, so an insert writes its own slot's
+timestamp, and the tag and age stamp only when it starts the bucket.
+
+``SLOTS`` selects the bucket size. With 4 slots a bucket is 128 bits in two macros: a 35-bit tag
+(22-bit base), a 13-bit age stamp (``timestamp[28:16]``) and four 20-bit timestamps; the latency
+range is 2^20 ticks and the age limit is capped at 14. The stage then has two macros. The plan
+and every run use 8.
+
+Pipeline
+--------
+
+Each row is one rising edge, counted from the edge that loads the event into the bus flops.
+
+=====  ======================  ===================================================================
+edge   unit                    what loads
+=====  ======================  ===================================================================
+0      event input             bus flops at the north pins, admission, filter; the flops drive
+                               the flow-state read address
+1      flow state              the macro takes the read address
+2      flow state              read data flops
+3      flow state              the updated entry (the one-cycle loop); written to the macro at 4
+4      event queue             12 entries; an empty queue passes the event to its output flops
+5      probe issue             four bucket indices and the probe fields; a release over N buckets
+                               holds the queue head for N - 1 more cycles
+6      table stage P0          the macros take the index from the top's probe flops; the stage's
+                               input flops take the other probe fields
+7      table stage P1          read data flops
+8      table stage P2          bypass and compute: ``room``, write register, partial results
+9      table stage P3          commit: valid bits, macro write, final results
+10     collector               input flops of the four stage results
+11     collector               merge across stages and across the probes of one event
+12     collector               8-entry sample FIFO with pass-through; output flops at the east pins
+=====  ======================  ===================================================================
+
+An event is therefore sampled on ``sample_data`` after edge 12, and after edge 11 + N for a release
+over N buckets, when nothing waits ahead of it.
+
+Event input and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus flops take ``event_valid`` and ``event_data`` at every edge. An event is admitted when the
+queue will have an entry for it four edges later. The input keeps a count of queue entries that are
+free and not promised to events still in the flow-state stages. A request, response or
+acknowledgment is admitted while at least two such entries are free; a configuration packet while
+at least one is free. So the last entry is kept for configuration packets. Because the head of the
+queue leaves at least once every four cycles, one kept entry is enough when configuration packets
+are four or more cycles apart. An event that is not admitted is dropped at edge 0, counted in
+DROPPED_EVENTS, and changes no state.
+
+The monitor enable and the SAMPLE filter are applied at edge 0 as well. A discarded event is not
+admitted and not counted. A configuration write to CONTROL or SAMPLE takes effect at the edge after
+the packet is admitted, so every later event sees it.
+
+Flow-state update and its loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules are those of the interface description ("Flow behaviour"). The update is one cycle
+because a flow's next event may follow at once. An entry is read at edge 1 and written at edge 4,
+so the word read from the macro is stale when one of the three events ahead used the same flow
+slot. Those are forwarded, newest first:
+
+==============  ===============================================  ===================
+event ahead     where its new entry is when this event updates   why it is missed
+==============  ===============================================  ===================
+one ahead       the loop flop itself                             written at edge 3
+two ahead       first write register                             written at edge 2
+three ahead     second write register                            written at edge 1,
+                                                                 the edge of this read
+==============  ===============================================  ===================
+
+The valid bits are forwarded the same way. The loop path is flop, forward mux, 24-bit PSN
+difference and compare, select of the new fields, flop. The window check and the probe list are
+computed after the loop, from the updated entry, and do not feed back.
+
+The flow-state stage also gives each event its probe list: for a request that is inserted, one
+insert probe; for a release that covers PSNs from ``first`` to ``a``, probes from base
+``min(base(a), base(first) + 3)`` down to ``base(first)``, each with the old epoch. The newest
+probe carries ``probe_slot = a[2:0]`` when its base is ``base(a)``; every other probe carries 7.
+
+Event queue and probe issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds twelve events. An empty queue passes an event straight to its output flops, so a
+plain event spends one cycle there. The probe stage takes the head, computes the four stage
+indices by the hash of the interface description, and loads the probe flops. A release with N
+probes holds the head for N - 1 more cycles, decrementing the base. The per-stage seeds are
+applied here, so a write of SEEDn takes effect for every event that leaves the queue after the
+packet. AGE_LIMIT is written at the same point; the three events ahead of the write are already
+in the table stages and may see either value.
+
+Table stage
+~~~~~~~~~~~
+
+Each stage reads the bucket at its index at edge 6 (P0), registers the read data at edge 7 (P1),
+computes at P2 and commits at P3.
+
+In P2 the stage takes the bucket, compares the probe's tag and computes:
+
+* for an insert, ``room``: the stage is enabled and the bucket is empty, or holds the probe's tag
+  with the slot free, or is stale (same flow slot and base with another epoch, or age over the
+  limit). It also prepares the write register: tag and age stamp when the bucket starts (empty or
+  stale), the slot's timestamp, and the masks;
+* for a release, the release mask: valid slots up to ``probe_slot`` when the tag matches and the
+  bucket is not over age; the eight latencies ``probe_timestamp[23:0] - ts[slot]`` in parallel,
+  and their count, smallest and largest over the released slots.
+
+In P3 the top returns ``commit`` for the insert. A stage with ``commit`` writes the macro row by
+mask and sets the slot's valid bit; a stale bucket has its other valid bits cleared. A release
+clears the released valid bits, or every valid bit of an over-age bucket. The results leave on the
+result pins from P3 flops.
+
+Bucket bypass
+~~~~~~~~~~~~~
+
+Consecutive PSNs of one flow share a bucket, so back-to-back events hit one row in every stage.
+Event e is read at edge 6 and written at edge 9. Events e+1 and e+2 read before the write, and
+e+3 reads at the same edge, where the macro's order is free. In P2, the bucket is therefore taken
+from the write registers of the three events ahead, which are in P3, P4 and P5, by index compare,
+newest first, and from the read data otherwise. The write registers carry the whole row as the
+event left it (tag, age stamp, timestamps and valid bits), so a bucket started by a reclaim carries
+its new age stamp. A write register counts only if its event committed in this stage (for an
+insert) or released (for a release).
+
+Whether e committed is known only late in e's P3, which is e+1's P2. So e+1's P2 computes its
+one-bit results (tag match, room) for both outcomes and ``commit`` selects them late. For a
+release, e+1 reduces over the seven other slots in P2, and the slot that e wrote is folded into the
+count and the two latencies in e+1's P3, with e's commit registered. This keeps the 53-bit result
+select off the late ``commit`` path.
+
+Insert priority and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``room`` leaves each stage from a P2 flop, crosses the top to a four-input priority encoder at the
+centre and returns as one-hot ``commit`` to every stage, where it selects the late results and
+gates the valid-bit and macro-write updates. ``commit`` is 0 in every stage for a release or an
+empty probe. This is the only combinational path between partitions.
+
+Collector
+~~~~~~~~~
+
+The collector takes the four stage results at edge 10 and, at edge 11, merges them with the probes
+of the same event: the counts add, the smallest and largest latencies reduce. On the event's last
+probe it forms a latency sample if anything was released, and counts matches, insert overflows
+(no stage had room, or the request lay beyond the window) and evictions. A configuration read's
+reply is formed at edge 11 from the registers.
+
+The sample FIFO has eight entries, a pass-through when empty, and output flops at the east pins.
+``sample_ready`` goes straight into the flop that controls the output stage. A latency sample is
+queued while at least two entries are free, a reply while at least one is. Otherwise the sample is
+dropped and counted in DROPPED_SAMPLES, because the event bus cannot be stalled.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously into ``reset_synchronizer`` (two ``DFFASRHQNx1`` stages,
+not on a scan chain) and released synchronously. One registered stage then drives one flop for each
+partition and one for the top logic, where it is a synchronous reset of the control state only.
+Data path flops have no reset. ``clock_gate`` holds its enable on while the internal reset is
+asserted, so that gated control flops see the reset edge.
+
+Minimum length. If ``rst_n`` falls just before an edge, the reset stage may take the synchronizer's
+output late, so the first edge guaranteed to load the internal reset is the second one, and the
+control flops are cleared at the third. ``rst_n`` must therefore be low across three rising edges.
+Every pipeline is cleared in that one cycle, because each valid bit, the 512 flow valid bits and
+the 1,024 slot valid bits of each stage are reset together. The sample handshake is cleared with
+it: ``sample_valid`` goes low, and the telemetry block sees no transfer.
+
+Release. After ``rst_n`` rises, the two synchronizer stages and the reset stage take three edges,
+so the bus flops accept an event at the fourth. There is only one clock domain, so a reset of one
+domain alone does not arise. ``scan_clk`` shares the clock pin and is used only in shift mode,
+where the reset is not exercised.
+
+Clocks, scan and clock gates
+----------------------------
+
+One clock enters at the west edge. The top's tree feeds the top's flops, the four flow-state
+macros (hung on the register tree after the tree is built) and the four partition clock pins at
+the centre of each partition's north edge. Each partition builds its own tree with under 150 ps of
+insertion delay, and the top delivers the partition pins early by that delay, taken from the
+routed partition, so that the top's and the partitions' flops are aligned. The partition's timing
+views are written one corner per session, from an SDC without a driving cell on the clock port.
+
+Scan is mux-D (``SDFHx*``). A flow script swaps the flops after the floorplan and stitches four
+chains in each partition and four at the top by location after global placement. In ``shift``,
+``scan_en`` is held at 1 by case analysis and ``scan_clk`` runs at 250 MHz; in ``func`` it is held
+at 0. The RTL declares the scan ports with the outputs tied low. Clock gates sit on the stage
+registers, the configuration registers and the counters, with ``scan_en`` on the test enable.
+
+Timing budgets
+--------------
+
+Cycle at SS. After clock-to-output (about 50 ps), setup (about 20 ps), 28 ps of uncertainty and
+5% derate, about 770 ps of logic fits a cycle. The macros have only a typical view, so they carry
+a 10% derate. Their read data arrives about 240 ps after the edge and is registered before use.
+Their pins need about 50 ps of hold at every corner, so room is left beside them for hold buffers.
+
+Port budgets of the top are counted from the mean clock arrival at the port registers, as the
+integration notes require of the telemetry and pipeline blocks' clocks.
+
+================  ================  ==========================================================
+port              budget            consequence
+================  ================  ==========================================================
+``event_*``       arrives 425 ps    straight into the bus flops under the north pins
+``sample_ready``  arrives 613 ps    one flop and the output-stage enable at the east pins
+``sample_*``      leave 613 ps      output flops at the east pins; 943 - 28 - 613 = 302 ps
+                  before the edge   for clock-to-output, the port buffer and skew
+``rst_n``         bounded delay     ``set_max_delay``, no hold check (asynchronous assertion)
+================  ================  ==========================================================
+
+Commit path. At SS it has (943 - 28) / 1.05 = 871 ps, less about 25 ps of derate on the two
+partitions' unshared clock trees while each insertion delay stays under 150 ps. It is split as
+125 ps from the clock to the ``room`` pin, 320 ps across the top and 370 ps inside the receiving
+partition, 815 ps in all. The ``room`` and ``commit`` pins of ``u_stage0`` and ``u_stage3`` stay
+under 330 um apart. If the path cannot close, the fallback is a registered ``commit`` with P2's
+late select widened to the two youngest inserts.
+
+Partition pin budgets follow from that and from full-cycle crossings for everything else:
+
+==================================  =========================  ===================================
+pins                                budget at the pin          inside the partition
+==================================  =========================  ===================================
+``room``                            out, 790 ps before edge    125 ps from the clock
+``commit``                          in, 545 ps after edge      370 ps to the flops and macro pins
+``probe_*``, ``cfg_*``, ``rst_n``   in, 300 ps after edge      615 ps
+``result_*``                        out, 765 ps before edge    150 ps from the clock
+``scan_in``, ``scan_out`` (shift)   1000 ps each way           of 4000 ps
+==================================  =========================  ===================================
+
+No multicycle or false path is planned inside ``core_clk``.
+
+Floorplan
+---------
+
+Partition. The four macros stand in two columns of two at the west and east edges, pins facing
+inward (the west column mirrored), with the compute logic and the valid-bit array between them and
+the probe and result pins above. The core area is the synthesized cell area plus the macro area
+(4 x 280.9 = 1,124 um2), divided by 0.5, about 1.1 times as tall as wide.
+
+Top. A rectangle near 2.5:1. The partitions stand in a row 5 um above the south edge with 10 um
+channels (12 allowed) and 5 um side margins, so the width is four partition widths plus 40 um. The
+height is the larger of the width over 2.5 and the height that leaves a 40 um strip above the
+partitions in ``north``: (5 + partition height + 40) / 0.92. The top's own logic fills the strip
+above the partitions: the event input flops under the north pins, the flow-state macros and the
+queue at the centre, and the collector and the output stage at the east end, next to the telemetry
+pins. The west, south and east pins lie between the partitions' top edge and the ``north`` outline
+from the start, so that ``north`` keeps them.
+
+Revision ``north`` cuts the height by 8% and keeps the width. North pins keep their order and x
+positions and move down with the edge. The flow-state macros (33.6 um tall, 37.6 um with the 2 um
+halo) still fit upright in the 40 um strip.
+
+Power
+-----
+
+The partitions route signals on M1 to M6 and carry their supply pins as M6 straps over M5, with M1
+and M2 followpins. The top routes signals on M1 to M7 and uses M8 and M9 for the supply mesh only,
+with via stacks through M7 to the partition straps. Static IR drop, at 3 mW per macro, is shared
+0.5% to the partition and 2.5% to the top, because the partition row alone carries 48 mW of macro
+power. The top is fed on M9 at modelled bump pads, each pad's footprint on the straps.
+
+Size
+----
+
+The planned sizes are 22,000 cells for each partition and 15,000 for the top's own logic. The
+first synthesis sets the partition core area and so the outline; its counts are recorded in the
+run records.
+
+Verification
+------------
+
+The reference model (``model/``) implements the interface description at event level. The
+self-checking testbench drives the top ports, predicts every sample and every counter from the
+model, and checks the throughput and the event-to-sample latency. The protocol models in
+``murphi/`` check the flow rules and the bypass pipeline at the smallest size where requests
+collide.
