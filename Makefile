@@ -1,0 +1,63 @@
+# Latency monitor: RTL checks, flows of both levels, sign-off and hand-off views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+THREADS ?= 8
+REVISION ?= base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# RTL
+PACKAGE := rtl/latency_monitor_pkg.sv
+STAGE_RTL := $(PACKAGE) rtl/clock_gate.sv rtl/sram_2p_128x64.sv $(filter-out $(PACKAGE),$(sort $(wildcard rtl/table_stage*.sv rtl/bucket_*.sv rtl/slot_*.sv rtl/latency_*.sv)))
+TOP_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+MACRO_MODEL := macros/fakeregfile_128x64.sv
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+include flow/flow.mk
+include flow/top.mk
+-include murphi/model.mk
+
+.PHONY: help lint bench ci signoff views clean-signoff
+
+help:
+	@echo "make lint        Verilator lint of the whole RTL"
+	@echo "make bench       signoff's design and bench checks at both levels"
+	@echo "make ci          what CI runs (README: Tests)"
+	@echo "make model       the protocol models (rumur, outside CI)"
+	@echo "make signoff     every level from a clean checkout to GDS, then signoff and the own checks"
+	@echo "make views       hand-off views of both revisions"
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module latency_monitor $(TOP_RTL) $(MACRO_MODEL) $(CELL_MODELS) 2>&1 | tee $(BUILD)/lint.log
+
+# SIGN-OFF CHECKS OF THE SOURCES
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-early-stage ci-early-top check-floorplan-selftest
+
+ci-bench-top:
+	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top
+
+ci-bench-stage:
+	signoff run signoff/table_stage.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-stage
+
+ci-early-stage: table_stage-place
+	signoff run signoff/table_stage.toml -j $(THREADS) --early $(STAGE_PLACED_ODB) --out $(SIGNOFF_OUT)/early-stage
+
+ci-early-top: latency_monitor-synth
+	signoff run signoff/latency_monitor.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early-top
+
+CI_TOP_CHECKS ?= lock,design,bench
+
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "failed steps:$$failed"; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]

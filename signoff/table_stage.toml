@@ -1,0 +1,64 @@
+include = "signoff/table_stage.limits.toml"
+design = "designs/table_stage.json"
+
+[files]
+synth = "build/table_stage/results/asap7/table_stage/base/1_synth.v"
+odb = "build/table_stage/results/asap7/table_stage/base/6_final.odb"
+gds = "build/table_stage/results/asap7/table_stage/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/table_stage.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/table_stage_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# PARTITION PORT BUDGETS
+# The commit path split of the specification, "Timing budgets": 125 ps to the room pin and
+# 370 ps from the commit pin; every other crossing takes a whole cycle.
+[[timing.port]]
+name = "room"
+modes = ["func"]
+output_ns = [0.0, 0.790]
+
+[[timing.port]]
+name = "commit"
+modes = ["func"]
+input_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 0.765]
+
+[[timing.port]]
+name = "probe_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
