@@ -11,7 +11,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # RTL
 PACKAGE := rtl/latency_monitor_pkg.sv
-STAGE_RTL := $(PACKAGE) rtl/clock_gate.sv rtl/sram_2p_128x64.sv $(filter-out $(PACKAGE),$(sort $(wildcard rtl/table_stage*.sv rtl/bucket_*.sv rtl/slot_*.sv rtl/latency_*.sv)))
 TOP_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
 MACRO_MODEL := macros/fakeregfile_128x64.sv
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

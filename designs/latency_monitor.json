@@ -9,6 +9,7 @@
     "rtl/stage_latency_reduce.sv",
     "rtl/table_stage.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/reset_stage.sv",
     "rtl/event_counter.sv",
     "rtl/config_registers.sv",
     "rtl/event_input.sv",
@@ -58,7 +59,8 @@
   "spec": "doc/specification.rst",
   "model": "model/latency_monitor_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "table_stage"
   ],
   "platform": "asap7",
   "flow": {

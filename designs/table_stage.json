@@ -27,6 +27,7 @@
     "files": [
       "rtl/latency_monitor_pkg.sv",
       "rtl/reset_synchronizer.sv",
+      "rtl/reset_stage.sv",
       "rtl/event_counter.sv",
       "rtl/config_registers.sv",
       "rtl/event_input.sv",

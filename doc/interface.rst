@@ -46,8 +46,10 @@ After ``rst_n`` rises the internal reset stays asserted for three more rising ed
 synchronizer stages and the reset stage). The first event that the monitor can accept is the one
 sampled at the fourth rising edge after ``rst_n`` is seen high, counting the edge at which the
 first synchronizer stage loads 1 as the first. Events offered earlier are ignored and are not
-counted. While the internal reset is asserted ``sample_valid`` is 0, and a sample that was on the
-port when ``rst_n`` fell is withdrawn without a transfer.
+counted. While the internal reset is asserted ``sample_valid`` is 0. It falls at the second or, when
+``rst_n`` falls just before an edge, the third rising edge after ``rst_n`` falls. Until then the
+port behaves normally, so a sample can still move at those edges; one that has not moved by then is
+withdrawn without a transfer and is lost.
 
 What reset restores:
 
@@ -236,7 +238,9 @@ events on one flow slot in consecutive cycles                  processed in even
 two flows on one flow slot                                     the later request replaces the entry; releases of the
                                                                displaced flow change nothing
 a configuration write and the events around it                 CONTROL and SAMPLE apply to every event that arrives
-                                                               after the write, and to none before it. SEEDn applies to
+                                                               after the write, and to none before it, except that the
+                                                               order is free for the stage enables and the eight events
+                                                               just before the write. SEEDn applies to
                                                                every event after the write and none before it. AGE_LIMIT
                                                                applies to every event after the write, and the order is
                                                                free for the three events just before it
@@ -244,7 +248,8 @@ a configuration read and the events around it                  the reply shows e
                                                                INSERT_OVERFLOWS and EVICTIONS count exactly the events
                                                                before the read. DROPPED_EVENTS counts every event
                                                                dropped before the read, and the order is free for
-                                                               events that arrive up to 12 cycles after it.
+                                                               events that arrive after it until its reply leaves the
+                                                               collector (12 cycles when the queue is empty).
                                                                DROPPED_SAMPLES counts every sample dropped before the
                                                                one event ahead of the read; the order is free for
                                                                that one

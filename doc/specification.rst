@@ -134,20 +134,16 @@ Flow-state update and its loop
 The rules are those of the interface description ("Flow behaviour"). The update is one cycle
 because a flow's next event may follow at once. An entry is read at edge 1 and written at edge 4,
 so the word read from the macro is stale when one of the three events ahead used the same flow
-slot. Those are forwarded, newest first:
+slot. The event one ahead is in the loop flop and is forwarded inside the loop by a 2:1 mux. The
+events two and three ahead have already left the loop when this event's read data is registered
+at edge 2, so they are merged into the read data flops there, newest first, and the loop sees one
+merged word. Valid bits are forwarded the same way.
 
-==============  ===============================================  ===================
-event ahead     where its new entry is when this event updates   why it is missed
-==============  ===============================================  ===================
-one ahead       the loop flop itself                             written at edge 3
-two ahead       first write register                             written at edge 2
-three ahead     second write register                            written at edge 1,
-                                                                 the edge of this read
-==============  ===============================================  ===================
-
-The valid bits are forwarded the same way. The loop path is flop, forward mux, 24-bit PSN
-difference and compare, select of the new fields, flop. The window check and the probe list are
-computed after the loop, from the updated entry, and do not feed back.
+The loop path is flop, 2:1 forward mux, PSN compare, select of the new fields, flop. To fit the
+cycle the PSN difference is split at bit 13. The low 13 bits are summed with ``pending`` in one
+three-input adder, and the high 11 bits are compared for equality against the event's own high
+bits and their neighbours plus and minus one, which are computed a stage earlier. The window check
+and the probe list are closed forms of the loop flop's fields and do not feed back.
 
 The flow-state stage also gives each event its probe list: for a request that is inserted, one
 insert probe; for a release that covers PSNs from ``first`` to ``a``, probes from base
@@ -157,7 +153,7 @@ probe carries ``probe_slot = a[2:0]`` when its base is ``base(a)``; every other 
 Event queue and probe issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The queue holds twelve events. An empty queue passes an event straight to its output flops, so a
+The queue holds twelve events, its output flops included. An empty queue passes an event straight to its output flops, so a
 plain event spends one cycle there. The probe stage takes the head, computes the four stage
 indices by the hash of the interface description, and loads the probe flops. A release with N
 probes holds the head for N - 1 more cycles, decrementing the base. The per-stage seeds are
@@ -221,9 +217,11 @@ probe it forms a latency sample if anything was released, and counts matches, in
 (no stage had room, or the request lay beyond the window) and evictions. A configuration read's
 reply is formed at edge 11 from the registers.
 
-The sample FIFO has eight entries, a pass-through when empty, and output flops at the east pins.
+The sample FIFO has eight entries behind the output flops at the east pins, and a pass-through when
+empty.
 ``sample_ready`` goes straight into the flop that controls the output stage. A latency sample is
-queued while at least two entries are free, a reply while at least one is. Otherwise the sample is
+queued while at most six entries are held, a reply while at most seven are, counted before the edge.
+Otherwise the sample is
 dropped and counted in DROPPED_SAMPLES, because the event bus cannot be stalled.
 
 Reset

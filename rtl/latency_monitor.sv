@@ -30,11 +30,9 @@ module latency_monitor
   localparam int LATENCY_BITS = 24;
 
   // RESET
-  // One flop per partition and one for the top logic, so that each reset net starts at its
-  // own flop. They are kept apart on purpose and must not be merged.
-  logic                          rst_n_sync;
-  (* keep *) logic               rst_n_top;
-  (* keep *) logic [STAGES-1:0]  rst_n_stage;
+  logic              rst_n_sync;
+  logic              rst_n_top;
+  logic [STAGES-1:0] rst_n_stage;
 
   reset_synchronizer u_reset_synchronizer (
     .clk         (clk),
@@ -42,10 +40,12 @@ module latency_monitor
     .rst_n_sync  (rst_n_sync)
   );
 
-  always_ff @(posedge clk) begin
-    rst_n_top <= rst_n_sync;
-    rst_n_stage <= {STAGES{rst_n_sync}};
-  end
+  reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n_sync  (rst_n_sync),
+    .rst_n_top   (rst_n_top),
+    .rst_n_stage (rst_n_stage)
+  );
 
   // CONFIGURATION
   logic                           monitor_enable;
@@ -273,9 +273,7 @@ module latency_monitor
     .commit (commit)
   );
 
-  table_stage #(
-    .SLOTS (SLOTS)
-  ) u_stage0 (
+  table_stage u_stage0 (
     .clk             (clk),
     .rst_n           (rst_n_stage[0]),
     .probe_valid     (probe_valid),
@@ -298,9 +296,7 @@ module latency_monitor
     .scan_out        (scan_out[3:0])
   );
 
-  table_stage #(
-    .SLOTS (SLOTS)
-  ) u_stage1 (
+  table_stage u_stage1 (
     .clk             (clk),
     .rst_n           (rst_n_stage[1]),
     .probe_valid     (probe_valid),
@@ -323,9 +319,7 @@ module latency_monitor
     .scan_out        (scan_out[7:4])
   );
 
-  table_stage #(
-    .SLOTS (SLOTS)
-  ) u_stage2 (
+  table_stage u_stage2 (
     .clk             (clk),
     .rst_n           (rst_n_stage[2]),
     .probe_valid     (probe_valid),
@@ -348,9 +342,7 @@ module latency_monitor
     .scan_out        (scan_out[11:8])
   );
 
-  table_stage #(
-    .SLOTS (SLOTS)
-  ) u_stage3 (
+  table_stage u_stage3 (
     .clk             (clk),
     .rst_n           (rst_n_stage[3]),
     .probe_valid     (probe_valid),
