@@ -47,13 +47,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=flows +seed=1",
-      "+test=collide +seed=2",
+      "+test=collide",
+      "+test=pipeline",
       "+test=window",
       "+test=ageing",
       "+test=config",
+      "+test=overflow",
       "+test=backpressure +seed=3",
-      "+test=reset +seed=4"
+      "+test=reset +seed=4",
+      "+test=random +seed=5",
+      "+test=random_ageing +seed=6"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_stage0"

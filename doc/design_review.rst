@@ -35,7 +35,7 @@ rows D1 onwards were found while the specification and the RTL were written.
        bucket twice, or ACK 11 after ACK 3 never released PSNs 4 to 7.
      - serious
      - The entry keeps the number of outstanding PSNs.
-     - bench runs ``workload`` and ``flows``
+     - bench run ``pipeline``
    * - R4
      - A four-bucket ACK on an idle monitor left after 17 or 18 cycles, against 16.
      - serious
@@ -47,7 +47,7 @@ rows D1 onwards were found while the specification and the RTL were written.
        stored a distance of 3 instead of 1.
      - serious
      - Forward from the events one, two and three ahead.
-     - bench run ``flows``; flow-state loop model
+     - bench run ``pipeline``; flow-state loop model
    * - R6
      - With four slots the bucket needed 147 bits against 128.
      - minor
@@ -79,13 +79,13 @@ rows D1 onwards were found while the specification and the RTL were written.
      - serious
      - The last queue entry and the last FIFO entry are kept for configuration traffic; one read
        outstanding.
-     - bench run ``config``
+     - bench run ``overflow``
    * - R11
      - Epoch 15 wraps to 0, and an unsigned compare called the old bucket newer, so it blocked
        the stage until it aged out.
      - minor
      - Any other epoch at the same flow slot and base is stale.
-     - bench run ``flows`` (16 or more retransmissions)
+     - bench run ``window`` (20 or more retransmissions)
    * - R12
      - "7,000 um2 gives 80 by 88 um" read as cell area makes 115% utilization with the macros.
      - serious
@@ -122,14 +122,14 @@ rows D1 onwards were found while the specification and the RTL were written.
      - serious
      - Configuration packets must be at least four cycles apart. The head leaves at least every
        four cycles, so one reserved entry is then enough.
-     - bench run ``config``
+     - bench run ``overflow``
    * - S3
      - Flows A and B share a flow slot. A's request replaces B's entry; B's ACK then replaced A's
        entry too, so neither flow was sampled.
      - serious
      - Only requests allocate or replace an entry. A release whose key does not match changes
        nothing and issues no probe.
-     - bench run ``flows``
+     - bench run ``collide``
    * - S4
      - From the ``clk`` pin, 943 - 28 - 613 = 302 ps reach the sample pins, while the port flops
        are clocked after the top's trunk and up to 150 ps of partition-aligned insertion.
@@ -152,7 +152,7 @@ rows D1 onwards were found while the specification and the RTL were written.
      - serious
      - A retransmission sets the highest PSN to its own, so only its first request advances the
        epoch.
-     - bench run ``flows``
+     - bench run ``window``
    * - D2
      - A request finds the lowest stage empty while older PSNs of its bucket sit in stage 2, so
        one bucket is split across two stages and "newest" has no single source.
@@ -166,3 +166,11 @@ rows D1 onwards were found while the specification and the RTL were written.
      - minor
      - The interface description states that the order is free for those three events.
      - bench run ``config``
+   * - D4
+     - A write of CONTROL that turns stage 0 off, one cycle behind the ACK of a request held in
+       stage 0: the stage enables were written at the input, so the ACK, still ahead in the
+       pipeline, found the stage disabled and no sample came out.
+     - serious
+     - The stage enables are written where AGE_LIMIT is, at the probe stage, so the order is
+       free only for the three events ahead, as for AGE_LIMIT.
+     - bench runs ``collide``, ``config`` and ``random``

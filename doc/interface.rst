@@ -238,12 +238,11 @@ events on one flow slot in consecutive cycles                  processed in even
 two flows on one flow slot                                     the later request replaces the entry; releases of the
                                                                displaced flow change nothing
 a configuration write and the events around it                 CONTROL and SAMPLE apply to every event that arrives
-                                                               after the write, and to none before it, except that the
-                                                               order is free for the stage enables and the eight events
-                                                               just before the write. SEEDn applies to
+                                                               after the write, and to none before it. SEEDn applies to
                                                                every event after the write and none before it. AGE_LIMIT
-                                                               applies to every event after the write, and the order is
-                                                               free for the three events just before it
+                                                               and the stage enables of CONTROL apply to every event
+                                                               after the write, and the order is free for the three
+                                                               events just before it
 a configuration read and the events around it                  the reply shows every write before the read. MATCHES,
                                                                INSERT_OVERFLOWS and EVICTIONS count exactly the events
                                                                before the read. DROPPED_EVENTS counts every event

@@ -125,8 +125,8 @@ are four or more cycles apart. An event that is not admitted is dropped at edge 
 DROPPED_EVENTS, and changes no state.
 
 The monitor enable and the SAMPLE filter are applied at edge 0 as well. A discarded event is not
-admitted and not counted. A configuration write to CONTROL or SAMPLE takes effect at the edge after
-the packet is admitted, so every later event sees it.
+admitted and not counted. A configuration write to SAMPLE or to the monitor enable of CONTROL
+takes effect at the edge after the packet is admitted, so every later event sees it.
 
 Flow-state update and its loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,8 +158,9 @@ plain event spends one cycle there. The probe stage takes the head, computes the
 indices by the hash of the interface description, and loads the probe flops. A release with N
 probes holds the head for N - 1 more cycles, decrementing the base. The per-stage seeds are
 applied here, so a write of SEEDn takes effect for every event that leaves the queue after the
-packet. AGE_LIMIT is written at the same point; the three events ahead of the write are already
-in the table stages and may see either value.
+packet. AGE_LIMIT and the stage enables of CONTROL are written at the same point, because the
+table stages use them; the three events ahead of the write are already in the table stages and
+may see either value.
 
 Table stage
 ~~~~~~~~~~~

@@ -35,11 +35,12 @@ module config_registers
 
   localparam logic [15:0] AGE_LIMIT_CAP = 16'(age_limit_cap(SLOTS));
 
-  localparam int REGISTERS = 7;
+  localparam int REGISTERS = 8;
   localparam int CONTROL = 0;
   localparam int SAMPLE = 1;
   localparam int AGE = 2;
   localparam int SEED_FIRST = 3;
+  localparam int STAGE_ENABLES = 7;
 
   logic [REGISTERS-1:0] write_enable;
   logic [REGISTERS-1:0] gated_clk;
@@ -52,6 +53,7 @@ module config_registers
   assign write_enable[CONTROL] = input_config_write & (input_config_address == REG_CONTROL);
   assign write_enable[SAMPLE] = input_config_write & (input_config_address == REG_SAMPLE);
   assign write_enable[AGE] = probe_config_write & (probe_config_address == REG_AGE_LIMIT);
+  assign write_enable[STAGE_ENABLES] = probe_config_write & (probe_config_address == REG_CONTROL);
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_seed_decode
     assign write_enable[SEED_FIRST + stage] =
       probe_config_write & (probe_config_address == REG_SEED0 + 8'(stage));
@@ -74,13 +76,21 @@ module config_registers
   end
 
   // CONTROL
+  // The monitor enable acts at the input and the stage enables at the table stages, so each
+  // half is written where the packet passes its consumer, in event order.
   always_ff @(posedge gated_clk[CONTROL]) begin
     if (!rst_n) begin
       monitor_enable <= CONTROL_RESET[0];
-      stage_enable <= CONTROL_RESET[7:4];
     end else begin
       monitor_enable <= input_config_data[0];
-      stage_enable <= input_config_data[7:4];
+    end
+  end
+
+  always_ff @(posedge gated_clk[STAGE_ENABLES]) begin
+    if (!rst_n) begin
+      stage_enable <= CONTROL_RESET[7:4];
+    end else begin
+      stage_enable <= probe_config_data[7:4];
     end
   end
 
