@@ -4,9 +4,12 @@
     "rtl/latency_monitor_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_128x64.sv",
-    "rtl/stage_valid_array.sv",
     "rtl/stage_bucket_check.sv",
+    "rtl/stage_bucket_match.sv",
+    "rtl/stage_late_select.sv",
+    "rtl/stage_latency_order.sv",
     "rtl/stage_latency_reduce.sv",
+    "rtl/stage_valid_array.sv",
     "rtl/table_stage.sv"
   ],
   "inc": [],

@@ -62,13 +62,12 @@ module flow_state
   logic                      s2_write;
   logic [31:0]               s2_key;
   logic [23:0]               s2_psn;        // ACK point: psn - 1 for a NAK
+  logic [PSN_BITS-1:PENDING_BITS] s2_psn_high_up;
+  logic [PSN_BITS-1:PENDING_BITS] s2_psn_high_down;
   logic [31:0]               s2_timestamp;
-  logic [WORD_BITS-1:0]      s2_read_data;
-  logic                      s2_stored_valid;
+  logic [WORD_BITS-1:0]      s2_early_word;
+  logic                      s2_early_valid;
   logic                      s2_from_loop;
-  logic                      s2_from_write1;
-  logic                      s2_from_write2;
-  logic                      s2_from_memory;
 
   // STAGE 3: LOOP FLOP
   logic                      s3_valid;
@@ -89,13 +88,11 @@ module flow_state
   logic [PENDING_BITS-1:0]   s3_distance;   // a - first of a release
   logic [WORD_BITS-1:0]      s3_word;
 
-  // WRITE REGISTERS
+  // WRITE REGISTER
   logic                      w1_valid;
   logic [FLOW_SLOT_BITS-1:0] w1_slot;
   logic [WORD_BITS-1:0]      w1_word;
   logic                      w1_entry_valid;
-  logic [WORD_BITS-1:0]      w2_word;
-  logic                      w2_entry_valid;
 
   logic [ENTRIES-1:0]        entry_valid;
   logic [WORD_BITS-1:0]      macro_read_data [FLOW_MACROS];
@@ -149,17 +146,20 @@ module flow_state
   end
 
   // FORWARD SELECT
-  // The events one, two and three ahead sit in the loop flop and the two write registers
-  // during this event's update. Their slot compares are made a cycle early and registered.
+  // The events two and three ahead are already in the loop flop and the write register a
+  // cycle before this event's update, so they are merged with the read data at edge 2 and
+  // only the event one ahead is left for the mux inside the loop.
   logic [FLOW_SLOT_BITS-1:0] s1_slot;
+  logic [23:0]               s1_point;
   logic                      near_loop;
-  logic                      near_write1;
-  logic                      near_write2;
+  logic                      near_second;
+  logic                      near_third;
 
   assign s1_slot = s1_key[FLOW_SLOT_BITS-1:0];
+  assign s1_point = s1_nak ? s1_psn - 24'd1 : s1_psn;
   assign near_loop = s2_valid && (s2_request || s2_release) && (s2_key[FLOW_SLOT_BITS-1:0] == s1_slot);
-  assign near_write1 = s3_valid && (s3_request || s3_release) && (s3_slot == s1_slot);
-  assign near_write2 = w1_valid && (w1_slot == s1_slot);
+  assign near_second = s3_valid && (s3_request || s3_release) && (s3_slot == s1_slot);
+  assign near_third = w1_valid && (w1_slot == s1_slot);
 
   // STAGE 2
   always_ff @(posedge clk) begin
@@ -177,33 +177,48 @@ module flow_state
     s2_read <= s1_read;
     s2_write <= s1_write;
     s2_key <= s1_key;
-    s2_psn <= s1_nak ? s1_psn - 24'd1 : s1_psn;
+    s2_psn <= s1_point;
+    s2_psn_high_up <= s1_point[PSN_BITS-1:PENDING_BITS] + 1'b1;
+    s2_psn_high_down <= s1_point[PSN_BITS-1:PENDING_BITS] - 1'b1;
     s2_timestamp <= s1_timestamp;
-    s2_read_data <= macro_read_data[s1_key[1:0]];
-    s2_stored_valid <= entry_valid[s1_slot];
     s2_from_loop <= near_loop;
-    s2_from_write1 <= !near_loop && near_write1;
-    s2_from_write2 <= !near_loop && !near_write1 && near_write2;
-    s2_from_memory <= !near_loop && !near_write1 && !near_write2;
+    if (near_second) begin
+      s2_early_word <= s3_word;
+      s2_early_valid <= s3_entry_valid;
+    end else if (near_third) begin
+      s2_early_word <= w1_word;
+      s2_early_valid <= w1_entry_valid;
+    end else begin
+      s2_early_word <= macro_read_data[s1_key[1:0]];
+      s2_early_valid <= entry_valid[s1_slot];
+    end
   end
 
   // UPDATE LOOP
-  logic [WORD_BITS-1:0]     old_word;
-  logic                     old_valid;
+  localparam int HIGH_BITS = PSN_BITS - PENDING_BITS;
+  localparam int WIDE_BITS = PENDING_BITS + 2;
+
   logic [FLOW_TAG_BITS-1:0] old_tag;
   logic [EPOCH_BITS-1:0]    old_epoch;
   logic [PSN_BITS-1:0]      old_highest;
   logic [PENDING_BITS-1:0]  old_pending;
+  logic                     old_valid;
+  logic [PENDING_BITS-1:0]  psn_low;
+  logic [PENDING_BITS-1:0]  highest_low;
+  logic [HIGH_BITS-1:0]     psn_high;
+  logic [HIGH_BITS-1:0]     highest_high;
   logic [PSN_BITS-1:0]      ahead;          // psn - highest
-  logic [PSN_BITS-1:0]      behind;         // highest - psn
-  logic [PSN_BITS-1:0]      grown;          // pending + psn - highest
-  // Only the high bits of the margin decide whether the release is covered.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [PSN_BITS-1:0]      margin;         // highest - psn - pending
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                     ahead_borrow;   // psn below highest in the low bits
+  logic                     behind_borrow;  // highest below psn in the low bits
+  logic [WIDE_BITS-1:0]     grown;          // pending + psn - highest, low bits, signed
+  logic [WIDE_BITS-1:0]     margin;         // highest - psn - pending, low bits, signed
+  logic [PENDING_BITS-1:0]  behind;         // highest - psn, low bits
   logic [PENDING_BITS-1:0]  distance;       // psn - first
+  logic                     ahead_small;    // psn - highest < 2^13
+  logic                     behind_small;   // highest - psn < 2^13
   logic                     flow_match;
   logic                     newer;
+  logic                     saturated;
   logic                     covered;
   logic [PENDING_BITS-1:0]  grown_pending;
   logic [FLOW_TAG_BITS-1:0] next_tag;
@@ -212,28 +227,34 @@ module flow_state
   logic [PENDING_BITS-1:0]  next_pending;
   logic                     next_valid;
 
-  assign old_word = ({WORD_BITS{s2_from_loop}} & s3_word)
-                  | ({WORD_BITS{s2_from_write1}} & w1_word)
-                  | ({WORD_BITS{s2_from_write2}} & w2_word)
-                  | ({WORD_BITS{s2_from_memory}} & s2_read_data);
-  assign old_valid = (s2_from_loop && s3_entry_valid)
-                   || (s2_from_write1 && w1_entry_valid)
-                   || (s2_from_write2 && w2_entry_valid)
-                   || (s2_from_memory && s2_stored_valid);
-  assign {old_tag, old_epoch, old_highest, old_pending} = old_word;
+  assign {old_tag, old_epoch, old_highest, old_pending} = s2_from_loop ? s3_word : s2_early_word;
+  assign old_valid = s2_from_loop ? s3_entry_valid : s2_early_valid;
 
-  // The three-operand sums keep the pending add and the window compare in parallel with the
-  // PSN difference instead of behind it.
+  // The PSN differences are split at bit 13. The low part is a narrow three-operand sum with
+  // pending, and the high part only needs equality with the event's high bits, plus or minus
+  // the low borrow, whose increments were made a stage earlier.
+  assign {psn_high, psn_low} = s2_psn;
+  assign {highest_high, highest_low} = old_highest;
+
   assign ahead = s2_psn - old_highest;
-  assign behind = old_highest - s2_psn;
-  assign grown = s2_psn - old_highest + PSN_BITS'(old_pending);
-  assign margin = old_highest - s2_psn - PSN_BITS'(old_pending);
-  assign distance = s2_psn[PENDING_BITS-1:0] + ~old_highest[PENDING_BITS-1:0] + old_pending;
+  assign ahead_borrow = psn_low < highest_low;
+  assign behind_borrow = highest_low < psn_low;
+  assign grown = WIDE_BITS'(old_pending) + WIDE_BITS'(psn_low) - WIDE_BITS'(highest_low);
+  assign margin = WIDE_BITS'(highest_low) - WIDE_BITS'(psn_low) - WIDE_BITS'(old_pending);
+  assign behind = highest_low - psn_low;
+  assign distance = psn_low + ~highest_low + old_pending;
+  assign ahead_small = ahead_borrow ? (s2_psn_high_down == highest_high) : (psn_high == highest_high);
+  assign behind_small = behind_borrow ? (s2_psn_high_up == highest_high) : (psn_high == highest_high);
 
   assign flow_match = old_valid && (old_tag == s2_key[31:FLOW_SLOT_BITS]);
   assign newer = (s2_psn != old_highest) && !ahead[PSN_BITS-1];
-  assign covered = (behind[PSN_BITS-1:PENDING_BITS] == '0) && (&margin[PSN_BITS-1:PENDING_BITS]);
-  assign grown_pending = (grown[PSN_BITS-1:PENDING_BITS] != '0) ? PENDING_BITS'(PENDING_MAX) : grown[PENDING_BITS-1:0];
+
+  // pending + (psn - highest) reaches 2^13
+  assign saturated = !ahead_small || (ahead_borrow ? !grown[WIDE_BITS-1] : (!grown[WIDE_BITS-1] && grown[PENDING_BITS]));
+  assign grown_pending = saturated ? PENDING_BITS'(PENDING_MAX) : grown[PENDING_BITS-1:0];
+
+  // highest - psn < pending
+  assign covered = behind_small && (behind_borrow ? (margin[WIDE_BITS-1] && !margin[PENDING_BITS]) : margin[WIDE_BITS-1]);
 
   always_comb begin
     next_tag = old_tag;
@@ -260,7 +281,7 @@ module flow_state
         next_highest = s2_psn;
         next_pending = '0;
       end else if (covered) begin
-        next_pending = behind[PENDING_BITS-1:0];
+        next_pending = behind;
       end
     end
   end
@@ -294,7 +315,7 @@ module flow_state
 
   assign s3_word = {s3_tag, s3_epoch, s3_highest, s3_pending};
 
-  // WRITE REGISTERS
+  // WRITE REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w1_valid <= 1'b0;
@@ -307,8 +328,6 @@ module flow_state
     w1_slot <= s3_slot;
     w1_word <= s3_word;
     w1_entry_valid <= s3_entry_valid;
-    w2_word <= w1_word;
-    w2_entry_valid <= w1_entry_valid;
   end
 
   // WINDOW CHECK AND PROBE LIST

@@ -1,18 +1,14 @@
 // Room, release mask and eviction for one probe against one view of a bucket.
-module stage_bucket_check
-  import latency_monitor_pkg::*;
-#(
+module stage_bucket_check #(
   parameter int SLOTS = 8
 ) (
   input  logic                                enable,
   input  logic                                release_probe,
-  input  logic [bucket_tag_bits(SLOTS)-1:0]   probe_tag,
-  input  logic [stamp_bits(SLOTS)-1:0]        probe_stamp,
   input  logic [SLOTS-1:0]                    probe_slot,     // one-hot
   input  logic [SLOTS-1:0]                    release_range,  // slots up to the released one
-  input  logic [15:0]                         age_limit,
-  input  logic [bucket_tag_bits(SLOTS)-1:0]   bucket_tag,
-  input  logic [stamp_bits(SLOTS)-1:0]        bucket_stamp,
+  input  logic                                same_tag,
+  input  logic                                other_epoch,
+  input  logic                                over_age,
   input  logic [SLOTS-1:0]                    bucket_valid,
   output logic                                room,
   output logic                                started,        // insert empties or reclaims the bucket
@@ -22,14 +18,7 @@ module stage_bucket_check
   output logic [SLOTS-1:0]                    valid_after
 );
 
-  localparam int TAG_BITS = bucket_tag_bits(SLOTS);
-  localparam int STAMP_BITS = stamp_bits(SLOTS);
-
   logic                  occupied;
-  logic                  same_tag;
-  logic                  other_epoch;
-  logic [STAMP_BITS-1:0] age;
-  logic                  over_age;
   logic                  slot_free;
   logic                  joins;
   logic                  releases;
@@ -38,11 +27,6 @@ module stage_bucket_check
 
   // BUCKET STATE
   assign occupied = |bucket_valid;
-  assign same_tag = bucket_tag == probe_tag;
-  assign other_epoch = (bucket_tag[TAG_BITS-1:EPOCH_BITS] == probe_tag[TAG_BITS-1:EPOCH_BITS])
-                     && (bucket_tag[EPOCH_BITS-1:0] != probe_tag[EPOCH_BITS-1:0]);
-  assign age = probe_stamp - bucket_stamp;
-  assign over_age = 16'(age) > age_limit;
   assign slot_free = !(|(bucket_valid & probe_slot));
 
   // INSERT

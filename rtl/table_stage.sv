@@ -117,62 +117,6 @@ module table_stage
     .write_valid(array_write_valid)
   );
 
-  // P1 READ FLOPS
-  logic                  p1_valid;
-  logic                  p1_clk;
-  logic                  p1_kind;
-  logic [INDEX_BITS-1:0] p1_index;
-  logic [TAG_BITS-1:0]   p1_tag;
-  logic [SLOTS-1:0]      p1_slot;            // one-hot
-  logic [SLOTS-1:0]      p1_range;
-  logic [TIME_BITS-1:0]  p1_time;
-  logic [STAMP_BITS-1:0] p1_stamp;
-  logic                  p1_enable;
-  logic [15:0]           p1_age_limit;
-  // lint_off: the unused header bits are registered and left to synthesis to remove
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [ROW_BITS-1:0]   p1_row;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [SLOTS-1:0]      p1_slot_valid;
-  logic                  p1_same_p2;         // same bucket as the event one ahead
-  logic                  p1_same_p3;
-  logic                  p1_same_p4;
-  logic [INDEX_BITS-1:0] p3_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p1_valid <= 1'b0;
-    end else begin
-      p1_valid <= p0_valid;
-    end
-  end
-
-  clock_gate u_p1_gate (
-    .clk(clk),
-    .enable(p0_valid),
-    .test_enable(scan_en),
-    .gated_clk(p1_clk)
-  );
-
-  always_ff @(posedge p1_clk) begin
-    p1_kind <= p0_kind;
-    p1_index <= p0_index;
-    p1_tag <= p0_tag;
-    p1_time <= p0_time;
-    p1_stamp <= p0_stamp;
-    p1_enable <= p0_enable;
-    p1_age_limit <= p0_age_limit;
-    p1_row <= read_row;
-    p1_slot_valid <= array_valid;
-    p1_same_p2 <= p0_index == p1_index;
-    p1_same_p3 <= p0_index == p2_index;
-    p1_same_p4 <= p0_index == p3_index;
-    for (int k = 0; k < SLOTS; k++) begin
-      p1_slot[k] <= p0_slot == SLOT_BITS'(k);
-      p1_range[k] <= SLOT_BITS'(k) <= p0_slot;
-    end
-  end
-
   // P2 STATE OF THE EVENTS AHEAD
   logic                  p2_valid;
   logic                  p2_room;
@@ -197,45 +141,132 @@ module table_stage
 
   logic                  p4_wrote_time;
   logic                  p4_wrote_tag;
-  logic [SLOTS-1:0]      p4_slot;
   logic [TAG_BITS-1:0]   p4_tag;
   logic [STAMP_BITS-1:0] p4_stamp;
   logic [TIME_BITS-1:0]  p4_time;
 
+  // P1 READ FLOPS
+  logic                  p1_valid;
+  logic                  p1_clk;
+  logic                  p1_kind;
+  logic [INDEX_BITS-1:0] p1_index;
+  logic [TAG_BITS-1:0]   p1_tag;
+  logic [SLOTS-1:0]      p1_slot;            // one-hot
+  logic [SLOTS-1:0]      p1_range;
+  logic [TIME_BITS-1:0]  p1_time;
+  logic [STAMP_BITS-1:0] p1_stamp;
+  logic                  p1_enable;
+  logic [STAMP_BITS-1:0] p1_window_low;      // oldest stamp within the age limit
+  logic                  p1_window_wraps;
+  logic                  p1_window_all;
+  // lint_off: the unused header bits are registered and left to synthesis to remove
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ROW_BITS-1:0]   p1_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SLOTS-1:0]      p1_slot_valid;
+  logic                  p1_same_p2;         // same bucket as the event one ahead
+  logic                  p1_same_p3;
+  logic                  p1_same_p4;
+  logic [SLOTS-1:0]      p1_time_p3;         // per slot, to keep the bypass selects' fanout low
+  logic [SLOTS-1:0]      p1_time_p4;
+  logic [INDEX_BITS-1:0] p3_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+    end else begin
+      p1_valid <= p0_valid;
+    end
+  end
+
+  clock_gate u_p1_gate (
+    .clk(clk),
+    .enable(p0_valid),
+    .test_enable(scan_en),
+    .gated_clk(p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
+    p1_kind <= p0_kind;
+    p1_index <= p0_index;
+    p1_tag <= p0_tag;
+    p1_time <= p0_time;
+    p1_stamp <= p0_stamp;
+    p1_enable <= p0_enable;
+    p1_window_low <= p0_stamp - STAMP_BITS'(p0_age_limit);
+    p1_window_wraps <= STAMP_BITS'(p0_stamp - STAMP_BITS'(p0_age_limit)) > p0_stamp;
+    p1_window_all <= 32'(p0_age_limit) >= (1 << STAMP_BITS) - 1;
+    p1_row <= read_row;
+    p1_slot_valid <= array_valid;
+    p1_same_p2 <= p0_index == p1_index;
+    p1_same_p3 <= p0_index == p2_index;
+    p1_same_p4 <= p0_index == p3_index;
+    p1_time_p3 <= (p0_index == p2_index) ? p2_slot : '0;
+    p1_time_p4 <= (p0_index == p3_index) ? p3_slot : '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      p1_slot[k] <= p0_slot == SLOT_BITS'(k);
+      p1_range[k] <= SLOT_BITS'(k) <= p0_slot;
+    end
+  end
+
   // BUCKET BYPASS
   // The view without the event one ahead: the write registers two and three ahead, newest first,
   // over the read data. The valid array is read a cycle before the macro data is registered, so
-  // it already holds the update of the event three ahead.
-  logic [TAG_BITS-1:0]                  row_tag;
-  logic [STAMP_BITS-1:0]                row_stamp;
-  logic [SLOTS-1:0][TIME_BITS-1:0]      row_time;
-  logic [TAG_BITS-1:0]                  view_tag;
-  logic [STAMP_BITS-1:0]                view_stamp;
-  logic [SLOTS-1:0][TIME_BITS-1:0]      view_time;
-  logic [SLOTS-1:0]                     view_valid;
+  // it already holds the update of the event three ahead. Every candidate header is compared with
+  // the probe in parallel and only the one-bit results are selected.
+  localparam int HEADERS = 4;   // read data, two ahead, three ahead, one ahead
 
-  assign row_tag = p1_row[TAG_BITS-1:0];
-  assign row_stamp = p1_row[TAG_BITS +: STAMP_BITS];
+  logic [SLOTS-1:0][TIME_BITS-1:0]        row_time;
+  logic [HEADERS-1:0][TAG_BITS-1:0]       header_tag;
+  logic [HEADERS-1:0][STAMP_BITS-1:0]     header_stamp;
+  logic [HEADERS-1:0]                     header_same_tag;
+  logic [HEADERS-1:0]                     header_other_epoch;
+  logic [HEADERS-1:0]                     header_over_age;
+  logic                                   view_same_tag;
+  logic                                   view_other_epoch;
+  logic                                   view_over_age;
+  logic [SLOTS-1:0][TIME_BITS-1:0]        view_time;
+  logic [SLOTS-1:0]                       view_valid;
+
   assign row_time = p1_row[ROW_BITS-1:HEADER_BITS];
+  assign header_tag = {p2_tag, p4_tag, p3_tag, p1_row[TAG_BITS-1:0]};
+  assign header_stamp = {p2_stamp, p4_stamp, p3_stamp, p1_row[TAG_BITS +: STAMP_BITS]};
+
+  for (genvar h = 0; h < HEADERS; h++) begin : g_header
+    stage_bucket_match #(
+      .SLOTS(SLOTS)
+    ) u_match (
+      .probe_tag(p1_tag),
+      .probe_stamp(p1_stamp),
+      .window_low(p1_window_low),
+      .window_wraps(p1_window_wraps),
+      .window_all(p1_window_all),
+      .bucket_tag(header_tag[h]),
+      .bucket_stamp(header_stamp[h]),
+      .same_tag(header_same_tag[h]),
+      .other_epoch(header_other_epoch[h]),
+      .over_age(header_over_age[h])
+    );
+  end
 
   always_comb begin
-    view_tag = row_tag;
-    view_stamp = row_stamp;
+    {view_same_tag, view_other_epoch, view_over_age} =
+        {header_same_tag[0], header_other_epoch[0], header_over_age[0]};
     if (p1_same_p4 && p4_wrote_tag) begin
-      view_tag = p4_tag;
-      view_stamp = p4_stamp;
+      {view_same_tag, view_other_epoch, view_over_age} =
+          {header_same_tag[2], header_other_epoch[2], header_over_age[2]};
     end
     if (p1_same_p3 && p3_wrote_tag) begin
-      view_tag = p3_tag;
-      view_stamp = p3_stamp;
+      {view_same_tag, view_other_epoch, view_over_age} =
+          {header_same_tag[1], header_other_epoch[1], header_over_age[1]};
     end
 
     for (int k = 0; k < SLOTS; k++) begin
       view_time[k] = row_time[k];
-      if (p1_same_p4 && p4_wrote_time && p4_slot[k]) begin
+      if (p1_time_p4[k] && p4_wrote_time) begin
         view_time[k] = p4_time;
       end
-      if (p1_same_p3 && p3_wrote_time && p3_slot[k]) begin
+      if (p1_time_p3[k] && p3_wrote_time) begin
         view_time[k] = p3_time;
       end
     end
@@ -251,13 +282,13 @@ module table_stage
 
   // The view if the insert one ahead commits here: its slot set, and its tag and stamp when it
   // started the bucket.
-  logic                  ahead_insert;
-  logic [TAG_BITS-1:0]   ahead_tag;
-  logic [STAMP_BITS-1:0] ahead_stamp;
+  logic ahead_same_tag;
+  logic ahead_other_epoch;
+  logic ahead_over_age;
 
-  assign ahead_insert = p1_same_p2 && p2_room;
-  assign ahead_tag = p2_started ? p2_tag : view_tag;
-  assign ahead_stamp = p2_started ? p2_stamp : view_stamp;
+  assign {ahead_same_tag, ahead_other_epoch, ahead_over_age} = p2_started
+      ? {header_same_tag[3], header_other_epoch[3], header_over_age[3]}
+      : {view_same_tag, view_other_epoch, view_over_age};
 
   // BUCKET CHECKS FOR BOTH OUTCOMES
   logic             fallback_room;
@@ -278,13 +309,11 @@ module table_stage
   ) u_fallback_check (
     .enable(p1_enable),
     .release_probe(p1_kind),
-    .probe_tag(p1_tag),
-    .probe_stamp(p1_stamp),
     .probe_slot(p1_slot),
     .release_range(p1_range),
-    .age_limit(p1_age_limit),
-    .bucket_tag(view_tag),
-    .bucket_stamp(view_stamp),
+    .same_tag(view_same_tag),
+    .other_epoch(view_other_epoch),
+    .over_age(view_over_age),
     .bucket_valid(view_valid),
     .room(fallback_room),
     .started(fallback_started),
@@ -299,13 +328,11 @@ module table_stage
   ) u_ahead_check (
     .enable(p1_enable),
     .release_probe(p1_kind),
-    .probe_tag(p1_tag),
-    .probe_stamp(p1_stamp),
     .probe_slot(p1_slot),
     .release_range(p1_range),
-    .age_limit(p1_age_limit),
-    .bucket_tag(ahead_tag),
-    .bucket_stamp(ahead_stamp),
+    .same_tag(ahead_same_tag),
+    .other_epoch(ahead_other_epoch),
+    .over_age(ahead_over_age),
     .bucket_valid(p2_valid_after),
     .room(ahead_room),
     .started(ahead_started),
@@ -316,72 +343,68 @@ module table_stage
   );
 
   // LATENCIES
-  logic [SLOTS-1:0][TIME_BITS-1:0] latency;
-  logic [SLOTS-1:0]                wrapped;
-  logic [TIME_BITS-1:0]            ahead_latency;
+  // The ninth value is the time of the insert one ahead, for the outcome where it commits here.
+  localparam int VALUES = SLOTS + 1;
+
+  logic [VALUES-1:0][TIME_BITS-1:0] request_time;
+  logic [VALUES-1:0][TIME_BITS-1:0] latency;
+  logic [VALUES-1:0]                wrapped;
+  logic [VALUES*VALUES-1:0]         longer;
+
+  assign request_time = {p2_time, view_time};
 
   always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      {wrapped[k], latency[k]} = {1'b0, p1_time} - {1'b0, view_time[k]};
+    for (int k = 0; k < VALUES; k++) begin
+      {wrapped[k], latency[k]} = {1'b0, p1_time} - {1'b0, request_time[k]};
     end
   end
 
-  assign ahead_latency = p1_time - p2_time;
-
-  // PARTIAL RELEASE RESULT
-  // The slot that the insert one ahead may take is left out here and folded in at P3 with that
-  // insert's commit registered, so the late commit selects no latency.
-  logic [SLOTS-1:0]     fold_slot;
-  logic [SLOTS-1:0]     others_mask;
-  logic [3:0]           others_count;
-  logic [TIME_BITS-1:0] others_newest;
-  logic [TIME_BITS-1:0] others_largest;
-  logic                 fallback_fold;
-  logic                 ahead_fold;
-  logic [TIME_BITS-1:0] fallback_fold_latency;
-
-  assign fold_slot = ahead_insert ? p2_slot : '0;
-  assign others_mask = fallback_mask & ~fold_slot;
-  assign fallback_fold = |(fallback_mask & fold_slot);
-  assign ahead_fold = |(ahead_mask & fold_slot);
-
-  always_comb begin
-    fallback_fold_latency = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      fallback_fold_latency = fallback_fold_latency | (latency[k] & {TIME_BITS{p2_slot[k]}});
-    end
-  end
-
-  stage_latency_reduce #(
-    .SLOTS(SLOTS),
+  stage_latency_order #(
+    .VALUES(VALUES),
     .TIME_BITS(TIME_BITS)
-  ) u_reduce (
-    .mask(others_mask),
-    .request_time(view_time),
+  ) u_order (
+    .request_time(request_time),
     .wrapped(wrapped),
-    .latency(latency),
-    .count(others_count),
-    .newest(others_newest),
-    .largest(others_largest)
+    .longer(longer)
   );
 
-  // P2 FLOPS
-  // ahead_took is the one late select: every P2 flop that depends on the outcome of the insert
-  // one ahead takes one of two prepared values with it.
-  logic                 ahead_took;
-  logic                 p2_clk;
-  logic                 p2_evicted;
-  logic [3:0]           p2_others_count;
-  logic [TIME_BITS-1:0] p2_others_newest;
-  logic [TIME_BITS-1:0] p2_others_largest;
-  logic                 p2_keep_others;
-  logic                 p2_fold;
-  logic                 p2_ahead_took;
-  logic [TIME_BITS-1:0] p2_fallback_latency;
-  logic [TIME_BITS-1:0] p2_ahead_latency;
+  // RELEASE MASKS FOR BOTH OUTCOMES
+  // If the insert one ahead commits here, its slot counts from the ninth value, and the other
+  // slots count only when it joined the bucket rather than started it.
+  logic [VALUES-1:0] took_mask;
 
-  assign commit_take = commit && p2_room;
-  assign ahead_took = commit_take && p1_same_p2;
+  assign took_mask = {|(ahead_mask & p2_slot), p2_started ? '0 : (fallback_mask & ~p2_slot)};
+
+  // P2 FLOPS
+  logic                     ahead_possible;
+  logic                     ahead_took;
+  logic                     late_room;
+  logic                     p2_clk;
+  logic                     p2_evicted;
+  logic [SLOTS-1:0]         p2_fallback_mask;
+  logic [VALUES-1:0]        p2_took_mask;
+  logic                     p2_ahead_took;
+  logic [VALUES-1:0][TIME_BITS-1:0] p2_latency;
+  logic [VALUES*VALUES-1:0] p2_longer;
+  logic                     late_started;
+  logic                     late_stale;
+  logic                     late_evicted;
+  logic [SLOTS-1:0]         late_valid_before;
+  logic [SLOTS-1:0]         late_valid_after;
+
+  assign ahead_possible = p1_same_p2 && p2_room;
+
+  stage_late_select #(
+    .WIDTH(4 + 2*SLOTS + 1)
+  ) u_ahead_select (
+    .commit(commit),
+    .possible(ahead_possible),
+    .taken({ahead_room, ahead_started, ahead_stale, ahead_evicted, p2_valid_after, ahead_after, 1'b1}),
+    .otherwise({fallback_room, fallback_started, fallback_stale, fallback_evicted, view_valid,
+                fallback_after, 1'b0}),
+    .result({late_room, late_started, late_stale, late_evicted, late_valid_before, late_valid_after,
+             ahead_took})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,7 +412,7 @@ module table_stage
       p2_room <= 1'b0;
     end else begin
       p2_valid <= p1_valid;
-      p2_room <= p1_valid && (ahead_took ? ahead_room : fallback_room);
+      p2_room <= p1_valid && late_room;
     end
   end
 
@@ -407,22 +430,38 @@ module table_stage
     p2_slot <= p1_slot;
     p2_time <= p1_time;
     p2_stamp <= p1_stamp;
-    p2_started <= ahead_took ? ahead_started : fallback_started;
-    p2_stale <= ahead_took ? ahead_stale : fallback_stale;
-    p2_evicted <= ahead_took ? ahead_evicted : fallback_evicted;
-    p2_valid_before <= ahead_took ? p2_valid_after : view_valid;
-    p2_valid_after <= ahead_took ? ahead_after : fallback_after;
-    p2_others_count <= others_count;
-    p2_others_newest <= others_newest;
-    p2_others_largest <= others_largest;
-    p2_keep_others <= !(ahead_took && p2_started);
-    p2_fold <= ahead_took ? ahead_fold : fallback_fold;
+    p2_started <= late_started;
+    p2_stale <= late_stale;
+    p2_evicted <= late_evicted;
+    p2_valid_before <= late_valid_before;
+    p2_valid_after <= late_valid_after;
+    p2_fallback_mask <= fallback_mask;
+    p2_took_mask <= took_mask;
     p2_ahead_took <= ahead_took;
-    p2_fallback_latency <= fallback_fold_latency;
-    p2_ahead_latency <= ahead_latency;
+    p2_latency <= latency;
+    p2_longer <= longer;
   end
 
   assign room = p2_room;
+
+  // COMMIT OF THIS EVENT
+  logic             own_wrote_time;
+  logic             own_wrote_tag;
+  logic             own_wrote_valid;
+  logic             own_evicted;
+
+  stage_late_select #(
+    .WIDTH(SLOTS + 4)
+  ) u_own_select (
+    .commit(commit),
+    .possible(p2_room),
+    .taken({p2_valid_after, 1'b1, p2_started, 1'b1, p2_stale}),
+    .otherwise({p2_kind ? p2_valid_after : p2_valid_before, 1'b0, 1'b0, p2_valid && p2_kind,
+                p2_kind && p2_evicted}),
+    .result({array_write_valid, own_wrote_time, own_wrote_tag, own_wrote_valid, own_evicted})
+  );
+
+  assign commit_take = own_wrote_time;
 
   // MACRO WRITE
   // An insert writes its own slot's time, and the tag and stamp (with the unused header bits
@@ -444,29 +483,26 @@ module table_stage
   // An insert with room rewrites its row with the old bits when it does not commit, so that commit
   // stays off the row clock enables.
   assign array_write = p2_valid && (p2_kind || p2_room);
-  assign array_write_valid = (p2_kind || commit_take) ? p2_valid_after : p2_valid_before;
 
   // P3 RESULT
-  logic [TIME_BITS-1:0] fold_latency;
-  logic                 others_present;
+  logic [VALUES-1:0]    result_mask;
   logic [3:0]           final_count;
   logic [TIME_BITS-1:0] final_newest;
   logic [TIME_BITS-1:0] final_largest;
 
-  assign fold_latency = p2_ahead_took ? p2_ahead_latency : p2_fallback_latency;
-  assign others_present = p2_keep_others && (p2_others_count != '0);
+  assign result_mask = p2_ahead_took ? p2_took_mask : {1'b0, p2_fallback_mask};
 
-  always_comb begin
-    final_count = (p2_keep_others ? p2_others_count : '0) + 4'(p2_fold);
-    final_newest = others_present ? p2_others_newest : '0;
-    final_largest = others_present ? p2_others_largest : '0;
-    if (p2_fold && (!others_present || fold_latency < p2_others_newest)) begin
-      final_newest = fold_latency;
-    end
-    if (p2_fold && (!others_present || fold_latency > p2_others_largest)) begin
-      final_largest = fold_latency;
-    end
-  end
+  stage_latency_reduce #(
+    .VALUES(VALUES),
+    .TIME_BITS(TIME_BITS)
+  ) u_reduce (
+    .mask(result_mask),
+    .longer(p2_longer),
+    .latency(p2_latency),
+    .count(final_count),
+    .newest(final_newest),
+    .largest(final_largest)
+  );
 
   logic p3_clk;
 
@@ -478,9 +514,9 @@ module table_stage
       p3_wrote_valid <= 1'b0;
     end else begin
       result_valid <= p2_valid;
-      p3_wrote_time <= commit_take;
-      p3_wrote_tag <= commit_take && p2_started;
-      p3_wrote_valid <= p2_valid && (p2_kind || commit_take);
+      p3_wrote_time <= own_wrote_time;
+      p3_wrote_tag <= own_wrote_tag;
+      p3_wrote_valid <= own_wrote_valid;
     end
   end
 
@@ -495,7 +531,7 @@ module table_stage
     result_count <= final_count;
     result_newest <= 24'(final_newest);
     result_largest <= 24'(final_largest);
-    result_evicted <= p2_kind ? p2_evicted : (commit_take && p2_stale);
+    result_evicted <= own_evicted;
     p3_index <= p2_index;
     p3_slot <= p2_slot;
     p3_tag <= p2_tag;
@@ -525,7 +561,6 @@ module table_stage
   );
 
   always_ff @(posedge p4_clk) begin
-    p4_slot <= p3_slot;
     p4_tag <= p3_tag;
     p4_stamp <= p3_stamp;
     p4_time <= p3_time;

@@ -1,0 +1,317 @@
+# HELPERS
+proc scan_port_net {block port_name} {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port_name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_net_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  return $drivers
+}
+
+proc scan_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc scan_is_buffer {inst} {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+proc scan_is_tie {inst} {
+  return [string match TIE* [[$inst getMaster] getName]]
+}
+
+# The net that an input port's loads sit on, behind the port buffer if there is one.
+proc scan_input_net {block port_name} {
+  set net [scan_port_net $block $port_name]
+  set loads [scan_net_loads $net]
+  if {[llength $loads] == 1 && [scan_is_buffer [[lindex $loads 0] getInst]]} {
+    set buffer_output [[lindex $loads 0] getInst]
+    foreach iterm [$buffer_output getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+proc scan_iterm_net {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_move_iterm {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Tie cells left without loads by a reconnection.
+proc scan_remove_idle_ties {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![scan_is_tie $inst]} continue
+    set busy 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"
+          && ([llength [scan_net_loads $net]] || [llength [$net getBTerms]])} {
+        set busy 1
+      }
+    }
+    if {!$busy} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          $iterm disconnect
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# FLOP SWAP
+# Replaces every DFFHQNx<n> by SDFHx<n> of the same flavour and ties its SE to the scan enable.
+# Flops with an asynchronous set or reset (DFFASRHQN) have no scan twin and stay.
+proc scan_swap_flops {scan_enable {exclude {}}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [scan_input_net $block $scan_enable]
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $master_name -> drive flavour]} continue
+    set skip 0
+    foreach pattern $exclude {
+      if {[string match $pattern $name]} { set skip 1 }
+    }
+    if {$skip} continue
+
+    set scan_master [$db findMaster SDFHx${drive}_$flavour]
+    if {$scan_master eq "NULL"} {
+      error "scan: no SDFHx${drive}_$flavour for $name"
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $enable_net
+    if {$status ne "NONE" && $status ne "UNPLACED"} {
+      $scan_flop setOrient $orient
+      $scan_flop setLocation {*}$location
+      $scan_flop setPlacementStatus $status
+    }
+    incr swapped
+  }
+
+  set plain 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]]
+        && ![string match ICG* [$master getName]]} {
+      incr plain
+    }
+  }
+  puts "scan: $swapped flops swapped for scan flops, $plain sequential cells left without scan"
+  return $swapped
+}
+
+# CHAIN STITCH
+proc scan_matches {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_new_buffer {block name master_name x y} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  if {$buffer eq "NULL"} {
+    error "scan: cannot create buffer $name"
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc scan_buffer_pin {buffer direction} {
+  foreach iterm [$buffer getITerms] {
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      return $iterm
+    }
+  }
+  error "scan: [$buffer getName] has no $direction pin"
+}
+
+# The net that feeds a chain's first flop. An input port that drove nothing gets a buffer of
+# its own, as every other port has.
+proc scan_chain_input {block port_name buffer_master} {
+  set net [scan_input_net $block $port_name]
+  if {[llength [scan_net_loads $net]] || ![llength [$net getBTerms]]} {
+    return $net
+  }
+  set box [[$block findBTerm $port_name] getBBox]
+  set buffer [scan_new_buffer $block "${port_name}_buffer" $buffer_master [$box xMin] [$box yMin]]
+  [scan_buffer_pin $buffer in] connect $net
+  set chain_net [odb::dbNet_create $block "${port_name}_chain"]
+  [scan_buffer_pin $buffer out] connect $chain_net
+  return $chain_net
+}
+
+# Drives the scan output port from the chain's last flop, through the port buffer where the flow
+# has put one, else through a new buffer beside the port.
+proc scan_chain_output {block port_name chain_net buffer_master} {
+  set port_net [scan_port_net $block $port_name]
+  set drivers [scan_net_drivers $port_net]
+  if {[llength $drivers] == 1 && [scan_is_buffer [[lindex $drivers 0] getInst]]} {
+    scan_move_iterm [scan_buffer_pin [[lindex $drivers 0] getInst] in] $chain_net
+    return
+  }
+  foreach driver $drivers {
+    $driver disconnect
+  }
+  set box [[$block findBTerm $port_name] getBBox]
+  set buffer [scan_new_buffer $block "${port_name}_buffer" $buffer_master [$box xMin] [$box yMin]]
+  [scan_buffer_pin $buffer in] connect $chain_net
+  [scan_buffer_pin $buffer out] connect $port_net
+}
+
+# SDFHx* has only QN, so every flop of a chain inverts. What leaves scan_out[k] is what entered
+# scan_in[k], inverted once for each flop of the chain, so inverted when the chain is odd in
+# length. The report file gives each chain's length and parity.
+#
+# Splits the placed scan flops into one vertical strip per chain, in the order of the chains'
+# scan_in pins from west to east. Each chain runs north through the west half of its strip and
+# back south through the east half, so that it starts and ends near the south edge.
+proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} {buffer_master BUFx2_ASAP7_75t_R}} {
+  set block [ord::get_db_block]
+  set enable_net [scan_input_net $block $scan_enable]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {![$inst isPlaced]} {
+        error "scan: [$inst getName] is not placed"
+      }
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set chain_count [llength $chains]
+  if {[llength $flops] < 2 * $chain_count} {
+    error "scan: [llength $flops] scan flops for $chain_count chains"
+  }
+
+  set ordered_chains {}
+  foreach chain $chains {
+    set bterm [$block findBTerm "$scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$block findBTerm "$scan_out\[$chain\]"] eq "NULL"} {
+      error "scan: no scan ports for chain $chain"
+    }
+    lappend ordered_chains [list $chain [[$bterm getBBox] xMin]]
+  }
+  set ordered_chains [lsort -integer -index 1 $ordered_chains]
+
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+  set report [open $report_file w]
+  puts $report "chain\tflops\tinverted\tfirst\tlast"
+  set start 0
+  set index 0
+  foreach entry $ordered_chains {
+    set chain [lindex $entry 0]
+    incr index
+    set end [expr {$total * $index / $chain_count}]
+    set strip [lrange $flops $start [expr {$end - 1}]]
+    set start $end
+
+    set half [expr {[llength $strip] / 2}]
+    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set order [lmap flop [concat $north $south] {lindex $flop 0}]
+
+    # A chain must not end on a synchronizer's first stage.
+    if {[scan_matches [lindex $order end] $not_last]} {
+      for {set keep [expr {[llength $order] - 2}]} {$keep >= 0} {incr keep -1} {
+        if {![scan_matches [lindex $order $keep] $not_last]} break
+      }
+      if {$keep < 0} {
+        error "scan: chain $chain has no flop that may end it"
+      }
+      set flop [lindex $order $keep]
+      set order [lreplace $order $keep $keep]
+      lappend order $flop
+    }
+
+    set previous [scan_chain_input $block "$scan_in\[$chain\]" $buffer_master]
+    foreach flop $order {
+      scan_move_iterm [$flop findITerm SI] $previous
+      scan_move_iterm [$flop findITerm SE] $enable_net
+      set previous [scan_iterm_net $block [$flop findITerm QN]]
+    }
+    scan_chain_output $block "$scan_out\[$chain\]" $previous $buffer_master
+
+    set inverted [expr {[llength $order] % 2 ? "yes" : "no"}]
+    puts $report "$chain\t[llength $order]\t$inverted\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
+    puts "scan: chain $chain has [llength $order] flops, shift data out inverted: $inverted"
+  }
+  close $report
+
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set se [$inst findITerm SE]
+      if {[$se getNet] ne $enable_net} {
+        scan_move_iterm $se $enable_net
+      }
+      incr gates
+    }
+  }
+  set ties [scan_remove_idle_ties $block]
+  puts "scan: $gates clock gates on $scan_enable, $ties idle tie cells removed"
+}
