@@ -1,4 +1,4 @@
-// Slot valid bits of the 128 buckets of one stage, one gated row per bucket.
+// Slot valid bits of the 128 buckets of one stage, gated in groups of sixteen rows.
 module stage_valid_array
   import latency_monitor_pkg::*;
 #(
@@ -21,23 +21,38 @@ module stage_valid_array
   // Every row clocks during reset and takes the shared bus, which carries zeros then.
   assign row_data = rst_n ? write_valid : '0;
 
-  // ROWS
-  for (genvar row = 0; row < BUCKETS; row++) begin : g_row
-    logic             row_clk;
-    logic [SLOTS-1:0] row_valid;
+  // ROW GROUPS
+  // One gate serves sixteen rows, and each row takes the bus only on its own write. A gate for
+  // every row put 133 gates under the tree and tripled its insertion delay.
+  localparam int GROUP_ROWS = 16;
+  localparam int GROUPS = BUCKETS / GROUP_ROWS;
+  localparam int GROUP_BITS = INDEX_BITS - $clog2(GROUP_ROWS);
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic group_clk;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(!rst_n || (write_enable && (write_index == INDEX_BITS'(row)))),
+      .enable(!rst_n || (write_enable && (write_index[INDEX_BITS-1 -: GROUP_BITS] == GROUP_BITS'(group)))),
       .test_enable(test_enable),
-      .gated_clk(row_clk)
+      .gated_clk(group_clk)
     );
 
-    always_ff @(posedge row_clk) begin
-      row_valid <= row_data;
-    end
+    for (genvar member = 0; member < GROUP_ROWS; member++) begin : g_row
+      localparam int ROW = group * GROUP_ROWS + member;
+      logic             row_take;
+      logic [SLOTS-1:0] row_valid;
 
-    assign slot_valid[row] = row_valid;
+      assign row_take = !rst_n || (write_enable && (write_index == INDEX_BITS'(ROW)));
+
+      always_ff @(posedge group_clk) begin
+        if (row_take) begin
+          row_valid <= row_data;
+        end
+      end
+
+      assign slot_valid[ROW] = row_valid;
+    end
   end
 
   // READ
