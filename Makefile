@@ -35,7 +35,7 @@ lint:
 
 # SIGN-OFF CHECKS OF THE SOURCES
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-early-stage ci-early-top check-floorplan-selftest
+CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest
 
 ci-bench-top:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top
@@ -47,9 +47,9 @@ ci-early-stage: table_stage-place
 	signoff run signoff/table_stage.toml -j $(THREADS) --early $(STAGE_PLACED_ODB) --out $(SIGNOFF_OUT)/early-stage
 
 ci-early-top: latency_monitor-synth
-	signoff run signoff/latency_monitor.toml -j $(THREADS) --early $(TOP_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early-top
+	signoff run signoff/latency_monitor.toml -j $(THREADS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early-top
 
-CI_TOP_CHECKS ?= lock,design,bench
+CI_TOP_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	@pass=0; fail=0; failed=""; \
@@ -60,3 +60,21 @@ ci:
 	[ -z "$$failed" ] || echo "failed steps:$$failed"; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# OWN CHECKS
+.PHONY: fourstate fourstate-selftest
+
+fourstate:
+	tests/fourstate/run.sh $(BUILD)/fourstate
+
+# The check must fail on a copy whose configuration gates stay shut during reset.
+fourstate-selftest:
+	rm -rf $(BUILD)/fourstate-fault
+	mkdir -p $(BUILD)/fourstate-fault
+	cp -r rtl macros designs $(BUILD)/fourstate-fault/
+	patch -s -d $(BUILD)/fourstate-fault -p1 <tests/faults/gate_without_reset.patch
+	if tests/fourstate/run.sh $(BUILD)/fourstate-fault/out $(abspath $(BUILD)/fourstate-fault) >$(BUILD)/fourstate-fault/run.log 2>&1; then \
+	    echo "fourstate passed a design with shut gates during reset"; exit 1; fi
+	grep 'FOURSTATE FAIL' $(BUILD)/fourstate-fault/run.log | head -3
+	! grep -q 'FOURSTATE FAIL: \(elaboration\|compile\)' $(BUILD)/fourstate-fault/run.log
+	echo "fourstate failed on the faulty copy, as it must"

@@ -6,9 +6,9 @@ design = "designs/latency_monitor.json"
 revision = "base"
 
 [files]
-synth = "build/latency_monitor/$revision/results/asap7/latency_monitor/$revision/1_synth.v"
-odb = "build/latency_monitor/$revision/results/asap7/latency_monitor/$revision/6_final.odb"
-gds = "build/latency_monitor/$revision/results/asap7/latency_monitor/$revision/6_final.gds"
+synth = "build/latency_monitor/results/asap7/latency_monitor/$revision/1_2_yosys.v"
+odb = "build/latency_monitor/results/asap7/latency_monitor/$revision/6_final.odb"
+gds = "build/latency_monitor/results/asap7/latency_monitor/$revision/6_final.gds"
 
 [[mode]]
 name = "func"

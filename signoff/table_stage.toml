@@ -2,7 +2,7 @@ include = "signoff/table_stage.limits.toml"
 design = "designs/table_stage.json"
 
 [files]
-synth = "build/table_stage/results/asap7/table_stage/base/1_synth.v"
+synth = "build/table_stage/results/asap7/table_stage/base/1_2_yosys.v"
 odb = "build/table_stage/results/asap7/table_stage/base/6_final.odb"
 gds = "build/table_stage/results/asap7/table_stage/base/6_final.gds"
 

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/fourstate}
 rtl_dir=${2:-$root}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 files=$(cd "$rtl_dir" && python3 -c 'import json; print(" ".join(json.load(open("designs/latency_monitor.json"))["files"]))')
 libs="$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
