@@ -78,3 +78,21 @@ fourstate-selftest:
 	grep 'FOURSTATE FAIL' $(BUILD)/fourstate-fault/run.log | head -3
 	! grep -q 'FOURSTATE FAIL: \(elaboration\|compile\)' $(BUILD)/fourstate-fault/run.log
 	echo "fourstate failed on the faulty copy, as it must"
+
+# Scan shift through every chain of the partition, on its latest database (SCAN_STAGE_ODB).
+SCAN_STAGE_ODB ?= $(TABLE_STAGE_RESULTS)/6_final.odb
+SCAN_STAGE_REPORT := $(TABLE_STAGE_WORK)/reports/asap7/table_stage/base/scan_chains.txt
+.PHONY: scan-stage scan-selftest
+
+scan-stage:
+	python3 scripts/scan_shift_sim.py --top table_stage --odb $(SCAN_STAGE_ODB) \
+	    --report $(SCAN_STAGE_REPORT) --out $(BUILD)/scan/table_stage
+
+# The check must fail when one chain is one flop longer than the layout's.
+scan-selftest:
+	mkdir -p $(BUILD)/scan
+	awk 'BEGIN { OFS = "\t" } NR == 2 { $$2 = $$2 + 1 } { print }' $(SCAN_STAGE_REPORT) >$(BUILD)/scan/wrong_length.txt
+	if python3 scripts/scan_shift_sim.py --top table_stage --odb $(SCAN_STAGE_ODB) \
+	    --report $(BUILD)/scan/wrong_length.txt --out $(BUILD)/scan/selftest >$(BUILD)/scan/selftest.log 2>&1; then \
+	    echo "scan check passed a wrong chain length"; exit 1; fi
+	grep 'SCAN FAIL: [0-9]' $(BUILD)/scan/selftest.log

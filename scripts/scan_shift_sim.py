@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+"""Shift a random pattern through every scan chain of a routed netlist and check what leaves it.
+
+Each chain's length and inversion come from the stitch reports. With scan_en held at 1 the bit
+applied before edge t must leave scan_out just before edge t + length, inverted when the chain
+is odd in length. The simulation is Icarus on the kit's cell models and the macro model.
+"""
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+CELL_MODELS = sorted((FLOW_HOME / "platforms/asap7/verilog/stdcell").glob("asap7sc7p5t_*_TT_*.v"))
+MACRO_MODEL = ROOT / "macros/fakeregfile_128x64.sv"
+
+
+def fail(message):
+    print(f"SCAN FAIL: {message}")
+    sys.exit(1)
+
+
+def read_report(path):
+    chains = []
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t")[:3] != ["chain", "flops", "inverted"]:
+        fail(f"{path}: not a scan chain report")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) < 3 or fields[2] not in ("yes", "no"):
+            fail(f"{path}: cannot read line '{line}'")
+        chains.append((int(fields[0]), int(fields[1]), fields[2] == "yes"))
+    if not chains:
+        fail(f"{path}: no chains")
+    return chains
+
+
+def write_netlist(odb, netlist):
+    script = netlist.with_suffix(".tcl")
+    script.write_text(
+        f"read_db {odb}\n"
+        f"write_verilog -remove_cells {{TAPCELL* FILLER* DECAP*}} {netlist}\n")
+    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not netlist.exists():
+        fail(f"openroad could not write the netlist of {odb}:\n{result.stdout}{result.stderr}")
+
+
+def write_bench(path, top, chains, cycles, seed):
+    width = len(chains)
+    longest = max(length for _, length, _ in chains)
+    generator = random.Random(seed)
+    pattern = [[generator.randint(0, 1) for _ in range(cycles)] for _ in range(width)]
+    lines = [
+        "`timescale 1ns/1ps",
+        "module scan_shift_tb;",
+        "  reg clk = 1'b0;",
+        "  reg scan_en = 1'b1;",
+        f"  reg [{width - 1}:0] scan_in = 0;",
+        f"  wire [{width - 1}:0] scan_out;",
+        f"  reg [{cycles - 1}:0] pattern [0:{width - 1}];",
+        "  integer cycle;",
+        "  integer chain;",
+        "  integer errors = 0;",
+        "  integer checked = 0;",
+        f"  {top} dut (.clk(clk), .rst_n(1'b1), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out));",
+        "  always #2 clk = ~clk;",
+        "  initial begin",
+    ]
+    for chain in range(width):
+        bits = "".join(str(bit) for bit in reversed(pattern[chain]))
+        lines.append(f"    pattern[{chain}] = {cycles}'b{bits};")
+    lines += [
+        f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
+        "      #1;",
+        f"      for (chain = 0; chain < {width}; chain = chain + 1) scan_in[chain] = pattern[chain][cycle];",
+        "      @(posedge clk);",
+        "      #0.5;",
+    ]
+    for chain, length, inverted in chains:
+        lines += [
+            f"      if (cycle >= {length}) begin",
+            "        checked = checked + 1;",
+            f"        if (scan_out[{chain}] !== (pattern[{chain}][cycle - {length - 1}] ^ 1'b{int(inverted)})) begin",
+            "          errors = errors + 1;",
+            f"          if (errors < 10) $display(\"chain {chain} cycle %0d: scan_out %b\", cycle, scan_out[{chain}]);",
+            "        end",
+            "      end",
+        ]
+    lines += [
+        "    end",
+        f"    if (errors == 0 && checked == {sum(cycles - length for _, length, _ in chains)})",
+        f"      $display(\"SCAN PASS: {width} chains, %0d bits checked, longest chain {longest}\", checked);",
+        "    else",
+        "      $display(\"SCAN FAIL: %0d of %0d bits wrong\", errors, checked);",
+        "    $finish;",
+        "  end",
+        "endmodule",
+    ]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--odb", required=True, help="database of the level under test")
+    parser.add_argument("--report", required=True, help="stitch report of the level")
+    parser.add_argument("--block-odb", help="database of the partition, for a top")
+    parser.add_argument("--block-report", help="stitch report of the partition, for a top")
+    parser.add_argument("--blocks", type=int, default=0, help="partition copies, four chains each")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    netlists = [out / f"{args.top}.v"]
+    write_netlist(Path(args.odb).resolve(), netlists[0])
+
+    chains = read_report(args.report)
+    if args.blocks:
+        if not (args.block_odb and args.block_report):
+            fail("a top needs the partition's database and report")
+        netlists.append(out / "block.v")
+        write_netlist(Path(args.block_odb).resolve(), netlists[1])
+        block = read_report(args.block_report)
+        if len(block) != 4:
+            fail(f"the partition has {len(block)} chains, not 4")
+        inner = [(copy * 4 + chain, length, inverted)
+                 for copy in range(args.blocks) for chain, length, inverted in block]
+        chains = inner + [(chain + 4 * args.blocks, length, inverted) for chain, length, inverted in chains]
+
+    longest = max(length for _, length, _ in chains)
+    bench = out / "scan_shift_tb.v"
+    write_bench(bench, args.top, chains, 2 * longest + 50, args.seed)
+
+    # The kit ships models of its RVT cells only; LVT and SLVT cells share their function.
+    models = []
+    for flavour in ("R", "L", "SL"):
+        for model in CELL_MODELS:
+            copy = out / f"{model.stem}_{flavour}.v"
+            copy.write_text(model.read_text().replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}"))
+            models.append(copy)
+
+    image = out / "scan_shift.vvp"
+    compile_run = subprocess.run(
+        ["iverilog", "-g2012", "-o", str(image), "-s", "scan_shift_tb", str(bench), str(MACRO_MODEL)]
+        + [str(netlist) for netlist in netlists] + [str(model) for model in models],
+        capture_output=True, text=True)
+    if compile_run.returncode != 0:
+        fail(f"iverilog:\n{compile_run.stderr[-3000:]}")
+    sim = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=1200)
+    (out / "sim.log").write_text(sim.stdout + sim.stderr)
+    print(sim.stdout.strip()[-2000:])
+    if sim.returncode != 0 or "SCAN PASS" not in sim.stdout:
+        fail(f"see {out / 'sim.log'}")
+
+
+if __name__ == "__main__":
+    main()
