@@ -79,7 +79,8 @@ flip-flops (1,024 a stage). A write uses the macro's bit mask, so an insert writ
 timestamp, and the tag and age stamp only when it starts the bucket.
 
 ``SLOTS`` selects the bucket size. With 4 slots a bucket is 128 bits in two macros: a 35-bit tag
-(22-bit base), a 13-bit age stamp (``timestamp[28:16]``) and four 20-bit timestamps; the latency
+(22-bit base) in bits 34:0, a 13-bit age stamp (``timestamp[28:16]``) in bits 47:35 and four
+20-bit timestamps from bit 48 up; ``probe_slot`` keeps 3 bits, of which bits 1:0 are used; the latency
 range is 2^20 ticks and the age limit is capped at 14. The stage then has two macros. The plan
 and every run use 8.
 
@@ -168,7 +169,8 @@ Table stage
 Each stage reads the bucket at its index at edge 6 (P0), registers the read data at edge 7 (P1),
 computes at P2 and commits at P3.
 
-In P2 the stage takes the bucket, compares the probe's tag and computes:
+``cfg_enable`` and ``cfg_age_limit`` are registered with each probe at P0. In P2 the stage takes
+the bucket, compares the probe's tag and computes:
 
 * for an insert, ``room``: the stage is enabled and the bucket is empty, or holds the probe's tag
   with the slot free, or is stale (same flow slot and base with another epoch, or age over the
@@ -188,18 +190,30 @@ Bucket bypass
 
 Consecutive PSNs of one flow share a bucket, so back-to-back events hit one row in every stage.
 Event e is read at edge 6 and written at edge 9. Events e+1 and e+2 read before the write, and
-e+3 reads at the same edge, where the macro's order is free. In P2, the bucket is therefore taken
+e+3 reads at the same edge, where the macro's order is free. In P2 the bucket is therefore taken
 from the write registers of the three events ahead, which are in P3, P4 and P5, by index compare,
-newest first, and from the read data otherwise. The write registers carry the whole row as the
-event left it (tag, age stamp, timestamps and valid bits), so a bucket started by a reclaim carries
-its new age stamp. A write register counts only if its event committed in this stage (for an
-insert) or released (for a release).
+newest first, and from the read data otherwise.
 
-Whether e committed is known only late in e's P3, which is e+1's P2. So e+1's P2 computes its
-one-bit results (tag match, room) for both outcomes and ``commit`` selects them late. For a
-release, e+1 reduces over the seven other slots in P2, and the slot that e wrote is folded into the
-count and the two latencies in e+1's P3, with e's commit registered. This keeps the 53-bit result
-select off the late ``commit`` path.
+A write register holds only what its event changed: the slot's timestamp, and the tag and age
+stamp when the event started the bucket (empty or stale), so a bucket started by a reclaim
+carries its new age stamp. The bypass is made field by field, newest first. A write register
+counts only if its event committed in this stage. The slot valid bits are read into the P1 flops,
+so only the events one and two ahead are bypassed for them; a release counts as a write of the
+valid bits. The index compares are made in P1 and registered.
+
+Each candidate header (the read data and the three events ahead) is compared with the probe in
+parallel, and only one-bit results are selected. Whether e committed is known only late in e's
+P3, which is e+1's P2. So e+1's P2 computes its one-bit results (tag match, room) for both outcomes
+and ``commit`` selects them late. Every late select is kept as its own small module, so that
+``commit`` is the last gate before the flops. For a release, P2 registers nine latencies (the
+ninth is the insert one ahead, if it commits), the pairwise order of the request times and the
+borrows, and P3 picks the mask with that insert's registered commit and selects the smallest and
+largest. This keeps the 53-bit result select off the late ``commit`` path.
+
+An insert with room that does not commit writes its unchanged valid bits back, which keeps
+``commit`` off the clock-gate enables. An over-age bucket that holds the probe's own tag is
+reclaimed and counts an eviction. A release match and staleness need at least one valid bit.
+Insert results carry a count and latencies of 0, and so does a release that frees nothing.
 
 Insert priority and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Count, smallest and largest of the masked latencies of one bucket from their pairwise order.
+// Count, smallest and largest of the masked latencies of one bucket from the order of their times.
 module stage_latency_reduce #(
   parameter int VALUES = 9,
   parameter int TIME_BITS = 24
@@ -6,16 +6,32 @@ module stage_latency_reduce #(
   input  logic [VALUES-1:0]                mask,
   // lint_off: the diagonal of the order matrix is never read
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [VALUES*VALUES-1:0]         longer,
+  input  logic [VALUES*VALUES-1:0]         earlier,       // bit i*VALUES+j: request time i below j
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [VALUES-1:0]                wrapped,       // request time above the probe's
   input  logic [VALUES-1:0][TIME_BITS-1:0] latency,
   output logic [3:0]                       count,
   output logic [TIME_BITS-1:0]             newest,
   output logic [TIME_BITS-1:0]             largest
 );
 
-  logic [VALUES-1:0] shortest;
-  logic [VALUES-1:0] longest;
+  logic [VALUES*VALUES-1:0] longer;    // bit i*VALUES+j: latency i above latency j
+  logic [VALUES-1:0]        shortest;
+  logic [VALUES-1:0]        longest;
+
+  // PAIRWISE ORDER
+  // Latencies are ordered by {wrapped, ~request_time}, so the time order from the cycle before
+  // and the borrows of the subtractions give the latency order without another compare.
+  always_comb begin
+    longer = '0;
+    for (int i = 0; i < VALUES; i++) begin
+      for (int j = 0; j < VALUES; j++) begin
+        if (j != i) begin
+          longer[i*VALUES+j] = (wrapped[i] != wrapped[j]) ? wrapped[i] : earlier[i*VALUES+j];
+        end
+      end
+    end
+  end
 
   // WINNERS
   // Equal latencies may select several values at once, which the OR below tolerates.

@@ -117,7 +117,7 @@ module table_stage
     .write_valid(array_write_valid)
   );
 
-  // P2 STATE OF THE EVENTS AHEAD
+  // WRITE REGISTERS OF THE EVENTS AHEAD
   logic                  p2_valid;
   logic                  p2_room;
   logic                  p2_kind;
@@ -132,15 +132,12 @@ module table_stage
 
   logic                  p3_wrote_time;
   logic                  p3_wrote_tag;
-  logic                  p3_wrote_valid;
   logic [SLOTS-1:0]      p3_slot;
   logic [TAG_BITS-1:0]   p3_tag;
   logic [STAMP_BITS-1:0] p3_stamp;
   logic [TIME_BITS-1:0]  p3_time;
   logic [SLOTS-1:0]      p3_valid_after;
 
-  logic                  p4_wrote_time;
-  logic                  p4_wrote_tag;
   logic [TAG_BITS-1:0]   p4_tag;
   logic [STAMP_BITS-1:0] p4_stamp;
   logic [TIME_BITS-1:0]  p4_time;
@@ -165,11 +162,37 @@ module table_stage
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SLOTS-1:0]      p1_slot_valid;
   logic                  p1_same_p2;         // same bucket as the event one ahead
-  logic                  p1_same_p3;
-  logic                  p1_same_p4;
-  logic [SLOTS-1:0]      p1_time_p3;         // per slot, to keep the bypass selects' fanout low
+  logic                  p1_header_p3;       // bypass selects of the write registers
+  logic                  p1_header_p4;
+  logic [SLOTS-1:0]      p1_time_p3;
   logic [SLOTS-1:0]      p1_time_p4;
+  logic                  p1_valid_p2;
+  logic                  p1_valid_p3;
   logic [INDEX_BITS-1:0] p3_index;
+
+  // BYPASS SELECTS
+  // The selects of the write registers are registered with the read data. The event two ahead
+  // commits in this cycle, so its selects take commit late.
+  logic             same_one_ahead;
+  logic             same_two_ahead;
+  logic             same_three_ahead;
+  logic             bypass_header;
+  logic [SLOTS-1:0] bypass_time;
+  logic             bypass_valid;
+
+  assign same_one_ahead = p0_index == p1_index;
+  assign same_two_ahead = p0_index == p2_index;
+  assign same_three_ahead = p0_index == p3_index;
+
+  stage_late_select #(
+    .WIDTH(SLOTS + 2)
+  ) u_bypass_select (
+    .commit(commit),
+    .possible(p2_room),
+    .taken({same_two_ahead && p2_started, same_two_ahead ? p2_slot : '0, same_two_ahead}),
+    .otherwise({1'b0, {SLOTS{1'b0}}, same_two_ahead && p2_valid && p2_kind}),
+    .result({bypass_header, bypass_time, bypass_valid})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,11 +221,13 @@ module table_stage
     p1_window_all <= 32'(p0_age_limit) >= (1 << STAMP_BITS) - 1;
     p1_row <= read_row;
     p1_slot_valid <= array_valid;
-    p1_same_p2 <= p0_index == p1_index;
-    p1_same_p3 <= p0_index == p2_index;
-    p1_same_p4 <= p0_index == p3_index;
-    p1_time_p3 <= (p0_index == p2_index) ? p2_slot : '0;
-    p1_time_p4 <= (p0_index == p3_index) ? p3_slot : '0;
+    p1_same_p2 <= same_one_ahead;
+    p1_header_p3 <= bypass_header;
+    p1_header_p4 <= same_three_ahead && p3_wrote_tag;
+    p1_time_p3 <= bypass_time;
+    p1_time_p4 <= (same_three_ahead && p3_wrote_time) ? p3_slot : '0;
+    p1_valid_p2 <= same_one_ahead && p1_valid && p1_kind;
+    p1_valid_p3 <= bypass_valid;
     for (int k = 0; k < SLOTS; k++) begin
       p1_slot[k] <= p0_slot == SLOT_BITS'(k);
       p1_range[k] <= SLOT_BITS'(k) <= p0_slot;
@@ -252,30 +277,30 @@ module table_stage
   always_comb begin
     {view_same_tag, view_other_epoch, view_over_age} =
         {header_same_tag[0], header_other_epoch[0], header_over_age[0]};
-    if (p1_same_p4 && p4_wrote_tag) begin
+    if (p1_header_p4) begin
       {view_same_tag, view_other_epoch, view_over_age} =
           {header_same_tag[2], header_other_epoch[2], header_over_age[2]};
     end
-    if (p1_same_p3 && p3_wrote_tag) begin
+    if (p1_header_p3) begin
       {view_same_tag, view_other_epoch, view_over_age} =
           {header_same_tag[1], header_other_epoch[1], header_over_age[1]};
     end
 
     for (int k = 0; k < SLOTS; k++) begin
       view_time[k] = row_time[k];
-      if (p1_time_p4[k] && p4_wrote_time) begin
+      if (p1_time_p4[k]) begin
         view_time[k] = p4_time;
       end
-      if (p1_time_p3[k] && p3_wrote_time) begin
+      if (p1_time_p3[k]) begin
         view_time[k] = p3_time;
       end
     end
 
     view_valid = p1_slot_valid;
-    if (p1_same_p3 && p3_wrote_valid) begin
+    if (p1_valid_p3) begin
       view_valid = p3_valid_after;
     end
-    if (p1_same_p2 && p2_valid && p2_kind) begin
+    if (p1_valid_p2) begin
       view_valid = p2_valid_after;
     end
   end
@@ -349,7 +374,7 @@ module table_stage
   logic [VALUES-1:0][TIME_BITS-1:0] request_time;
   logic [VALUES-1:0][TIME_BITS-1:0] latency;
   logic [VALUES-1:0]                wrapped;
-  logic [VALUES*VALUES-1:0]         longer;
+  logic [VALUES*VALUES-1:0]         earlier;
 
   assign request_time = {p2_time, view_time};
 
@@ -364,8 +389,7 @@ module table_stage
     .TIME_BITS(TIME_BITS)
   ) u_order (
     .request_time(request_time),
-    .wrapped(wrapped),
-    .longer(longer)
+    .earlier(earlier)
   );
 
   // RELEASE MASKS FOR BOTH OUTCOMES
@@ -385,7 +409,8 @@ module table_stage
   logic [VALUES-1:0]        p2_took_mask;
   logic                     p2_ahead_took;
   logic [VALUES-1:0][TIME_BITS-1:0] p2_latency;
-  logic [VALUES*VALUES-1:0] p2_longer;
+  logic [VALUES*VALUES-1:0] p2_earlier;
+  logic [VALUES-1:0]        p2_wrapped;
   logic                     late_started;
   logic                     late_stale;
   logic                     late_evicted;
@@ -439,7 +464,8 @@ module table_stage
     p2_took_mask <= took_mask;
     p2_ahead_took <= ahead_took;
     p2_latency <= latency;
-    p2_longer <= longer;
+    p2_earlier <= earlier;
+    p2_wrapped <= wrapped;
   end
 
   assign room = p2_room;
@@ -447,18 +473,16 @@ module table_stage
   // COMMIT OF THIS EVENT
   logic             own_wrote_time;
   logic             own_wrote_tag;
-  logic             own_wrote_valid;
   logic             own_evicted;
 
   stage_late_select #(
-    .WIDTH(SLOTS + 4)
+    .WIDTH(SLOTS + 3)
   ) u_own_select (
     .commit(commit),
     .possible(p2_room),
-    .taken({p2_valid_after, 1'b1, p2_started, 1'b1, p2_stale}),
-    .otherwise({p2_kind ? p2_valid_after : p2_valid_before, 1'b0, 1'b0, p2_valid && p2_kind,
-                p2_kind && p2_evicted}),
-    .result({array_write_valid, own_wrote_time, own_wrote_tag, own_wrote_valid, own_evicted})
+    .taken({p2_valid_after, 1'b1, p2_started, p2_stale}),
+    .otherwise({p2_kind ? p2_valid_after : p2_valid_before, 1'b0, 1'b0, p2_kind && p2_evicted}),
+    .result({array_write_valid, own_wrote_time, own_wrote_tag, own_evicted})
   );
 
   assign commit_take = own_wrote_time;
@@ -497,7 +521,8 @@ module table_stage
     .TIME_BITS(TIME_BITS)
   ) u_reduce (
     .mask(result_mask),
-    .longer(p2_longer),
+    .earlier(p2_earlier),
+    .wrapped(p2_wrapped),
     .latency(p2_latency),
     .count(final_count),
     .newest(final_newest),
@@ -511,12 +536,10 @@ module table_stage
       result_valid <= 1'b0;
       p3_wrote_time <= 1'b0;
       p3_wrote_tag <= 1'b0;
-      p3_wrote_valid <= 1'b0;
     end else begin
       result_valid <= p2_valid;
       p3_wrote_time <= own_wrote_time;
       p3_wrote_tag <= own_wrote_tag;
-      p3_wrote_valid <= own_wrote_valid;
     end
   end
 
@@ -542,16 +565,6 @@ module table_stage
 
   // P4 WRITE REGISTER
   logic p4_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p4_wrote_time <= 1'b0;
-      p4_wrote_tag <= 1'b0;
-    end else begin
-      p4_wrote_time <= p3_wrote_time;
-      p4_wrote_tag <= p3_wrote_tag;
-    end
-  end
 
   clock_gate u_p4_gate (
     .clk(clk),
