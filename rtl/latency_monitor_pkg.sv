@@ -1,4 +1,6 @@
 // Shared encodings and sizes of the RDMA completion-latency monitor.
+// Every unit imports the whole package and uses only part of it.
+/* verilator lint_off UNUSEDPARAM */
 package latency_monitor_pkg;
 
   // EVENT FIELDS
@@ -93,3 +95,4 @@ package latency_monitor_pkg;
   endfunction
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
