@@ -35,7 +35,7 @@ lint:
 
 # SIGN-OFF CHECKS OF THE SOURCES
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest
+CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest
 
 ci-bench-top:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top

@@ -40,6 +40,7 @@
       "rtl/probe_issue.sv",
       "rtl/insert_priority.sv",
       "rtl/collector.sv",
+      "rtl/ready_select.sv",
       "rtl/sample_fifo.sv",
       "rtl/latency_monitor.sv",
       "model/latency_monitor_model.sv",

@@ -5,9 +5,7 @@ The top ``latency_monitor`` is a rectangle of about 2.5:1 that holds four harden
 ``table_stage`` in a row along its south edge and its own logic in the strip above them. Revision
 ``north`` has the same width and is 8% lower, so that a parser stage of the neighbouring pipeline
 can use the strip along its north edge. Both revisions have the same partitions at the same places
-and the same west, south and east pins. These notes give what chip integration needs: the outline,
-the pins, the clock and reset hookup, the reference of the port budgets, the power feed and the
-views that are handed off.
+and the same west, south and east pins.
 
 Outline
 -------
@@ -22,16 +20,18 @@ The outline follows from the size of the partition's abstract, width *w* and hei
 * the ``north`` height is 0.92 times the ``base`` height, which leaves a strip of 40 um above the
   partitions.
 
-Widths are rounded up to 0.216 um and heights to 0.54 um (two rows). With the partition of the
-first synthesis estimate, 80.064 x 88.02 um, that gives:
+Widths are rounded up to 0.216 um and heights to 0.54 um (two rows). With the placed partition's
+abstract, 72.998 x 80.082 um, that gives:
 
 ============================  ===============================  ===============================
 item                          ``base``                         ``north``
 ============================  ===============================  ===============================
-die                           360.504 x 144.72 um              360.504 x 133.38 um
-partition origins (y = 5 um)  x = 5.040, 95.136, 185.232,      the same
-                              275.328 um
-strip above the partitions    51.70 um                         40.36 um
+die                           332.208 x 136.08 um              332.208 x 125.28 um
+partition origins (y = 5 um)  x = 5.04, 88.08, 171.12,         the same
+                              254.16 um
+channels and margins          10.042 um channels, 5.04 um      the same
+                              west and 5.05 um east margins
+strip above the partitions    51.00 um                         40.20 um
 ============================  ===============================  ===============================
 
 The numbers are recomputed by the flow from the partition's abstract, so they move with it.
@@ -69,7 +69,7 @@ pins                                                        edge   position
 The north pins keep their order and x positions in ``north`` and move down with the edge. The
 west and east pins lie between the partitions' top edge and the ``north`` outline, so both
 revisions have them at the same coordinates. The flow's revision comparison checks this on the
-placed and routed databases.
+databases of both revisions.
 
 Clock and reset
 ---------------

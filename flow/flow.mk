@@ -42,8 +42,8 @@ TABLE_STAGE_SYNTH_INPUTS = $(TABLE_STAGE_RTL) $(TABLE_STAGE_CONFIG) \
 TABLE_STAGE_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,table_stage/pins.tcl \
   table_stage/scan_swap.tcl table_stage/macros.tcl table_stage/pdn.tcl common/scan.tcl)
 TABLE_STAGE_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,scan_stitch.tcl place_repair.tcl supply.tcl)
-TABLE_STAGE_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,pre_cts.tcl post_cts.tcl)
-TABLE_STAGE_ROUTE_INPUTS = $(PROJECT_ROOT)/flow/table_stage/clock_wires.tcl
+TABLE_STAGE_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,clock_tree.mk pre_cts.tcl post_cts.tcl)
+TABLE_STAGE_ROUTE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,routing.mk clock_wires.tcl)
 
 TABLE_STAGE_SYNTH_HASH = $(call content_hash,$(TABLE_STAGE_SYNTH_INPUTS),$(ASAP7_DONT_USE) $(ASAP7_LAYOUT_DONT_USE) $(FLOW_HOME))
 TABLE_STAGE_FLOORPLAN_HASH = $(call content_hash,$(TABLE_STAGE_FLOORPLAN_INPUTS),$(TABLE_STAGE_SYNTH_HASH))
@@ -129,6 +129,26 @@ check-floorplan-selftest:
 	    echo "check_floorplan failed $$config, but not on $$expect (see $$log)"; exit 1; \
 	  fi; \
 	  echo "check_floorplan failed $$config on $$expect, as it must"; \
+	done
+
+# HAND-OFF VIEWS
+# LEF abstract and one Liberty view a corner, each corner in a session of its own, from the
+# routed partition when it exists, else from the one after the clock tree.
+TABLE_STAGE_VIEW_FOLDER := $(TABLE_STAGE_WORK)/views
+TABLE_STAGE_VIEW_SOURCE ?= $(firstword $(wildcard $(TABLE_STAGE_RESULTS)/6_final.odb) $(TABLE_STAGE_RESULTS)/4_cts.odb)
+table_stage_libs = $(filter %.lib %.lib.gz,$(shell $(call table_stage_orfs,$(ASAP7_LAYOUT_DONT_USE)) --eval 'print-libs: ; @echo $$($(1)_LIB_FILES)' print-libs))
+
+.PHONY: table_stage-views
+table_stage-views:
+	$(call need_files,$(TABLE_STAGE_VIEW_SOURCE) $(PROJECT_ROOT)/constraints/table_stage.sdc)
+	mkdir -p $(TABLE_STAGE_VIEW_FOLDER)
+	for corner in slow fast; do \
+	  libs="$$(if [ $$corner = slow ]; then echo '$(call table_stage_libs,SLOW)'; else echo '$(call table_stage_libs,FAST)'; fi)"; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_SOURCE=$(TABLE_STAGE_VIEW_SOURCE) VIEW_FOLDER=$(TABLE_STAGE_VIEW_FOLDER) \
+	  TABLE_STAGE_SDC=$(PROJECT_ROOT)/constraints/table_stage.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(TABLE_STAGE_VIEW_FOLDER)/$$corner.log \
+	    $(PROJECT_ROOT)/flow/table_stage/views.tcl >/dev/null || exit 1; \
+	  grep '^views:' $(TABLE_STAGE_VIEW_FOLDER)/$$corner.log; \
 	done
 
 .PHONY: table_stage-clean

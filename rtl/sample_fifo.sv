@@ -25,7 +25,7 @@ module sample_fifo
   logic [COUNT_BITS-1:0]   count;              // entries held, not counting the output flops
   logic                    empty;
   logic                    accepted;
-  logic                    advance;
+  logic                    output_free;
 
   // ADMISSION
   // Decided from the occupancy before the edge, so a transfer at the same edge frees nothing
@@ -34,25 +34,6 @@ module sample_fifo
   assign accepted = in_valid & (in_reply ? (count < COUNT_BITS'(DEPTH))
                                          : (count < COUNT_BITS'(DEPTH - 1)));
   assign dropped = in_valid & ~accepted;
-
-  // OUTPUT STAGE
-  // sample_ready arrives late in the cycle, so it only selects between values that were ready
-  // beforehand: the enable of the output flops, the read pointer and the count.
-  assign advance = ~sample_valid | sample_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sample_valid <= 1'b0;
-    end else if (advance) begin
-      sample_valid <= ~empty | accepted;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      sample_data <= empty ? in_data : entries[read_pointer];
-    end
-  end
 
   // STORAGE
   // A sample is written whenever it might have to wait. Only the write pointer decides late
@@ -73,6 +54,39 @@ module sample_fifo
   assign count_stay = count + COUNT_BITS'(store);
   assign count_pass = (empty || accepted) ? count : count - 1'b1;
 
+  // OUTPUT STAGE
+  // sample_ready arrives late in the cycle, so every next value of the output stage is prepared
+  // for both outcomes and sample_ready only selects between them, in a module of its own.
+  localparam int STAGE_BITS = 1 + 64 + 2 * POINTER_BITS + COUNT_BITS;
+
+  logic [STAGE_BITS-1:0] next_when_ready;
+  logic [STAGE_BITS-1:0] next_when_held;
+  logic [STAGE_BITS-1:0] next_stage;
+  logic [STAGE_BITS-1:0] stage_now;
+  logic [63:0]           pass_data;
+  logic                  pass_valid;
+
+  assign output_free = ~sample_valid;
+  assign pass_valid = ~empty | accepted;
+  assign pass_data = empty ? in_data : entries[read_pointer];
+  assign stage_now = {sample_valid, sample_data, read_pointer, write_pointer_stay, count_stay};
+  assign next_when_ready = {pass_valid, pass_data, read_pointer + POINTER_BITS'(occupied),
+                            write_pointer_pass, count_pass};
+  assign next_when_held = output_free ? next_when_ready : stage_now;
+
+  ready_select #(
+    .WIDTH(STAGE_BITS)
+  ) u_ready_select (
+    .ready(sample_ready),
+    .when_ready(next_when_ready),
+    .when_held(next_when_held),
+    .result(next_stage)
+  );
+
+  always_ff @(posedge clk) begin
+    sample_data <= next_stage[STAGE_BITS-2 -: 64];
+  end
+
   always_ff @(posedge clk) begin
     if (store) begin
       entries[write_pointer] <= in_data;
@@ -81,16 +95,15 @@ module sample_fifo
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sample_valid <= 1'b0;
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
-    end else if (advance) begin
-      read_pointer <= read_pointer + POINTER_BITS'(occupied);
-      write_pointer <= write_pointer_pass;
-      count <= count_pass;
     end else begin
-      write_pointer <= write_pointer_stay;
-      count <= count_stay;
+      sample_valid <= next_stage[STAGE_BITS-1];
+      read_pointer <= next_stage[2*POINTER_BITS+COUNT_BITS-1 -: POINTER_BITS];
+      write_pointer <= next_stage[POINTER_BITS+COUNT_BITS-1 -: POINTER_BITS];
+      count <= next_stage[COUNT_BITS-1:0];
     end
   end
 

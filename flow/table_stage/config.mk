@@ -44,13 +44,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/table_stage/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/table_stage/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/table_stage/supply.tcl
 
-# CLOCK TREE
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/table_stage/pre_cts.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/table_stage/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
-
-# ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/table_stage/clock_wires.tcl
+# LATER STAGES
+# Settings of the clock tree and routing stages are kept apart, so that a change there
+# reruns those stages only.
+include $(PROJECT_ROOT)/flow/table_stage/clock_tree.mk
+include $(PROJECT_ROOT)/flow/table_stage/routing.mk

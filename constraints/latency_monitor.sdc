@@ -1,0 +1,60 @@
+# CLOCK
+create_clock -name core_clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# SCAN ENABLE
+# Functional mode holds scan_en low. The flow sets SCAN_ENABLE_FREE to leave it free, so that
+# shift paths are timed at this clock and get hold repair.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The flow-state macro has only a typical view, so its delays carry a wider derate. The
+# partition's views are written at the slow and fast corners and keep the common 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# The telemetry and pipeline blocks' clocks are balanced to the mean arrival at our registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set event_ports [get_ports {event_valid event_data[*]}]
+set_input_delay {*}$outside -max 425 $event_ports
+set_input_delay {*}$outside -min 0 $event_ports
+
+set_input_delay {*}$outside -max 613 [get_ports sample_ready]
+set_input_delay {*}$outside -min 0 [get_ports sample_ready]
+
+set sample_ports [get_ports {sample_valid sample_data[*]}]
+set_output_delay {*}$outside -max 613 $sample_ports
+set_output_delay {*}$outside -min 0 $sample_ports
+
+# Scan ports carry no meaning in functional mode. They get 300 ps outside each way, so that every
+# path through them stays timed while the top's chains, which end in the strip, reach the south
+# edge.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 300 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# RESET
+# rst_n is asserted asynchronously into the reset synchronizer, whose flops clear at once and
+# release on the clock. Its wire to them is bounded to 500 ps and has no hold check.
+set_max_delay -ignore_clock_latency 500 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

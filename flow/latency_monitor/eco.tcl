@@ -1,0 +1,68 @@
+# Timing ECO on a routed top, from sign-off's parasitics. Run in a session of its own with the
+# corners' libraries read (ECO_LIBS_SLOW, ECO_LIBS_FAST), then write the database and the GDS
+# again through the flow's final stage.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(ECO_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set ::clock_tree_built 1
+read_sdc $::env(LATENCY_MONITOR_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+}
+
+# REPAIR
+# Unchanged cells are locked, so that only new and resized cells move in legalization.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin 5 -hold_margin 10 -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_TARGET)
