@@ -174,3 +174,18 @@ rows D1 onwards were found while the specification and the RTL were written.
      - The stage enables are written where AGE_LIMIT is, at the probe stage, so the order is
        free only for the three events ahead, as for AGE_LIMIT.
      - bench runs ``collide``, ``config`` and ``random``
+   * - D5
+     - Placed top: ``sample_ready`` arrives 613 ps into the cycle and synthesis left five gates
+       behind it into the FIFO count and the output enables, so 190 ps remained and the first
+       placement missed by 71 ps.
+     - serious
+     - The output stage prepares its next values for both outcomes, and ``sample_ready`` only
+       selects between them in a module that synthesis keeps.
+     - placed top timing at SS; bench run ``backpressure``
+   * - D6
+     - Partition clock tree: a gate for each of the 128 valid-array rows put 133 gates under the
+       tree and gave 307 to 487 ps of insertion delay against 150.
+     - serious
+     - One gate for each sixteen rows, with a row enable, leaves 13 gates.
+     - partition clock tree run
+

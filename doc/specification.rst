@@ -321,7 +321,9 @@ No multicycle or false path is planned inside ``core_clk``.
 Floorplan
 ---------
 
-Partition. The four macros stand in two columns of two at the west and east edges, pins facing
+Partition. The core is 70.8 x 77.8 um (die 73.0 x 80.1 um), from 2,740 um2 of cells at first
+synthesis plus 1,124 um2 of macros at 50% utilization and 1.1 times as tall as wide. The four
+macros stand in two columns of two at the west and east edges, pins facing
 inward (the west column mirrored), with the compute logic and the valid-bit array between them and
 the probe and result pins above. The core area is the synthesized cell area plus the macro area
 (4 x 280.9 = 1,124 um2), divided by 0.5, about 1.1 times as tall as wide.
@@ -334,6 +336,10 @@ above the partitions: the event input flops under the north pins, the flow-state
 queue at the centre, and the collector and the output stage at the east end, next to the telemetry
 pins. The west, south and east pins lie between the partitions' top edge and the ``north`` outline
 from the start, so that ``north`` keeps them.
+
+With that partition the top is 332.2 um wide. The height is the larger of 332.2 / 2.5 = 132.9 um
+and (5 + 80.1 + 40) / 0.92 = 136.0 um, so ``base`` is 332.2 x 136.1 um (2.44:1) and ``north``
+332.2 x 125.3 um, which leaves a strip of 40.2 um above the partitions.
 
 Revision ``north`` cuts the height by 8% and keeps the width. North pins keep their order and x
 positions and move down with the edge. The flow-state macros (33.6 um tall, 37.6 um with the 2 um
@@ -351,9 +357,24 @@ power. The top is fed on M9 at modelled bump pads, each pad's footprint on the s
 Size
 ----
 
-The planned sizes are 22,000 cells for each partition and 15,000 for the top's own logic. The
-first synthesis sets the partition core area and so the outline; its counts are recorded in the
-run records.
+The requirements estimate 22,000 cells for each partition and 15,000 for the top's own logic.
+``SLOTS`` is already at its largest, 8, so nothing moves the partition toward that estimate, and
+nothing is added to reach it. The first synthesis gave the sizes below, which replace the
+estimates as the planned sizes. The partition outline follows from them.
+
+=================  ==========  ===========================================================
+level              cells       first synthesis
+=================  ==========  ===========================================================
+``table_stage``    11,842      2,740 um2 with the four macros, 2,117 flops
+``latency_monitor`` 21,452     own cells, about 3,520 flops and clock gates, 10% SLVT
+=================  ==========  ===========================================================
+
+The partition is half the estimate because its valid array and pipeline registers are the bulk
+of it and the release reduction maps to few cells. The top is larger than estimated because the
+flow-state forwarding, the twelve-entry queue and the 64-bit sample path are wide.
+
+The locked sign-off limits plan 44,000 cells for the partition and 30,000 for the top, twice the
+requirements' estimates; this is listed as an open item.
 
 Verification
 ------------

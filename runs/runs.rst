@@ -1,0 +1,77 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V, 100 C) in mode ``func``,
+with placement or global-route parasitics as the stage gives, scan flops, clock gates, 5% derate
+(10% on the macros) and 28 ps of setup uncertainty. Hold is at FF unless noted. A dash means the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - table_stage
+     - place-1: first RTL, stock place stage
+     - placement
+     - -350.5
+     - -149,404
+     - \-
+     - \-
+     - \-
+     - 2,740 (synthesis)
+   * - table_stage
+     - place-2: same database, scan_en over four cycles in the flow SDC
+     - placement
+     - -58.7
+     - -589
+     - \-
+     - \-
+     - \-
+     - \-
+   * - table_stage
+     - place-3: scan flops sized, setup repair after resizing
+     - placement
+     - -1.6
+     - -1.6
+     - \-
+     - \-
+     - \-
+     - \-
+   * - table_stage
+     - place-4: RTL of 21:31, same flow
+     - clock tree
+     - -0.4 (placed); +3.6 after the tree
+     - -0.4
+     - -8.7 SS, -20.1 FF after the tree
+     - \-
+     - \-
+     - \-
+   * - latency_monitor base
+     - place-1: partition abstract from the placed partition
+     - placement
+     - -12.6
+     - -34.2
+     - \-
+     - \-
+     - \-
+     - \-
+   * - latency_monitor north
+     - place-1: same flow, 8% lower outline
+     - placement
+     - -3.2
+     - -23.4
+     - \-
+     - \-
+     - \-
+     - \-
+
+Records: ``table_stage_place.rst`` (partition placement and first clock tree),
+``latency_monitor_place.rst`` (top placement of both revisions).
