@@ -43,10 +43,14 @@ ci-bench-top:
 ci-bench-stage:
 	signoff run signoff/table_stage.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-stage
 
-ci-early-stage: table_stage-place
+ci-early-stage:
+	$(MAKE) --no-print-directory table_stage-place
 	signoff run signoff/table_stage.toml -j $(THREADS) --early $(STAGE_PLACED_ODB) --out $(SIGNOFF_OUT)/early-stage
 
-ci-early-top: latency_monitor-synth
+ci-early-top:
+	$(MAKE) --no-print-directory table_stage-place
+	$(MAKE) --no-print-directory latency_monitor-views
+	$(MAKE) --no-print-directory latency_monitor-synth
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early-top
 
 CI_TOP_CHECKS ?= lock,design,bench,mutants

@@ -97,6 +97,8 @@ $(eval $(call top_step,final,FINAL,clean_finish do-finish,route,ROUTE))
 # One corner a session, from the partition's constraints without a driver on the clock port.
 TOP_VIEW_LIBS = $(shell $(TOP_ORFS) --eval 'print-libs: ; @echo $$($(1)_LIB_FILES)' print-libs \
   | tr ' ' '\n' | grep -v table_stage_ | tr '\n' ' ')
+# signoff also reads a typical view; the flow itself has no typical corner.
+TOP_TYPICAL_LIBS = $(shell $(TOP_ORFS) --eval 'print-libs: ; @echo $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib' print-libs)
 TABLE_STAGE_SOURCE_HASH = $(call top_hash,$(TABLE_STAGE_SOURCE) $(TOP_FLOW)/views.tcl \
   $(TOP_ROOT)/constraints/table_stage.sdc,views)
 
@@ -107,8 +109,12 @@ $(TABLE_STAGE_VIEWS)/stamp.$(TABLE_STAGE_SOURCE_HASH):
 	$(call top_need,$(TABLE_STAGE_SOURCE) $(TOP_ROOT)/constraints/table_stage.sdc)
 	rm -f $(TABLE_STAGE_VIEWS)/stamp.*
 	mkdir -p $(TABLE_STAGE_VIEWS)
-	for corner in slow fast; do \
-	  libs="$$(if [ $$corner = slow ]; then echo '$(call TOP_VIEW_LIBS,SLOW)'; else echo '$(call TOP_VIEW_LIBS,FAST)'; fi)"; \
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) libs='$(call TOP_VIEW_LIBS,SLOW)' ;; \
+	    typical) libs='$(TOP_TYPICAL_LIBS)' ;; \
+	    fast) libs='$(call TOP_VIEW_LIBS,FAST)' ;; \
+	  esac; \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_SOURCE=$(TABLE_STAGE_SOURCE) VIEW_FOLDER=$(TABLE_STAGE_VIEWS) \
 	  TABLE_STAGE_SDC=$(TOP_ROOT)/constraints/table_stage.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TABLE_STAGE_VIEWS)/$$corner.log \

@@ -4,6 +4,7 @@ design = "designs/latency_monitor.json"
 
 [vars]
 revision = "base"
+views = "build/latency_monitor/views"
 
 [files]
 synth = "build/latency_monitor/results/asap7/latency_monitor/$revision/1_2_yosys.v"
@@ -24,9 +25,9 @@ model = ["macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "table_stage"
-lef = "build/table_stage/views/table_stage.lef"
+lef = "$views/table_stage.lef"
 gds = "build/table_stage/results/asap7/table_stage/base/6_final.gds"
-lib = { slow = "build/table_stage/views/table_stage_slow.lib", fast = "build/table_stage/views/table_stage_fast.lib" }
+lib = { slow = "$views/table_stage_slow.lib", typical = "$views/table_stage_typical.lib", fast = "$views/table_stage_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -39,3 +40,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# PORT BUDGETS IN SHIFT MODE AND OF THE SCAN PINS
+# The functional budgets stand in the locked limits. In shift mode the event and telemetry
+# pins keep them, and the scan pins get a quarter of the 4 ns scan clock each way.
+[[timing.port]]
+name = "event_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "sample_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+output_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]

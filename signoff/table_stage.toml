@@ -23,32 +23,32 @@ model = ["macros/fakeregfile_128x64.sv"]
 # 370 ps from the commit pin; every other crossing takes a whole cycle.
 [[timing.port]]
 name = "room"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.790]
 
 [[timing.port]]
 name = "commit"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = "result_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.765]
 
 [[timing.port]]
 name = "probe_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
@@ -56,6 +56,23 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# In functional mode the chains are idle; their pins keep a bound so that nothing is unconstrained.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0 }
