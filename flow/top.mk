@@ -49,7 +49,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # STAGE INPUTS
 # A stage's stamp is named by a hash of the content of its inputs and of the stage before it,
 # so a stage runs again when a file's content changes, whatever its date.
-top_hash = $(firstword $(shell { echo '$(2)'; cat $(1); } | sha1sum))
+top_hash = $(firstword $(shell { echo '$(2)'; cat $(1) 2>/dev/null; } | sha1sum))
 top_need = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error missing input $(file))))
 TOP_FLOW := $(TOP_ROOT)/flow/latency_monitor
 

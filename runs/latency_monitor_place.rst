@@ -37,8 +37,21 @@ partition view, missed there by 71 ps.
 
 Fix. The output stage of ``sample_fifo`` now prepares every next value for both outcomes, and
 ``sample_ready`` selects them in ``ready_select``, a module that synthesis keeps, so it drives one
-mux level before the flops (design review D5). The rerun of the ``base`` placement on that RTL is
-recorded below when it has finished.
+mux level before the flops (design review D5). The rerun of ``base`` on that RTL
+(``make -f flow/top.mk latency_monitor-place latency_monitor-timing REVISION=base``) gave::
+
+    timing: latency_monitor.sdc 3_place.odb setup WNS 0.1 ps TNS 0.0 ps, hold WNS 51.1 ps
+    timing: latency_monitor_shift.sdc 3_place.odb setup WNS 429.7 ps TNS 0.0 ps, hold WNS 51.1 ps
+
+==========================  =========  =========
+``base``, SS, func          before     after
+==========================  =========  =========
+WNS (ps)                    -12.6      +0.1
+TNS (ps)                    -34.2      0.0
+own cells at synthesis      21,452     22,006
+==========================  =========  =========
+
+``north`` was not placed again on the new RTL.
 
 What failed on the way
 ----------------------

@@ -73,5 +73,15 @@ stage did not produce the figure.
      - \-
      - \-
 
+   * - latency_monitor base
+     - place-2: output stage selected by sample_ready alone
+     - placement
+     - +0.1
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - 3,838 (synthesis)
+
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions).
