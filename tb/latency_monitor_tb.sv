@@ -123,6 +123,7 @@ module latency_monitor_tb;
   int          issue_free = 0;       // first edge at which the probe stage is free
   int          accept_edge = 1 << 30;
   int          last_config_edge = -100;
+  bit          config_spacing_free = 1'b0;  // the sender rule is broken on purpose
   bit          read_outstanding = 1'b0;
   logic [31:0] last_reply = '0;
   int          last_latency = 0;
@@ -152,7 +153,8 @@ module latency_monitor_tb;
     admitted_seq++;
 
     if (word[OPCODE_MSB:OPCODE_LSB] == OP_CONFIG_WRITE || word[OPCODE_MSB:OPCODE_LSB] == OP_CONFIG_READ) begin
-      if (sampled_at - last_config_edge < 4) fail("bench: configuration packets closer than four cycles");
+      if (sampled_at - last_config_edge < 4 && !config_spacing_free)
+        fail("bench: configuration packets closer than four cycles");
       last_config_edge = sampled_at;
     end
 
@@ -543,6 +545,62 @@ module latency_monitor_tb;
     require(!last_out.has_sample && last_out.released == 0, "release of nothing");
   endfunction
 
+  task automatic only_stage(int stage);
+    config_write(REG_CONTROL, 32'h01 | (32'h10 << stage));
+  endtask
+
+  // FILLER FLOWS
+  // Requests of other flow slots, placed between two events of one bucket so that the stages see real probes there
+  logic [31:0] filler_keys [3];
+  logic [23:0] filler_psn [3];
+
+  task automatic new_fillers();
+    foreach (filler_keys[k]) begin
+      filler_keys[k] = fresh_key();
+      filler_psn[k] = 24'($urandom());
+    end
+  endtask
+
+  // a filler request whose bucket in `stage` is not at `index`
+  task automatic filler_event(int stage, logic [6:0] index, logic [31:0] stamp_time);
+    foreach (filler_keys[k]) begin
+      if (model.index_of(stage, filler_psn[k][23:3], filler_keys[k][8:0]) == index) continue;
+      request(filler_keys[k], filler_psn[k], stamp_time);
+      filler_psn[k]++;
+      return;
+    end
+    fail("bench: no filler flow away from the bucket");
+  endtask
+
+  task automatic release_fillers(logic [31:0] stamp_time);
+    logic [8:0] slot;
+    foreach (filler_keys[k]) begin
+      slot = filler_keys[k][8:0];
+      if (model.flow_owns(filler_keys[k]) && model.flow_pending[slot] != 0)
+        acknowledge(filler_keys[k], model.flow_highest[slot], stamp_time);
+    end
+  endtask
+
+  // requests and an ACK of whole buckets until the flow's next bucket in `stage` is empty
+  task automatic skip_busy_buckets(logic [31:0] key, inout logic [23:0] psn, input int stage);
+    while (model.bucket_busy(stage, model.index_of(stage, psn[23:3], key[8:0]))) begin
+      for (int m = 0; m < 8; m++) request(key, psn + 24'(m), now_ticks());
+      acknowledge(key, psn + 24'd7, now_ticks());
+      psn += 24'd8;
+    end
+  endtask
+
+  // a fresh key whose bucket of `base` in `stage` is empty
+  function automatic logic [31:0] key_with_free_bucket(int stage, logic [20:0] base);
+    logic [31:0] key;
+    for (int tries = 0; tries < 64; tries++) begin
+      key = fresh_key();
+      if (!model.bucket_busy(stage, model.index_of(stage, base, key[8:0]))) return key;
+    end
+    fail("bench: no flow with an empty bucket");
+    return '0;
+  endfunction
+
   // WORKLOAD
   logic [31:0] workload_keys [$];
 
@@ -780,6 +838,56 @@ module latency_monitor_tb;
   endtask
 
   // PIPELINE: BACK-TO-BACK EVENTS AND TIMING
+  // A full bucket released by one ACK of slot 7, in which slots `low` and `high` hold the two newest
+  // requests or the two oldest, a random distance apart. With `in_order` the lower slot's is the older.
+  // A `high` of 8 stands for slot 7 released right behind its own insert.
+  task automatic order_release(logic [31:0] key, logic [23:0] psn, int low, int high, bit newest_pair,
+                               bit in_order, int wrap);
+    logic [15:0] offset [8];
+    bit          pair_unit [8];
+    logic [31:0] base_time;
+    logic [31:0] ack_time;
+    logic [31:0] request_time;
+    logic [23:0] latency;
+    logic [23:0] newest;
+    logic [23:0] largest;
+    logic [15:0] start;
+    int          distance;
+    bit          behind;
+    behind = high == 8;
+    if (behind) high = 7;
+
+    // times within one unit of 2^16 ticks: the pair above the others, or below them
+    distance = 1 + $urandom_range((1 << $urandom_range(12)) - 1);
+    start = newest_pair ? 16'h8000 + 16'($urandom_range(16'h6FFF)) : 16'($urandom_range(16'h6FFF));
+    for (int m = 0; m < 8; m++) begin
+      offset[m] = newest_pair ? 16'($urandom_range(16'h7FFF)) : 16'h8000 + 16'($urandom_range(16'h7FFF));
+      pair_unit[m] = 1'b0;
+    end
+    offset[in_order ? low : high] = start;
+    offset[in_order ? high : low] = start + 16'(distance);
+    pair_unit[low] = 1'b1;
+    pair_unit[high] = 1'b1;
+
+    // None wrapped, the older group alone wrapped, or all wrapped across 2^24. The older group lies in the
+    // unit before the newer, and slot 0 must be in it, else later inserts find the bucket's age stamp
+    // ahead of their own and reclaim it.
+    if (wrap == 1 && (newest_pair ? low == 0 : low != 0)) wrap = 2;
+    base_time = {8'(now_ticks() >> 24), (wrap == 0) ? 8'($urandom_range(254)) : 8'hFF, 16'h0};
+    ack_time = base_time + UNIT + ((wrap == 2) ? 32'($urandom_range(255)) : 32'hFFFF);
+    for (int m = 0; m < 8; m++) begin
+      request_time = base_time + 32'(offset[m]);
+      if (wrap == 1 && pair_unit[m] == newest_pair) request_time += UNIT;
+      request(key, psn + 24'(m), request_time);
+      latency = 24'(ack_time - request_time);
+      if (m == 0 || latency < newest) newest = latency;
+      if (m == 0 || latency > largest) largest = latency;
+    end
+    if (!behind) repeat (1 + $urandom_range(3)) no_operation();
+    acknowledge(key, psn + 24'd7, ack_time);
+    expect_sample(8, newest, largest);
+  endtask
+
   task automatic run_pipeline();
     logic [31:0] keys [3];
     logic [31:0] key;
@@ -787,6 +895,7 @@ module latency_monitor_tb;
     logic [23:0] next_psn [3];
     logic [31:0] t0;
     int          latency;
+    int          variant;
 
     // event to sample on an idle monitor
     for (int buckets = 1; buckets <= 4; buckets++) idle_release(buckets, latency);
@@ -841,6 +950,69 @@ module latency_monitor_tb;
     expect_sample(1, 102, 102);
     drain();
     summary("coalesced after partial");
+
+    // the two newest or two oldest requests in every pair of slots, in each stage
+    for (int stage = 0; stage < STAGES; stage++) begin
+      only_stage(stage);
+      key = fresh_key();
+      psn = {21'($urandom()), 3'd0};
+      variant = 0;
+      for (int high = 1; high <= 8; high++)
+        for (int low = 0; low < high && low < 7; low++)
+          for (int arrangement = 0; arrangement < 4; arrangement++) begin
+            skip_busy_buckets(key, psn, stage);
+            order_release(key, psn, low, high, arrangement[0], arrangement[1], variant++ % 3);
+            psn += 24'd8;
+          end
+      drain();
+    end
+    config_write(REG_CONTROL, 32'hF1);
+    summary("latency order in a bucket");
+
+    // request PSN 8 and its ACK one to three events later, in each stage by enables and by fillers
+    new_fillers();
+    for (int forced = 0; forced < 2; forced++)
+      for (int stage = 0; stage < STAGES; stage++)
+        for (int gap = 1; gap <= 3; gap++) begin
+          key = key_with_free_bucket(stage, 21'd1);
+          if (forced == 0) only_stage(stage);
+          else fill_below(stage, key[8:0], 21'd1);
+          t0 = now_ticks();
+          request(key, 24'd8, t0);
+          require(last_out.stage == stage, $sformatf("PSN 8 placed in stage %0d", stage));
+          repeat (gap - 1) filler_event(stage, model.index_of(stage, 21'd1, key[8:0]), t0 + 1);
+          acknowledge(key, 24'd8, t0 + 32'(11 * gap));
+          expect_sample(1, 24'(11 * gap), 24'(11 * gap));
+          release_fillers(t0 + 50);
+        end
+    config_write(REG_CONTROL, 32'hF1);
+    drain();
+    summary("release one to three behind");
+
+    // a flow's request or ACK, other flow slots, then its next request
+    for (int gap = 1; gap <= 3; gap++) begin
+      key = fresh_key();
+      psn = {21'($urandom()), 3'd0};
+      t0 = now_ticks();
+      request(key, psn, t0);
+      repeat (gap - 1) filler_event(0, model.index_of(0, psn[23:3], key[8:0]), t0);
+      request(key, psn + 1, t0 + 10);
+      require(model.flow_pending[key[8:0]] == 2, "second request updates the entry");
+      acknowledge(key, psn + 1, t0 + 30);
+      expect_sample(2, 20, 30);
+      for (int i = 2; i < 24; i++) request(key, psn + 24'(i), t0 + 40 + 32'(i));
+      acknowledge(key, psn + 23, t0 + 100);
+      expect_sample(22, 37, 58);
+      repeat (gap - 1) filler_event(0, model.index_of(0, psn[23:3] + 21'd3, key[8:0]), t0);
+      request(key, psn + 24, t0 + 110);
+      require(model.flow_pending[key[8:0]] == 1, "request after the ACK starts from one");
+      acknowledge(key, psn + 24, t0 + 117);
+      require(last_out.probes == 1, "ACK of the next request probes one bucket");
+      expect_sample(1, 7, 7);
+      release_fillers(t0 + 120);
+    end
+    drain();
+    summary("flow entry one to three behind");
 
     // same-flow events one, two and three cycles apart
     for (int gap = 1; gap <= 3; gap++) begin
@@ -1052,6 +1224,92 @@ module latency_monitor_tb;
   endtask
 
   // AGEING
+  // Ages at the limit and one over it, with the insert that started the bucket one to four events ahead
+  // and the stamp wrapping or not, in each stage
+  task automatic age_edges(int limit);
+    logic [31:0] key;
+    logic [23:0] psn;
+    logic [15:0] stamp;
+    logic [31:0] t_start;
+    logic [31:0] t_probe;
+    logic [6:0]  index;
+    int          age;
+    bit          over;
+    bit          wrap;
+    bit          insert;
+    write_age_limit(limit);
+    new_fillers();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      only_stage(stage);
+      key = fresh_key();
+      psn = {21'($urandom()), 3'd0};
+      for (int gap = 1; gap <= 4; gap++)
+        for (int variant = 0; variant < 8; variant++) begin
+          {insert, wrap, over} = 3'(variant);
+          age = limit + int'(over);
+          stamp = wrap ? 16'(17'h1_0000 - 17'($urandom_range(1, age)))
+                       : 16'($urandom_range(16'hFFFF - age));
+          t_start = {stamp, 16'($urandom_range(16'hEFFF))};
+          t_probe = {16'(stamp + 16'(age)), 16'($urandom_range(16'hEFFF))};
+          if (insert && psn[2:0] == 3'd7) begin
+            request(key, psn, t_start);
+            acknowledge(key, psn, t_start + 1);
+            psn++;
+          end
+          index = model.index_of(stage, psn[23:3], key[8:0]);
+          request(key, psn, t_start);
+          require(last_out.stage == stage, "bucket started in the enabled stage");
+          repeat (gap - 1) filler_event(stage, index, t_start);
+          if (insert) begin
+            request(key, psn + 1, t_probe);
+            require(last_out.stage == stage && last_out.evicted == int'(over),
+                    over ? "insert one over the limit reclaims" : "insert at the limit joins");
+            acknowledge(key, psn + 1, t_probe + 5);
+            if (over) expect_sample(1, 5, 5);
+            else expect_sample(2, 5, 24'(t_probe + 5 - t_start));
+            psn += 2;
+          end else begin
+            acknowledge(key, psn, t_probe);
+            if (over) require(!last_out.has_sample && last_out.evicted == 1, "ACK one over the limit releases nothing");
+            else expect_sample(1, 24'(t_probe - t_start), 24'(t_probe - t_start));
+            psn++;
+          end
+          release_fillers(t_probe);
+        end
+      drain();
+    end
+    config_write(REG_CONTROL, 32'hF1);
+    config_read(REG_EVICTIONS);
+  endtask
+
+  // An over-age ACK clears the bucket, so the next request starts it afresh with no second eviction
+  task automatic over_age_clear();
+    logic [31:0] key;
+    logic [31:0] evictions;
+    write_age_limit(1);
+    new_fillers();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      only_stage(stage);
+      for (int gap = 1; gap <= 3; gap++) begin
+        key = key_with_free_bucket(stage, 21'd2);
+        evictions = model.evictions;
+        request(key, 24'd16, 32'h0);
+        require(last_out.stage == stage && last_out.evicted == 0, "PSN 16 starts its bucket");
+        acknowledge(key, 24'd16, 32'h3_0000);
+        require(!last_out.has_sample && last_out.evicted == 1, "over-age ACK releases nothing");
+        repeat (gap - 1) filler_event(stage, model.index_of(stage, 21'd2, key[8:0]), 32'h3_0000);
+        request(key, 24'd17, 32'h3_0001);
+        require(last_out.stage == stage && last_out.evicted == 0, "cleared bucket restarts without an eviction");
+        acknowledge(key, 24'd17, 32'h3_000A);
+        expect_sample(1, 9, 9);
+        require(model.evictions == evictions + 1, "one eviction in all");
+        release_fillers(32'h3_0010);
+        drain();
+        config_read(REG_EVICTIONS);
+      end
+    end
+    config_write(REG_CONTROL, 32'hF1);
+  endtask
 
   task automatic run_ageing();
     logic [31:0] key;
@@ -1202,6 +1460,12 @@ module latency_monitor_tb;
     acknowledge(other, {base, 3'd3}, t0 + UNIT + 4);
     expect_sample(2, 4, 24'(UNIT + 4));
     drain();
+    over_age_clear();
+    summary("over-age clear");
+    age_edges(1);
+    age_edges(3);
+    age_edges(254);
+    summary("age at the limit");
     write_age_limit(254);
     read_counters();
     summary("ageing");
@@ -1337,6 +1601,7 @@ module latency_monitor_tb;
     int          dropped;
     int          kept;
     int          taken_before;
+    int          flood_drops [2];
 
     // one flow far ahead, then four-bucket ACKs at full rate with configuration packets into the full queue
     key = fresh_key();
@@ -1393,6 +1658,47 @@ module latency_monitor_tb;
     require(!last_out.admitted, "SAMPLE filter written into the full queue applies");
     config_write(REG_SAMPLE, 32'h0);
     summary("configuration into a full queue");
+
+    // Configuration packets in consecutive cycles, against the sender rule, behind a flood that fills the
+    // queue. The kept entry takes the first, and later ones find room only as four-bucket ACKs leave the
+    // head, so at least four of eight are dropped. The flood is run alone first to learn its own drops.
+    key = fresh_key();
+    psn = {21'($urandom()), 3'd0};
+    for (int i = 0; i < 1100; i++) request(key, psn + 24'(i), now_ticks());
+    acknowledge(key, psn + 31, now_ticks());
+    drain();
+    config_read(REG_DROPPED_EVENTS);
+    dropped = int'(last_reply);
+    events_range = 1'b1;
+    events_low = 0;
+    events_high = 1 << 20;
+    for (int round = 0; round < 2; round++) begin
+      idle(20);
+      for (int i = 0; i < 20; i++) begin
+        acknowledge(key, model.flow_first(key[8:0]) + 24'd24, now_ticks());
+        require(last_out.probes == 4 && !last_out.has_sample, "four-bucket ACK over empty buckets");
+      end
+      if (round == 1) begin
+        config_spacing_free = 1'b1;
+        repeat (8) send(make_event(OP_CONFIG_WRITE, $urandom(), {16'($urandom()), 8'h03}, 8'($urandom()), $urandom()));
+        config_spacing_free = 1'b0;
+      end
+      idle(100);
+      drain();
+      config_read(REG_DROPPED_EVENTS);
+      flood_drops[round] = int'(last_reply) - dropped;
+      dropped = int'(last_reply);
+    end
+    $display("CHECK eight configuration packets into a full queue: flood alone dropped %0d, with the packets %0d",
+             flood_drops[0], flood_drops[1]);
+    if (flood_drops[0] == 0) fail("the flood never filled the queue");
+    if (flood_drops[1] - flood_drops[0] < 4 || flood_drops[1] - flood_drops[0] > 7)
+      fail($sformatf("%0d of eight configuration packets dropped into a full queue, expected 4 to 7",
+                     flood_drops[1] - flood_drops[0]));
+    model.dropped_events = 32'(dropped);
+    events_range = 1'b0;
+    config_read(REG_DROPPED_EVENTS);
+    summary("configuration packets into a full queue");
 
     // sample_ready held low: samples beyond the FIFO are lost, a counter read still gets its reply
     ready_mode = READY_LOW;
@@ -1584,7 +1890,7 @@ module latency_monitor_tb;
     time_base = $urandom();
     case (test)
       "workload":     watchdog_cycles = 12000;
-      "overflow":     watchdog_cycles = 6000;
+      "overflow":     watchdog_cycles = 9000;
       default:        watchdog_cycles = 40000;
     endcase
 
