@@ -53,7 +53,7 @@ ci-early-top:
 	$(MAKE) --no-print-directory latency_monitor-synth
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early-top
 
-CI_TOP_CHECKS ?= lock,design,bench,mutants
+CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	@pass=0; fail=0; failed=""; \
