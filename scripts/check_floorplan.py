@@ -35,6 +35,11 @@ def read_settings(path):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
+        included = re.match(r"^-?include\s+(\S+)$", line)
+        if included:
+            root = os.environ.get("PROJECT_ROOT", str(Path(__file__).resolve().parent.parent))
+            settings.update(read_settings(included.group(1).replace("$(PROJECT_ROOT)", root)))
+            continue
         match = re.match(r"^(?:export\s+)?([A-Z0-9_]+)\s*(?:\?|:|\+)?=\s*(.*)$", line)
         if not match:
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
