@@ -137,8 +137,9 @@ latency_monitor-compare-selftest:
 	$(PYTHON) $(TOP_ROOT)/scripts/compare_revisions.py $(TOP_ROOT)/tests/cases/compare_revisions_base.json \
 	  $(TOP_ROOT)/tests/cases/compare_revisions_north.json >/dev/null
 	@for bad in $(TOP_ROOT)/tests/cases/compare_revisions_bad_*.json; do \
+	  status=0; \
 	  $(PYTHON) $(TOP_ROOT)/scripts/compare_revisions.py $(TOP_ROOT)/tests/cases/compare_revisions_base.json \
-	    $$bad >/dev/null 2>&1; status=$$?; \
+	    $$bad >/dev/null 2>&1 || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "compare_revisions gave $$status on the bad case $$bad"; exit 1; fi; \
 	  echo "compare_revisions failed on $$bad, as it must"; \
 	done
