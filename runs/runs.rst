@@ -54,6 +54,15 @@ stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - table_stage
+     - place-5: final RTL (grouped valid-array gates), ``make ci`` in a fresh clone
+     - placement
+     - -1.3
+     - -6.1
+     - \-
+     - \-
+     - \-
+     - 2,897 (synthesis, 13,870 cells)
    * - latency_monitor base
      - place-1: partition abstract from the placed partition
      - placement
