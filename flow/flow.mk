@@ -73,7 +73,7 @@ $(eval $(call table_stage_step,floorplan,synth,do-floorplan))
 $(eval $(call table_stage_step,place,floorplan,do-place))
 $(eval $(call table_stage_step,cts,place,do-cts))
 $(eval $(call table_stage_step,route,cts,do-route))
-$(eval $(call table_stage_step,final,route,do-finish))
+$(eval $(call table_stage_step,final,route,do-finish do-gds))
 TABLE_STAGE_FINAL_INPUTS = /dev/null
 
 # CHECKS
@@ -155,8 +155,13 @@ table_stage-views:
 table_stage-clean:
 	rm -rf $(TABLE_STAGE_WORK)
 
-.PHONY: table_stage-image
+.PHONY: table_stage-image table_stage-image-final
 table_stage-image:
 	mkdir -p $(PROJECT_ROOT)/runs
 	IMAGE_ODB=$(STAGE_PLACED_ODB) IMAGE_PNG=$(PROJECT_ROOT)/runs/table_stage_place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/common/layout_image.tcl
+
+table_stage-image-final:
+	mkdir -p $(PROJECT_ROOT)/runs
+	IMAGE_ODB=$(TABLE_STAGE_RESULTS)/6_final.odb IMAGE_PNG=$(PROJECT_ROOT)/runs/table_stage_route.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/common/layout_image.tcl

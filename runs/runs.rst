@@ -91,6 +91,25 @@ stage did not produce the figure.
      - \-
      - \-
      - 3,838 (synthesis)
+   * - table_stage
+     - route-1: RTL with grouped valid gates, macros on the core edge
+     - detailed routing, stopped (DRT-0255 at macro pins)
+     - +7.9 (global route)
+     - 0
+     - +15.2 (global route, both corners)
+     - 0
+     - \-
+     - \-
+   * - table_stage
+     - route-2: macro pins on the M4 tracks
+     - GDS and sign-off
+     - +11.4 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0 (router and deck; 10,300 stock markers not judged)
+     - 2,075 (14,512 cells, macros aside)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
-``latency_monitor_place.rst`` (top placement of both revisions).
+``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
+(partition clock tree, routing and sign-off).

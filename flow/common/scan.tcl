@@ -169,6 +169,12 @@ proc scan_matches {inst patterns} {
   return 0
 }
 
+# A name for a new cell or net after a port. The port's bus brackets are left out, since the
+# extracted parasitics of a flat name with brackets were not matched to the net.
+proc scan_port_stem {port_name} {
+  return [string map {[ _ ] {}} $port_name]
+}
+
 proc scan_new_buffer {block name master_name x y} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   if {$buffer eq "NULL"} {
@@ -196,9 +202,9 @@ proc scan_chain_input {block port_name buffer_master} {
     return $net
   }
   set box [[$block findBTerm $port_name] getBBox]
-  set buffer [scan_new_buffer $block "${port_name}_buffer" $buffer_master [$box xMin] [$box yMin]]
+  set buffer [scan_new_buffer $block "[scan_port_stem $port_name]_buffer" $buffer_master [$box xMin] [$box yMin]]
   [scan_buffer_pin $buffer in] connect $net
-  set chain_net [odb::dbNet_create $block "${port_name}_chain"]
+  set chain_net [odb::dbNet_create $block "[scan_port_stem $port_name]_chain"]
   [scan_buffer_pin $buffer out] connect $chain_net
   return $chain_net
 }
@@ -216,7 +222,7 @@ proc scan_chain_output {block port_name chain_net buffer_master} {
     $driver disconnect
   }
   set box [[$block findBTerm $port_name] getBBox]
-  set buffer [scan_new_buffer $block "${port_name}_buffer" $buffer_master [$box xMin] [$box yMin]]
+  set buffer [scan_new_buffer $block "[scan_port_stem $port_name]_buffer" $buffer_master [$box xMin] [$box yMin]]
   [scan_buffer_pin $buffer in] connect $chain_net
   [scan_buffer_pin $buffer out] connect $port_net
 }

@@ -21,7 +21,35 @@ set height [ord::dbu_to_microns [$master getHeight]]
 # mirrored so that both columns face the logic between them.
 set core_west [ord::dbu_to_microns [$core xMin]]
 set core_east [ord::dbu_to_microns [$core xMax]]
-set core_south [ord::dbu_to_microns [$core yMin]]
+
+# The signal pins are on M4 with a pitch of three tracks. The stack is raised from the core's
+# south edge until they lie on the M4 tracks: off the tracks, the detailed router found no path
+# to several macro pins (DRT-0255).
+set pin_layer [[ord::get_db_tech] findLayer M4]
+set tracks [$block findTrackGrid $pin_layer]
+set track_offset [lindex [$tracks getGridY] 0]
+set track_pitch [expr {[lindex [$tracks getGridY] 1] - $track_offset}]
+set pin_offset {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $pin_layer} {
+        set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {$pin_offset ne ""} break
+}
+if {$pin_offset eq ""} {
+  error "macros: no M4 signal pin on [$master getName]"
+}
+set south_dbu [expr {$track_offset - $pin_offset + $track_pitch \
+  * int(ceil(double([$core yMin] + $pin_offset - $track_offset) / $track_pitch))}]
+set core_south [ord::dbu_to_microns $south_dbu]
+if {[expr {[$master getHeight] % $track_pitch}]} {
+  error "macros: [$master getName] is not a whole number of M4 tracks tall"
+}
 set east_x [expr {$core_east - $width}]
 
 set slots [list \
