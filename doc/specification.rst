@@ -321,8 +321,9 @@ No multicycle or false path is planned inside ``core_clk``.
 Floorplan
 ---------
 
-Partition. The core is 70.8 x 77.8 um (die 73.0 x 80.1 um), from 2,740 um2 of cells at first
-synthesis plus 1,124 um2 of macros at 50% utilization and 1.1 times as tall as wide. The four
+Partition. The core was 70.8 x 77.8 um (die 73.0 x 80.1 um) from 2,740 um2 of cells at first
+synthesis plus 1,124 um2 of macros, at 50% utilization and 1.1 times as tall as wide. The final
+RTL synthesizes to 2,897 um2 and gives a die of 75.0 x 82.3 um by the same rule. The four
 macros stand in two columns of two at the west and east edges, pins facing
 inward (the west column mirrored), with the compute logic and the valid-bit array between them and
 the probe and result pins above. The core area is the synthesized cell area plus the macro area
@@ -337,7 +338,8 @@ queue at the centre, and the collector and the output stage at the east end, nex
 pins. The west, south and east pins lie between the partitions' top edge and the ``north`` outline
 from the start, so that ``north`` keeps them.
 
-With that partition the top is 332.2 um wide. The height is the larger of 332.2 / 2.5 = 132.9 um
+With the first partition the top is 332.2 um wide (the final partition makes it 340.1 um, and
+the figures below follow by the same rule). The height is the larger of 332.2 / 2.5 = 132.9 um
 and (5 + 80.1 + 40) / 0.92 = 136.0 um, so ``base`` is 332.2 x 136.1 um (2.44:1) and ``north``
 332.2 x 125.3 um, which leaves a strip of 40.2 um above the partitions.
 
