@@ -188,4 +188,19 @@ rows D1 onwards were found while the specification and the RTL were written.
      - serious
      - One gate for each sixteen rows, with a row enable, leaves 13 gates.
      - partition clock tree run
+   * - D7
+     - Request 200, then sixteen retransmissions of 190 in sixteen events: the epoch is back where
+       it was, so ACK 200 also releases the stale 200 of the first epoch.
+     - minor
+     - None in the design. The age limit bounds how long a stale entry can alias, as the
+       specification states; the protocol model found it and leaves it out with a guard.
+     - flow protocol model (``EPOCH_GUARD``)
+   * - D8
+     - With ``pending`` saturated at 8191, a tracked request can fall behind the first
+       unacknowledged PSN, and a PSN jump can bring the same PSN back in the same epoch, so one
+       ACK releases both.
+     - minor
+     - None. It needs PSN jumps, which break the sender's rules, or 2^24 requests within one age
+       limit.
+     - flow protocol model (``LAP_GUARD``)
 
