@@ -21,6 +21,7 @@ CENTRE_PINS = ["clk", "rst_n", "room", "commit"]
 CENTRE_WINDOW = 0.10  # fraction of the die width on each side of the middle
 CHAINS = 4
 EDGE_TOLERANCE = 0.01  # um
+M4_PITCH = 0.048  # um, the macro pin layer
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -153,7 +154,9 @@ def check_macros(report, settings, facts):
     report.item("macro_columns", len(west) == 2 and len(east) == 2 and len(west) + len(east) == len(macros),
                 f"{len(west)} flush with the core's west edge, {len(east)} with its east edge")
     south = min(m["box"][1] for m in macros)
-    report.item("macro_south", near(south, core[1]), f"lowest macro at y {south:.3f}, core at {core[1]:.3f}")
+    # The stack may stand up to one M4 pitch above the core edge, so that the pins lie on the tracks.
+    report.item("macro_south", -EDGE_TOLERANCE <= south - core[1] <= M4_PITCH + EDGE_TOLERANCE,
+                f"lowest macro at y {south:.3f}, core at {core[1]:.3f}, at most {M4_PITCH} above")
     for column in (west, east):
         column = sorted(column, key=lambda m: m["box"][1])
         for lower, upper in zip(column, column[1:]):
