@@ -17,6 +17,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 include flow/flow.mk
 include flow/top.mk
+include flow/check_top.mk
 -include murphi/model.mk
 
 .PHONY: help lint bench ci signoff views clean-signoff
@@ -100,3 +101,73 @@ scan-selftest:
 	    --report $(BUILD)/scan/wrong_length.txt --out $(BUILD)/scan/selftest >$(BUILD)/scan/selftest.log 2>&1; then \
 	    echo "scan check passed a wrong chain length"; exit 1; fi
 	grep 'SCAN FAIL: [0-9]' $(BUILD)/scan/selftest.log
+
+# Scan shift through the top's own chains and the sixteen partition chains behind its ports.
+.PHONY: scan-top
+scan-top:
+	python3 scripts/scan_shift_sim.py --top latency_monitor --odb $(TOP_RESULTS)/6_final.odb \
+	    --report $(TOP_REPORTS)/scan_chains.txt --block-odb $(SCAN_STAGE_ODB) --block-report $(SCAN_STAGE_REPORT) \
+	    --blocks 4 --out $(BUILD)/scan/latency_monitor-$(REVISION)
+
+# BENCH
+bench:
+	signoff run signoff/table_stage.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-stage
+	signoff run signoff/latency_monitor.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-top
+
+# FULL RUN
+# Both top revisions are built side by side, four threads each. signoff's runs are recorded with
+# RECORD=--record. Every step runs whatever failed before it, and the summary names the failures.
+RECORD ?=
+SIGNOFF_STEPS := signoff-stage signoff-top-base signoff-top-north \
+  own-scan-stage own-scan-top-base own-scan-top-north own-fourstate \
+  own-flat-timing-base own-flat-timing-north own-check-stage own-check-top-base own-check-top-north \
+  own-compare-revisions own-scan-selftest own-check-top-selftest own-flat-timing-selftest
+
+.PHONY: signoff signoff-build $(SIGNOFF_STEPS)
+signoff-build:
+	$(MAKE) --no-print-directory table_stage-final FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory latency_monitor-views
+	$(MAKE) --no-print-directory latency_monitor-synth REVISION=base
+	$(MAKE) --no-print-directory latency_monitor-synth REVISION=north
+	$(MAKE) --no-print-directory -j2 top-final-base top-final-north
+
+.PHONY: top-final-base top-final-north
+top-final-base top-final-north:
+	$(MAKE) --no-print-directory latency_monitor-final REVISION=$(subst top-final-,,$@) TOP_THREADS=4
+
+signoff-stage:
+	signoff run signoff/table_stage.toml -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT)/table_stage
+
+signoff-top-base signoff-top-north:
+	signoff run signoff/latency_monitor.toml -D revision=$(subst signoff-top-,,$@) -j $(THREADS) $(RECORD) \
+	    --out $(SIGNOFF_OUT)/latency_monitor-$(subst signoff-top-,,$@)
+
+own-scan-stage: scan-stage
+own-scan-top-base own-scan-top-north:
+	$(MAKE) --no-print-directory scan-top REVISION=$(subst own-scan-top-,,$@)
+own-fourstate: fourstate
+own-flat-timing-base own-flat-timing-north:
+	$(MAKE) --no-print-directory flat-timing REVISION=$(subst own-flat-timing-,,$@)
+own-check-stage:
+	$(MAKE) --no-print-directory table_stage-check-floorplan CHECK_STAGE_ODB=$(TABLE_STAGE_RESULTS)/6_final.odb
+own-check-top-base own-check-top-north:
+	$(MAKE) --no-print-directory latency_monitor-check-top REVISION=$(subst own-check-top-,,$@)
+own-compare-revisions:
+	$(MAKE) --no-print-directory latency_monitor-compare TOP_STAGE=6_final
+
+# Each own check is run once on a bad input as well.
+own-scan-selftest: scan-selftest
+own-check-top-selftest:
+	$(MAKE) --no-print-directory latency_monitor-check-top-selftest TOP_STAGE=3_place
+own-flat-timing-selftest: flat-timing-selftest
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	@pass=0; fail=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "failed steps:$$failed"; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]

@@ -321,13 +321,12 @@ No multicycle or false path is planned inside ``core_clk``.
 Floorplan
 ---------
 
-Partition. The core was 70.8 x 77.8 um (die 73.0 x 80.1 um) from 2,740 um2 of cells at first
-synthesis plus 1,124 um2 of macros, at 50% utilization and 1.1 times as tall as wide. The final
-RTL synthesizes to 2,897 um2 and gives a die of 75.0 x 82.3 um by the same rule. The four
-macros stand in two columns of two at the west and east edges, pins facing
-inward (the west column mirrored), with the compute logic and the valid-bit array between them and
-the probe and result pins above. The core area is the synthesized cell area plus the macro area
-(4 x 280.9 = 1,124 um2), divided by 0.5, about 1.1 times as tall as wide.
+Partition. The core area is the synthesized area, macros included (4 x 280.9 = 1,124 um2 of it),
+divided by 0.5, with the core 1.1 times as tall as wide. The first synthesis gave 2,740 um2 and a
+core of 70.8 x 77.8 um (die 73.0 x 80.1 um). The final RTL synthesizes to 2,897 um2 and gives a
+die of 75.0 x 82.3 um by the same rule. The four macros stand in two columns of two at the west
+and east edges, pins facing inward (the west column mirrored), with the compute logic and the
+valid-bit array between them and the probe and result pins above.
 
 Top. A rectangle near 2.5:1. The partitions stand in a row 5 um above the south edge with 10 um
 channels (12 allowed) and 5 um side margins, so the width is four partition widths plus 40 um. The

@@ -81,9 +81,10 @@ TABLE_STAGE_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) \
   TABLE_STAGE_CONFIG=$(TABLE_STAGE_CONFIG) FLOW_THREADS=$(FLOW_THREADS)
 
 .PHONY: table_stage-check-floorplan
+CHECK_STAGE_ODB ?= $(STAGE_PLACED_ODB)
 table_stage-check-floorplan:
 	$(TABLE_STAGE_CHECK_ENV) $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py \
-	  --odb $(TABLE_STAGE_RESULTS)/3_place.odb --config $(TABLE_STAGE_CONFIG) \
+	  --odb $(CHECK_STAGE_ODB) --config $(TABLE_STAGE_CONFIG) \
 	  --work $(TABLE_STAGE_WORK)/check
 
 ASAP7_SLOW_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) \

@@ -27,17 +27,19 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set pins {}
+  set terms {}
   if {[$master isBlock]} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
         lappend pins [json_box [$iterm getBBox]]
+        lappend terms "\{\"name\": [json_string [[$iterm getMTerm] getName]], \"box\": [json_box [$iterm getBBox]]\}"
       }
     }
   }
   lappend items "\{\"name\": [json_string [$inst getName]], \"master\": [json_string [$master getName]],\
 \"type\": [json_string [$master getType]], \"block\": [$master isBlock], \"area\": [format %.5f $area],\
 \"status\": [json_string [$inst getPlacementStatus]], \"orient\": [json_string [$inst getOrient]],\
-\"box\": [json_box [$inst getBBox]], \"pins\": [json_list $pins]\}"
+\"box\": [json_box [$inst getBBox]], \"pins\": [json_list $pins], \"terms\": [json_list $terms]\}"
 }
 puts $out "\"instances\": [json_list $items],"
 
@@ -68,6 +70,7 @@ puts $out "\"ports\": [json_list $items],"
 # SIGNAL NETS
 set items {}
 set layers {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -87,10 +90,15 @@ foreach net [$block getNets] {
   foreach bterm [$net getBTerms] {
     lappend terms "\[null, [json_string [$bterm getName]], [json_string [$bterm getIoType]]\]"
   }
+  # dbWire lists no layers, so the routed wire is decoded.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach layer [$wire getLayers] {
-      dict set layers [$layer getName] 1
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL"} {
+        dict set layers [$layer getName] 1
+      }
     }
   }
   lappend items "[json_string [$net getName]]: [json_list $terms]"
