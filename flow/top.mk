@@ -157,8 +157,11 @@ latency_monitor-timing:
 	done
 
 .PHONY: latency_monitor-bumps
+# The feed points go into the revision's sign-off configuration and are committed.
 latency_monitor-bumps:
-	cd $(TOP_REPORTS) && TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb BUMP_FILE=$(TOP_REPORTS)/power_sources.toml \
+	mkdir -p $(TOP_REPORTS)
+	cd $(TOP_REPORTS) && TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb REVISION=$(REVISION) \
+	  BUMP_FILE=$(TOP_ROOT)/signoff/latency_monitor_bumps_$(REVISION).toml \
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log bumps.log $(TOP_FLOW)/bumps.tcl
 
 .PHONY: latency_monitor-images

@@ -1,4 +1,4 @@
-include = "signoff/latency_monitor.limits.toml"
+include = ["signoff/latency_monitor.limits.toml", "signoff/latency_monitor_bumps_$revision.toml"]
 name = "latency_monitor-$revision"
 design = "designs/latency_monitor.json"
 
