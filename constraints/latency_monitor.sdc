@@ -11,6 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # shift paths are timed at this clock and get hold repair.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en only changes under the 4 ns scan clock, so its paths, into the partitions' scan
+  # enable trees too, get four functional cycles in the flow rather than one.
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 
 # OCV

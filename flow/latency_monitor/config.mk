@@ -58,6 +58,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/latency_monitor/place_repair
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/latency_monitor/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/latency_monitor/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The stock BUFx24 tree in RVT put the registers' mean arrival at 405 ps; the partition's
+# settings serve the top as well.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING

@@ -23,3 +23,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "pre_cts: [llength $::held_clock_pins] macro and partition clock pins held off the tree"
+
+# CLOCK GATES
+# Synthesis leaves ICGx1, and ICG* is barred from sizing, so the gates are swapped here as in the
+# partition.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  }
+}
