@@ -18,6 +18,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 include flow/flow.mk
 include flow/top.mk
 include flow/check_top.mk
+include flow/handoff.mk
 -include murphi/model.mk
 
 .PHONY: help lint bench ci signoff views clean-signoff

@@ -267,7 +267,12 @@ One clock enters at the west edge. The top's tree feeds the top's flops, the fou
 macros (hung on the register tree after the tree is built) and the four partition clock pins at
 the centre of each partition's north edge. Each partition builds its own tree with under 150 ps of
 insertion delay, and the top delivers the partition pins early by that delay, taken from the
-routed partition, so that the top's and the partitions' flops are aligned. The partition's timing
+routed partition, so that the top's and the partitions' flops are aligned. The far partition
+pins lie about 300 um from the clock pin, which a buffer chain crosses in about 260 ps at SS, so
+each partition pin is fed by a chain of its own from the clock port, and the top's tree starts
+behind delay stages that make its registers' mean arrival the latest partition pin plus the
+insertion delay (about 400 ps at SS). The partitions' and the top's clock paths then share only
+the port, so a crossing carries the derate of both whole paths, about 40 ps at SS. The partition's timing
 views are written one corner per session, from an SDC without a driving cell on the clock port.
 
 Scan is mux-D (``SDFHx*``). A flow script swaps the flops after the floorplan and stitches four
@@ -385,3 +390,10 @@ self-checking testbench drives the top ports, predicts every sample and every co
 model, and checks the throughput and the event-to-sample latency. The protocol models in
 ``murphi/`` check the flow rules and the bypass pipeline at the smallest size where requests
 collide.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``933efc2``, the last that changed ``rtl/``. The layout runs since
+then called for no RTL change. A later change needs a reason from a report, a review finding or
+a failing test, given in its commit message and in the design review or a run record.

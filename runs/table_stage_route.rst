@@ -107,3 +107,25 @@ crossings, placement, macros, grid, routing, drc, lvs, corners, slack, clocks, s
 constrained, exceptions. The verdict is FAIL on electrical, parasitics, power, ir and record
 (no row in runs/signoff.csv yet), all listed as pending. drc ran on 36 of 72 windows and found
 no judged marker (10,300 markers in rules that stock blocks break too). N/A: antenna (no rules in the kit), frozen, rebuilt.
+
+Second run: slew margin and scan buffer names (route-3)
+--------------------------------------------------------
+
+The flow was run again from the floorplan with both fixes (``make table_stage-final``, 8
+threads, 52 minutes). Global route ended with no overflow and setup at -8.5 ps against the flow's
+10 ps margin. ``signoff run signoff/table_stage.toml -j 6`` took 22 minutes::
+
+    SIGNOFF FAIL table_stage (not signed off): 23 passed; failed: power, parasitics, electrical;
+    open: ir, record
+    fail pending/slew/*: nothing fails under the pending row table_stage:electrical:slew/*: remove the row
+    fail pending/*: nothing fails under the pending row table_stage:parasitics:*: remove the row
+    fail drop/VDD: 0.70814 % (at most 0.5), 4.96 mV at g_macro[2].u_macro.u_regfile (69.746, 18.048)
+
+Electrical, parasitics and power failed only because their pending rows no longer matched a
+miss, so the rows were removed. Setup was +12.9 ps and hold +11.4 ps; power 40.9 mW.
+
+The static drop missed the partition's 0.5% share on both rails, at the four macros (0.70% to
+0.71%). The largest currents in ir/VDD.current.csv are the M5 to M6 vias above the macros, about
+1.1 mA each: a macro's 4.3 mA leaves the grid through the one or two M5 straps that cross its
+8.36 um width at a 5.4 um pitch. The M5 pitch was halved to 2.7 um, which puts three or four
+straps over each macro and doubles the M4 to M5 vias into its rails.

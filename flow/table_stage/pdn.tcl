@@ -7,13 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Followpins on M1 and M2, straps on M5 and M6. The M6 straps are the partition's supply pins,
 # which the top reaches with via stacks from M7. Each macro draws its current from the M5 straps
-# that cross its M4 rails, so M5 runs at half the M6 pitch: at 5.4 um only one or two straps
-# crossed a macro, and the drop there was 0.71% against the partition's 0.5%.
+# that cross its M4 rails: at a 5.4 um pitch only one or two crossed a macro, and the drop there
+# was 0.71% against the partition's 0.5%. Both layers run at 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

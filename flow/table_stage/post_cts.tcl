@@ -72,6 +72,13 @@ foreach inst_name [lsort -unique [lmap pin $::macro_clock_pins {lindex $pin 0}]]
     [$macro findITerm [lindex $pin 1]] connect $net
   }
   [$driver findITerm A] connect [lindex $best 0]
+
+  # The buffers stand 4 um inward of the macro's pins. Left at the pins, they were legalized to
+  # the row ends beside the macro, where the macro's own current already drops the supply, and
+  # that was the partition's worst drop (0.59%).
+  set macro_box [$macro getBBox]
+  set inward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -4000 : 4000}]
+  set pin_x [expr {$pin_x + $inward}]
   $driver setLocation $pin_x $pin_y
   $driver setPlacementStatus PLACED
 
