@@ -203,4 +203,29 @@ rows D1 onwards were found while the specification and the RTL were written.
      - None. It needs PSN jumps, which break the sender's rules, or 2^24 requests within one age
        limit.
      - flow protocol model (``LAP_GUARD``)
+   * - D9
+     - u_stage3's clock pin lies about 300 um from the clock port. The plan delivers it early by
+       the partition's 142 ps of insertion delay, 152 ps at SS against the top's 294 ps mean,
+       but no tree net near it arrives early enough: hung from the tree it came at 246 ps, and a
+       buffer chain straight from the port takes 260 ps.
+     - major
+     - Each partition pin gets a chain of its own from the clock port, and delay stages go in
+       ahead of the top's tree until its registers' mean is the latest partition pin plus the
+       insertion delay (about 407 ps). The crossings then share only the port, so they carry the
+       derate of both clock paths (specification, "Clocks, scan and clock gates").
+     - runs/latency_monitor_route.rst; signoff clocks and slack at the top
+   * - D10
+     - Partition drop at 3 mW a macro: 0.71% at the macros against the 0.5% share, because one or
+       two M5 straps at a 5.4 um pitch cross a macro's 8.36 um. At a 2.7 um M5 pitch the worst
+       point moved to the macro clock buffers at the row ends beside the macros (0.585%).
+     - major
+     - M5 and M6 straps at 2.7 um, and the macro clock buffers 4 um inward of the macro pins.
+     - runs/table_stage_route.rst; signoff ir of the partition
+   * - D11
+     - Revision ``north``: the strip is 40.7 um high, and the flow-state macros stand 33.6 um tall
+       in it. Placed at the density of ``base`` (0.55), the logic beside the macros overflowed
+       global routing (885 strip cells over capacity, and routes pushed over the partitions).
+     - major
+     - ``north`` is placed at a density of 0.40, which spreads the logic along the strip.
+     - runs/latency_monitor_route.rst; global route of ``north``
 

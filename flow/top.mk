@@ -91,7 +91,7 @@ $(eval $(call top_step,floorplan,FLOORPLAN,clean_floorplan do-floorplan,synth,SY
 $(eval $(call top_step,place,PLACE,clean_place do-place,floorplan,FLOORPLAN))
 $(eval $(call top_step,cts,CTS,clean_cts do-cts,place,PLACE))
 $(eval $(call top_step,route,ROUTE,clean_route do-route,cts,CTS))
-$(eval $(call top_step,final,FINAL,clean_finish do-finish,route,ROUTE))
+$(eval $(call top_step,final,FINAL,clean_finish do-finish do-gds,route,ROUTE))
 
 # PARTITION VIEWS
 # One corner a session, from the partition's constraints without a driver on the clock port.
