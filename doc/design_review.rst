@@ -226,6 +226,8 @@ rows D1 onwards were found while the specification and the RTL were written.
        in it. Placed at the density of ``base`` (0.55), the logic beside the macros overflowed
        global routing (885 strip cells over capacity, and routes pushed over the partitions).
      - major
-     - ``north`` is placed at a density of 0.40, which spreads the logic along the strip.
+     - At a density of 0.40 alone global routing still had not converged after 13 extra
+       iterations. In ``north`` the macros now stand west of the event pins, so the event input
+       flops under the pins have the strip's whole height, and the density stays at 0.40.
      - runs/latency_monitor_route.rst; global route of ``north``
 

@@ -51,3 +51,36 @@ g_macro[3] rclk     407.2         404.5         252.1
 The fast-corner target is 166.6 ps (262.4 - 95.8). The cost is a mean insertion delay of
 407 ps at the top, as with the stock tree, and crossings between the levels whose clock paths
 share only the port.
+
+Global routing of north
+-----------------------
+
+``base`` routed globally with no overflow (11.6% of the M2 to M7 resources used). ``north``, on
+the same flow, did not converge: after 25 extra iterations the congestion report still listed
+4,041 cells over capacity::
+
+    violation type: Horizontal congestion
+        comment: capacity:26 usage:27 overflow:1
+        bbox = (181.2600, 124.8300) - (181.8300, 125.4000) on Layer -
+
+==============================================  ======
+overflowed cells (congestion-25.rpt)            count
+==============================================  ======
+strip, horizontal                               885
+over the partitions, horizontal (capacity 0)    2,145
+over the partitions, vertical (capacity 0)      752
+south band and elsewhere                        259
+==============================================  ======
+
+The strip cells over capacity all lie between x = 120 and 200 um, beside and between the
+flow-state macros, over the strip's whole height; the rest are routes pushed over the partitions,
+where no top layer below M7 is free. The macros stand 33.6 um tall in a 40.7 um strip, so every
+horizontal route past them on M2 and M4 has 7 um of height, against 18 um in ``base``, and the
+placer had packed the logic around them at the density of 0.55. ``north`` is now placed at 0.40.
+
+At a density of 0.40 the logic filled the strip from end to end, but global routing again went
+into extra iterations and had not converged after 13 of them. The event bus enters at the
+centre of the north edge (x = 133 to 207 um), right above the macros (x = 134 to 215 um), so the
+event input flops and every route past the macros share the 3.5 um above them. In ``north`` the
+macros now stand west of the event pins, with 5 um to spare (x = 47.7 to 128.0 um); ``base``
+keeps them under the pins.

@@ -60,6 +60,14 @@ set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 set macro_pitch 24.0
 set macro_y [expr {$strip_bottom + ($north_height - $strip_bottom - $macro_height) / 2}]
 set first_x [expr {$die_width / 2 - 1.5 * $macro_pitch}]
+# In north the strip leaves 3.5 um above and below the macros, too little for the event input
+# flops under the event pins and the routes past them, and global routing overflowed there. The
+# macros move west of the event pins, with 5 um to spare.
+if {$::env(REVISION) eq "north"} {
+  set event_width [expr {[llength [port_names $block {event_valid event_data*}]] * 0.576}]
+  set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
+  set first_x [expr {$die_width / 2 - $event_width / 2 - 5.0 - $macro_width - 3 * $macro_pitch}]
+}
 foreach name $macros index {0 1 2 3} {
   place_macro -macro_name $name -location [list [expr {$first_x + $index * $macro_pitch}] $macro_y] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
