@@ -19,6 +19,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/check_top.mk
 include flow/handoff.mk
+include flow/flat_timing.mk
 -include murphi/model.mk
 
 .PHONY: help lint bench ci signoff views clean-signoff
@@ -150,7 +151,7 @@ own-fourstate: fourstate
 own-flat-timing-base own-flat-timing-north:
 	$(MAKE) --no-print-directory flat-timing REVISION=$(subst own-flat-timing-,,$@)
 own-check-stage:
-	$(MAKE) --no-print-directory table_stage-check-floorplan CHECK_STAGE_ODB=$(TABLE_STAGE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory table_stage-check-floorplan
 own-check-top-base own-check-top-north:
 	$(MAKE) --no-print-directory latency_monitor-check-top REVISION=$(subst own-check-top-,,$@)
 own-compare-revisions:

@@ -1,0 +1,63 @@
+FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_ROOT ?= $(FLAT_ROOT)
+FLOW_HOME ?= /opt/orfs/flow
+REVISION ?= base
+STA ?= sta
+FLAT_THREADS ?= 2
+
+# INPUTS
+FLAT_TOP ?= latency_monitor
+FLAT_PARTITIONS ?= u_stage0 u_stage1 u_stage2 u_stage3
+FLAT_TOP_NETLIST ?= $(PROJECT_ROOT)/build/latency_monitor/results/asap7/latency_monitor/$(REVISION)/6_final.v
+FLAT_TOP_SPEF_SS ?= $(PROJECT_ROOT)/build/signoff/latency_monitor-$(REVISION)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(PROJECT_ROOT)/build/signoff/latency_monitor-$(REVISION)/parasitics/FF.spef
+FLAT_STAGE_NETLIST ?= $(PROJECT_ROOT)/build/table_stage/results/asap7/table_stage/base/6_final.v
+FLAT_STAGE_SPEF_SS ?= $(PROJECT_ROOT)/build/signoff/table_stage/parasitics/SS.spef
+FLAT_STAGE_SPEF_FF ?= $(PROJECT_ROOT)/build/signoff/table_stage/parasitics/FF.spef
+FLAT_SDC_func ?= $(PROJECT_ROOT)/constraints/latency_monitor.sdc
+FLAT_SDC_shift ?= $(PROJECT_ROOT)/constraints/latency_monitor_shift.sdc
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_OUT ?= $(PROJECT_ROOT)/build/flat_timing
+
+# The kit has a second SIMPLE library of RVT at FF (250407). The platform reads the 211120 one.
+FLAT_LIB_FOLDER := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_libs = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(FLAT_LIB_FOLDER)/asap7sc7p5t_*_*VT_$(1)_nldm_2*.lib*))) \
+  $(FLAT_LIB_FOLDER)/fakeregfile_128x64.lib
+
+# One session a mode and corner. $(1) mode, $(2) corner, $(3) top SPEF, $(4) log and report name
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
+  FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(FLAT_SDC_$(1)) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(3) \
+  FLAT_STAGE_NETLIST=$(FLAT_STAGE_NETLIST) FLAT_STAGE_SPEF=$(FLAT_STAGE_SPEF_$(2)) \
+  FLAT_REPORT=$(FLAT_OUT)/$(4).rpt \
+  $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl \
+  >$(FLAT_OUT)/$(4).log 2>&1
+
+# A session that ends without its closing line has crashed, whatever its status.
+define flat_run
+start=$$(date +%s); status=0; \
+$(call flat_session,$(1),$(2),$(FLAT_TOP_SPEF_$(2)),$(1)_$(2)) || status=$$?; \
+grep '^FLAT \|^flat ' $(FLAT_OUT)/$(1)_$(2).log || true; \
+grep -q '^flat $(1)/$(2): ' $(FLAT_OUT)/$(1)_$(2).log || { echo "FLAT ERROR $(1)/$(2)/run: status $$status, see $(FLAT_OUT)/$(1)_$(2).log"; status=2; }; \
+echo "flat $(1)/$(2): status $$status, $$(( $$(date +%s) - start )) s"; \
+[ $$status -le $$worst ] || worst=$$status;
+endef
+
+.PHONY: flat-timing flat-timing-selftest
+
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	@worst=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)))) \
+	exit $$worst
+
+# The top's SPEF replaced by the partition's must fail the annotation.
+flat-timing-selftest:
+	mkdir -p $(FLAT_OUT)
+	@status=0; \
+	$(call flat_session,func,SS,$(FLAT_STAGE_SPEF_SS),selftest) || status=$$?; \
+	grep '^FLAT ERROR' $(FLAT_OUT)/selftest.log | cut -c1-160 || true; \
+	if [ $$status -ne 2 ] || ! grep -q '^FLAT ERROR func/SS/annotation: [1-9]' $(FLAT_OUT)/selftest.log; then \
+	  echo "flat timing did not fail the annotation with the partition's SPEF at the top (status $$status)"; exit 1; fi; \
+	echo "flat timing failed the annotation with the partition's SPEF at the top, as it must"

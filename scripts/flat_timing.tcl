@@ -1,0 +1,244 @@
+set scope flat
+set errors 0
+set failures 0
+set summary {}
+
+# VERDICTS
+proc flat_error {item text} {
+  puts "FLAT ERROR $::scope/$item: $text"
+  incr ::errors
+}
+
+proc stop_on_errors {} {
+  if {$::errors} {
+    puts "flat $::scope: $::errors errors, no slack judged"
+    exit 2
+  }
+}
+
+proc figure {item value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    flat_error $item "no figure ($value)"
+    return
+  }
+  set text [format "%.1f ps" $value]
+  lappend ::summary [format "%-22s %10s" $item $text]
+  if {$value < 0} {
+    puts "FLAT FAIL $::scope/$item: $text"
+    incr ::failures
+  } else {
+    puts "FLAT PASS $::scope/$item: $text"
+  }
+}
+
+# Runs a step with its messages captured. Any warning fails the step, since a net, instance or
+# constraint that a tool skips would not show in the slack.
+proc checked {item script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $script} message]
+  set text [sta::redirect_string_end]
+  set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $text]
+  if {$failed} {
+    flat_error $item $message
+  }
+  if {[llength $warnings]} {
+    flat_error $item "[llength $warnings] warnings, the first: [lindex $warnings 0]"
+    puts [join [lrange $warnings 0 9] \n]
+  }
+  return $text
+}
+
+proc leaf_pins {pins test} {
+  set found {}
+  foreach pin $pins {
+    set others [$pin connected_pin_iterator]
+    while {[$others has_next]} {
+      set other [$others next]
+      if {[$other $test] && ![$other is_hierarchical]} {
+        lappend found $other
+      }
+    }
+    $others finish
+  }
+  return $found
+}
+
+proc spef_design {file} {
+  set channel [open |[list zcat -f $file]]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DESIGN\s+"?([^"]*)"?} $line -> name]} break
+  }
+  catch {close $channel}
+  return [expr {[info exists name] ? $name : ""}]
+}
+
+proc path_slack {side args} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} {
+    return "no path"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+if {[catch {
+
+  # INPUTS
+  foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP FLAT_PARTITIONS FLAT_REPORT} {
+    if {![info exists ::env($name)]} {
+      flat_error input "$name is not set"
+    }
+  }
+  stop_on_errors
+  set mode $::env(FLAT_MODE)
+  set corner $::env(FLAT_CORNER)
+  set scope $mode/$corner
+  set partitions $::env(FLAT_PARTITIONS)
+
+  foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_STAGE_NETLIST FLAT_TOP_SPEF FLAT_STAGE_SPEF FLAT_SDC} {
+    if {![info exists ::env($name)] || ![llength $::env($name)]} {
+      flat_error input "$name is empty"
+      continue
+    }
+    foreach file $::env($name) {
+      if {![file readable $file]} {
+        flat_error input "$name: missing $file"
+      }
+    }
+  }
+  stop_on_errors
+
+  # NETLISTS
+  suppress_msg 1212
+  checked libraries {
+    foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+  }
+  checked netlist {
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    read_verilog $::env(FLAT_STAGE_NETLIST)
+    link_design $::env(FLAT_TOP)
+  }
+  stop_on_errors
+  foreach instance $partitions {
+    set cell [get_cells -quiet $instance]
+    if {![llength $cell] || ![get_property $cell is_hierarchical]} {
+      flat_error netlist "$instance is not an instance of the partition's netlist"
+    }
+  }
+  stop_on_errors
+  set partition_cell [get_property [get_cells [lindex $partitions 0]] ref_name]
+
+  # PARASITICS
+  set design [spef_design $::env(FLAT_TOP_SPEF)]
+  if {$design ne $::env(FLAT_TOP)} {
+    flat_error top_spef "the top's SPEF is of design '$design'"
+  }
+  checked top_spef { read_spef $::env(FLAT_TOP_SPEF) }
+
+  set design [spef_design $::env(FLAT_STAGE_SPEF)]
+  if {$design ne $partition_cell} {
+    flat_error stage_spef "the partition's SPEF is of design '$design', not $partition_cell"
+  }
+  foreach instance $partitions {
+    checked stage_spef [list read_spef -path $instance $::env(FLAT_STAGE_SPEF)]
+  }
+
+  # ANNOTATION
+  # Every driver with a leaf load or an output port on its net must have parasitics. Drivers of
+  # nets without a load (unused input bits, macro outputs left open) are not counted. The report
+  # indents drivers by one space and, under a partly annotated driver, its loads by two.
+  set text [checked annotation { report_parasitic_annotation -report_unannotated }]
+  if {[regexp -all {Found \d+ } $text] != 2} {
+    flat_error annotation "report_parasitic_annotation gave no counts"
+  }
+  set bare {}
+  foreach line [split $text \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      flat_error annotation "unknown driver $name"
+    } elseif {[llength [leaf_pins $pin is_load]]} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare]} {
+    flat_error annotation "[llength $bare] loaded nets without parasitics, such as [lrange $bare 0 4]"
+  } else {
+    puts "FLAT PASS $scope/annotation: 0 loaded nets without parasitics"
+  }
+  stop_on_errors
+
+  # CONSTRAINTS
+  # The functional SDC leaves scan_en free when SCAN_ENABLE_FREE is set, as the flow does.
+  unset -nocomplain ::env(SCAN_ENABLE_FREE)
+  set ::clock_tree_built 1
+  checked sdc { source $::env(FLAT_SDC) }
+  stop_on_errors
+
+  # SLACK
+  figure setup_wns [worst_slack -max]
+  figure setup_tns [total_negative_slack -max]
+  figure hold_wns [worst_slack -min]
+  figure hold_tns [total_negative_slack -min]
+
+  # OpenSTA matches at most one -through on a wire, and the first partition's room is wired
+  # straight to its commit. The paths are therefore taken through the cells that drive room.
+  # An empty -through list would time the whole design, so each list is counted first.
+  set room [leaf_pins [get_pins -quiet [lmap instance $partitions { string cat $instance /room }]] is_driver]
+  set commit [get_pins -quiet [lmap instance $partitions { string cat $instance /commit }]]
+  set boundary [lmap instance $partitions { string cat $instance /* }]
+  set inputs [get_pins -quiet -filter direction==input $boundary]
+  set outputs [get_pins -quiet -filter direction==output $boundary]
+  if {[llength $room] != [llength $partitions] || [llength $commit] != [llength $partitions]
+      || ![llength $inputs] || ![llength $outputs]} {
+    flat_error boundary "[llength $room] room, [llength $commit] commit, [llength $inputs] input and [llength $outputs] output pins"
+    stop_on_errors
+  }
+  figure room_commit_setup [path_slack max -through $room -through $commit]
+  figure room_commit_hold [path_slack min -through $room -through $commit]
+  figure boundary_input_hold [path_slack min -through $inputs]
+  figure boundary_output_hold [path_slack min -through $outputs]
+  stop_on_errors
+
+  # PORT BUDGET REFERENCE
+  # The port budgets count from the register nearest the mean clock arrival. Flat, the mean takes
+  # in the partitions' registers and the macros too, which the top's own sign-off leaves out, so
+  # the report gives the chosen register's arrival beside the mean of the top's own registers.
+  set arrivals [::clock_arrival::latencies]
+  set references {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    set own {}
+    dict for {pin corners} [dict get $arrivals $clock] {
+      set outside [expr {[lindex [split [get_full_name $pin] /] 0] ni $partitions}]
+      if {$outside && ![get_property [$pin instance] is_memory]} {
+        lappend own [lindex $corners 1]
+      }
+    }
+    set chosen [lindex [dict get $arrivals $clock $::clock_arrival::chosen($key)] 1]
+    lappend references [format "Port budgets of %s count from %s, clocked at %.1f ps. The top's own %d registers average %.1f ps." \
+      $clock $label [sta::time_sta_ui $chosen] [llength $own] [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]]]
+  }
+
+  # REPORT
+  set report [open $::env(FLAT_REPORT) w]
+  puts $report "Flat timing of $::env(FLAT_TOP) with $partition_cell at [join $partitions {, }], mode $mode, corner $corner\n"
+  puts $report [join $summary \n]
+  puts $report [format "%-22s %10d" unannotated_nets [llength $bare]]
+  puts $report \n[join $references \n]
+  close $report
+  sta::redirect_file_append_begin $::env(FLAT_REPORT)
+  foreach side {max min} {
+    puts "\n[string map {max SETUP min HOLD} $side], ROOM TO COMMIT"
+    report_checks -path_delay $side -through $room -through $commit -format full_clock_expanded -digits 1
+    puts "\n[string map {max SETUP min HOLD} $side], WHOLE DESIGN"
+    report_checks -path_delay $side -digits 1
+  }
+  sta::redirect_file_end
+
+} message]} {
+  flat_error run $message
+  stop_on_errors
+}
+
+puts "flat $scope: $failures failures, report $::env(FLAT_REPORT)"
+exit [expr {$failures ? 1 : 0}]
