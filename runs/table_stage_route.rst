@@ -129,3 +129,37 @@ The static drop missed the partition's 0.5% share on both rails, at the four mac
 1.1 mA each: a macro's 4.3 mA leaves the grid through the one or two M5 straps that cross its
 8.36 um width at a 5.4 um pitch. The M5 pitch was halved to 2.7 um, which puts three or four
 straps over each macro and doubles the M4 to M5 vias into its rails.
+
+Third and fourth runs: partition supply grid (route-4, route-5)
+---------------------------------------------------------------
+
+With M5 at 2.7 um (route-4) the drop fell to 0.585% on VDD, and VSS passed. The worst point was
+no longer a macro but its clock buffers::
+
+    fail drop/VDD: 0.585 % (at most 0.5), 4.09 mV at macro_clkbuf_2_0 (62.856, 32.67)
+
+The BUFx16f that drives a macro's clock pins was placed on the pins and legalized to the row end
+beside the macro, where the macro's own current already drops the rail. Route-5 put M6 at 2.7 um
+as well (30 supply pin shapes a net in place of 15) and placed those buffers 4 um inward of the
+pins. ``signoff run signoff/table_stage.toml -j 6 --record`` on route-5 (23 minutes)::
+
+    SIGNOFF PASS table_stage: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==========================  ==========  ==========  ==========
+figure                      route-3     route-4     route-5
+==========================  ==========  ==========  ==========
+IR drop, worst rail         0.708%      0.585%      0.380%
+setup slack, func SS (ps)   +12.9       +14.0       +13.9
+hold slack, func FF (ps)    +11.4       +12.0       +13.2
+power (mW)                  40.9        40.9        40.9
+cell area (um2)             2,083       2,083       2,083
+==========================  ==========  ==========  ==========
+
+Route-5's other figures: shift setup +2,771 ps, clock latency 216 ps from the driven port
+(SS), skew 24.7 ps, port skew 13.8 ps, clock slew 33.5 ps, wire length 86,120 um, 13,866 cells at
+synthesis. An earlier run of the route-5 database failed only on the pending rows of ir and
+record, which no longer matched a miss, so those rows were removed and the run repeated. The
+figures are in runs/signoff.csv, and the tool's verdict lines in table_stage_signoff.txt.
+
+A scan shift simulation through the four chains passed on route-5 (``make scan-stage``: 2,329
+bits checked, longest chain 532), as did the floorplan check on the placed database (42 items).

@@ -1,0 +1,16 @@
+name,figure,value
+table_stage,bench_cycles,4491
+table_stage,bench_event_to_sample_cycles,15
+table_stage,bench_events_per_kcycle,1000
+table_stage,cell_area_um2,2082.83
+table_stage,core_area_um2,5821.85
+table_stage,die_area_um2,6173.81
+table_stage,excepted_endpoints,0
+table_stage,exceptions,2
+table_stage,hold_slack_ns,0.013211
+table_stage,period_ns,0.943
+table_stage,power_mw,40.8937
+table_stage,setup_slack_ns,0.013907
+table_stage,synth_cells,13866
+table_stage,timed_endpoints,9776
+table_stage,wire_length_um,86120.4
