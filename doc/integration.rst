@@ -76,17 +76,21 @@ Clock and reset
 
 One clock enters at ``clk``. Its tree feeds the top's flops and clock gates. The four flow-state
 macros and the four partitions' clock pins are taken off the clock net before the tree is built
-and hung on it afterwards, each through a buffer of its own:
+and clocked afterwards through buffer chains of their own:
 
-* a macro's ``rclk`` and ``wclk`` get the tree net whose arrival is closest to the mean arrival at
-  the top's registers;
-* a partition's ``clk`` (at the centre of its north edge) gets the net that comes closest to that
-  mean less the partition's own insertion delay, so that the partitions' flops are clocked with
-  the top's.
+* a partition's ``clk`` (at the centre of its north edge) gets a chain straight from the clock
+  port, one buffer for every 60 um, and stages beside the pin until it arrives at the top's mean
+  less the partition's own insertion delay;
+* delay stages go in between the port and the top's tree until the mean arrival at the top's
+  registers is the latest partition pin plus that insertion delay, because the far partitions
+  lie 300 um from the port;
+* a macro's ``rclk`` and ``wclk`` get a chain from the register tree that arrives at the mean.
 
 The insertion delay is the mean clock arrival at the partition's registers, measured on the
-routed partition when the partition's views are written. The flow reports the targets and the
-arrivals at each hung pin.
+routed partition when the partition's views are written (143.6 ps at SS and 96.5 ps at FF for the
+signed-off partition). The mean arrival at the top's registers is then about 408 ps at SS from the
+clock pin. The flow reports the targets and the arrivals at each clocked pin
+(``clock_pins.txt``).
 
 ``rst_n`` is asserted asynchronously into ``reset_synchronizer`` (two ``DFFASRHQNx1``, set through
 ``SETN``) and released on the clock. It needs no timing from outside: the constraints bound its

@@ -109,6 +109,33 @@ stage did not produce the figure.
      - 0
      - 0 (router and deck; 10,300 stock markers not judged)
      - 2,075 (14,512 cells, macros aside)
+   * - table_stage
+     - route-3: 20% slew margin, scan buffers without brackets
+     - GDS and sign-off (FAIL: ir 0.708%)
+     - +12.9 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - 2,083 (macros aside)
+   * - table_stage
+     - route-4: M5 straps at 2.7 um
+     - GDS and sign-off (FAIL: ir 0.585%)
+     - +14.0 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 2,083
+   * - table_stage
+     - route-5: M6 straps at 2.7 um, macro clock buffers 4 um inward
+     - GDS and sign-off, SIGNOFF PASS (ir 0.380%)
+     - +13.9 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0
+     - 2,083
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
