@@ -34,8 +34,8 @@ So the far partitions set the clock: each partition pin now has its own chain fr
 port, and delay stages go in between the port and the top's tree until the registers' mean is
 the latest partition pin plus the partition's insertion delay (142.5 ps at SS). The macros hang
 on chains from the register tree, restarted from an earlier net while late, and every chain
-that is early gets a stage beside its pins. In the trial database that took six delay stages and
-put every pin within 7 ps of its target at SS:
+that is early gets a stage beside its pins. In a trial on the placed ``base`` database (partition views of route-3) that took six delay
+stages and put every pin within 7 ps of its target at SS:
 
 ==================  ============  ============  ============
 pin                 target (ps)   SS (ps)       FF (ps)
@@ -84,3 +84,30 @@ centre of the north edge (x = 133 to 207 um), right above the macros (x = 134 to
 event input flops and every route past the macros share the 3.5 um above them. In ``north`` the
 macros now stand west of the event pins, with 5 um to spare (x = 47.7 to 128.0 um); ``base``
 keeps them under the pins.
+
+Runs on the signed-off partition
+--------------------------------
+
+Both revisions were then built again from synthesis on the views of route-5 (insertion delay
+143.6 ps at SS, 96.5 ps at FF). The clocked pins after the tree, at SS (ps):
+
+==================  ============  ============  ============  ============
+pin                 base target   base          north target  north
+==================  ============  ============  ============  ============
+u_stage0/clk        264.7         262.9         260.6         263.9
+u_stage1/clk        264.7         264.3         260.6         265.4
+u_stage2/clk        264.7         266.6         260.6         254.4
+u_stage3/clk        264.7         263.7         260.6         264.8
+g_macro[0] rclk     408.3         409.2         404.2         404.1
+g_macro[1] rclk     408.3         401.4         404.2         401.0
+g_macro[2] rclk     408.3         403.3         404.2         400.2
+g_macro[3] rclk     408.3         400.7         404.2         400.8
+==================  ============  ============  ============  ============
+
+``base`` took six delay stages at the root and ``north`` five. Global routing of ``base`` ended
+with no overflow (11.6% of the resources) and setup at -34.5 ps in the flow's estimate
+(u_collector.merged_data[13]); ``north`` needed 27 extra iterations to reach no overflow (17.7%),
+and its setup estimate after repair was -147.1 ps on u_flow_state.s2_early_word[14], the
+flow-state read data, which now travels from the macros west of the event pins. Both were in
+detailed routing when this record was written: ``base`` had 8,666 violations after the first
+pass, mostly end-of-line keep-out, recheck and shorts on M2, and 8,274 after the second.
