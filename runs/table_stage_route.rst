@@ -163,3 +163,6 @@ figures are in runs/signoff.csv, and the tool's verdict lines in table_stage_sig
 
 A scan shift simulation through the four chains passed on route-5 (``make scan-stage``: 2,329
 bits checked, longest chain 532), as did the floorplan check on the placed database (42 items).
+
+The hand-off views of route-5 were written with ``make handoff-table_stage`` (2 minutes); their
+checksums, as that target writes them, are in table_stage_handoff.sha1.
