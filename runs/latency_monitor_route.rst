@@ -108,6 +108,26 @@ g_macro[3] rclk     408.3         400.7         404.2         400.8
 with no overflow (11.6% of the resources) and setup at -34.5 ps in the flow's estimate
 (u_collector.merged_data[13]); ``north`` needed 27 extra iterations to reach no overflow (17.7%),
 and its setup estimate after repair was -147.1 ps on u_flow_state.s2_early_word[14], the
-flow-state read data, which now travels from the macros west of the event pins. Both were in
-detailed routing when this record was written: ``base`` had 8,666 violations after the first
-pass, mostly end-of-line keep-out, recheck and shorts on M2, and 8,274 after the second.
+flow-state read data, which now travels from the macros west of the event pins. In detailed
+routing ``base`` had 8,666 violations after the first pass, mostly end-of-line keep-out, recheck
+and shorts on M2, then 890, 420, 6 and none; ``north`` went from 8,274 to none in as many passes.
+
+``base`` was written to GDS (``make latency_monitor-final``, 122 minutes from synthesis on 4
+threads). The flow's own final report, with both corners in one session and ``scan_en`` free,
+reads setup WNS -22.9 ps (TNS -27.6 ps), hold WNS -8.4 ps and 57 pins over their slew limit, by
+up to 0.268 ns; sign-off's reading was not yet available when this record was written. The
+floorplan, pin and VT check passed on the final database::
+
+    PASS aspect_ratio: die 340.416 x 138.780 um, 2.453:1, allowed 2.250 to 2.750
+    PASS channels: channels ['10.041', '10.041', '10.041'] um, allowed 10 to 12
+    PASS slvt_share: 1552 of 24179 standard cells SLVT (6.4%), at most 32%
+    PASS pin_sides: 238 of 238 pins on their edge (clk and rst_n west, event_* north, sample_* east, scan_* south)
+    PASS partition_utilization: (synthesized cells 1795.8 + 4 macros 1123.6) / core 5821.9 um2 = 50.1%, target 50% +/- 2 (13866 synthesized cells)
+
+The first ``signoff`` structure check of ``base`` failed on 34 unread inputs, the reserved bits
+59:32 of ``event_data`` and the syndrome bits that carry no ACK or NAK type. They are now listed
+under ``[[allow]]`` with that reason, which the interface's event format gives.
+
+A trial variant of ``north`` with the macros turned to face east (MY) and a density of 0.50
+failed global routing after 30 extra iterations with 12 overflowed cells (GRT-0116), so
+``north`` keeps R0 and 0.40.

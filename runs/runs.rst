@@ -136,7 +136,35 @@ stage did not produce the figure.
      - 0
      - 0
      - 2,083
+   * - latency_monitor base
+     - route-1: partition chains from the port, root delay, views of route-5
+     - GDS
+     - -22.9 (flow's final report); -34.5 at global route
+     - -27.6
+     - -8.4 (flow's final report)
+     - 0
+     - 0 (router)
+     - 3,404 (standard cells)
+   * - latency_monitor north
+     - route-1: macros west of the event pins, density 0.40
+     - detailed routing done (0 router violations), final stage running
+     - -147.1 (global route)
+     - \-
+     - \-
+     - 0 (after 27 extra iterations)
+     - 0 (router)
+     - \-
+   * - latency_monitor north
+     - trial: macros facing east, density 0.50
+     - global routing failed (GRT-0116, 12 overflowed cells)
+     - \-
+     - \-
+     - \-
+     - 12
+     - \-
+     - \-
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
-(partition clock tree, routing and sign-off).
+(partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
+tree, routing of both revisions).

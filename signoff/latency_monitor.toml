@@ -29,6 +29,14 @@ lef = "$views/table_stage.lef"
 gds = "build/table_stage/results/asap7/table_stage/base/6_final.gds"
 lib = { slow = "$views/table_stage_slow.lib", typical = "$views/table_stage_typical.lib", fast = "$views/table_stage_fast.lib" }
 
+# UNREAD INPUTS
+# The reserved field and the syndrome bits other than the ACK/NAK type are not read, as the
+# interface's event format states.
+[[allow]]
+what = "unread_input"
+names = ["event_data[32]", "event_data[33]", "event_data[34]", "event_data[35]", "event_data[36]", "event_data[37]", "event_data[38]", "event_data[39]", "event_data[40]", "event_data[41]", "event_data[42]", "event_data[43]", "event_data[44]", "event_data[45]", "event_data[46]", "event_data[47]", "event_data[48]", "event_data[49]", "event_data[50]", "event_data[51]", "event_data[52]", "event_data[53]", "event_data[54]", "event_data[55]", "event_data[56]", "event_data[57]", "event_data[58]", "event_data[59]", "event_data[60]", "event_data[61]", "event_data[62]", "event_data[63]", "event_data[64]", "event_data[67]"]
+reason = "event_data[59:32] is reserved and only syndrome bits 6:5 (event_data[66:65]) carry the ACK or NAK type"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
