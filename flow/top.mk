@@ -174,3 +174,34 @@ latency_monitor-images:
 latency_monitor-clean:
 	rm -rf $(TOP_WORK)/results/asap7/latency_monitor/$(REVISION) $(TOP_WORK)/logs/asap7/latency_monitor/$(REVISION) \
 	  $(TOP_WORK)/objects/asap7/latency_monitor/$(REVISION) $(TOP_REPORTS) $(TOP_STAMPS)
+
+# ECO
+# Repairs on the routed top, timed with sign-off's own parasitics. The routed result is kept as
+# 6_final_pre_eco.*, the repaired database goes through the flow's report and GDS steps in the
+# variant $(REVISION)_eco, and its results take the place of the revision's 6_final.*.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/latency_monitor/$(REVISION)_eco
+TOP_ECO_PARASITICS ?= $(TOP_ROOT)/build/signoff/latency_monitor-$(REVISION)/parasitics
+TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl $(TOP_ECO_PARASITICS)/SS.spef,$(TOP_FINAL_HASH))
+TOP_ECO_ORFS = $(subst FLOW_VARIANT=$(REVISION),FLOW_VARIANT=$(REVISION)_eco,$(TOP_ORFS))
+
+.PHONY: latency_monitor-eco
+latency_monitor-eco: $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
+
+$(TOP_STAMPS)/eco.$(TOP_ECO_HASH): $(TOP_STAMPS)/final.$(TOP_FINAL_HASH)
+	$(call top_need,$(TOP_FLOW)/eco.tcl $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef)
+	rm -f $(TOP_STAMPS)/eco.*
+	cd $(TOP_RESULTS) && for file in 6_final.*; do [ -f $${file/6_final/6_final_pre_eco} ] || cp $$file $${file/6_final/6_final_pre_eco}; done
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_REPORTS)
+	cp $(TOP_RESULTS)/6_final_pre_eco.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cd $(TOP_REPORTS) && ECO_SOURCE=$(TOP_RESULTS)/6_final_pre_eco.odb ECO_TARGET=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	  ECO_PARASITICS=$(TOP_ECO_PARASITICS) ECO_REPORTS=$(TOP_REPORTS) LATENCY_MONITOR_SDC=$(TOP_ROOT)/constraints/latency_monitor.sdc \
+	  ECO_LIBS_SLOW="$(call TOP_VIEW_LIBS,SLOW) $(TABLE_STAGE_VIEWS)/table_stage_slow.lib" \
+	  ECO_LIBS_FAST="$(call TOP_VIEW_LIBS,FAST) $(TABLE_STAGE_VIEWS)/table_stage_fast.lib" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FILL_CELLS="FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R" \
+	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP_REPORTS)/eco.log $(TOP_FLOW)/eco.tcl
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	for file in $(TOP_ECO_RESULTS)/6_final.*; do cp $$file $(TOP_RESULTS)/; done
+	mkdir -p $(TOP_STAMPS)
+	touch $@

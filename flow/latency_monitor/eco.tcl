@@ -14,8 +14,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set ::clock_tree_built 1
 read_sdc $::env(LATENCY_MONITOR_SDC)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+# Sign-off names its extractions by corner: SS for slow, FF for fast.
+foreach corner {slow fast} spef {SS FF} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$spef.spef
 }
 
 # REPAIR
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -verbose
 repair_timing -setup_margin 5 -hold_margin 10 -verbose
 
 set locked {}
