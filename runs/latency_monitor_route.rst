@@ -131,3 +131,31 @@ under ``[[allow]]`` with that reason, which the interface's event format gives.
 A trial variant of ``north`` with the macros turned to face east (MY) and a density of 0.50
 failed global routing after 30 extra iterations with 12 overflowed cells (GRT-0116), so
 ``north`` keeps R0 and 0.40.
+
+``north`` reached GDS as well; its final report reads setup -129.8 ps (TNS -2,125 ps), hold
+-55.0 ps and 51 slew misses. The revision comparison passed on the final databases::
+
+    edge    base  north
+    west       2      2
+    south     41     41
+    east      66     66
+    north    129    129
+    compare_revisions: PASS
+
+Flat timing of ``base`` (``make flat-timing``, the flow's one-corner SPEF for the top and
+sign-off's for each partition copy):
+
+==========================  =========  =========  =========  =========
+item (ps)                   func SS    func FF    shift SS   shift FF
+==========================  =========  =========  =========  =========
+setup WNS                   -22.9      +145.8     +446.5     +476.8
+hold WNS                    +34.8      -11.7      +45.2      -11.7
+room to commit, setup       +73.7      +385.2     +3,136.1   +3,442.2
+room to commit, hold        +121.3     +63.4      +173.3     +85.9
+boundary hold, inputs       +34.8      -6.0       +82.5      +4.3
+boundary hold, outputs      +41.8      +27.4      +91.8      +49.9
+==========================  =========  =========  =========  =========
+
+The setup and hold misses are the top's own (the flow-state pipeline and five scan-in pins in
+u_flow_state), the same that sign-off reports; the -6.0 ps is a path into a partition input at
+FF that the top's run, with the partition as a Liberty view, does not see.
