@@ -132,7 +132,10 @@ def main():
             fail(f"the partition has {len(block)} chains, not 4")
         inner = [(copy * 4 + chain, length, inverted)
                  for copy in range(args.blocks) for chain, length, inverted in block]
-        chains = inner + [(chain + 4 * args.blocks, length, inverted) for chain, length, inverted in chains]
+        # The top's stitch report numbers its own chains after the partitions' (16 to 19).
+        if min(chain for chain, _, _ in chains) < 4 * args.blocks:
+            fail(f"the top's chains must be numbered from {4 * args.blocks}, after the partitions'")
+        chains = inner + chains
 
     longest = max(length for _, length, _ in chains)
     bench = out / "scan_shift_tb.v"
