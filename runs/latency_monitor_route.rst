@@ -159,3 +159,8 @@ boundary hold, outputs      +41.8      +27.4      +91.8      +49.9
 The setup and hold misses are the top's own (the flow-state pipeline and five scan-in pins in
 u_flow_state), the same that sign-off reports; the -6.0 ps is a path into a partition input at
 FF that the top's run, with the partition as a Liberty view, does not see.
+
+The scan shift simulation through the top passed on the final ``base`` after its bench
+generator was fixed (it had numbered the top's chains twice and crashed Icarus)::
+
+    SCAN PASS: 20 chains, 24066 bits checked, longest chain 877
