@@ -93,22 +93,28 @@ SCAN_STAGE_REPORT := $(TABLE_STAGE_WORK)/reports/asap7/table_stage/base/scan_cha
 
 scan-stage:
 	python3 scripts/scan_shift_sim.py --top table_stage --odb $(SCAN_STAGE_ODB) \
-	    --report $(SCAN_STAGE_REPORT) --out $(BUILD)/scan/table_stage
+	    --report $(SCAN_STAGE_REPORT) --sdc constraints/table_stage.sdc --out $(BUILD)/scan/table_stage
 
-# The check must fail when one chain is one flop longer than the layout's.
+# The check must fail when one chain is one flop longer than the layout's, and when the clock
+# restarts inside the scan_en window.
 scan-selftest:
 	mkdir -p $(BUILD)/scan
 	awk 'BEGIN { OFS = "\t" } NR == 2 { $$2 = $$2 + 1 } { print }' $(SCAN_STAGE_REPORT) >$(BUILD)/scan/wrong_length.txt
-	if python3 scripts/scan_shift_sim.py --top table_stage --odb $(SCAN_STAGE_ODB) \
+	if python3 scripts/scan_shift_sim.py --top table_stage --odb $(SCAN_STAGE_ODB) --sdc constraints/table_stage.sdc \
 	    --report $(BUILD)/scan/wrong_length.txt --out $(BUILD)/scan/selftest >$(BUILD)/scan/selftest.log 2>&1; then \
 	    echo "scan check passed a wrong chain length"; exit 1; fi
-	grep 'SCAN FAIL: [0-9]' $(BUILD)/scan/selftest.log
+	grep 'SCAN FAIL: [0-9]* of' $(BUILD)/scan/selftest.log
+	if python3 scripts/scan_shift_sim.py --top table_stage --odb $(SCAN_STAGE_ODB) --sdc constraints/table_stage.sdc \
+	    --report $(SCAN_STAGE_REPORT) --resume-early --out $(BUILD)/scan/selftest_window >$(BUILD)/scan/selftest_window.log 2>&1; then \
+	    echo "scan check passed a clock edge inside the scan_en window"; exit 1; fi
+	grep 'SCAN_EN FAIL' $(BUILD)/scan/selftest_window.log
 
 # Scan shift through the top's own chains and the sixteen partition chains behind its ports.
 .PHONY: scan-top
 scan-top:
 	python3 scripts/scan_shift_sim.py --top latency_monitor --odb $(TOP_RESULTS)/6_final.odb \
-	    --report $(TOP_REPORTS)/scan_chains.txt --block-odb $(SCAN_STAGE_ODB) --block-report $(SCAN_STAGE_REPORT) \
+	    --report $(TOP_REPORTS)/scan_chains.txt --sdc constraints/latency_monitor.sdc \
+	    --block-odb $(SCAN_STAGE_ODB) --block-report $(SCAN_STAGE_REPORT) \
 	    --blocks 4 --out $(BUILD)/scan/latency_monitor-$(REVISION)
 
 # BENCH
@@ -117,8 +123,9 @@ bench:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-top
 
 # FULL RUN
-# Both top revisions are built side by side, four threads each. signoff's runs are recorded with
-# RECORD=--record. Every step runs whatever failed before it, and the summary names the failures.
+# Both top revisions are built side by side, four threads each, through the ECO stage on the
+# routed database. signoff's runs are recorded with RECORD=--record. Every step runs whatever
+# failed before it, and the summary names the failures.
 RECORD ?=
 SIGNOFF_STEPS := signoff-stage signoff-top-base signoff-top-north \
   own-scan-stage own-scan-top-base own-scan-top-north own-fourstate \
@@ -135,7 +142,7 @@ signoff-build:
 
 .PHONY: top-final-base top-final-north
 top-final-base top-final-north:
-	$(MAKE) --no-print-directory latency_monitor-final REVISION=$(subst top-final-,,$@) TOP_THREADS=4
+	$(MAKE) --no-print-directory latency_monitor-eco REVISION=$(subst top-final-,,$@) TOP_THREADS=4
 
 signoff-stage:
 	signoff run signoff/table_stage.toml -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT)/table_stage

@@ -14,6 +14,8 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
 } else {
   # scan_en only changes under the 4 ns scan clock, so its paths, into the partitions' scan
   # enable trees too, get four functional cycles in the flow rather than one.
+  # The scan shift bench asserts that no clock edge follows a change of scan_en within
+  # these four cycles.
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
 }

@@ -321,7 +321,11 @@ pins                                budget at the pin          inside the partit
 ``scan_in``, ``scan_out`` (shift)   1000 ps each way           of 4000 ps
 ==================================  =========================  ===================================
 
-No multicycle or false path is planned inside ``core_clk``.
+No multicycle or false path is planned inside ``core_clk``. The flow alone, which leaves
+``scan_en`` free so that shift paths get hold repair, gives paths from ``scan_en`` four cycles,
+because it changes only under the 4 ns scan clock. The scan shift bench asserts that no clock
+edge follows a change of ``scan_en`` within those four cycles, and sign-off's modes hold it
+constant.
 
 Floorplan
 ---------

@@ -176,21 +176,36 @@ latency_monitor-clean:
 	  $(TOP_WORK)/objects/asap7/latency_monitor/$(REVISION) $(TOP_REPORTS) $(TOP_STAMPS)
 
 # ECO
-# Repairs on the routed top, timed with sign-off's own parasitics. The routed result is kept as
-# 6_final_pre_eco.*, the repaired database goes through the flow's report and GDS steps in the
-# variant $(REVISION)_eco, and its results take the place of the revision's 6_final.*.
+# Repairs on the routed top, timed with sign-off's own parasitics of the routed database: the
+# recipe first runs signoff's extraction alone (--only parasitics, in a folder of its own). The
+# routed result is kept as 6_final_pre_eco.* beside a marker named by the final stage's hash, so
+# that a later ECO starts again from the routed database, and a new final stage from its own.
+# The repaired database goes through the flow's report and GDS steps in the variant
+# $(REVISION)_eco, and its results take the place of the revision's 6_final.*.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/latency_monitor/$(REVISION)_eco
-TOP_ECO_PARASITICS ?= $(TOP_ROOT)/build/signoff/latency_monitor-$(REVISION)/parasitics
-TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl $(TOP_ECO_PARASITICS)/SS.spef,$(TOP_FINAL_HASH))
+TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff/latency_monitor-$(REVISION)-eco-input
+TOP_ECO_PARASITICS = $(TOP_ECO_SIGNOFF)/parasitics
+TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl,$(TOP_FINAL_HASH))
 TOP_ECO_ORFS = $(subst FLOW_VARIANT=$(REVISION),FLOW_VARIANT=$(REVISION)_eco,$(TOP_ORFS))
 
 .PHONY: latency_monitor-eco
 latency_monitor-eco: $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
 
 $(TOP_STAMPS)/eco.$(TOP_ECO_HASH): $(TOP_STAMPS)/final.$(TOP_FINAL_HASH)
-	$(call top_need,$(TOP_FLOW)/eco.tcl $(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef)
+	$(call top_need,$(TOP_FLOW)/eco.tcl)
 	rm -f $(TOP_STAMPS)/eco.*
-	cd $(TOP_RESULTS) && for file in 6_final.*; do [ -f $${file/6_final/6_final_pre_eco} ] || cp $$file $${file/6_final/6_final_pre_eco}; done
+	cd $(TOP_RESULTS) && if [ -f pre_eco.$(TOP_FINAL_HASH) ]; then \
+	  for file in 6_final_pre_eco.*; do cp $$file $${file/6_final_pre_eco/6_final}; done; \
+	else \
+	  rm -f 6_final_pre_eco.* pre_eco.*; \
+	  for file in 6_final.*; do cp $$file $${file/6_final/6_final_pre_eco}; done; \
+	  touch pre_eco.$(TOP_FINAL_HASH); \
+	fi
+	cd $(TOP_ROOT) && signoff run signoff/latency_monitor.toml -D revision=$(REVISION) -j $(TOP_THREADS) \
+	  --only parasitics --out $(TOP_ECO_SIGNOFF) || true
+	for spef in SS FF; do \
+	  [ -s $(TOP_ECO_PARASITICS)/$$spef.spef ] || { echo "eco: no $$spef.spef from signoff's extraction"; exit 1; }; \
+	done
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_REPORTS)
 	cp $(TOP_RESULTS)/6_final_pre_eco.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc

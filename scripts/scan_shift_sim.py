@@ -4,11 +4,16 @@
 Each chain's length and inversion come from the stitch reports. With scan_en held at 1 the bit
 applied before edge t must leave scan_out just before edge t + length, inverted when the chain
 is odd in length. The simulation is Icarus on the kit's cell models and the macro model.
+
+Midway the clock stops, scan_en falls and rises again, and the chains must keep their bits. The
+bench asserts that no clock edge comes sooner after a change of scan_en than the multicycle
+window that the level's constraints give its paths in the flow.
 """
 
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -39,6 +44,15 @@ def read_report(path):
     return chains
 
 
+def scan_en_window(sdc):
+    text = sdc.read_text()
+    period = re.search(r"create_clock\s.*-period\s+([0-9.]+)", text)
+    cycles = re.search(r"set_multicycle_path\s+-setup\s+(\d+)\s+-from\s+\[get_ports scan_en\]", text)
+    if not period or not cycles:
+        fail(f"{sdc} gives no clock period or no setup multicycle on scan_en")
+    return int(cycles.group(1)) * float(period.group(1)) / 1000
+
+
 def write_netlist(odb, netlist):
     script = netlist.with_suffix(".tcl")
     script.write_text(
@@ -50,7 +64,7 @@ def write_netlist(odb, netlist):
         fail(f"openroad could not write the netlist of {odb}:\n{result.stdout}{result.stderr}")
 
 
-def write_bench(path, top, chains, cycles, seed):
+def write_bench(path, top, chains, cycles, seed, window, resume_early):
     width = len(chains)
     longest = max(length for _, length, _ in chains)
     generator = random.Random(seed)
@@ -59,7 +73,10 @@ def write_bench(path, top, chains, cycles, seed):
         "`timescale 1ns/1ps",
         "module scan_shift_tb;",
         "  reg clk = 1'b0;",
+        "  reg clock_run = 1'b1;",
         "  reg scan_en = 1'b1;",
+        "  real scan_en_change = -1.0e6;",
+        "  integer protocol_errors = 0;",
         f"  reg [{width - 1}:0] scan_in = 0;",
         f"  wire [{width - 1}:0] scan_out;",
         f"  reg [{cycles - 1}:0] pattern [0:{width - 1}];",
@@ -68,7 +85,19 @@ def write_bench(path, top, chains, cycles, seed):
         "  integer errors = 0;",
         "  integer checked = 0;",
         f"  {top} dut (.clk(clk), .rst_n(1'b1), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out));",
-        "  always #2 clk = ~clk;",
+        "  always begin",
+        "    #2 clk = clock_run;",
+        "    #2 clk = 1'b0;",
+        "  end",
+        "",
+        "  // The flow times scan_en over a multicycle window, so no edge may come sooner after it changes.",
+        "  always @(scan_en) if ($realtime > 0) scan_en_change = $realtime;",
+        "  always @(posedge clk)",
+        f"    if ($realtime - scan_en_change < {window:.3f}) begin",
+        "      protocol_errors = protocol_errors + 1;",
+        f"      $display(\"SCAN_EN FAIL: clock edge %0.3f ns after scan_en changed, window {window:.3f} ns\", $realtime - scan_en_change);",
+        "    end",
+        "",
         "  initial begin",
     ]
     for chain in range(width):
@@ -80,6 +109,14 @@ def write_bench(path, top, chains, cycles, seed):
         f"      for (chain = 0; chain < {width}; chain = chain + 1) scan_in[chain] = pattern[chain][cycle];",
         "      @(posedge clk);",
         "      #0.5;",
+        # Midway, scan_en drops and rises again with the clock stopped: the chains must keep
+        # their bits, and the next edge comes a whole window after the change.
+        f"      if (cycle == {cycles // 2}) begin",
+        "        clock_run = 1'b0;",
+        "        #0.5 scan_en = 1'b0;",
+        "        #4 scan_en = 1'b1;",
+        f"        #{1.0 if resume_early else 4.0} clock_run = 1'b1;",
+        "      end",
     ]
     for chain, length, inverted in chains:
         lines += [
@@ -93,10 +130,10 @@ def write_bench(path, top, chains, cycles, seed):
         ]
     lines += [
         "    end",
-        f"    if (errors == 0 && checked == {sum(cycles - length for _, length, _ in chains)})",
+        f"    if (errors == 0 && protocol_errors == 0 && checked == {sum(cycles - length for _, length, _ in chains)})",
         f"      $display(\"SCAN PASS: {width} chains, %0d bits checked, longest chain {longest}\", checked);",
         "    else",
-        "      $display(\"SCAN FAIL: %0d of %0d bits wrong\", errors, checked);",
+        "      $display(\"SCAN FAIL: %0d of %0d bits wrong, %0d scan_en protocol errors\", errors, checked, protocol_errors);",
         "    $finish;",
         "  end",
         "endmodule",
@@ -114,7 +151,11 @@ def main():
     parser.add_argument("--blocks", type=int, default=0, help="partition copies, four chains each")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sdc", required=True, help="the level's constraints, for the scan_en window")
+    parser.add_argument("--resume-early", action="store_true",
+                        help="restart the clock too soon after scan_en changes (a bad input)")
     args = parser.parse_args()
+    window = scan_en_window(Path(args.sdc))
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -139,7 +180,7 @@ def main():
 
     longest = max(length for _, length, _ in chains)
     bench = out / "scan_shift_tb.v"
-    write_bench(bench, args.top, chains, 2 * longest + 50, args.seed)
+    write_bench(bench, args.top, chains, 2 * longest + 50, args.seed, window, args.resume_early)
 
     # The kit ships models of its RVT cells only; LVT and SLVT cells share their function.
     models = []

@@ -66,7 +66,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
-export HOLD_SLACK_MARGIN = 15
+# Margins of the flow's repairs. The first routed base read setup -34.5 ps at global route and
+# -22.9 ps in the final report, hold -11.7 ps and 57 slew misses (up to 0.406 ns against 0.32)
+# at sign-off: the repairs after the tree and global route aim past zero by these margins.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # ROUTING
 # M8 and M9 carry the supply mesh only.
