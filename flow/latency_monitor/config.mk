@@ -50,10 +50,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_ROOT)/flow/latency_monitor/pdn.tcl
 
 # PLACEMENT
-# In north the strip is 40.7 um high against 51.5 in base, and the logic packed at 0.55 beside
-# the flow-state macros overflowed global routing there (885 strip cells over capacity). It is
-# spread thinner along the strip.
-export PLACE_DENSITY = $(if $(filter north,$(REVISION)),0.40,0.55)
+# north is placed as densely as base. At 0.40 its logic spread along the whole strip and global
+# route read setup at -147 ps, against -19 ps at 0.55 with the macros west of the event pins.
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/latency_monitor/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/latency_monitor/place_repair.tcl
 
