@@ -230,4 +230,15 @@ rows D1 onwards were found while the specification and the RTL were written.
        iterations. In ``north`` the macros now stand west of the event pins, so the event input
        flops under the pins have the strip's whole height, and the density stays at 0.40.
      - runs/latency_monitor_route.rst; global route of ``north``
+   * - D12
+     - Revision ``north`` after D11: at a density of 0.40 the top's logic spread along the whole
+       strip, and global route read setup at -147 ps on the flow-state read data (-130 ps in the
+       final report), against -35 ps in ``base``.
+     - major
+     - ``north`` is placed at 0.55 like ``base``, with the macros kept west of the event pins.
+       The three M6 cells that then stayed over capacity lie over the macros, where M6 is the
+       only horizontal layer above the macros' own, so ``north`` reserves 10% of M6 in global
+       routing rather than 25%. A trial with the macros split two and two either side of the
+       event pins, facing them, overflowed 29 cells and read -2.08 ns at global route.
+     - runs/latency_monitor_route.rst; global route and signoff of ``north``
 

@@ -354,8 +354,10 @@ and (5 + 80.1 + 40) / 0.92 = 136.0 um, so ``base`` is 332.2 x 136.1 um (2.44:1) 
 Revision ``north`` cuts the height by 8% and keeps the width. North pins keep their order and x
 positions and move down with the edge. The flow-state macros (33.6 um tall, 37.6 um with the 2 um
 halo) still fit upright in the 40 um strip, but they leave only 3.5 um above and below them, so in
-``north`` they stand west of the event pins (5 um clear of them) rather than under them, and the
-logic is placed at a density of 0.40 rather than 0.55.
+``north`` they stand west of the event pins (5 um clear of them) rather than under them. Both
+revisions are placed at a density of 0.55. Over the macros M6 is the only free horizontal layer,
+and the western macros' buses cross the eastern ones there, so ``north`` reserves 10% of M6 in
+global routing rather than the usual 25%.
 
 Power
 -----

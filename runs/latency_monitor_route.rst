@@ -164,3 +164,38 @@ The scan shift simulation through the top passed on the final ``base`` after its
 generator was fixed (it had numbered the top's chains twice and crashed Icarus)::
 
     SCAN PASS: 20 chains, 24066 bits checked, longest chain 877
+
+North at the base density
+-------------------------
+
+The routed ``north`` above read setup -129.8 ps in its final report, on the flow-state read data
+and the loop behind it, where ``base`` read -22.9 ps. Two trials were run to global route on
+views of the placed partition (``make latency_monitor-route REVISION=north`` in copies of the
+tree, three threads each), both at the base density of 0.55:
+
+======================================  ==========================  ===============  ==============
+trial                                   global route                setup after the  setup after
+                                                                    tree (ps)        GRT repair (ps)
+======================================  ==========================  ===============  ==============
+macros west of the event pins (R0)      3 cells over on M6          -4.0             \-
+macros two and two either side, facing  29 cells over (M2, M4, M6)  +12.3            \-
+the event pins (MY west, R0 east)
+first trial, M6 reserved at 10%         no overflow (15 extra       -4.0             -19.4
+                                        iterations, 13.3% used)
+======================================  ==========================  ===============  ==============
+
+Both failed global routing at the stock adjustment with GRT-0116. The congestion reports put
+every overflowed cell over the macros nearest the event pins, on M6::
+
+    violation type: Horizontal congestion
+        srcs: ... net:u_flow_state.g_macro\[0\].u_sram.write_data\[9\] net:u_flow_state.g_macro\[2\].u_sram.read_data\[30\]
+        comment: capacity:6 usage:7 overflow:1
+        bbox = (97.4700, 101.4600) - (98.0400, 102.0300) on Layer -
+
+The macros block M1 to M4, so M6 is the only horizontal layer over them, and the write bus and
+the read data of the western macros cross the eastern ones there. With M6 reserved at 10% rather
+than 25% the first trial routed with no overflow, and its repair after global route left setup at
+-19.4 ps (u_sample_fifo.write_pointer[1]) and hold at +19.4 ps. The split trial with the same
+setting read -2,079.6 ps at global route (u_stage3/commit, behind detours past the congested
+macro) and was stopped. ``north`` now keeps the macros west of the event pins and is placed at
+0.55, with M6 at 10% in global routing (design review D12).
