@@ -4,6 +4,14 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LONG TREE NETS
+# The tree builder hangs up to 19 leaf buffers over 70 um on one buffer. The far inputs read 180 ps
+# of slew at FF after placement and 400 ps after global route, with 130 ps of skew between
+# neighbouring registers. Buffers every 40 um bring those inputs under 40 ps, before the chains
+# below are timed.
+repair_clock_nets -max_wire_length 40
+estimate_parasitics -placement
+
 set ::block [ord::get_db_block]
 set block $::block
 source $::env(TABLE_STAGE_INSERTION)
