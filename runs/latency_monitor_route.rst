@@ -199,3 +199,30 @@ than 25% the first trial routed with no overflow, and its repair after global ro
 setting read -2,079.6 ps at global route (u_stage3/commit, behind detours past the congested
 macro) and was stopped. ``north`` now keeps the macros west of the event pins and is placed at
 0.55, with M6 at 10% in global routing (design review D12).
+
+Long nets in the top's tree
+---------------------------
+
+The next ``base`` run, with the repair margins of the flow raised (setup and hold 20 ps, slew
+20%), reached global route with setup at +11.0 ps after repair, but hold repair stopped short::
+
+    final |       0 |      22 |            0 |    +0.3% | -45.741 | -53.462 | u_flow_state.s3_distance[10]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The path is one scan link between neighbouring registers, s3_distance[9] to s3_distance[10],
+whose clocks came 132 ps apart at FF. The capture clock passes clkbuf_3_0_0_clk_regs, one
+BUFx12f that the tree builder gave 19 leaf buffers spread over 72 x 30 um (93 fF), and the leaf
+buffer on that net took 130.9 ps. The leaf inputs read, at FF:
+
+==========================  ======================  ======================  ======================
+leaf input                  placement, as built     global route, as built  placement, buffered
+==========================  ======================  ======================  ======================
+clkbuf_leaf_5 A, slew       125.5 ps                338.5 ps                32.3 ps
+clkbuf_leaf_108 A, slew     180.2 ps                406.5 ps                30.3 ps
+==========================  ======================  ======================  ======================
+
+406 ps is the largest of the 57 slew misses of the first sign-off reading of ``base``, which were
+most likely these leaf inputs (their pins were not listed in what was kept of that run). The
+hook after the tree now runs ``repair_clock_nets -max_wire_length 40`` before it hangs the
+partitions and macros; on the built tree of this run that put 39 buffers into 27 nets (last
+column). Both revisions were started again from the tree.
