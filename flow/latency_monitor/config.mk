@@ -63,8 +63,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The stock BUFx24 tree in RVT put the registers' mean arrival at 405 ps; the partition's
 # settings serve the top as well.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 40
+# Global route takes the leaf nets on the signal layers, and north's strip is crowded: one leaf
+# net of 22 registers over 40 um, split between the strip and a channel, detoured on M2 and M3
+# and read 880 ps of slew at FF. North's clusters are half as wide.
+export CTS_CLUSTER_SIZE = $(if $(filter north,$(REVISION)),15,30)
+export CTS_CLUSTER_DIAMETER = $(if $(filter north,$(REVISION)),20,40)
 # Margins of the flow's repairs. The first routed base read setup -34.5 ps at global route and
 # -22.9 ps in the final report, hold -11.7 ps and 57 slew misses (up to 0.406 ns against 0.32)
 # at sign-off: the repairs after the tree and global route aim past zero by these margins.
