@@ -226,3 +226,13 @@ most likely these leaf inputs (their pins were not listed in what was kept of th
 hook after the tree now runs ``repair_clock_nets -max_wire_length 40`` before it hangs the
 partitions and macros; on the built tree of this run that put 39 buffers into 27 nets (last
 column). Both revisions were started again from the tree.
+
+With the trunk buffered, ``base`` reached global route with setup at +7.8 ps and hold at -1.0 ps
+after repair. ``north`` read setup -15.9 ps but hold -256.7 ps, on scan links into entry_valid
+registers whose leaf net (clknet_leaf_108_clk_regs, 22 registers) is split between the strip
+and the channel west of u_stage1. At FF the far clock pins read 882.7 ps of slew and 293 ps of
+wire delay. The net's guides lie on M2 (168 um) and M3 (184 um). A separate global route of the
+same tree with ``set_routing_layers -clock M4-M7`` gave the same guides: the router holds the
+trunk nets to the clock layers (M1 to M3 only at their pins) and takes leaf nets on the signal
+layers. ``north`` was started again from synthesis with clusters of at most 15 registers within
+20 um (30 within 40 um in ``base``), so that its leaf nets stay short.
