@@ -28,6 +28,48 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# STRANDED CLOCK PINS
+# Global route takes leaf nets on the signal layers, and one that runs past the macros through a
+# crowded band can detour far, so that the register at its end reads hundreds of ps of clock
+# slew. Such a register gets a copy of its leaf buffer beside it, fed from the leaf buffer's
+# input net, which the router keeps on the clock layers.
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set rerouted {}
+set stranded 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || $slew < 100.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf_net [$iterm getNet]
+  set leaf {}
+  foreach candidate [$leaf_net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf [$candidate getInst]
+    }
+  }
+  if {$leaf eq {} || [$leaf findITerm A] eq "NULL"} {
+    puts "eco: [get_full_name $pin] reads [format %.1f $slew] ps of clock slew and has no leaf buffer to copy"
+    continue
+  }
+  set name eco_clock_leaf_$stranded
+  set copy [odb::dbInst_create $block $clock_buffer $name]
+  $copy setLocation {*}[[$iterm getInst] getLocation]
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lappend rerouted $leaf_net
+  puts "eco: [get_full_name $pin] read [format %.1f $slew] ps of clock slew on [$leaf_net getName], now on $name"
+  incr stranded
+}
+puts "eco: $stranded stranded clock pins"
+
 repair_design -slew_margin 10 -verbose
 repair_timing -setup_margin 5 -hold_margin 10 -verbose
 
@@ -56,6 +98,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach net $rerouted {
+  dict set changed [$net getName] $net
 }
 foreach net [dict values $changed] {
   if {[$net getWire] ne "NULL"} {
