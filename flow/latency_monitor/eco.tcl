@@ -13,11 +13,14 @@ set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set ::clock_tree_built 1
-read_sdc $::env(LATENCY_MONITOR_SDC)
-# Sign-off names its extractions by corner: SS for slow, FF for fast.
+
+# Parasitics come before the constraints, as in sign-off: the port budgets count from the mean
+# clock arrival at the time the SDC is read, and without parasitics that mean came 6 ps off and
+# hid three hold misses at the sample_ready port.
 foreach corner {slow fast} spef {SS FF} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/$spef.spef
 }
+read_sdc $::env(LATENCY_MONITOR_SDC)
 
 # REPAIR
 # Unchanged cells are locked, so that only new and resized cells move in legalization.
@@ -72,6 +75,32 @@ puts "eco: $stranded stranded clock pins"
 
 repair_design -slew_margin 10 -verbose
 repair_timing -setup_margin 5 -hold_margin 10 -verbose
+
+# HOLD LEFTOVERS
+# repair_timing can leave hold misses behind an input port whose setup has room (RSZ-0064). Each
+# such pin gets a buffer in front of it, a round at a time, while its setup keeps 45 ps.
+set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+set hold_added 0
+for {set round 0} {$round < 6} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    set setup [get_property $pin slack_max]
+    if {$setup < 45.0} {
+      puts "eco: hold miss at [get_full_name $pin] kept, setup slack [format %.1f $setup] ps"
+      continue
+    }
+    set name eco_hold_$hold_added
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+    incr hold_added
+  }
+}
+puts "eco: $hold_added hold buffers in front of their pins, hold now [format %.1f [worst_slack -min]] ps"
 
 set locked {}
 foreach inst [$block getInsts] {
