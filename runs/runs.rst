@@ -163,6 +163,78 @@ stage did not produce the figure.
      - 12
      - \-
      - \-
+   * - table_stage
+     - route-5 rebuilt from an empty build folder (8 threads)
+     - GDS, ``signoff`` SIGNOFF PASS (27 checks)
+     - +13.9 (signoff)
+     - 0
+     - +13.2 (signoff)
+     - 0
+     - 0 (router)
+     - 2,083 (signoff)
+   * - latency_monitor north
+     - trial: macros west of the event pins at 0.55, early partition views
+     - global route failed (GRT-0116, 3 cells over on M6)
+     - -4.0 (after the tree)
+     - -24.3
+     - +45.0 (SS, after the tree)
+     - 3
+     - \-
+     - \-
+   * - latency_monitor north
+     - trial: macros split either side of the event pins at 0.55
+     - global route failed (GRT-0116, 29 cells over)
+     - +12.3 (after the tree)
+     - 0
+     - +37.4 (SS, after the tree)
+     - 29
+     - \-
+     - \-
+   * - latency_monitor north
+     - trial: west macros at 0.55, M6 reserved at 10%
+     - global route
+     - -19.4 (global route)
+     - -330
+     - +19.4 (global route)
+     - 0
+     - \-
+     - \-
+   * - latency_monitor base
+     - route-2: repair margins 20 ps and 20% slew, tree as built
+     - global route, stopped for the tree
+     - +11.0 (global route)
+     - 0
+     - -45.7 (global route)
+     - 0
+     - \-
+     - \-
+   * - latency_monitor base
+     - route-3: long tree nets buffered every 40 um
+     - GDS, then ECO
+     - +19.7 (flow's final report); +7.8 at global route
+     - 0
+     - -3.2 (flow's final report); -5.0 at signoff on 3 endpoints
+     - 0
+     - 0 (router)
+     - 29,205 (design area with the partitions)
+   * - latency_monitor north
+     - route-2: density 0.55, M6 at 10%, long tree nets buffered
+     - global route, stopped for the leaf nets
+     - -15.9 (global route)
+     - -88.6
+     - -256.7 (global route)
+     - 0
+     - \-
+     - \-
+   * - latency_monitor north
+     - route-3: clusters of 15 within 20 um
+     - GDS, then ECO
+     - -36.5 (flow's final report, room to commit); -14.6 at global route
+     - -36.8
+     - -168.0 (flow's final report, one stranded clock pin)
+     - 0
+     - 0 (router)
+     - 29,280 (design area with the partitions)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``

@@ -1,4 +1,20 @@
 name,figure,value
+latency_monitor-base,bench_cycles,4491
+latency_monitor-base,bench_event_to_sample_cycles,15
+latency_monitor-base,bench_events_per_kcycle,1000
+latency_monitor-base,cell_area_um2,3222.72
+latency_monitor-base,core_area_um2,46212.5
+latency_monitor-base,die_area_um2,47242.9
+latency_monitor-base,excepted_endpoints,8
+latency_monitor-base,exceptions,6
+latency_monitor-base,hold_slack_ns,0.005025
+latency_monitor-base,max_delays_ns,0.5
+latency_monitor-base,period_ns,0.943
+latency_monitor-base,power_mw,211.22
+latency_monitor-base,setup_slack_ns,0.020554
+latency_monitor-base,synth_cells,21998
+latency_monitor-base,timed_endpoints,15658
+latency_monitor-base,wire_length_um,220041
 table_stage,bench_cycles,4491
 table_stage,bench_event_to_sample_cycles,15
 table_stage,bench_events_per_kcycle,1000
