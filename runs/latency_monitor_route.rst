@@ -236,3 +236,61 @@ same tree with ``set_routing_layers -clock M4-M7`` gave the same guides: the rou
 trunk nets to the clock layers (M1 to M3 only at their pins) and takes leaf nets on the signal
 layers. ``north`` was started again from synthesis with clusters of at most 15 registers within
 20 um (30 within 40 um in ``base``), so that its leaf nets stay short.
+
+ECO and sign-off of base
+------------------------
+
+``base`` was rebuilt with the buffered trunk (route-3) and reached GDS with no router violation.
+The flow's final report read setup +19.7 ps, hold -3.2 ps on three endpoints and one slew miss.
+A partial sign-off run of that database (``--only`` timing, structure, gatesim and levels, in a
+folder of its own) failed only two checks::
+
+    fail slew/func/SS: 1 pins over; worst _30755_/Y 0.3256 ns (at most 0.32)
+    fail hold/func/FF: -0.005013 ns (at least 0), sample_ready to u_sample_fifo.write_pointer[2]$_SDFF_PN0_/D; 3 of 7742 endpoints miss, by 0.01449 ns in all
+
+The ECO stage (``make latency_monitor-eco``) runs sign-off's extraction on the routed database,
+repairs from those parasitics and routes the touched nets again. Its first pass read the SDC
+before the parasitics, so the port budgets' mean arrival came out 6 ps off and it saw hold at
++0.9 ps on those pins. It now reads them in sign-off's order. repair_timing then left the same
+hold misses (RSZ-0064) without inserting a buffer, although their setup had 36 to 60 ps of room,
+so the ECO puts a BUFx2 in front of each hold miss whose setup keeps 45 ps. In its own timing that
+took hold from -11.5 to -1.6 ps (15 buffers) with setup at +17.9 ps; slew repair resized one cell
+and added one buffer. Detailed routing of the 34 touched nets ended with no violation.
+
+The first ECO run stopped at filler placement (DPL-0050, no fillers for LVTN): the stage named
+only the RVT fillers. It now takes the flow's own list of every flavour in use.
+
+``make signoff-top-base RECORD=--record`` on the ECO'd database::
+
+    SIGNOFF PASS latency_monitor-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  ===========  ===========
+figure                      before ECO   after ECO
+==========================  ===========  ===========
+setup, func SS (ps)         +19.7 (flow) +20.6
+hold, func FF (ps)          -5.0         +5.0
+slew misses                 1            0
+IR drop                     \-           2.45% (17.2 mV)
+power (mW)                  \-           211.2, of which macros 198.9
+==========================  ===========  ===========
+
+Flat timing of the signed-off ``base`` (``make flat-timing``, sign-off's SPEF for the top and for
+each partition copy):
+
+==========================  =========  =========  =========  =========
+item (ps)                   func SS    func FF    shift SS   shift FF
+==========================  =========  =========  =========  =========
+setup WNS                   +17.7      +126.1     +435.6     +473.0
+hold WNS                    +41.5      +9.0       +41.7      +6.3
+room to commit, setup       +64.1      +397.3     +3,136.6   +3,454.3
+room to commit, hold        +120.1     +65.4      +172.1     +89.2
+boundary hold, inputs       +80.0      +9.0       +108.3     +11.1
+boundary hold, outputs      +46.5      +27.7      +64.8      +46.9
+==========================  =========  =========  =========  =========
+
+The scan shift simulation passed through all 20 chains with the scan_en window asserted::
+
+    SCAN PASS: 20 chains, 24066 bits checked, longest chain 877
+
+and the top target check passed on the final database (340.4 x 138.8 um, 2.45:1, channels
+10.04 um, 6.9% SLVT at the top and 15.0% in the partition, partition utilization 50.1%).
