@@ -102,9 +102,12 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "eco: $hold_added hold buffers in front of their pins, hold now [format %.1f [worst_slack -min]] ps"
 
+# Resized cells stay free, or they overlap their locked neighbours.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
