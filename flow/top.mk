@@ -176,21 +176,24 @@ latency_monitor-clean:
 	  $(TOP_WORK)/objects/asap7/latency_monitor/$(REVISION) $(TOP_REPORTS) $(TOP_STAMPS)
 
 # ECO
-# Repairs on the routed top, timed with sign-off's own parasitics of the routed database: the
-# recipe first runs signoff's extraction alone (--only parasitics, in a folder of its own). The
+# Repairs on the routed top, timed with sign-off's own parasitics of the routed database. The
 # routed result is kept as 6_final_pre_eco.* beside a marker named by the final stage's hash, so
 # that a later ECO starts again from the routed database, and a new final stage from its own.
-# The repaired database goes through the flow's report and GDS steps in the variant
-# $(REVISION)_eco, and its results take the place of the revision's 6_final.*.
+# Each round runs signoff's extraction alone (--only parasitics, in a folder of its own) on the
+# current 6_final, repairs, routes the touched nets, goes through the flow's report and GDS steps
+# in the variant $(REVISION)_eco, and its results take the place of the revision's 6_final.*.
+# north takes a second round, because buffers that the first round's repair added read long
+# wires once routed in its crowded strip.
+TOP_ECO_ROUNDS = $(if $(filter north,$(REVISION)),2,1)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/latency_monitor/$(REVISION)_eco
 TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff/latency_monitor-$(REVISION)-eco-input
 TOP_ECO_PARASITICS = $(TOP_ECO_SIGNOFF)/parasitics
-TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl,$(TOP_FINAL_HASH))
+TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl,$(TOP_FINAL_HASH) $(TOP_ECO_ROUNDS))
 # The fill list of every Vt flavour in use, as the flow gives it.
 TOP_FILL_CELLS = $(shell $(TOP_ORFS) --eval 'print-fill: ; @echo $$(FILL_CELLS)' print-fill)
 TOP_ECO_ORFS = $(subst FLOW_VARIANT=$(REVISION),FLOW_VARIANT=$(REVISION)_eco,$(TOP_ORFS))
 
-.PHONY: latency_monitor-eco
+.PHONY: latency_monitor-eco latency_monitor-eco-round
 latency_monitor-eco: $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
 
 $(TOP_STAMPS)/eco.$(TOP_ECO_HASH): $(TOP_STAMPS)/final.$(TOP_FINAL_HASH)
@@ -203,6 +206,15 @@ $(TOP_STAMPS)/eco.$(TOP_ECO_HASH): $(TOP_STAMPS)/final.$(TOP_FINAL_HASH)
 	  for file in 6_final.*; do cp $$file $${file/6_final/6_final_pre_eco}; done; \
 	  touch pre_eco.$(TOP_FINAL_HASH); \
 	fi
+	for round in $$(seq $(TOP_ECO_ROUNDS)); do \
+	  echo "eco: round $$round of $(TOP_ECO_ROUNDS)"; \
+	  $(MAKE) --no-print-directory latency_monitor-eco-round REVISION=$(REVISION) TOP_THREADS=$(TOP_THREADS) || exit 1; \
+	done
+	mkdir -p $(TOP_STAMPS)
+	touch $@
+
+# One round on the current 6_final.*.
+latency_monitor-eco-round:
 	cd $(TOP_ROOT) && signoff run signoff/latency_monitor.toml -D revision=$(REVISION) -j $(TOP_THREADS) \
 	  --only parasitics --out $(TOP_ECO_SIGNOFF) || true
 	for spef in SS FF; do \
@@ -210,9 +222,10 @@ $(TOP_STAMPS)/eco.$(TOP_ECO_HASH): $(TOP_STAMPS)/final.$(TOP_FINAL_HASH)
 	done
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_REPORTS)
-	cp $(TOP_RESULTS)/6_final_pre_eco.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_source.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	cd $(TOP_REPORTS) && ECO_SOURCE=$(TOP_RESULTS)/6_final_pre_eco.odb ECO_TARGET=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	cd $(TOP_REPORTS) && ECO_SOURCE=$(TOP_ECO_RESULTS)/eco_source.odb ECO_TARGET=$(TOP_ECO_RESULTS)/6_1_fill.odb \
 	  ECO_PARASITICS=$(TOP_ECO_PARASITICS) ECO_REPORTS=$(TOP_REPORTS) LATENCY_MONITOR_SDC=$(TOP_ROOT)/constraints/latency_monitor.sdc \
 	  ECO_LIBS_SLOW="$(call TOP_VIEW_LIBS,SLOW) $(TABLE_STAGE_VIEWS)/table_stage_slow.lib" \
 	  ECO_LIBS_FAST="$(call TOP_VIEW_LIBS,FAST) $(TABLE_STAGE_VIEWS)/table_stage_fast.lib" \
@@ -220,5 +233,3 @@ $(TOP_STAMPS)/eco.$(TOP_ECO_HASH): $(TOP_STAMPS)/final.$(TOP_FINAL_HASH)
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP_REPORTS)/eco.log $(TOP_FLOW)/eco.tcl
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	for file in $(TOP_ECO_RESULTS)/6_final.*; do cp $$file $(TOP_RESULTS)/; done
-	mkdir -p $(TOP_STAMPS)
-	touch $@
