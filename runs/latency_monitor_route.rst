@@ -294,3 +294,37 @@ The scan shift simulation passed through all 20 chains with the scan_en window a
 
 and the top target check passed on the final database (340.4 x 138.8 um, 2.45:1, channels
 10.04 um, 6.9% SLVT at the top and 15.0% in the partition, partition utilization 50.1%).
+
+ECO and sign-off of north
+-------------------------
+
+``north`` route-3 (clusters of 15 within 20 um) reached GDS with no router violation. Its
+final report read setup -36.5 ps on room to commit (u_stage0 to u_stage3, across the die) and
+hold -168.0 ps at entry_valid[75], whose leaf net had detoured in global routing. The ECO's
+first round copied the leaf buffer beside that register::
+
+    eco: u_flow_state.entry_valid[75]$_SDFFE_PN0P_/CLK read 617.9 ps of clock slew on clknet_leaf_0_clk_regs, now on eco_clock_leaf_0
+
+Its first sign-off reading failed placement and lvs on four overlaps: the ECO had locked every
+cell that existed before it, resized ones too, so legalization could not move them. The ECO now
+locks only cells that kept their master and place. The ECO run before that one stopped at its
+end on a script error; the stage was run again each time from the routed database.
+
+After that round ``make signoff-top-north RECORD=--record`` reads::
+
+    fail slew/func/SS: 10 pins over; worst hold7221/A 0.6374 ns (at most 0.32), wire7264/Y 0.6358 ns (at most 0.32)
+    fail capacitance/func/SS: 5 pins over; worst load_slew7267/Y 35.21 fF (at most 23.04), wire7264/Y 32.91 fF (at most 23.04)
+    fail setup/func/SS: -0.007595 ns (at least 0), u_stage0/room to u_stage3/commit; 1 of 7742 endpoints miss, by 0.007595 ns in all
+    fail drop/VDD: 2.675 % (at most 2.5), 18.7 mV at u_flow_state.g_macro[2].u_sram.u_regfile (99.876, 107.808)
+
+The slew and capacitance misses sit on buffers that the round's own repair added, whose wires
+the round could only guess before routing. The ECO stage therefore runs a second round in
+``north``, on the routed result of the first with fresh parasitics. The drop is at the western
+macros, which in ``north`` stand away from the bumps that ``base`` places over them, and has not
+been worked on.
+
+Flat timing of ``north`` after the first round passes hold, the boundary and shift, but reads
+func setup -72.5 ps at SS (TNS -591.6 ps) on u_probe_issue.probe_config_data[11] into
+u_stage0's p0_time[11], through a 532 ps stage from the top's driver to the partition's first
+buffer, and room to commit -6.2 ps. The top's sign-off run, which times the partition by its
+Liberty view, does not report that path.
