@@ -320,8 +320,8 @@ After that round ``make signoff-top-north RECORD=--record`` reads::
 The slew and capacitance misses sit on buffers that the round's own repair added, whose wires
 the round could only guess before routing. The ECO stage therefore runs a second round in
 ``north``, on the routed result of the first with fresh parasitics. The drop is at the western
-macros, which in ``north`` stand away from the bumps that ``base`` places over them, and has not
-been worked on.
+macros, where ``base`` has no macro, and its cause (the modelled bumps or the grid there) has
+not been looked into.
 
 Flat timing of ``north`` after the first round passes hold, the boundary and shift, but reads
 func setup -72.5 ps at SS (TNS -591.6 ps) on u_probe_issue.probe_config_data[11] into
