@@ -328,3 +328,21 @@ func setup -72.5 ps at SS (TNS -591.6 ps) on u_probe_issue.probe_config_data[11]
 u_stage0's p0_time[11], through a 532 ps stage from the top's driver to the partition's first
 buffer, and room to commit -6.2 ps. The top's sign-off run, which times the partition by its
 Liberty view, does not report that path.
+
+The second round (``make latency_monitor-eco-round REVISION=north``, the step that the ECO stage
+now repeats in ``north``) repaired 7 slew misses with 9 buffers and brought setup to +5.5 ps in
+its own timing. Sign-off of the result (``make signoff-top-north RECORD=--record``)::
+
+    fail slew/func/SS: 10 pins over; worst hold7177/A 0.7065 ns (at most 0.32), wire7269/Y 0.7062 ns (at most 0.32)
+    fail capacitance/func/SS: 5 pins over; worst wire7273/Y 32.41 fF (at most 23.04), wire7275/Y 30.86 fF (at most 23.04)
+    fail setup/func/SS: -0.00068 ns (at least 0), u_stage0/room to u_stage3/commit; 2 of 7742 endpoints miss, by 0.000815 ns in all
+    fail drop/VDD: 2.675 % (at most 2.5), 18.7 mV at u_flow_state.g_macro[2].u_sram.u_regfile (99.876, 107.808)
+    SIGNOFF OPEN latency_monitor-north (not signed off): 26 passed; open: ir, slack, electrical
+
+The slew and capacitance misses moved to the second round's own repeaters (wire7269 to
+wire7277), each driving 25 to 32 fF: the repair places them along the estimated route, and
+legalization in the crowded strip sets them apart, so a further round would chase the same
+misses. A fix needs room for them in the strip, or a repair that sizes the repeaters for the
+routed load. Flat timing after the second round reads func setup -73.4 ps at SS (TNS
+-424.5 ps) on the same path into u_stage0, and room to commit +0.7 ps; hold and the boundary
+pass.
