@@ -235,6 +235,33 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 29,280 (design area with the partitions)
+   * - latency_monitor base
+     - route-3 after the ECO stage (one round)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks)
+     - +20.6 (signoff)
+     - 0
+     - +5.0 (signoff)
+     - 0
+     - 0 (router)
+     - 3,223 (standard cells, signoff)
+   * - latency_monitor north
+     - route-3 after one ECO round
+     - GDS, ``signoff`` FAIL (placement, lvs on 4 overlaps), then FAIL on ir, slack, electrical
+     - -7.6 (signoff)
+     - -7.6
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+   * - latency_monitor north
+     - route-3 after two ECO rounds
+     - GDS, ``signoff`` OPEN (26 passed; ir, slack, electrical)
+     - -0.68 (signoff)
+     - -0.8
+     - +10.8 (signoff)
+     - 0
+     - 0 (router)
+     - 3,309 (standard cells, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
