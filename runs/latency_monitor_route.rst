@@ -346,3 +346,7 @@ misses. A fix needs room for them in the strip, or a repair that sizes the repea
 routed load. Flat timing after the second round reads func setup -73.4 ps at SS (TNS
 -424.5 ps) on the same path into u_stage0, and room to commit +0.7 ps; hold and the boundary
 pass.
+
+On the final ``north`` the scan shift simulation passed through all 20 chains
+(``SCAN PASS: 20 chains, 24066 bits checked, longest chain 877``), the top target check passed
+(340.4 x 128.0 um, 2.66:1, 7.2% SLVT) and the revision comparison passed on the final databases.
