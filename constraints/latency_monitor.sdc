@@ -35,6 +35,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
+# DATA SLEW
+# The partitions' timing views give their inputs no slew limit, and a long top wire into one
+# reached 1.19 ns there unreported. The cells' own 320 ps limit is therefore set on every data
+# pin of the clock, the partitions' inputs included.
+set_max_transition -data_path 320 [get_clocks core_clk]
+
 # PORT BUDGETS
 # The telemetry and pipeline blocks' clocks are balanced to the mean arrival at our registers.
 source /opt/signoff/sdc.tcl

@@ -24,6 +24,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
+# DATA SLEW
+# The partitions' timing views give their inputs no slew limit, so the cells' own 320 ps limit
+# is set on every data pin of the clock, the partitions' inputs included.
+set_max_transition -data_path 320 [get_clocks scan_clk]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]

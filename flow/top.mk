@@ -188,7 +188,7 @@ TOP_ECO_ROUNDS = $(if $(filter north,$(REVISION)),2,1)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/latency_monitor/$(REVISION)_eco
 TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff/latency_monitor-$(REVISION)-eco-input
 TOP_ECO_PARASITICS = $(TOP_ECO_SIGNOFF)/parasitics
-TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl,$(TOP_FINAL_HASH) $(TOP_ECO_ROUNDS))
+TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl,$(TOP_FINAL_HASH) $(TOP_ECO_ROUNDS) $(TOP_DONT_USE))
 # The fill list of every Vt flavour in use, as the flow gives it.
 TOP_FILL_CELLS = $(shell $(TOP_ORFS) --eval 'print-fill: ; @echo $$(FILL_CELLS)' print-fill)
 TOP_ECO_ORFS = $(subst FLOW_VARIANT=$(REVISION),FLOW_VARIANT=$(REVISION)_eco,$(TOP_ORFS))
@@ -229,7 +229,7 @@ latency_monitor-eco-round:
 	  ECO_PARASITICS=$(TOP_ECO_PARASITICS) ECO_REPORTS=$(TOP_REPORTS) LATENCY_MONITOR_SDC=$(TOP_ROOT)/constraints/latency_monitor.sdc \
 	  ECO_LIBS_SLOW="$(call TOP_VIEW_LIBS,SLOW) $(TABLE_STAGE_VIEWS)/table_stage_slow.lib" \
 	  ECO_LIBS_FAST="$(call TOP_VIEW_LIBS,FAST) $(TABLE_STAGE_VIEWS)/table_stage_fast.lib" \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FILL_CELLS="$(TOP_FILL_CELLS)" ECO_DONT_USE="$(TOP_DONT_USE)" \
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP_REPORTS)/eco.log $(TOP_FLOW)/eco.tcl
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	for file in $(TOP_ECO_RESULTS)/6_final.*; do cp $$file $(TOP_RESULTS)/; done

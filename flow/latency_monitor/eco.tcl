@@ -8,6 +8,9 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(ECO_SOURCE)
+# The flow's list of barred cells. Without it the repair took HB1xp67 as a repeater, and its
+# wires broke the slew and capacitance limits once routed.
+set_dont_use $::env(ECO_DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3

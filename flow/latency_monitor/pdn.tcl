@@ -25,10 +25,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # FLOW-STATE MACROS
-# Their supply rails run on M4 under the core grid's M5 straps.
+# Their supply rails run on M4. At the core grid's pitch one M5 strap of each net crossed a
+# macro and carried all of its current, which made the top's worst drop, so the macro grid has
+# M5 straps at half that pitch.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 # PARTITIONS
 # The partition's supply pins are M6 straps; the top's M7 straps cross them.
