@@ -242,3 +242,20 @@ rows D1 onwards were found while the specification and the RTL were written.
        event pins, facing them, overflowed 29 cells and read -2.08 ns at global route.
      - runs/latency_monitor_route.rst; global route and signoff of ``north``
 
+   * - D13
+     - Partition inputs: the partitions' timing views carry a fixed setup and hold and no slew
+       limit on their inputs, so neither the top's repair nor its sign-off saw the slew there.
+       In ``north`` 52 partition inputs read over 320 ps, up to 1.19 ns at ``cfg_age_limit[3]``
+       of ``u_stage0``, and flat timing read -73.4 ps through the slow edge into ``p0_time``.
+     - major
+     - The top's constraints set the cells' 320 ps limit on every data pin of the clock, the
+       partition pins included (specification, "Timing budgets"), and both tops are rebuilt.
+     - runs/latency_monitor_route.rst; signoff electrical and flat timing of both tops
+   * - D14
+     - Top drop at 3 mW a macro: 2.675% in ``north`` and 2.45% in ``base``, both at a flow-state
+       macro, against the top's 2.5% share. One M5 strap of each net at the core pitch of 5.4 um
+       crossed the 8.36 um macro and carried its whole current, as in the partition (D10).
+     - major
+     - M5 straps at 2.7 um in the top's macro grid, joined to M6. North's final layout with the
+       grid rebuilt so read 13.2 mV (1.9%), against 18.7 mV, in sign-off's drop analysis.
+     - runs/latency_monitor_route.rst; signoff ir of both tops

@@ -321,6 +321,11 @@ pins                                budget at the pin          inside the partit
 ``scan_in``, ``scan_out`` (shift)   1000 ps each way           of 4000 ps
 ==================================  =========================  ===================================
 
+The partitions' timing views give their inputs a fixed setup and hold and no slew limit, so a
+slow edge at a partition pin costs nothing at the top unless a limit is set there. The top's
+constraints therefore set the cells' own 320 ps limit on every data pin of the clock, the
+partition pins included, and the top's repair buffers long nets into them.
+
 No multicycle or false path is planned inside ``core_clk``. The flow alone, which leaves
 ``scan_en`` free so that shift paths get hold repair, gives paths from ``scan_en`` four cycles,
 because it changes only under the 4 ns scan clock. The scan shift bench asserts that no clock
@@ -366,7 +371,9 @@ The partitions route signals on M1 to M6 and carry their supply pins as M6 strap
 and M2 followpins. The top routes signals on M1 to M7 and uses M8 and M9 for the supply mesh only,
 with via stacks through M7 to the partition straps. Static IR drop, at 3 mW per macro, is shared
 0.5% to the partition and 2.5% to the top, because the partition row alone carries 48 mW of macro
-power. The top is fed on M9 at modelled bump pads, each pad's footprint on the straps.
+power. The top is fed on M9 at modelled bump pads, each pad's footprint on the straps. Over the
+flow-state macros the top's M5 straps stand at 2.7 um, half the core pitch, as in the partition,
+because at 5.4 um a single strap of each net carried a whole macro's current.
 
 Size
 ----

@@ -26,7 +26,9 @@ STAGE_PLACED_ODB = $(TABLE_STAGE_RESULTS)/3_place.odb
 ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ASAP7_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-table_stage_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's do- steps declare no order among themselves, so its goals run one at a time even
+# under make -j (do-gds once started before do-finish had written the DEF).
+table_stage_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TABLE_STAGE_CONFIG) WORK_HOME=$(TABLE_STAGE_WORK) FLOW_VARIANT=base \
   PROJECT_ROOT=$(PROJECT_ROOT) TABLE_STAGE_RTL="$(TABLE_STAGE_RTL)" \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(1)"

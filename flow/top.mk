@@ -40,7 +40,9 @@ TABLE_STAGE_GDS ?= $(wildcard $(TABLE_STAGE_RESULTS)/6_final.gds)
 # maps every flop to DFFHQx4, which has no scan twin, unless it is barred here.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's do- steps declare no order among themselves, so its goals run one at a time even
+# under make -j (do-gds once started before do-finish had written the DEF).
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(REVISION) REVISION=$(REVISION) \
   PROJECT_ROOT=$(TOP_ROOT) LATENCY_MONITOR_RTL="$(LATENCY_MONITOR_RTL)" \
   TABLE_STAGE_VIEWS=$(TABLE_STAGE_VIEWS) TABLE_STAGE_GDS="$(TABLE_STAGE_GDS)" \
