@@ -350,3 +350,45 @@ pass.
 On the final ``north`` the scan shift simulation passed through all 20 chains
 (``SCAN PASS: 20 chains, 24066 bits checked, longest chain 877``), the top target check passed
 (340.4 x 128.0 um, 2.66:1, 7.2% SLVT) and the revision comparison passed on the final databases.
+
+Partition input slew, macro feed and the ECO's cell list
+--------------------------------------------------------
+
+Reading north's slew and capacitance misses in sta on sign-off's own database and parasitics
+showed that the five worst were HB1xp67 repeaters. The ECO session read the libraries without
+the flow's list of barred cells, so its repair took that weak cell as a repeater. The same
+session showed a larger hole. The partitions' timing views give their inputs a fixed setup and
+hold and no slew limit, so neither the top's repair nor sign-off checked the slew there. With
+``set_max_transition -data_path 320`` on the clock, 52 partition inputs of ``north`` read over
+the limit::
+
+    u_stage0/cfg_age_limit[3]             320.0 1192.8 -872.8 (VIOLATED)
+    u_stage0/probe_timestamp[11]          320.0 1082.2 -762.2 (VIOLATED)
+    u_stage0/probe_tag[28]                320.0  962.1 -642.1 (VIOLATED)
+
+The second of these is the -73.4 ps path of flat timing. An INVx6 drove 111 fF over the die into
+four partitions, and the view's scalar setup ignored the 1.08 ns edge. Both tops' SDCs now set
+that limit on every data pin of the clock (design review D13).
+
+North's drop sat at the flow-state macros (18.7 mV against 12 to 13 mV at the partitions). One
+M5 strap of each net crossed each 8.36 um macro at the core pitch of 5.4 um and carried its
+whole current through six M5-to-M6 vias. On a copy of north's final database we removed the grid
+and built it again with M5 straps in the macro grid, then ran OpenROAD's ``analyze_power_grid``
+with the feed points and instance powers of sign-off's run::
+
+    grid as built              worst 18.7 mV
+    macro M5 at 2.7 um         worst 13.2 mV
+    macro M5 at 1.62 um        worst 12.9 mV
+
+The finer pitch gains little more, so the macro grid takes 2.7 um (design review D14).
+
+Both tops were built again from synthesis with these changes (commit ``1633748``) at four
+threads each. At global route ``base`` read +17.6 ps and ``north`` -6.1 ps (TNS -37.6 ps, on
+``sample_ready`` into the output FIFO), with no overflow in either. ``north`` then routed with no
+violation, and its final report read +12.6 ps, TNS 0.
+
+Two faults of the build stopped this run. The base route was killed by the kernel at 13.9 GB
+(the machine has 48 GB) while the clean-checkout run below also routed both tops. And the final
+stage of ``north`` failed because ORFS started ``do-gds`` before ``do-finish`` had written the
+DEF: ``make signoff`` runs the two tops under ``make -j2``, and ORFS's ``do-`` steps declare no
+order among themselves. The flow now calls ORFS with ``-j1``.

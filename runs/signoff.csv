@@ -18,19 +18,19 @@ latency_monitor-base,wire_length_um,220041
 latency_monitor-north,bench_cycles,4491
 latency_monitor-north,bench_event_to_sample_cycles,15
 latency_monitor-north,bench_events_per_kcycle,1000
-latency_monitor-north,cell_area_um2,3308.65
+latency_monitor-north,cell_area_um2,3245.48
 latency_monitor-north,core_area_um2,42559.4
 latency_monitor-north,die_area_um2,43566.4
 latency_monitor-north,excepted_endpoints,8
 latency_monitor-north,exceptions,6
-latency_monitor-north,hold_slack_ns,0.010777
+latency_monitor-north,hold_slack_ns,0.013052
 latency_monitor-north,max_delays_ns,0.5
 latency_monitor-north,period_ns,0.943
-latency_monitor-north,power_mw,213.017
-latency_monitor-north,setup_slack_ns,-0.00068
+latency_monitor-north,power_mw,212.668
+latency_monitor-north,setup_slack_ns,0.00774
 latency_monitor-north,synth_cells,21998
 latency_monitor-north,timed_endpoints,15658
-latency_monitor-north,wire_length_um,228643
+latency_monitor-north,wire_length_um,213051
 table_stage,bench_cycles,4491
 table_stage,bench_event_to_sample_cycles,15
 table_stage,bench_events_per_kcycle,1000

@@ -77,6 +77,61 @@ foreach pin [get_pins -hierarchical */CLK] {
 puts "eco: $stranded stranded clock pins"
 
 repair_design -slew_margin 10 -verbose
+
+# PARTITION INPUTS
+# The repair above has no routed parasitics (EST-0027), and the probe and configuration buses
+# run along the partition row from one driver to all four partitions, so the far pins read slow
+# edges. Where a partition pin reads over 90% of the limit, the loads on its side of the driver
+# that lie more than 40 um from it get a buffer of their own, placed halfway out to the farthest.
+set split_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+set slow_nets {}
+foreach stage [get_cells -filter "ref_name == table_stage"] {
+  foreach pin [get_pins -of_objects $stage -filter "direction == input"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > 288.0} {
+      dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+}
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set split 0
+dict for {net_name slow_pins} $slow_nets {
+  set net [get_nets $net_name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts "eco: $net_name reads a slow edge at a partition and has no driver pin to split from"
+    continue
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  set sides {}
+  foreach pin $slow_pins {
+    dict set sides [expr {[lindex [pin_xy $pin] 0] < $driver_x ? "west" : "east"}] 1
+  }
+  foreach side [dict keys $sides] {
+    set far {}
+    set reach 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_xy $load] x y
+      if {($side eq "west") != ($x < $driver_x)} continue
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= 40.0} continue
+      lappend far $load
+      if {$distance > $reach} {
+        set reach $distance
+        set farthest [list $x $y]
+      }
+    }
+    if {![llength $far]} continue
+    set location [list [expr {($driver_x + [lindex $farthest 0]) / 2}] [expr {($driver_y + [lindex $farthest 1]) / 2}]]
+    set name eco_split_$split
+    insert_buffer -buffer_cell $split_cell -load_pins $far -location $location -buffer_name $name -net_name ${name}_net
+    incr split
+  }
+}
+puts "eco: [dict size $slow_nets] nets slow at a partition pin, $split buffers split them"
 repair_timing -setup_margin 5 -hold_margin 10 -verbose
 
 # HOLD LEFTOVERS
