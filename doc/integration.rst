@@ -153,3 +153,8 @@ partition views            abstract LEF and Liberty at the slow and fast corners
                            its clock port; the partition's insertion delay
 power sources              the bump feed points of each revision, for the drop analysis
 =========================  ======================================================================
+
+The partition's Liberty views give each input a fixed setup and hold and no slew limit, so a
+slow edge into a partition pin shows in neither the views' timing nor a slew check. An
+integrator who times the top with them must set a data-path slew limit at the top, as our
+constraints do with the cells' 320 ps (``set_max_transition -data_path`` on the clock).

@@ -392,3 +392,24 @@ Two faults of the build stopped this run. The base route was killed by the kerne
 stage of ``north`` failed because ORFS started ``do-gds`` before ``do-finish`` had written the
 DEF: ``make signoff`` runs the two tops under ``make -j2``, and ORFS's ``do-`` steps declare no
 order among themselves. The flow now calls ORFS with ``-j1``.
+
+The ECO stage (two rounds, with the flow's barred cells) then ran on that ``north``, and
+``make signoff-top-north RECORD=--record`` read it::
+
+    OPEN  electrical   7 of 13 items passed, 67 s
+        fail slew/func/SS: 74 pins over; worst u_stage0/probe_timestamp[13] 0.4417 ns (at most 0.32)
+    SIGNOFF FAIL latency_monitor-north (not signed off): 26 passed; failed: ir, slack; open: electrical
+
+The slack and drop checks failed only on their stale pending rows. Setup read +7.7 ps (SS),
+hold +13.1 ps (FF), and the drop 13.2 mV (1.89%), the figure of the regridded probe above. The
+capacitance misses of the earlier rounds were gone. The 74 slew misses are the new limit at
+work. The probe and configuration buses run along the partition row from one driver near the
+middle to all four partitions, 260 um end to end, and the far pins read up to 0.44 ns. The
+flow's repair, with placement parasitics and a 20% margin, left them. The ECO's repair has no
+routed parasitics (EST-0027, wire load models) and counted 16 of these nets in its second round
+without changing any.
+
+The ECO now handles them itself. Where a partition pin reads over 90% of the limit, the loads
+on its side of the driver beyond 40 um get a BUFx4f placed halfway out to the farthest of them.
+On that database it split 70 nets with 109 buffers. Both revisions now take two rounds, so that
+the second reads the split nets on their routed wires.
