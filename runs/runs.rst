@@ -262,6 +262,33 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 3,309 (standard cells, signoff)
+   * - latency_monitor base
+     - route-4: data-path slew limit, macro M5 straps at 2.7 um (clean checkout)
+     - GDS
+     - +7.9 (flow's final report); +17.6 at global route
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+   * - latency_monitor north
+     - route-4: as base
+     - GDS
+     - +12.6 (flow's final report); -6.1 at global route
+     - 0 (final); -37.6 at global route
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+   * - latency_monitor north
+     - route-4 after two ECO rounds without the bus split
+     - GDS, ``signoff`` FAIL (stale pending rows of slack and ir; electrical open on 74 partition pins)
+     - +7.7 (signoff)
+     - 0
+     - +13.1 (signoff)
+     - 0
+     - 0 (router)
+     - 3,246 (standard cells, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
