@@ -184,8 +184,8 @@ latency_monitor-clean:
 # Each round runs signoff's extraction alone (--only parasitics, in a folder of its own) on the
 # current 6_final, repairs, routes the touched nets, goes through the flow's report and GDS steps
 # in the variant $(REVISION)_eco, and its results take the place of the revision's 6_final.*.
-# A second round reads the first round's buffers on their routed wires.
-TOP_ECO_ROUNDS = 2
+# Each round reads the last one's buffers and split leaves on their routed wires.
+TOP_ECO_ROUNDS = 3
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/latency_monitor/$(REVISION)_eco
 TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff/latency_monitor-$(REVISION)-eco-input
 TOP_ECO_PARASITICS = $(TOP_ECO_SIGNOFF)/parasitics

@@ -42,6 +42,37 @@ global_route -start_incremental
 # input net, which the router keeps on the clock layers.
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set rerouted {}
+proc leaf_buffer {net} {
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf [$candidate getInst]
+      if {[$leaf findITerm A] ne "NULL"} {
+        return $leaf
+      }
+    }
+  }
+  return {}
+}
+proc copy_leaf {leaf sinks x y prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  set name ${prefix}_$index
+  set copy [odb::dbInst_create $block $::clock_buffer $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $name
+}
 set stranded 0
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max_rise]
@@ -50,59 +81,84 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   set iterm [sta::sta_to_db_pin $pin]
   set leaf_net [$iterm getNet]
-  set leaf {}
-  foreach candidate [$leaf_net getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set leaf [$candidate getInst]
-    }
-  }
-  if {$leaf eq {} || [$leaf findITerm A] eq "NULL"} {
+  set leaf [leaf_buffer $leaf_net]
+  if {$leaf eq {}} {
     puts "eco: [get_full_name $pin] reads [format %.1f $slew] ps of clock slew and has no leaf buffer to copy"
     continue
   }
-  set name eco_clock_leaf_$stranded
-  set copy [odb::dbInst_create $block $clock_buffer $name]
-  $copy setLocation {*}[[$iterm getInst] getLocation]
-  $copy setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  $iterm disconnect
-  $iterm connect $net
+  set name [copy_leaf $leaf [list $iterm] {*}[[$iterm getInst] getLocation] eco_clock_leaf]
   lappend rerouted $leaf_net
   puts "eco: [get_full_name $pin] read [format %.1f $slew] ps of clock slew on [$leaf_net getName], now on $name"
   incr stranded
 }
 puts "eco: $stranded stranded clock pins"
 
+# CLOCK LEAVES
+# Sign-off holds clock slew to 60 ps at TT, about 65 ps at SS. A leaf net whose sinks read over
+# 58 ps at SS gives its sinks beyond the median distance from the leaf buffer to a copy of the
+# buffer at their centre.
+set slow_leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew ne "" && $slew > 58.0} {
+    dict set slow_leaves [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+  }
+}
+foreach net_name [dict keys $slow_leaves] {
+  set leaf_net [$block findNet $net_name]
+  set leaf [leaf_buffer $leaf_net]
+  if {$leaf eq {}} {
+    puts "eco: leaf net $net_name reads over 58 ps of clock slew and has no leaf buffer to copy"
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set sinks {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $iterm $x $y]
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    incr sum_x [lindex $sink 2]
+    incr sum_y [lindex $sink 3]
+  }
+  set name [copy_leaf $leaf [lmap sink $far {lindex $sink 1}] \
+    [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] eco_clock_split]
+  lappend rerouted $leaf_net
+  puts "eco: leaf net $net_name split, [llength $far] of [llength $sinks] sinks now on $name"
+}
+
 repair_design -slew_margin 10 -verbose
 
-# PARTITION INPUTS
+# SLOW DATA PINS
 # The repair above has no routed parasitics (EST-0027), and the probe and configuration buses
 # run along the partition row from one driver to all four partitions, so the far pins read slow
-# edges. Where a partition pin reads over 90% of the limit, the loads on its side of the driver
-# that lie more than 40 um from it get a buffer of their own, placed halfway out to the farthest.
+# edges. Where a data pin reads over 90% of the limit, the loads on its side of the driver that
+# lie more than 40 um from it get a buffer of their own, placed halfway out to the farthest.
 set split_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
 set slow_nets {}
-foreach stage [get_cells -filter "ref_name == table_stage"] {
-  foreach pin [get_pins -of_objects $stage -filter "direction == input"] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > 288.0} {
-      dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {$rise eq "" || max($rise, $fall) <= 288.0} continue
+  set db_net [[sta::sta_to_db_pin $pin] getNet]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+  dict lappend slow_nets [get_nets -of_objects $pin] $pin
 }
 proc pin_xy {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 set split 0
-dict for {net_name slow_pins} $slow_nets {
-  set net [get_nets $net_name]
+dict for {net slow_pins} $slow_nets {
+  set net_name [get_full_name $net]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   if {$driver eq ""} {
-    puts "eco: $net_name reads a slow edge at a partition and has no driver pin to split from"
+    puts "eco: $net_name reads a slow edge and has no driver pin to split from"
     continue
   }
   lassign [pin_xy $driver] driver_x driver_y
@@ -124,14 +180,18 @@ dict for {net_name slow_pins} $slow_nets {
         set farthest [list $x $y]
       }
     }
-    if {![llength $far]} continue
+    if {![llength $far]} {
+      puts "eco: $net_name reads a slow edge within 40 um of its driver, left to the next round"
+      continue
+    }
     set location [list [expr {($driver_x + [lindex $farthest 0]) / 2}] [expr {($driver_y + [lindex $farthest 1]) / 2}]]
     set name eco_split_$split
     insert_buffer -buffer_cell $split_cell -load_pins $far -location $location -buffer_name $name -net_name ${name}_net
     incr split
   }
 }
-puts "eco: [dict size $slow_nets] nets slow at a partition pin, $split buffers split them"
+puts "eco: [dict size $slow_nets] nets with a slow data pin, $split buffers split them"
+
 repair_timing -setup_margin 5 -hold_margin 10 -verbose
 
 # HOLD LEFTOVERS
