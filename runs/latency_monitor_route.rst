@@ -413,3 +413,43 @@ The ECO now handles them itself. Where a partition pin reads over 90% of the lim
 on its side of the driver beyond 40 um get a BUFx4f placed halfway out to the farthest of them.
 On that database it split 70 nets with 109 buffers. Both revisions now take two rounds, so that
 the second reads the split nets on their routed wires.
+
+Clean checkout, ``make signoff`` at commit feb6553
+--------------------------------------------------
+
+``make signoff RECORD=--record`` ran in a fresh clone whose build folder started empty. It was
+started at commit ``c2e5c49`` (8 threads), stopped in the tops' first ECO round once the bus
+split was written, and resumed at ``feb6553`` with ``THREADS=14`` (sign-off jobs only; the flow's
+stages keep 8 threads for the partition and 4 for each top, and were not run again). Its
+``north`` before the ECO was byte for byte the working checkout's. It ended
+``15 passed, 1 failed``::
+
+    SIGNOFF PASS table_stage: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL latency_monitor-base (not signed off): 26 passed; failed: clocks, electrical
+        fail slew/func/SS: 1 pins over; worst eco_split_457485/A 0.3823 ns (at most 0.32)
+        fail slew/func/TT: 60.591 ps (at most 60), u_flow_state.w1_word[41]$_DFF_P_/CLK; 6 of 3508 pins over
+    SIGNOFF PASS latency_monitor-north: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock is not applicable there because the clone has no locked limits beside it; the working
+checkout's runs compare it. The project's own checks all passed: the scan shift through every
+chain of the partition (2,329 bits) and of both tops (24,066 bits each), the four-state run,
+the floorplan and top target checks, the revision comparison, every self-test, and flat timing.
+
+=====================  ==========  ==========  ==========
+flat timing            base        north       level
+=====================  ==========  ==========  ==========
+func setup, SS         +10.4 ps    +4.4 ps     flat
+func hold, FF          +10.7 ps    +11.4 ps    flat
+room to commit, SS     +187.4 ps   +180.8 ps   setup
+boundary input hold    +11.1 ps    +11.4 ps    FF
+=====================  ==========  ==========  ==========
+
+``north`` thus signed off at ``feb6553``: setup +8.2 ps (SS), hold +12.1 ps (FF), drop 1.89%
+(13.2 mV), 212.8 mW, clock skew 121 ps. The -73.4 ps flat path of route-3 is gone with the
+slew limit. ``base`` missed on two items. One leaf net (``clknet_leaf_67_clk_regs``, 30 flops
+about 30 um west of its buffer) read 60.6 ps at TT against the 60 ps clock slew limit (65.6 ps
+at SS). And one buffer that the second round's split had placed read 0.38 ns at its input,
+which no later round measured. The ECO (commit ``c29ec8f``) therefore gives the far half of a
+leaf's sinks to a copy of its buffer where a sink reads over 58 ps at SS, applies the split to
+every data pin, and runs three rounds. On ``base``'s signed-off database a trial of that code
+split the leaf and three nets (four buffers) in 38 s.
