@@ -290,7 +290,26 @@ stage did not produce the figure.
      - 0 (router)
      - 3,246 (standard cells, signoff)
 
+   * - latency_monitor base
+     - route-4, ECO of feb6553 (bus split, two rounds), clean checkout
+     - GDS, ``signoff`` FAIL (clocks: 60.6 ps at TT on one leaf; electrical: one ECO buffer)
+     - +7.9 (signoff)
+     - 0
+     - +9.3 (signoff)
+     - 0
+     - 0 (router)
+     - 3,261 (standard cells, signoff)
+   * - latency_monitor north
+     - route-4, ECO of feb6553 (bus split, two rounds), clean checkout
+     - GDS, ``signoff`` SIGNOFF PASS (28 checks; lock compared only in the working checkout)
+     - +8.2 (signoff)
+     - 0
+     - +12.1 (signoff)
+     - 0
+     - 0 (router)
+     - 3,259 (standard cells, signoff)
+
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
-tree, routing of both revisions).
+tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run).
