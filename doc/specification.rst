@@ -383,12 +383,12 @@ The requirements estimate 22,000 cells for each partition and 15,000 for the top
 nothing is added to reach it. The first synthesis gave the sizes below, which replace the
 estimates as the planned sizes. The partition outline follows from them.
 
-=================  ==========  ===========================================================
-level              cells       first synthesis
-=================  ==========  ===========================================================
-``table_stage``    11,842      2,740 um2 with the four macros, 2,117 flops
-``latency_monitor`` 21,452     own cells, about 3,520 flops and clock gates, 10% SLVT
-=================  ==========  ===========================================================
+===================  ==========  ===========================================================
+level                cells       first synthesis
+===================  ==========  ===========================================================
+``table_stage``      11,842      2,740 um2 with the four macros, 2,117 flops
+``latency_monitor``  21,452      own cells, about 3,520 flops and clock gates, 10% SLVT
+===================  ==========  ===========================================================
 
 The partition is half the estimate because its valid array and pipeline registers are the bulk
 of it and the release reduction maps to few cells. The top is larger than estimated because the

@@ -264,15 +264,15 @@ only the RVT fillers. It now takes the flow's own list of every flavour in use.
 
     SIGNOFF PASS latency_monitor-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-==========================  ===========  ===========
-figure                      before ECO   after ECO
-==========================  ===========  ===========
-setup, func SS (ps)         +19.7 (flow) +20.6
-hold, func FF (ps)          -5.0         +5.0
-slew misses                 1            0
-IR drop                     \-           2.45% (17.2 mV)
-power (mW)                  \-           211.2, of which macros 198.9
-==========================  ===========  ===========
+==========================  ============  ===========
+figure                      before ECO    after ECO
+==========================  ============  ===========
+setup, func SS (ps)         +19.7 (flow)  +20.6
+hold, func FF (ps)          -5.0          +5.0
+slew misses                 1             0
+IR drop                     \-            2.45% (17.2 mV)
+power (mW)                  \-            211.2, of which macros 198.9
+==========================  ============  ===========
 
 Flat timing of the signed-off ``base`` (``make flat-timing``, sign-off's SPEF for the top and for
 each partition copy):
@@ -453,3 +453,53 @@ which no later round measured. The ECO (commit ``c29ec8f``) therefore gives the 
 leaf's sinks to a copy of its buffer where a sink reads over 58 ps at SS, applies the split to
 every data pin, and runs three rounds. On ``base``'s signed-off database a trial of that code
 split the leaf and three nets (four buffers) in 38 s.
+
+ECO in three rounds and sign-off of both tops
+---------------------------------------------
+
+The ECO stage of commit ``c29ec8f`` ran in the working checkout with
+``make -j2 top-final-base top-final-north``, on route-4 databases equal to the clean run's. The
+``north`` database was byte for byte the same, and ``base`` was copied from the clean run's
+build with its stage stamps. The rounds read:
+
+========  =============================================  ====================================
+round     ``base``                                       ``north``
+========  =============================================  ====================================
+1         leaf 67 split (15 of 30 sinks); 77 nets split  70 nets split with 108 buffers
+          with 99 buffers; 191 nets routed again         274 nets routed again
+2         5 nets split with 5 buffers; 30 nets routed    10 nets split with 11 buffers; 30 nets
+          again                                          routed again
+3         nothing to change                              nothing to change
+========  =============================================  ====================================
+
+``make signoff-top-base RECORD=--record`` and ``make signoff-top-north RECORD=--record`` were run
+side by side at 7 jobs each, with the lock compared::
+
+    SIGNOFF PASS latency_monitor-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS latency_monitor-north: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+======================  =================  =================
+figure (signoff)        ``base``           ``north``
+======================  =================  =================
+setup, func SS          +5.6 ps            +8.4 ps
+setup, func TT          +102.4 ps          +87.4 ps
+setup, func FF          +140.5 ps          +129.6 ps
+hold, func SS           +27.0 ps           +39.4 ps
+hold, func TT           +22.4 ps           +26.7 ps
+hold, func FF           +8.1 ps            +12.2 ps
+setup, shift SS         +435.2 ps          +437.8 ps
+clock slew (TT)         51.5 ps            37.5 ps
+clock skew              117 ps             121 ps
+IR drop                 1.94% (13.6 mV)    1.89% (13.2 mV)
+power                   211.3 mW           212.8 mW
+of which macros         198.9 mW           198.9 mW
+standard-cell area      3,263 um2          3,260 um2
+======================  =================  =================
+
+The project's own checks on these databases, by their make targets: scan shift through all
+20 chains of each (24,066 bits), the top target check of each, and the revision comparison
+passed. ``make flat-timing`` passed every item. Setup at SS read +5.6 ps in ``base`` and +2.3 ps
+in ``north``, and hold at FF +8.5 ps and +11.2 ps. Room to commit read +187.8 ps and +181.6 ps,
+and boundary input hold +11.5 ps and +11.2 ps. The partition's sign-off and own checks are those
+of the clean run, since nothing of the partition changed. No single ``make signoff`` has run at
+``c29ec8f``.

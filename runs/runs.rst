@@ -308,6 +308,24 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 3,259 (standard cells, signoff)
+   * - latency_monitor base
+     - route-4, ECO of c29ec8f (leaf and bus split, three rounds)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks)
+     - +5.6 (signoff)
+     - 0
+     - +8.1 (signoff)
+     - 0
+     - 0 (router)
+     - 3,263 (standard cells, signoff)
+   * - latency_monitor north
+     - route-4, ECO of c29ec8f (leaf and bus split, three rounds)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks)
+     - +8.4 (signoff)
+     - 0
+     - +12.2 (signoff)
+     - 0
+     - 0 (router)
+     - 3,260 (standard cells, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
