@@ -466,7 +466,7 @@ build with its stage stamps. The rounds read:
 round     ``base``                                       ``north``
 ========  =============================================  ====================================
 1         leaf 67 split (15 of 30 sinks); 77 nets split  70 nets split with 108 buffers
-          with 99 buffers; 191 nets routed again         274 nets routed again
+          with 99 buffers; 274 nets routed again         191 nets routed again
 2         5 nets split with 5 buffers; 30 nets routed    10 nets split with 11 buffers; 30 nets
           again                                          routed again
 3         nothing to change                              nothing to change
@@ -487,7 +487,8 @@ setup, func FF          +140.5 ps          +129.6 ps
 hold, func SS           +27.0 ps           +39.4 ps
 hold, func TT           +22.4 ps           +26.7 ps
 hold, func FF           +8.1 ps            +12.2 ps
-setup, shift SS         +435.2 ps          +437.8 ps
+setup, shift SS         +2,664.0 ps        +2,662.7 ps
+recovery, SS            +435.2 ps          +437.8 ps
 clock slew (TT)         51.5 ps            37.5 ps
 clock skew              117 ps             121 ps
 IR drop                 1.94% (13.6 mV)    1.89% (13.2 mV)
@@ -503,3 +504,75 @@ in ``north``, and hold at FF +8.5 ps and +11.2 ps. Room to commit read +187.8 ps
 and boundary input hold +11.5 ps and +11.2 ps. The partition's sign-off and own checks are those
 of the clean run, since nothing of the partition changed. No single ``make signoff`` has run at
 ``c29ec8f``.
+
+Clean-checkout make signoff at 44f583e
+--------------------------------------
+
+``make signoff RECORD=--record THREADS=14`` ran on a fresh clone of commit ``44f583e`` with an
+empty build folder, beside the lock, from 20:06 to 23:04 (2 h 58 min). It ended::
+
+    SIGNOFF PASS table_stage: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS latency_monitor-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS latency_monitor-north: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    16 passed, 0 failed
+
+All 13 of the project's own steps passed, the self-tests among them (runs/make_signoff_clean.txt).
+The final DEF and netlist of every level are byte for byte those of the working checkout on which
+the tops signed off earlier. The GDS files differ only in their time stamps, and ``base``'s
+databases in their byte layout. The stage stamps of both ECOs carry the same hashes, and every
+sign-off figure came out the same. The rounds of the ECO read as in the table of the last
+section. That table had given the counts of rerouted nets of round 1 the wrong way round, which
+the per-revision ``eco.log`` of this run put right (``base`` 274, ``north`` 191).
+
+Sign-off slack of this run (ps; TNS is 0 in every mode and corner, since no endpoint fails):
+
+==========  =========  =========  =========  =========  =========  =========
+level       setup SS   setup TT   setup FF   hold SS    hold TT    hold FF
+==========  =========  =========  =========  =========  =========  =========
+partition   +13.9      +44.0      +59.6      +41.4      +24.6      +13.2
+``base``    +5.6       +102.4     +140.5     +27.0      +22.4      +8.1
+``north``   +8.4       +87.4      +129.6     +39.4      +26.7      +12.2
+==========  =========  =========  =========  =========  =========  =========
+
+Each figure is the worse of the register and output-port items. The partition's setup at SS is
+its ``room`` output, and its register-to-register setup reads +14.1, +101.4 and +143.9 ps. In
+``shift``, setup reads +2,770.6 ps in the partition and +2,664.0 and +2,662.7 ps in the tops, and
+hold equals that of ``func`` at each corner. The reset recovery
+arc (``rst_n`` to the synchronizer) reads +435.2 and +437.8 ps. It is also the shift-mode setup
+WNS of flat timing, which counts recovery with setup. The table of the last section had shown it
+as the tops' shift setup, and now shows both.
+
+Flat timing (``make flat-timing`` within the run):
+
+=====================  ==========  ==========  ==========
+item                   ``base``    ``north``   corner
+=====================  ==========  ==========  ==========
+func setup             +5.6 ps     +2.3 ps     SS
+func hold              +8.5 ps     +11.2 ps    FF
+room to commit, setup  +187.8 ps   +181.6 ps   SS
+boundary input hold    +11.5 ps    +11.2 ps    FF
+=====================  ==========  ==========  ==========
+
+Wall time of each stage, from the time stamps of the run's results and stamps. The tops ran side
+by side at four threads each, the rest at 14:
+
+==============================  =========================  =============
+stage                           partition                  each top
+==============================  =========================  =============
+synthesis                       0:41                       0:50 (views and both tops 2:15)
+floorplan                       0:44                       1:05
+placement                       1:39                       3:55
+clock tree                      0:49                       2:45
+global and detailed route       8:43                       35:30 to 36:20
+fill, reports and GDS           0:54                       2:10 to 2:30
+ECO, three rounds               \-                         71:30 to 74:00
+``signoff``                     5:47                       9:02 (``base``), 8:31 (``north``)
+own checks, all levels          18:39                      \-
+==============================  =========================  =============
+
+Each ECO round takes 23 to 26 minutes, and most of it is the flow's report and GDS steps and
+sign-off's extraction. The third round changed nothing in either revision, as before. Detailed
+routing peaked at 14.1 GB (``base``) and 13.2 GB (``north``), by the flow's log.
+
+The two survivors of the partition's mutants check and the one of the tops' are listed in the
+README and in ``doc/design_review.rst``.

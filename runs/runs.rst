@@ -326,8 +326,35 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 3,260 (standard cells, signoff)
+   * - table_stage
+     - clean make signoff at 44f583e (route-5 flow rebuilt from an empty build folder)
+     - GDS, ``signoff`` SIGNOFF PASS (27 checks, lock compared)
+     - +13.9 (signoff)
+     - 0
+     - +13.2 (signoff)
+     - 0
+     - 0 (router)
+     - 2,083 (standard cells, signoff)
+   * - latency_monitor base
+     - clean make signoff at 44f583e (route-4 and three ECO rounds rebuilt)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks)
+     - +5.6 (signoff)
+     - 0
+     - +8.1 (signoff)
+     - 0
+     - 0 (router)
+     - 3,263 (standard cells, signoff)
+   * - latency_monitor north
+     - clean make signoff at 44f583e (route-4 and three ECO rounds rebuilt)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks)
+     - +8.4 (signoff)
+     - 0
+     - +12.2 (signoff)
+     - 0
+     - 0 (router)
+     - 3,260 (standard cells, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
-tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run).
+tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``).
