@@ -574,5 +574,24 @@ Each ECO round takes 23 to 26 minutes, and most of it is the flow's report and G
 sign-off's extraction. The third round changed nothing in either revision, as before. Detailed
 routing peaked at 14.1 GB (``base``) and 13.2 GB (``north``), by the flow's log.
 
-The two survivors of the partition's mutants check and the one of the tops' are listed in the
-README and in ``doc/design_review.rst``.
+``signoff``'s mutants check passed at every level, with survivors that no test catches:
+
+* Partition, mutant 18 (``stage_bucket_check``, ``releases`` of the ahead check reduced to
+  ``same_tag``). The ahead check is used only behind an insert with room that commits, so its
+  bucket is occupied. For an insert probe the changed mask and eviction flag reach only results
+  that the collector reads for releases. And the stage enables change only on a configuration
+  write, which takes a pipeline slot of its own, so a release cannot see another enable than the
+  insert just ahead of it.
+* Partition, mutant 94 (``array_write`` with ``p2_room`` held at 1). An insert without room then
+  writes its row with ``p2_valid_before``, which equals the row's contents by the same bypass that
+  gives releases their masks.
+* Top, mutant 18 (the clock gate of the insert-overflow counter held open). The extra edges add 0
+  to the count.
+
+This is reasoning, not a proof: ``signoff``'s own proof of each did not end within its time. A
+probe outside the repository (it reads inside the design, which the bench may not) watched the
+bench's runs for the two partition cases. It found no insert without room whose row differed
+from ``p2_valid_before`` (about 40,000 cases in four stages), and no release behind a taken
+ahead path with its stage disabled. Every draw passes its bar: 29 of 30 caught in the
+partition's general draw and 19 of 20 in its control draw, 29 of 30 and 20 of 20 in the top's
+(the bars are 26 and 14).
