@@ -58,3 +58,7 @@ min = 1000
 [[goal]]
 figure = "bench_event_to_sample_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 47300
