@@ -259,3 +259,14 @@ rows D1 onwards were found while the specification and the RTL were written.
      - M5 straps at 2.7 um in the top's macro grid, joined to M6. North's final layout with the
        grid rebuilt so read 13.2 mV (1.9%), against 18.7 mV, in sign-off's drop analysis.
      - runs/latency_monitor_route.rst; signoff ir of both tops
+   * - D15
+     - The neighbour's strip in ``north``: the outline rule takes 0.92 times the ``base`` height
+       and rounds it up to two rows, so 0.92 x 138.78 um = 127.68 um becomes 127.98 um and the
+       strip is 10.80 um, 7.8% of the outline's height, where the requirements ask for 8% (11.10 um).
+     - minor
+     - None in the signed-off revisions. Rounding down (127.44 um, a strip of 11.34 um) keeps the
+       40 um above the partitions, but it moves ``clk``, ``rst_n`` and the east pins of both
+       revisions by 0.27 um, since they are placed from the ``north`` outline, and so rebuilds
+       both tops. The specification ("Floorplan") and the integration notes give the strip as
+       built, and the change is left to the approval of the neighbour's parser stage.
+     - ``make latency_monitor-check-top`` (outline figures); integration notes, "Outline"

@@ -321,10 +321,30 @@ pins                                budget at the pin          inside the partit
 ``scan_in``, ``scan_out`` (shift)   1000 ps each way           of 4000 ps
 ==================================  =========================  ===================================
 
-The partitions' timing views give their inputs a fixed setup and hold and no slew limit, so a
-slow edge at a partition pin costs nothing at the top unless a limit is set there. The top's
-constraints therefore set the cells' own 320 ps limit on every data pin of the clock, the
-partition pins included, and the top's repair buffers long nets into them.
+The top's constraints set the cells' own 320 ps limit on every data pin of the clock, the
+partition pins included, and the top's repair buffers long nets into them. The partition's timing
+views give each input a single setup and a single hold value, so each is written at the edge that
+makes it pessimistic: setup at a 320 ps data slew, which the view also sets as the input's
+``max_transition``, and hold at a 5 ps data edge against a 20 ps clock edge, with no driving cell
+on any port. Measured against flat timing of the signed-off tops, the views then remain
+optimistic by up to the margins below (ps, worst of both revisions, ``func``), because the
+clock-to-output arcs of ``room`` and ``result_*`` and the paths that start at them are read 3 to
+10 ps early, and because hold inside the partition depends on its input edge more than the single
+value can hold. A top timed with these views must keep these margins on the paths through the
+partition pins. Flat timing of the top, which needs no such margin, is part of sign-off, and the
+measured errors are in the integration notes ("Hand-off views").
+
+==========  ========  =======  ========  =======
+group       setup SS  hold SS  setup FF  hold FF
+==========  ========  =======  ========  =======
+``probe``   0         2        0         5
+``cfg``     2         0        0         1
+``commit``  7         13       7         8
+``room``    7         7        7         8
+``result``  8         10       8         6
+``rst_n``   10        0        0         0
+scan        0         12       0         6
+==========  ========  =======  ========  =======
 
 No multicycle or false path is planned inside ``core_clk``. The flow alone, which leaves
 ``scan_en`` free so that shift paths get hold repair, gives paths from ``scan_en`` four cycles,
@@ -351,12 +371,17 @@ queue at the centre, and the collector and the output stage at the east end, nex
 pins. The west, south and east pins lie between the partitions' top edge and the ``north`` outline
 from the start, so that ``north`` keeps them.
 
-With the first partition the top is 332.2 um wide (the final partition makes it 340.1 um, and
-the figures below follow by the same rule). The height is the larger of 332.2 / 2.5 = 132.9 um
-and (5 + 80.1 + 40) / 0.92 = 136.0 um, so ``base`` is 332.2 x 136.1 um (2.44:1) and ``north``
-332.2 x 125.3 um, which leaves a strip of 40.2 um above the partitions.
+Widths are rounded up to 0.216 um and heights to 0.54 um (two rows). The final partition,
+75.015 x 82.301 um, makes the top 340.416 um wide. The height is the larger of 340.4 / 2.5 =
+136.2 um and (5 + 82.3 + 40) / 0.92 = 138.4 um, so ``base`` is 340.416 x 138.78 um (2.45:1) and
+``north`` 340.416 x 127.98 um, which leaves a strip of 40.68 um above the partitions. (The first
+partition, 73.0 x 80.1 um, gave 332.2 x 136.1 um by the same rule.)
 
-Revision ``north`` cuts the height by 8% and keeps the width. North pins keep their order and x
+Revision ``north`` cuts the height by 8% and keeps the width. Because the height is rounded up to
+two rows, the strip given to the neighbour is 10.80 um, 7.8% of the ``base`` height, where 8.0%
+would be 11.10 um. A full 8.0% needs the ``north`` height rounded down to 127.44 um, which also
+moves the west and east pins by 0.27 um in both revisions, because they are placed from the
+``north`` outline. The signed-off revisions keep 10.80 um. North pins keep their order and x
 positions and move down with the edge. The flow-state macros (33.6 um tall, 37.6 um with the 2 um
 halo) still fit upright in the 40 um strip, but they leave only 3.5 um above and below them, so in
 ``north`` they stand west of the event pins (5 um clear of them) rather than under them. Both
@@ -394,8 +419,9 @@ The partition is half the estimate because its valid array and pipeline register
 of it and the release reduction maps to few cells. The top is larger than estimated because the
 flow-state forwarding, the twelve-entry queue and the 64-bit sample path are wide.
 
-The locked sign-off limits plan 44,000 cells for the partition and 30,000 for the top, twice the
-requirements' estimates; this is listed as an open item.
+The sign-off limits set ``cells`` to 44,000 for the partition and 30,000 for the top, twice the
+requirements' estimates. That figure is no plan of size. ``signoff`` reads it only as a ceiling on
+synthesis growth, at 1.5 times its value, and the sizes above stay the planned ones.
 
 Verification
 ------------
@@ -412,3 +438,15 @@ RTL freeze
 The RTL is frozen at commit ``933efc2``, the last that changed ``rtl/``. The layout runs since
 then called for no RTL change. A later change needs a reason from a report, a review finding or
 a failing test, given in its commit message and in the design review or a run record.
+
+At RTL freeze the outline joins the sign-off limits as a goal on the die area of each level:
+
+=====================  ==================  ====================================================
+level                  die area, at most   outline it stands for
+=====================  ==================  ====================================================
+``table_stage``        6,200 um2           the 50% utilization outline, 75.0 x 82.3 um routed
+``latency_monitor``    47,300 um2          the ``base`` outline, 340.4 x 138.8 um; ``north``
+                                           (340.4 x 128.0 um) lies under it
+=====================  ==================  ====================================================
+
+A floorplan change that grows either outline past its goal fails sign-off.

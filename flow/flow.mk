@@ -134,26 +134,6 @@ check-floorplan-selftest:
 	  echo "check_floorplan failed $$config on $$expect, as it must"; \
 	done
 
-# HAND-OFF VIEWS
-# LEF abstract and one Liberty view a corner, each corner in a session of its own, from the
-# routed partition when it exists, else from the one after the clock tree.
-TABLE_STAGE_VIEW_FOLDER := $(TABLE_STAGE_WORK)/views
-TABLE_STAGE_VIEW_SOURCE ?= $(firstword $(wildcard $(TABLE_STAGE_RESULTS)/6_final.odb) $(TABLE_STAGE_RESULTS)/4_cts.odb)
-table_stage_libs = $(filter %.lib %.lib.gz,$(shell $(call table_stage_orfs,$(ASAP7_LAYOUT_DONT_USE)) --eval 'print-libs: ; @echo $$($(1)_LIB_FILES)' print-libs))
-
-.PHONY: table_stage-views
-table_stage-views:
-	$(call need_files,$(TABLE_STAGE_VIEW_SOURCE) $(PROJECT_ROOT)/constraints/table_stage.sdc)
-	mkdir -p $(TABLE_STAGE_VIEW_FOLDER)
-	for corner in slow fast; do \
-	  libs="$$(if [ $$corner = slow ]; then echo '$(call table_stage_libs,SLOW)'; else echo '$(call table_stage_libs,FAST)'; fi)"; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_SOURCE=$(TABLE_STAGE_VIEW_SOURCE) VIEW_FOLDER=$(TABLE_STAGE_VIEW_FOLDER) \
-	  TABLE_STAGE_SDC=$(PROJECT_ROOT)/constraints/table_stage.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(TABLE_STAGE_VIEW_FOLDER)/$$corner.log \
-	    $(PROJECT_ROOT)/flow/table_stage/views.tcl >/dev/null || exit 1; \
-	  grep '^views:' $(TABLE_STAGE_VIEW_FOLDER)/$$corner.log; \
-	done
-
 .PHONY: table_stage-clean
 table_stage-clean:
 	rm -rf $(TABLE_STAGE_WORK)

@@ -102,7 +102,10 @@ TOP_VIEW_LIBS = $(shell $(TOP_ORFS) --eval 'print-libs: ; @echo $$($(1)_LIB_FILE
 # signoff also reads a typical view; the flow itself has no typical corner.
 TOP_TYPICAL_LIBS = $(shell $(TOP_ORFS) --eval 'print-libs: ; @echo $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib' print-libs)
 TABLE_STAGE_SOURCE_HASH = $(call top_hash,$(TABLE_STAGE_SOURCE) $(TOP_FLOW)/views.tcl \
-  $(TOP_ROOT)/constraints/table_stage.sdc,views)
+  $(TOP_ROOT)/flow/common/merge_views.py $(TOP_ROOT)/constraints/table_stage.sdc,views $(VIEW_DATA_SLEW))
+
+# The top's data slew limit (constraints, DATA SLEW). The views' setup checks are written at it.
+VIEW_DATA_SLEW := 320
 
 .PHONY: latency_monitor-views
 latency_monitor-views: $(TABLE_STAGE_VIEWS)/stamp.$(TABLE_STAGE_SOURCE_HASH)
@@ -117,10 +120,17 @@ $(TABLE_STAGE_VIEWS)/stamp.$(TABLE_STAGE_SOURCE_HASH):
 	    typical) libs='$(TOP_TYPICAL_LIBS)' ;; \
 	    fast) libs='$(call TOP_VIEW_LIBS,FAST)' ;; \
 	  esac; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_SOURCE=$(TABLE_STAGE_SOURCE) VIEW_FOLDER=$(TABLE_STAGE_VIEWS) \
-	  TABLE_STAGE_SDC=$(TOP_ROOT)/constraints/table_stage.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TABLE_STAGE_VIEWS)/$$corner.log \
-	    $(TOP_FLOW)/views.tcl || exit 1; \
+	  for pass in setup hold; do \
+	    VIEW_CORNER=$$corner VIEW_PASS=$$pass VIEW_LIBS="$$libs" VIEW_SOURCE=$(TABLE_STAGE_SOURCE) \
+	    VIEW_FOLDER=$(TABLE_STAGE_VIEWS) VIEW_DATA_SLEW=$(VIEW_DATA_SLEW) \
+	    TABLE_STAGE_SDC=$(TOP_ROOT)/constraints/table_stage.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TABLE_STAGE_VIEWS)/$${corner}_$$pass.log \
+	      $(TOP_FLOW)/views.tcl >/dev/null || exit 1; \
+	    grep '^views:' $(TABLE_STAGE_VIEWS)/$${corner}_$$pass.log || exit 1; \
+	  done; \
+	  $(PYTHON) $(TOP_ROOT)/flow/common/merge_views.py --delay $(TABLE_STAGE_VIEWS)/table_stage_$${corner}_setup.lib \
+	    --setup $(TABLE_STAGE_VIEWS)/table_stage_$${corner}_setup.lib --hold $(TABLE_STAGE_VIEWS)/table_stage_$${corner}_hold.lib \
+	    --max-transition $(VIEW_DATA_SLEW) --out $(TABLE_STAGE_VIEWS)/table_stage_$$corner.lib || exit 1; \
 	done
 	printf 'set ::table_stage_insertion {slow %s fast %s}\n' $$(cat $(TABLE_STAGE_VIEWS)/insertion_slow.txt) \
 	  $$(cat $(TABLE_STAGE_VIEWS)/insertion_fast.txt) >$(TABLE_STAGE_VIEWS)/table_stage_insertion.tcl

@@ -31,6 +31,55 @@ proc figure {item value} {
   }
 }
 
+# PATHS BEHIND THE FIGURES
+# Path ends are freed by the next search, so each figure keeps its search arguments and the
+# report searches again.
+proc worst_end {side arguments} {
+  lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$arguments] 0
+}
+
+proc path_text {end} {
+  format "%.1f ps from %s to %s" [sta::time_sta_ui [$end slack]] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
+
+proc path_line {item side arguments} {
+  set end [worst_end $side $arguments]
+  if {$end eq ""} {
+    flat_error $item "no path"
+    return
+  }
+  set ::paths($item) [list $side $arguments]
+  puts "FLAT PATH $::scope/$item: [path_text $end]"
+}
+
+# The worst path must carry exactly the worst slack, or the figure and its path disagree.
+proc worst_figure {item side} {
+  set value [worst_slack -$side]
+  figure $item $value
+  set end [worst_end $side {}]
+  if {$end eq ""} {
+    flat_error $item "no path"
+    return
+  }
+  set slack [sta::time_sta_ui [$end slack]]
+  if {abs($slack - $value) > 0.05} {
+    flat_error $item "worst path has [format %.1f $slack] ps, worst slack [format %.1f $value] ps"
+  }
+  path_line $item $side {}
+}
+
+# A total has no single path. Below zero the worst violating path is given, at zero none.
+proc total_figure {item side} {
+  set value [total_negative_slack -$side]
+  figure $item $value
+  if {$value < 0} {
+    path_line $item $side {}
+  } else {
+    puts "FLAT PATH $::scope/$item: none, no endpoint has negative slack"
+  }
+}
+
 # Runs a step with its messages captured. Any warning fails the step, since a net, instance or
 # constraint that a tool skips would not show in the slack.
 proc checked {item script} {
@@ -72,12 +121,14 @@ proc spef_design {file} {
   return [expr {[info exists name] ? $name : ""}]
 }
 
-proc path_slack {side args} {
-  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
-  if {![llength $ends]} {
-    return "no path"
+proc path_figure {item side args} {
+  set end [worst_end $side $args]
+  if {$end eq ""} {
+    figure $item "no path"
+    return
   }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+  figure $item [sta::time_sta_ui [$end slack]]
+  path_line $item $side $args
 }
 
 if {[catch {
@@ -175,10 +226,10 @@ if {[catch {
   stop_on_errors
 
   # SLACK
-  figure setup_wns [worst_slack -max]
-  figure setup_tns [total_negative_slack -max]
-  figure hold_wns [worst_slack -min]
-  figure hold_tns [total_negative_slack -min]
+  worst_figure setup_wns max
+  total_figure setup_tns max
+  worst_figure hold_wns min
+  total_figure hold_tns min
 
   # OpenSTA matches at most one -through on a wire, and the first partition's room is wired
   # straight to its commit. The paths are therefore taken through the cells that drive room.
@@ -193,10 +244,10 @@ if {[catch {
     flat_error boundary "[llength $room] room, [llength $commit] commit, [llength $inputs] input and [llength $outputs] output pins"
     stop_on_errors
   }
-  figure room_commit_setup [path_slack max -through $room -through $commit]
-  figure room_commit_hold [path_slack min -through $room -through $commit]
-  figure boundary_input_hold [path_slack min -through $inputs]
-  figure boundary_output_hold [path_slack min -through $outputs]
+  path_figure room_commit_setup max -through $room -through $commit
+  path_figure room_commit_hold min -through $room -through $commit
+  path_figure boundary_input_hold min -through $inputs
+  path_figure boundary_output_hold min -through $outputs
   stop_on_errors
 
   # PORT BUDGET REFERENCE
@@ -226,12 +277,14 @@ if {[catch {
   puts $report [format "%-22s %10d" unannotated_nets [llength $bare]]
   puts $report \n[join $references \n]
   close $report
+  set options {-format full_clock_expanded -digits 1 -fields {input_pins slew cap fanout}}
+  sta::parse_report_path_options report_checks options full 0
   sta::redirect_file_append_begin $::env(FLAT_REPORT)
-  foreach side {max min} {
-    puts "\n[string map {max SETUP min HOLD} $side], ROOM TO COMMIT"
-    report_checks -path_delay $side -through $room -through $commit -format full_clock_expanded -digits 1
-    puts "\n[string map {max SETUP min HOLD} $side], WHOLE DESIGN"
-    report_checks -path_delay $side -digits 1
+  foreach item [lmap line $summary { lindex $line 0 }] {
+    if {![info exists paths($item)]} continue
+    set end [worst_end {*}$paths($item)]
+    puts "\n[string toupper $item]: [path_text $end]"
+    sta::report_path_ends [list $end]
   }
   sta::redirect_file_end
 
