@@ -16,10 +16,13 @@ MACRO_MODEL := macros/fakeregfile_128x64.sv
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 include flow/flow.mk
+include flow/common/gate_libs.mk
 include flow/top.mk
 include flow/check_top.mk
 include flow/handoff.mk
 include flow/flat_timing.mk
+include flow/worst_paths.mk
+include flow/view_error.mk
 -include murphi/model.mk
 
 .PHONY: help lint bench ci signoff views clean-signoff
@@ -130,7 +133,10 @@ RECORD ?=
 SIGNOFF_STEPS := signoff-stage signoff-top-base signoff-top-north \
   own-scan-stage own-scan-top-base own-scan-top-north own-fourstate \
   own-flat-timing-base own-flat-timing-north own-check-stage own-check-top-base own-check-top-north \
-  own-compare-revisions own-scan-selftest own-check-top-selftest own-flat-timing-selftest
+  own-compare-revisions own-scan-selftest own-check-top-selftest own-flat-timing-selftest \
+  own-views own-views-lef own-views-liberty own-views-timing own-views-ports own-pin-order \
+  own-views-lef-selftest own-views-liberty-selftest own-views-timing-selftest own-views-ports-selftest \
+  own-pin-order-selftest own-worst-paths own-worst-paths-selftest own-view-error own-view-error-selftest
 
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS)
 signoff-build:
@@ -169,6 +175,29 @@ own-scan-selftest: scan-selftest
 own-check-top-selftest:
 	$(MAKE) --no-print-directory latency_monitor-check-top-selftest TOP_STAGE=3_place
 own-flat-timing-selftest: flat-timing-selftest
+
+# Hand-off views of every level from the signed-off databases, and their checks.
+own-views:
+	$(MAKE) --no-print-directory views HANDOFF_THREADS=$(THREADS)
+own-views-lef: views-check-lef
+own-views-liberty: views-check-liberty
+own-views-timing: views-check-timing
+own-views-ports: views-check-ports
+own-pin-order: pin-order
+own-views-lef-selftest: views-check-lef-selftest
+own-views-liberty-selftest: views-check-liberty-selftest
+own-views-timing-selftest: views-check-timing-selftest
+own-views-ports-selftest: views-check-ports-selftest
+own-pin-order-selftest: pin-order-selftest
+
+# Worst path of every level, mode and corner, named from signoff's reports.
+own-worst-paths: worst-paths
+own-worst-paths-selftest: worst-paths-selftest
+
+# The partition views' error against flat timing, per pin group.
+own-view-error:
+	$(MAKE) --no-print-directory view-error VIEW_ERROR_THREADS=$(THREADS)
+own-view-error-selftest: view-error-selftest
 
 signoff:
 	$(MAKE) --no-print-directory signoff-build

@@ -22,7 +22,8 @@ FLAT_OUT ?= $(PROJECT_ROOT)/build/flat_timing
 
 # The kit has a second SIMPLE library of RVT at FF (250407). The platform reads the 211120 one.
 FLAT_LIB_FOLDER := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-flat_libs = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(FLAT_LIB_FOLDER)/asap7sc7p5t_*_*VT_$(1)_nldm_2*.lib*))) \
+include $(PROJECT_ROOT)/flow/common/gate_libs.mk
+flat_libs = $(call gate_libs,$(filter-out %_250407.lib.gz,$(sort $(wildcard $(FLAT_LIB_FOLDER)/asap7sc7p5t_*_*VT_$(1)_nldm_2*.lib*)))) \
   $(FLAT_LIB_FOLDER)/fakeregfile_128x64.lib
 
 # One session a mode and corner. $(1) mode, $(2) corner, $(3) top SPEF, $(4) log and report name
@@ -46,14 +47,14 @@ endef
 
 .PHONY: flat-timing flat-timing-selftest
 
-flat-timing:
+flat-timing: $(GATE_LIBS)
 	mkdir -p $(FLAT_OUT)
 	@worst=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)))) \
 	exit $$worst
 
 # The top's SPEF replaced by the partition's must fail the annotation.
-flat-timing-selftest:
+flat-timing-selftest: $(GATE_LIBS)
 	mkdir -p $(FLAT_OUT)
 	@status=0; \
 	$(call flat_session,func,SS,$(FLAT_STAGE_SPEF_SS),selftest) || status=$$?; \

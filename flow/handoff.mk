@@ -7,6 +7,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_STAGE_RESULTS ?= $(TABLE_STAGE_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_STAGE_VIEWS ?= $(TABLE_STAGE_VIEWS)
+HANDOFF_CLOCK_SLEW := 60
 
 # Standard cells and the macro of one corner. The fast and slow lists come from the flow, the
 # typical one adds the macro's only view.
@@ -19,12 +20,14 @@ handoff-table_stage: HANDOFF_RESULTS = $(HANDOFF_STAGE_RESULTS)
 handoff-table_stage: HANDOFF_OUT = $(HANDOFF_FOLDER)/table_stage
 handoff-table_stage: HANDOFF_BLOCK_LEFS :=
 handoff-table_stage: HANDOFF_BLOCK_LIB :=
+handoff-table_stage: HANDOFF_VIEW_SOURCE = $(HANDOFF_STAGE_VIEWS)/table_stage_CORNER.lib
 
 handoff-latency_monitor: HANDOFF_NAME := latency_monitor
 handoff-latency_monitor: HANDOFF_RESULTS = $(HANDOFF_TOP_RESULTS)
 handoff-latency_monitor: HANDOFF_OUT = $(HANDOFF_FOLDER)/latency_monitor-$(REVISION)
 handoff-latency_monitor: HANDOFF_BLOCK_LEFS = $(HANDOFF_STAGE_VIEWS)/table_stage.lef
 handoff-latency_monitor: HANDOFF_BLOCK_LIB = $(HANDOFF_STAGE_VIEWS)/table_stage_CORNER.lib
+handoff-latency_monitor: HANDOFF_VIEW_SOURCE :=
 
 HANDOFF_LOGS = $(HANDOFF_FOLDER)/logs/$(notdir $(HANDOFF_OUT))
 HANDOFF_ENV = HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_FOLDER=$(HANDOFF_OUT) \
@@ -38,9 +41,9 @@ HANDOFF_SDCS = $(PROJECT_ROOT)/constraints/$(HANDOFF_NAME).sdc $(PROJECT_ROOT)/c
 HANDOFF_FILES = $(addprefix $(HANDOFF_NAME),.gds .v .lef .spef .sdc _shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) pins.csv sources.sha1
 
-handoff-table_stage handoff-latency_monitor:
-	$(call need_files,$(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds spef) $(HANDOFF_SDCS) \
-	  $(HANDOFF_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_BLOCK_LIB))))
+handoff-table_stage handoff-latency_monitor: $(GATE_LIBS)
+	$(call need_files,$(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds spef) $(HANDOFF_SDCS) $(HANDOFF_BLOCK_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_BLOCK_LIB) $(HANDOFF_VIEW_SOURCE))))
 	rm -rf $(HANDOFF_OUT) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_OUT) $(HANDOFF_LOGS)
 
@@ -56,18 +59,28 @@ handoff-table_stage handoff-latency_monitor:
 # CONSTRAINTS
 	for sdc in $(HANDOFF_SDCS); do \
 	  $(call handoff_run,constraints,$$(basename $$sdc .sdc),HANDOFF_SDC=$$sdc \
-	    HANDOFF_LIBS="$(call handoff_libs,slow) $(subst CORNER,slow,$(HANDOFF_BLOCK_LIB))") || exit 1; \
+	    HANDOFF_LIBS="$(call gate_libs,$(call handoff_libs,slow)) $(subst CORNER,slow,$(HANDOFF_BLOCK_LIB))") || exit 1; \
 	done
 
 # TIMING VIEWS
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,timing_model,$(corner),HANDOFF_CORNER=$(corner) \
-	  HANDOFF_SDC=$(firstword $(HANDOFF_SDCS)) \
-	  HANDOFF_LIBS="$(call handoff_libs,$(corner)) $(subst CORNER,$(corner),$(HANDOFF_BLOCK_LIB))") || exit 1;)
+# The partition goes out with the very views that both tops were built and signed off with, so
+# they are copied. The tops' own views are written here as the partition's are, a setup and a
+# hold pass merged, with the hold checks at a clock edge of 60 ps, the slew limit at registers.
+	$(if $(HANDOFF_VIEW_SOURCE),\
+	  $(foreach corner,$(HANDOFF_CORNERS),cp $(subst CORNER,$(corner),$(HANDOFF_VIEW_SOURCE)) $(HANDOFF_OUT)/$(HANDOFF_NAME)_$(corner).lib &&) true,\
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach pass,setup hold,\
+	    $(call handoff_run,timing_model,$(corner)_$(pass),HANDOFF_CORNER=$(corner) HANDOFF_PASS=$(pass) \
+	      HANDOFF_FOLDER=$(HANDOFF_LOGS) HANDOFF_DATA_SLEW=$(VIEW_DATA_SLEW) HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) \
+	      HANDOFF_SDC=$(firstword $(HANDOFF_SDCS)) \
+	      HANDOFF_LIBS="$(call handoff_libs,$(corner)) $(subst CORNER,$(corner),$(HANDOFF_BLOCK_LIB))") || exit 1;) \
+	    $(PYTHON) $(PROJECT_ROOT)/flow/common/merge_views.py --delay $(HANDOFF_LOGS)/$(HANDOFF_NAME)_$(corner)_setup.lib \
+	      --setup $(HANDOFF_LOGS)/$(HANDOFF_NAME)_$(corner)_setup.lib --hold $(HANDOFF_LOGS)/$(HANDOFF_NAME)_$(corner)_hold.lib \
+	      --max-transition $(VIEW_DATA_SLEW) --asynchronous rst_n --out $(HANDOFF_OUT)/$(HANDOFF_NAME)_$(corner).lib || exit 1;))
 	tclsh $(HANDOFF_SCRIPTS)/check_corners.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(HANDOFF_NAME)_$(corner).lib)
 
 # MANIFEST
-	cd $(HANDOFF_OUT) && sha1sum $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds spef) $(HANDOFF_SDCS) \
-	  $(HANDOFF_BLOCK_LEFS) $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_BLOCK_LIB))) >sources.sha1
+	cd $(HANDOFF_OUT) && sha1sum $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds spef) $(HANDOFF_SDCS) $(HANDOFF_BLOCK_LEFS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_BLOCK_LIB) $(HANDOFF_VIEW_SOURCE))) >sources.sha1
 	cd $(HANDOFF_OUT) && for file in $(HANDOFF_FILES); do \
 	  [ -s $$file ] || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
@@ -80,9 +93,16 @@ views:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-latency_monitor REVISION=$$revision || exit 1; \
 	done
 
-# The partition that goes out must be the one that both tops were built and timed with.
+# The partition's abstract is written again from its database, and must be the one that both
+# tops were built and timed with.
 	for view in table_stage.lef $(foreach corner,$(HANDOFF_CORNERS),table_stage_$(corner).lib); do \
 	  cmp $(HANDOFF_FOLDER)/table_stage/$$view $(HANDOFF_STAGE_VIEWS)/$$view || exit 1; \
+	done
+
+# MANIFESTS
+	for level in $(HANDOFF_LEVELS); do \
+	  { echo "# generated by make views (flow/handoff.mk): checksums of the hand-off views of $$level"; \
+	    cat $(HANDOFF_FOLDER)/$$level/manifest.sha1; } >$(PROJECT_ROOT)/runs/$${level}_handoff.sha1; \
 	done
 
 # The corner check must fail on the partition's views given fast to slow.
@@ -93,3 +113,170 @@ handoff-selftest:
 	  echo "check_corners passed views in the wrong order"; exit 1; \
 	fi
 	grep 'CORNERS FAIL' $(HANDOFF_FOLDER)/selftest.log
+
+# CHECKS OF THE VIEWS
+# Every check covers the partition and both revisions. Each has a self-test on a bad input.
+HANDOFF_LEVELS := table_stage $(addprefix latency_monitor-,$(REVISIONS))
+HANDOFF_CHECKS = $(HANDOFF_FOLDER)/checks
+handoff_name = $(firstword $(subst -, ,$(1)))
+handoff_results = $(if $(filter table_stage,$(1)),$(HANDOFF_STAGE_RESULTS),$(TOP_WORK)/results/asap7/latency_monitor/$(lastword $(subst -, ,$(1))))
+handoff_signoff = $(PROJECT_ROOT)/build/signoff/$(1)
+# Cell and macro views of a corner, with the partition's hand-off view for a top.
+handoff_corner_libs = $(call gate_libs,$(call handoff_libs,$(2))) $(if $(filter table_stage,$(1)),,$(HANDOFF_FOLDER)/table_stage/table_stage_$(2).lib)
+
+.PHONY: views-check-lef views-check-lef-selftest views-check-liberty views-check-liberty-selftest \
+  views-check-timing views-check-timing-selftest views-check-ports views-check-ports-selftest \
+  pin-order pin-order-tables pin-order-selftest
+
+# LEF AGAINST THE DATABASE
+check_lef = CHECK_LEF=$(1) CHECK_ODB=$(2) $(OPENROAD) -python -exit -threads 1 $(HANDOFF_SCRIPTS)/check_lef.py
+
+views-check-lef:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  $(call check_lef,$(HANDOFF_FOLDER)/$(level)/$(call handoff_name,$(level)).lef,$(call handoff_results,$(level))/6_final.odb) \
+	    >$(HANDOFF_CHECKS)/lef_$(level).log 2>&1 \
+	    || { grep '^LEF' $(HANDOFF_CHECKS)/lef_$(level).log || tail -5 $(HANDOFF_CHECKS)/lef_$(level).log; exit 1; }; \
+	  grep '^LEF PASS' $(HANDOFF_CHECKS)/lef_$(level).log;)
+
+# One signal pin moved by 48 nm, and the outline 54 nm taller, must each fail.
+views-check-lef-selftest:
+	mkdir -p $(HANDOFF_CHECKS)/selftest
+	awk '/^  PIN / && !/VDD|VSS/ && !done { pin = 1 } pin && /^ *RECT / { $$2 += 0.048; $$4 += 0.048; $$0 = "        " $$0; pin = 0; done = 1 } { print }' \
+	  $(HANDOFF_FOLDER)/table_stage/table_stage.lef >$(HANDOFF_CHECKS)/selftest/moved_pin.lef
+	awk '/^  SIZE / { $$4 += 0.054; $$0 = "  " $$0 } { print }' \
+	  $(HANDOFF_FOLDER)/table_stage/table_stage.lef >$(HANDOFF_CHECKS)/selftest/wrong_size.lef
+	for bad in moved_pin wrong_size; do \
+	  ! cmp -s $(HANDOFF_CHECKS)/selftest/$$bad.lef $(HANDOFF_FOLDER)/table_stage/table_stage.lef || { echo "$$bad.lef was not changed"; exit 1; }; \
+	  if $(call check_lef,$(HANDOFF_CHECKS)/selftest/$$bad.lef,$(call handoff_results,table_stage)/6_final.odb) \
+	      >$(HANDOFF_CHECKS)/selftest/$$bad.log 2>&1; then \
+	    echo "check_lef passed $$bad.lef"; exit 1; fi; \
+	  grep -m2 '^LEF FAIL' $(HANDOFF_CHECKS)/selftest/$$bad.log | cut -c1-160; \
+	done
+
+# LIBERTY AGAINST THE NETLIST
+views-check-liberty:
+	for level in $(HANDOFF_LEVELS); do \
+	  name=$${level%%-*}; \
+	  $(PYTHON) $(HANDOFF_SCRIPTS)/check_liberty.py --supply VDD,VSS $(HANDOFF_FOLDER)/$$level/$$name.v $$name \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER)/$$level/$${name}_$(corner).lib) || exit 1; \
+	  tclsh $(HANDOFF_SCRIPTS)/check_corners.tcl \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER)/$$level/$${name}_$(corner).lib) || exit 1; \
+	done
+
+# A view with one port renamed must fail, and so must the views in the wrong corner order.
+views-check-liberty-selftest: handoff-selftest
+	mkdir -p $(HANDOFF_CHECKS)/selftest
+	sed '0,/pin("event_valid")/ s/pin("event_valid")/pin("event_valid_q")/' \
+	  $(HANDOFF_FOLDER)/latency_monitor-base/latency_monitor_slow.lib >$(HANDOFF_CHECKS)/selftest/renamed_port.lib
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check_liberty.py --supply VDD,VSS $(HANDOFF_FOLDER)/latency_monitor-base/latency_monitor.v \
+	    latency_monitor $(HANDOFF_CHECKS)/selftest/renamed_port.lib >$(HANDOFF_CHECKS)/selftest/renamed_port.log; then \
+	  echo "check_liberty passed a view with a renamed port"; exit 1; fi
+	grep 'LIBERTY FAIL: .*event_valid only in the netlist' $(HANDOFF_CHECKS)/selftest/renamed_port.log | cut -c1-160
+
+# TIMING OF THE VIEWS
+# The SDCs go out with the port budgets' reference register that the timer picked at SS, while
+# signoff picks one at each corner. The choice moves the worst slack at TT and FF by up to 4 ps,
+# so 5 ps is allowed.
+HANDOFF_SLACK_TOLERANCE ?= 0.005
+# $(1) level, $(2) work folder, $(3) SDC folder, $(4) SPEF, $(5) further options
+check_timing = $(PYTHON) $(HANDOFF_SCRIPTS)/check_timing.py --level $(1) --name $(call handoff_name,$(1)) \
+  --netlist $(HANDOFF_FOLDER)/$(1)/$(call handoff_name,$(1)).v --spef $(4) \
+  --sdc-func $(3)/$(call handoff_name,$(1)).sdc --sdc-shift $(3)/$(call handoff_name,$(1))_shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),--libs-$(corner) "$(call handoff_corner_libs,$(1),$(corner))") \
+  --report $(call handoff_signoff,$(1))/report.json --tolerance $(HANDOFF_SLACK_TOLERANCE) --work $(2) \
+  --jobs $(HANDOFF_THREADS) $(5)
+
+views-check-timing: $(GATE_LIBS)
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call check_timing,$(level),$(HANDOFF_CHECKS)/timing_$(level),$(HANDOFF_FOLDER)/$(level),\
+	  $(HANDOFF_FOLDER)/$(level)/$(call handoff_name,$(level)).spef,--out $(HANDOFF_CHECKS)/timing_$(level).csv) || status=1;) \
+	exit $$status
+
+# The partition's func SDC with a port that doesn't exist, and its SPEF without one net, must
+# each fail at SS.
+views-check-timing-selftest: $(GATE_LIBS)
+	mkdir -p $(HANDOFF_CHECKS)/selftest/sdc
+	cp $(HANDOFF_FOLDER)/table_stage/table_stage*.sdc $(HANDOFF_CHECKS)/selftest/sdc/
+	echo 'set_input_delay 100 -clock [get_clocks core_clk] [get_ports no_such_port]' >>$(HANDOFF_CHECKS)/selftest/sdc/table_stage.sdc
+	awk '/^\*D_NET/ && !dropped { skip = 1; dropped = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(HANDOFF_FOLDER)/table_stage/table_stage.spef >$(HANDOFF_CHECKS)/selftest/missing_net.spef
+	if $(call check_timing,table_stage,$(HANDOFF_CHECKS)/selftest/timing_sdc,$(HANDOFF_CHECKS)/selftest/sdc,\
+	    $(HANDOFF_FOLDER)/table_stage/table_stage.spef,--runs func:SS --out $(HANDOFF_CHECKS)/selftest/timing_sdc.csv) \
+	    >$(HANDOFF_CHECKS)/selftest/timing_sdc.log 2>&1; then \
+	  echo "check_timing passed an SDC naming a missing port"; exit 1; fi
+	grep -m1 'TIMING FAIL: .*no_such_port' $(HANDOFF_CHECKS)/selftest/timing_sdc.log | cut -c1-160
+	if $(call check_timing,table_stage,$(HANDOFF_CHECKS)/selftest/timing_spef,$(HANDOFF_FOLDER)/table_stage,\
+	    $(HANDOFF_CHECKS)/selftest/missing_net.spef,--runs func:SS --out $(HANDOFF_CHECKS)/selftest/timing_spef.csv) \
+	    >$(HANDOFF_CHECKS)/selftest/timing_spef.log 2>&1; then \
+	  echo "check_timing passed a SPEF without one net"; exit 1; fi
+	grep -m1 'TIMING FAIL: .*unannotated drivers' $(HANDOFF_CHECKS)/selftest/timing_spef.log | cut -c1-160
+
+# PORT GROUPS OF THE TOPS' VIEWS
+# A view may promise no more than HANDOFF_PORT_LIMIT ps beyond what the netlist gives. The
+# view writer leaves the 5% derate out, so the views are optimistic by about that share of each
+# path, and the integration notes ask for this margin at the ports. rst_n is asynchronous, bound
+# to 500 ps by the SDC, and has no check in the view.
+HANDOFF_PORT_LIMIT ?= 80
+# $(1) revision, $(2) corner, $(3) view, $(4) work folder, $(5) table
+check_ports = $(PYTHON) $(HANDOFF_SCRIPTS)/check_ports.py --level latency_monitor-$(1) --corner $(2) --top latency_monitor \
+  --netlist $(HANDOFF_FOLDER)/latency_monitor-$(1)/latency_monitor.v --spef $(HANDOFF_FOLDER)/latency_monitor-$(1)/latency_monitor.spef \
+  --sdc $(HANDOFF_FOLDER)/latency_monitor-$(1)/latency_monitor.sdc --libs "$(call handoff_corner_libs,latency_monitor,$(2))" \
+  --view $(3) --work $(4) --out $(5) --limit $(HANDOFF_PORT_LIMIT) --asynchronous rst_n
+
+views-check-ports: $(GATE_LIBS)
+	mkdir -p $(HANDOFF_CHECKS)
+	rm -rf $(foreach revision,$(REVISIONS),$(HANDOFF_CHECKS)/ports_$(revision))
+	status=0; \
+	$(foreach revision,$(REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call check_ports,$(revision),$(corner),$(HANDOFF_FOLDER)/latency_monitor-$(revision)/latency_monitor_$(corner).lib,\
+	    $(HANDOFF_CHECKS)/ports_$(revision),$(HANDOFF_CHECKS)/ports_$(revision)_$(corner).csv) || status=1;)) \
+	exit $$status
+
+# The fast view set against the slow netlist must fail. The netlist side of views-check-ports is
+# reused when present.
+views-check-ports-selftest: $(GATE_LIBS)
+	rm -rf $(HANDOFF_CHECKS)/selftest/ports
+	mkdir -p $(HANDOFF_CHECKS)/selftest/ports
+	[ ! -f $(HANDOFF_CHECKS)/ports_base/netlist_slow.tsv ] || cp $(HANDOFF_CHECKS)/ports_base/netlist_slow.* $(HANDOFF_CHECKS)/selftest/ports/
+	if $(call check_ports,base,slow,$(HANDOFF_FOLDER)/latency_monitor-base/latency_monitor_fast.lib,\
+	    $(HANDOFF_CHECKS)/selftest/ports,$(HANDOFF_CHECKS)/selftest/ports.csv) >$(HANDOFF_CHECKS)/selftest/ports.log 2>&1; then \
+	  echo "check_ports passed the fast view against the slow netlist"; exit 1; fi
+	grep -m2 'PORTS FAIL: .*optimistic' $(HANDOFF_CHECKS)/selftest/ports.log | cut -c1-160
+
+# PIN ORDER
+# The committed tables must equal those of the signed-off DEFs.
+pin_order = $(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py --def $(TOP_WORK)/results/asap7/latency_monitor/$(1)/6_final.def --out $(2)
+
+pin-order-tables:
+	cd $(PROJECT_ROOT) && $(foreach revision,$(REVISIONS),$(call pin_order,$(revision),runs/pin_order_$(revision).csv) &&) true
+
+pin-order:
+	mkdir -p $(HANDOFF_CHECKS)
+	cd $(PROJECT_ROOT) && $(foreach revision,$(REVISIONS),$(call pin_order,$(revision),$(HANDOFF_CHECKS)/pin_order_$(revision).csv) &&) true
+	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py --compare $(HANDOFF_CHECKS)/pin_order_base.csv $(HANDOFF_CHECKS)/pin_order_north.csv
+	for revision in $(REVISIONS); do \
+	  diff $(PROJECT_ROOT)/runs/pin_order_$$revision.csv $(HANDOFF_CHECKS)/pin_order_$$revision.csv \
+	    || { echo "runs/pin_order_$$revision.csv differs from the DEF (make pin-order-tables)"; exit 1; }; \
+	done
+
+# Two north pins swapped, and a south pin moved by one track, must each fail.
+pin-order-selftest:
+	mkdir -p $(HANDOFF_CHECKS)/selftest
+	$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); \
+	  north = [i for i, line in enumerate(lines) if ",north," in line][:2]; \
+	  a, b = (lines[i].split(",", 1) for i in north); lines[north[0]], lines[north[1]] = b[0] + "," + a[1], a[0] + "," + b[1]; \
+	  open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
+	  $(PROJECT_ROOT)/runs/pin_order_north.csv $(HANDOFF_CHECKS)/selftest/pin_order_swapped.csv
+	$(PYTHON) -c 'import sys; lines = open(sys.argv[1]).read().splitlines(); \
+	  i = next(i for i, line in enumerate(lines) if ",south," in line); fields = lines[i].split(","); \
+	  fields[3] = f"{float(fields[3]) + 0.048:.3f}"; lines[i] = ",".join(fields); \
+	  open(sys.argv[2], "w").write("\n".join(lines) + "\n")' \
+	  $(PROJECT_ROOT)/runs/pin_order_north.csv $(HANDOFF_CHECKS)/selftest/pin_order_moved.csv
+	for bad in swapped moved; do \
+	  if $(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py --compare $(PROJECT_ROOT)/runs/pin_order_base.csv \
+	      $(HANDOFF_CHECKS)/selftest/pin_order_$$bad.csv >$(HANDOFF_CHECKS)/selftest/pin_order_$$bad.log; then \
+	    echo "pin_order passed the table with pins $$bad"; exit 1; fi; \
+	  grep -m2 'PIN ORDER FAIL' $(HANDOFF_CHECKS)/selftest/pin_order_$$bad.log; \
+	done

@@ -26,7 +26,8 @@ view_error_top_spef = $(VIEW_ERROR_BUILD)/signoff/latency_monitor-$(1)/parasitic
 
 # The kit has a second SIMPLE library of RVT at FF (250407). The platform reads the 211120 one.
 VIEW_ERROR_LIB_FOLDER := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-view_error_libs = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(VIEW_ERROR_LIB_FOLDER)/asap7sc7p5t_*_*VT_$(1)_nldm_2*.lib*))) \
+include $(PROJECT_ROOT)/flow/common/gate_libs.mk
+view_error_libs = $(call gate_libs,$(filter-out %_250407.lib.gz,$(sort $(wildcard $(VIEW_ERROR_LIB_FOLDER)/asap7sc7p5t_*_*VT_$(1)_nldm_2*.lib*)))) \
   $(VIEW_ERROR_LIB_FOLDER)/fakeregfile_128x64.lib
 
 # One session. $(1) revision, $(2) flat or view, $(3) mode, $(4) corner, $(5) file name,
@@ -48,7 +49,7 @@ for timing in flat view; do \
   name=$(1)_$${timing}_$(2)_$(3); start=$$(date +%s); status=0; \
   rm -f $(VIEW_ERROR_OUT)/$$name.tsv; \
   $(call view_error_session,$(1),$$timing,$(2),$(3),$$name) || status=$$?; \
-  grep '^VIEW ERROR' $(VIEW_ERROR_OUT)/$$name.log | cut -c1-200; \
+  grep '^VIEW ERROR' $(VIEW_ERROR_OUT)/$$name.log | cut -c1-200 || true; \
   if ! grep -q '^view_error $(1)/'$$timing'/$(2)/$(3): done' $(VIEW_ERROR_OUT)/$$name.log \
       || [ "$$(tail -n 1 $(VIEW_ERROR_OUT)/$$name.tsv 2>/dev/null)" != "$$(printf 'end\t$(1)\t%s\t$(2)\t$(3)' $$timing)" ]; then \
     echo "VIEW ERROR $(1)/$$timing/$(2)/$(3)/run: status $$status, see $(VIEW_ERROR_OUT)/$$name.log"; exit 2; fi; \
@@ -58,7 +59,7 @@ endef
 
 .PHONY: view-error view-error-selftest
 
-view-error:
+view-error: $(GATE_LIBS)
 	mkdir -p $(VIEW_ERROR_OUT)
 	@set -e; \
 	$(foreach revision,$(VIEW_ERROR_REVISIONS),$(foreach mode,$(VIEW_ERROR_MODES),$(foreach corner,$(VIEW_ERROR_CORNERS),\
@@ -75,7 +76,7 @@ view-error:
 	cat $(VIEW_ERROR_OUT)/table.txt
 
 # A group without a pin and a flat session cut short must each fail the view session.
-view-error-selftest:
+view-error-selftest: $(GATE_LIBS)
 	mkdir -p $(VIEW_ERROR_OUT)
 	@printf 'group\tprobe\t1\n' >$(VIEW_ERROR_OUT)/selftest_short.tsv; \
 	status=0; \

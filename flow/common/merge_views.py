@@ -57,8 +57,10 @@ def main():
     parser.add_argument("--setup", required=True, help="view whose setup and recovery arcs are taken")
     parser.add_argument("--hold", required=True, help="view whose hold and removal arcs are taken")
     parser.add_argument("--max-transition", type=float, required=True, help="limit for the data inputs, in the view's time unit")
+    parser.add_argument("--asynchronous", default="", help="inputs whose check arcs are left out, comma separated")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    asynchronous = set(filter(None, options.asynchronous.split(",")))
 
     texts = {}
     for role in ("delay", "setup", "hold"):
@@ -79,6 +81,7 @@ def main():
     spans = groups(text)
     pins = [span for span in spans if span[0] == "pin"]
     replaced = 0
+    dropped = 0
     for kind, _, start, end in sorted(spans, key=lambda span: span[2], reverse=True):
         if kind != "timing":
             continue
@@ -86,7 +89,10 @@ def main():
         block = text[start:end]
         key = (owner[1], attribute(block, "related_pin"), attribute(block, "timing_type"))
         source = setup if key in setup else hold if key in hold else None
-        if source is not None:
+        if key[0] in asynchronous and source is not None:
+            text = text[:start] + text[end:]
+            dropped += 1
+        elif source is not None:
             text = text[:start] + source[key] + text[end:]
             replaced += 1
 
@@ -112,9 +118,11 @@ def main():
 
     if not replaced or not limited:
         sys.exit(f"merge_views: {replaced} check arcs and {limited} input limits written")
+    if asynchronous and not dropped:
+        sys.exit(f"merge_views: no check arc found on {', '.join(sorted(asynchronous))}")
     with open(options.out, "w") as handle:
         handle.write(text)
-    print(f"merge_views: {replaced} check arcs replaced, {limited} input groups limited to "
+    print(f"merge_views: {replaced} check arcs replaced, {dropped} left out, {limited} input groups limited to "
           f"{options.max_transition:.1f}, {options.out}")
 
 

@@ -16,23 +16,10 @@ set ::env(TIMING_VIEWS) 1
 set ::env(SCAN_ENABLE_FREE) 1
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 
-# The view writer would count a driver on the clock port into every arc. The top's SDCs drive
-# every input, the clock too, so the clock ports are taken out of each set_driving_cell here.
-set clock_ports {}
+# No driver on any port. The view writer counts a driver into every arc, and on a data input it
+# adds a buffer delay to the hold check that the integrator's own wire already has.
 rename ::set_driving_cell ::handoff_set_driving_cell
-proc ::set_driving_cell {args} {
-  set data [lmap port [all_inputs -no_clocks] {get_name $port}]
-  set ports [lmap port [lindex $args end] {
-    if {[get_name $port] ni $data} {
-      lappend ::clock_ports [get_name $port]
-      continue
-    }
-    set port
-  }]
-  if {[llength $ports]} {
-    ::handoff_set_driving_cell {*}[lrange $args 0 end-1] $ports
-  }
-}
+proc ::set_driving_cell {args} {}
 read_sdc $::env(HANDOFF_SDC)
 
 # PARASITICS
@@ -41,6 +28,20 @@ read_sdc $::env(HANDOFF_SDC)
 # pin capacitance and moves the constraint arcs by some 55 ps.
 read_spef $::env(HANDOFF_SPEF)
 
+# INPUT EDGES
+# Setup and hold are written as single values, so each pass takes the edge that makes its checks
+# pessimistic: setup at the data slew limit, which the merged view sets as the inputs'
+# max_transition, and hold at a sharp data edge against a slow clock edge.
+set pass $::env(HANDOFF_PASS)
+set data [all_inputs -no_clocks]
+if {$pass eq "setup"} {
+  set_input_transition $::env(HANDOFF_DATA_SLEW) $data
+} else {
+  set_input_transition 5 $data
+  set_input_transition $::env(HANDOFF_CLOCK_SLEW) [get_ports clk]
+  set_load 0 $data
+}
+
 # VIEW
-write_timing_model -library_name ${name}_$corner -cell_name $name $folder/${name}_$corner.lib
-puts "handoff: $name $corner timing model, driver dropped on [expr {[llength $clock_ports] ? [lsort -unique $clock_ports] : {no port}}]"
+write_timing_model -library_name ${name}_$corner -cell_name $name $folder/${name}_${corner}_$pass.lib
+puts "handoff: $name $corner timing model, $pass pass"
