@@ -270,3 +270,24 @@ rows D1 onwards were found while the specification and the RTL were written.
        both tops. The specification ("Floorplan") and the integration notes give the strip as
        built, and the change is left to the approval of the neighbour's parser stage.
      - ``make latency_monitor-check-top`` (outline figures); integration notes, "Outline"
+   * - D16
+     - Partition views: each input's setup and hold was a single value written at the slew of a
+       BUFx2 driving 10 fF, with that driver counted into the check. Against flat timing of the
+       signed-off tops the views were optimistic by up to 53.0 ps (``cfg_*`` setup, ``north``,
+       SS) and 34.4 ps (``commit`` hold, ``base``, SS).
+     - major
+     - The views are written in two passes a corner with no driving cell: setup at the top's
+       320 ps data slew, set as the inputs' ``max_transition``, and hold at a 5 ps data edge and
+       a 20 ps clock edge, merged. The remaining error, up to 12.1 ps of hold and 9.9 ps of
+       setup, is a margin per pin group in the specification ("Timing budgets") and an open item.
+     - runs/partition_views.rst; ``make view-error`` within ``make signoff``
+   * - D17
+     - Top's hand-off views: written as the partition's first were, they were optimistic at every
+       port group by 25 to 93 ps against the top's netlist, most of it the 5% derate that the
+       view writer leaves out, and ``rst_n``'s 500 ps bound became a setup value 381 ps looser
+       than the netlist's.
+     - major
+     - The same two-pass views, with no check on ``rst_n``, which is asynchronous. The derate
+       cannot be written into a view, so the integration notes ask for 80 ps of margin at the
+       ports, and ``make signoff`` fails a view that is more optimistic than that.
+     - runs/handoff_views.rst; ``make views-check-ports`` within ``make signoff``
