@@ -192,7 +192,10 @@ dict for {net slow_pins} $slow_nets {
 }
 puts "eco: [dict size $slow_nets] nets with a slow data pin, $split buffers split them"
 
-repair_timing -setup_margin 5 -hold_margin 10 -verbose
+# Buffer removal is left out. Its estimate builds trees from the global routes, which the
+# incremental session holds only in part on nets of an earlier round, and it crashed there
+# (RSZ-0074 on net367 in north, a segmentation fault in base).
+repair_timing -setup_margin 5 -hold_margin 10 -skip_buffer_removal -verbose
 
 # HOLD LEFTOVERS
 # repair_timing can leave hold misses behind an input port whose setup has room (RSZ-0064). Each
