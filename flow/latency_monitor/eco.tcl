@@ -192,10 +192,13 @@ dict for {net slow_pins} $slow_nets {
 }
 puts "eco: [dict size $slow_nets] nets with a slow data pin, $split buffers split them"
 
-# Buffer removal is left out. Its estimate builds trees from the global routes, which the
-# incremental session holds only in part on nets of an earlier round, and it crashed there
-# (RSZ-0074 on net367 in north, a segmentation fault in base).
-repair_timing -setup_margin 5 -hold_margin 10 -skip_buffer_removal -verbose
+# The repair estimates from the global routes, which the incremental session holds only in part
+# on nets that an earlier round routed again. Buffer removal crashed there (a segmentation fault
+# in base), and another move stopped with RSZ-0074 on net367 in north. Buffer removal is left
+# out, and a stop is reported and the round goes on with the repairs made so far.
+if {[catch {repair_timing -setup_margin 5 -hold_margin 10 -skip_buffer_removal -verbose} message]} {
+  puts "eco: repair_timing stopped: $message"
+}
 
 # HOLD LEFTOVERS
 # repair_timing can leave hold misses behind an input port whose setup has room (RSZ-0064). Each
