@@ -130,13 +130,21 @@ bench:
 # routed database. signoff's runs are recorded with RECORD=--record. Every step runs whatever
 # failed before it, and the summary names the failures.
 RECORD ?=
-SIGNOFF_STEPS := signoff-stage signoff-top-base signoff-top-north \
-  own-scan-stage own-scan-top-base own-scan-top-north own-fourstate \
-  own-flat-timing-base own-flat-timing-north own-check-stage own-check-top-base own-check-top-north \
-  own-compare-revisions own-scan-selftest own-check-top-selftest own-flat-timing-selftest \
-  own-views own-views-lef own-views-liberty own-views-timing own-views-ports own-pin-order \
-  own-views-lef-selftest own-views-liberty-selftest own-views-timing-selftest own-views-ports-selftest \
-  own-pin-order-selftest own-worst-paths own-worst-paths-selftest own-view-error own-view-error-selftest
+# The steps run in lanes, each lane in order and the lanes of a phase side by side, since the
+# own checks only read the sign-off results and each writes a folder of its own. Each step's
+# output goes to its own log, printed in step order when the phase ends.
+SIGNOFF_RUNS := signoff-stage | signoff-top-base | signoff-top-north
+OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest own-fourstate own-check-stage \
+    own-compare-revisions \
+  | own-views own-views-lef own-views-liberty own-views-timing own-views-ports own-pin-order \
+    own-views-lef-selftest own-views-liberty-selftest own-views-timing-selftest own-views-ports-selftest \
+    own-pin-order-selftest \
+  | own-view-error own-view-error-selftest own-worst-paths own-worst-paths-selftest \
+  | own-scan-stage own-scan-top-base own-scan-top-north own-scan-selftest own-check-top-base \
+    own-check-top-north own-check-top-selftest
+SIGNOFF_STEPS := $(filter-out |,$(SIGNOFF_RUNS) $(OWN_LANES))
+STEP_THREADS ?= 4
+STEP_LOGS := $(SIGNOFF_OUT)/steps
 
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS)
 signoff-build:
@@ -199,12 +207,29 @@ own-view-error:
 	$(MAKE) --no-print-directory view-error VIEW_ERROR_THREADS=$(THREADS)
 own-view-error-selftest: view-error-selftest
 
+# $(1) lanes separated by |, $(2) threads a step
+define signoff_phase
+for lane in $$(echo '$(strip $(1))' | tr '|' '\n' | tr -s ' ' | sed 's/^ //; s/ $$//' | tr ' ' ','); do \
+  ( for step in $$(echo $$lane | tr ',' ' '); do \
+      if $(MAKE) --no-print-directory $$step THREADS=$(2) >$(STEP_LOGS)/$$step.log 2>&1; then result=pass; else result=fail; fi; \
+      echo $$result >$(STEP_LOGS)/$$step.status; \
+    done ) & \
+done; \
+wait
+endef
+
 signoff:
 	$(MAKE) --no-print-directory signoff-build
+	rm -rf $(STEP_LOGS)
+	mkdir -p $(STEP_LOGS)
+	@$(call signoff_phase,$(SIGNOFF_RUNS),5)
+	@$(call signoff_phase,$(OWN_LANES),$(STEP_THREADS))
 	@pass=0; fail=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	    cat $(STEP_LOGS)/$$step.log 2>/dev/null || echo "no log of $$step"; \
+	    if [ "$$(cat $(STEP_LOGS)/$$step.status 2>/dev/null)" = pass ]; then pass=$$((pass + 1)); \
+	    else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
 	done; \
 	[ -z "$$failed" ] || echo "failed steps:$$failed"; \
 	echo "$$pass passed, $$fail failed"; \
