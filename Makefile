@@ -132,8 +132,10 @@ bench:
 RECORD ?=
 # The steps run in lanes, each lane in order and the lanes of a phase side by side, since the
 # own checks only read the sign-off results and each writes a folder of its own. Each step's
-# output goes to its own log, printed in step order when the phase ends.
-SIGNOFF_RUNS := signoff-stage | signoff-top-base | signoff-top-north
+# output goes to its own log, printed in step order at the end. The partition is judged first,
+# because the tops' levels check and power read its run.
+SIGNOFF_RUNS := signoff-stage signoff-top-base signoff-top-north
+SIGNOFF_TOPS := signoff-top-base | signoff-top-north
 OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest own-fourstate own-check-stage \
     own-compare-revisions \
   | own-views own-views-lef own-views-liberty own-views-timing own-views-ports own-pin-order \
@@ -222,7 +224,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-build
 	rm -rf $(STEP_LOGS)
 	mkdir -p $(STEP_LOGS)
-	@$(call signoff_phase,$(SIGNOFF_RUNS),5)
+	@$(call signoff_phase,signoff-stage,$(THREADS))
+	@$(call signoff_phase,$(SIGNOFF_TOPS),7)
 	@$(call signoff_phase,$(OWN_LANES),$(STEP_THREADS))
 	@pass=0; fail=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
