@@ -278,8 +278,8 @@ rows D1 onwards were found while the specification and the RTL were written.
      - major
      - The views are written in two passes a corner with no driving cell: setup at the top's
        320 ps data slew, set as the inputs' ``max_transition``, and hold at a 5 ps data edge and
-       a 20 ps clock edge, merged. The remaining error, up to 12.1 ps of hold and 9.9 ps of
-       setup, is a margin per pin group in the specification ("Timing budgets") and an open item.
+       a 20 ps clock edge, merged. The remaining error, up to 12.9 ps of hold and 10.5 ps of
+       setup in the release run, is a margin per pin group in the specification ("Timing budgets") and an open item.
      - runs/partition_views.rst; ``make view-error`` within ``make signoff``
    * - D17
      - Top's hand-off views: written as the partition's first were, they were optimistic at every

@@ -2,61 +2,61 @@ Integration notes for the latency monitor
 =========================================
 
 The top ``latency_monitor`` is a rectangle of about 2.5:1 that holds four hardened copies of
-``table_stage`` in a row along its south edge and its own logic in the strip above them. Revision
-``north`` has the same width and is 8% lower, so that a parser stage of the neighbouring pipeline
-can use the strip along its north edge. Both revisions have the same partitions at the same places
-and the same west, south and east pins.
+``table_stage`` in a row along its south edge and its own logic in the strip above them. It is
+delivered in two revisions. ``north`` has the same width as ``base`` and is 10.8 um lower, so that
+a parser stage of the neighbouring pipeline can use the strip along its north edge. Both
+revisions have the same partitions at the same places and the same west, south and east pins.
+Every figure below comes from the signed-off databases of release 1.0 unless a run is named.
 
 Outline
 -------
 
-The outline follows from the size of the partition's abstract, width *w* and height *h*:
+The outline follows from the size of the partition's abstract, 75.015 x 82.301 um:
 
-* the partitions stand 5 um above the south edge, 5 um from the west edge, with channels of at
-  least 10 um (the partition origins are kept on the 48 nm grid of the M5 tracks, so a channel is
-  up to 48 nm wider);
-* the width is 4 *w* + 40 um, rounded up so that the east margin is also at least 5 um;
-* the ``base`` height is the larger of width / 2.5 and (5 + *h* + 40) / 0.92 um;
-* the ``north`` height is 0.92 times the ``base`` height, which leaves a strip of 40 um above the
-  partitions.
+* the partitions stand 5 um above the south edge, 5.04 um from the west edge, with channels of
+  10.041 um (the partition origins are kept on the 48 nm grid of the M5 tracks);
+* the width is four partition widths plus 40 um, rounded up to 0.216 um;
+* the ``base`` height is the larger of width / 2.5 and (5 + 82.301 + 40) / 0.92 um, rounded up
+  to 0.54 um (two rows);
+* the ``north`` height is 0.92 times the ``base`` height, rounded up to two rows.
 
-Widths are rounded up to 0.216 um and heights to 0.54 um (two rows). With the placed partition's
-abstract, 72.998 x 80.082 um, that gives:
+=================================  ===========================  ===========================
+item                               ``base``                     ``north``
+=================================  ===========================  ===========================
+die                                340.416 x 138.78 um          340.416 x 127.98 um
+die area, goal at most 47,300 um2  47,243 um2                   43,566 um2
+partition origins                  x = 5.04, 90.096, 175.152,   the same
+                                   260.208 um, y = 5.0 um
+strip above the partitions         51.48 um                     40.68 um
+strip given to the neighbour       none                         10.80 um along the north edge
+=================================  ===========================  ===========================
 
-============================  ===============================  ===============================
-item                          ``base``                         ``north``
-============================  ===============================  ===============================
-die                           332.208 x 136.08 um              332.208 x 125.28 um
-partition origins (y = 5 um)  x = 5.04, 88.08, 171.12,         the same
-                              254.16 um
-channels and margins          10.042 um channels, 5.04 um      the same
-                              west and 5.05 um east margins
-strip above the partitions    51.00 um                         40.20 um
-============================  ===============================  ===============================
+The strip given to the neighbour is 7.8% of the ``base`` height, not 8.0%, because the ``north``
+height is rounded up to two rows (design review, D15). The partition's own die is 75.015 x
+82.301 um (6,174 um2, goal at most 6,200 um2).
 
-The numbers are recomputed by the flow from the partition's abstract, so they move with it.
-
-The four flow-state macros stand upright at the centre of the strip, 24 um apart, centred
-vertically in the ``north`` strip, with their pins facing west. The event input flops sit under
-the north pins and the collector and output stage at the east end.
+The four flow-state macros stand upright in the strip, 24 um apart (x = 134.208 to 206.208 um in
+``base``), with their pins facing west. The event input flops sit under the north pins and the
+collector and output stage at the east end.
 
 Pins
 ----
 
 North and south pins are on M5, west and east pins on M4, 24 nm wide and 192 nm deep, on the
-tracks of their layer.
+tracks of their layer. The generated tables ``runs/pin_order_base.csv`` and
+``runs/pin_order_north.csv`` give every pin's edge, layer, coordinates and order along its edge.
 
 ==========================================================  =====  ============================================
 pins                                                        edge   position
 ==========================================================  =====  ============================================
-``clk``                                                     west   middle of the ``north`` strip, at
-                                                                   *y*\ :sub:`m` = (5 + *h* + *H*\ :sub:`north`) / 2
+``clk``                                                     west   *y* = 107.628 um, the middle of the strip
+                                                                   of ``north`` above the partitions
 ``rst_n``                                                   west   1.92 um below ``clk``
 ``event_valid``, ``event_data[0]`` to ``event_data[127]``   north  0.576 um apart from west to east in this
                                                                    order, centred on the die's vertical axis
 ``sample_ready``, ``sample_valid``, ``sample_data[0:63]``   east   0.48 um apart from north to south in this
                                                                    order, ``sample_data`` from bit 0, centred
-                                                                   on *y*\ :sub:`m`
+                                                                   on the ``clk`` height
 ``scan_in[4P+k]``, ``scan_out[4P+k]``                       south  right under ``scan_in[k]`` and
                                                                    ``scan_out[k]`` of ``u_stageP``
 ``scan_in[16]`` to ``scan_in[19]``                          south  0.96 um west of the middle of the west
@@ -69,10 +69,10 @@ pins                                                        edge   position
 The north pins keep their order and x positions in ``north`` and move down with the edge. The
 west and east pins lie between the partitions' top edge and the ``north`` outline, so both
 revisions have them at the same coordinates. The flow's revision comparison checks this on the
-databases of both revisions.
+final databases of both revisions, and the pin order check compares the two tables.
 
-Clock and reset
----------------
+Clock
+-----
 
 One clock enters at ``clk``. Its tree feeds the top's flops and clock gates. The four flow-state
 macros and the four partitions' clock pins are taken off the clock net before the tree is built
@@ -86,28 +86,66 @@ and clocked afterwards through buffer chains of their own:
   lie 300 um from the port;
 * a macro's ``rclk`` and ``wclk`` get a chain from the register tree that arrives at the mean.
 
-The insertion delay is the mean clock arrival at the partition's registers, measured on the
-routed partition when the partition's views are written (143.6 ps at SS and 96.5 ps at FF for the
-signed-off partition). The mean arrival at the top's registers is then about 408 ps at SS from the
-clock pin. The flow reports the targets and the arrivals at each clocked pin
-(``clock_pins.txt``).
+The mean clock arrival at the registers, from ``clk`` with a ``BUFx2_ASAP7_75t_R`` driving it, is
+the insertion delay that chip integration balances the neighbours' clocks to. Port budgets count
+from it.
+
+===================================================  ========  ========  ========
+mean clock arrival at the registers                  SS        TT        FF
+===================================================  ========  ========  ========
+top ``base``, from ``clk``                           412.9 ps  312.2 ps  259.9 ps
+top ``north``, from ``clk``                          402.1 ps  300.7 ps  247.6 ps
+partition, from its ``clk`` pin (its views)          143.6 ps  112.7 ps  96.5 ps
+===================================================  ========  ========  ========
+
+The top's figures are signoff's ``clock_arrival_core_clk_func_*`` of the release run. The
+partition's are measured on the routed partition when its views are written, with no driving
+cell on its clock pin.
+
+Reset
+-----
 
 ``rst_n`` is asserted asynchronously into ``reset_synchronizer`` (two ``DFFASRHQNx1``, set through
 ``SETN``) and released on the clock. It needs no timing from outside: the constraints bound its
 path to the synchronizer to 500 ps and check no hold on it. It must be low across three rising
-edges of ``clk``. The reset stage behind the synchronizer drives one flop for each partition's
+edges of ``clk`` (specification, "Reset"), and the monitor accepts events from the fourth rising
+edge after it rises. The reset stage behind the synchronizer drives one flop for each partition's
 ``rst_n`` and one for the top's control logic.
 
-In shift mode ``scan_en`` is 1 and ``clk`` runs at 4 ns. Chains 0 to 15 run through the
-partitions, four each, and chains 16 to 19 through the top. A chain's shift data leaves inverted
-when the chain holds an odd number of flops, because the scan flops have only an inverting
-output. The flow writes the length and polarity of the top's chains to its reports.
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and ``clk`` runs at 250 MHz (4 ns). There are 20 chains. Chains 0
+to 15 run through the partitions, four each, and chains 16 to 19 through the top's own flops. A
+chain's shift data leaves inverted when the chain holds an odd number of flops, because the scan
+flops have only an inverting output.
+
+=================  ==============================  ==============  ==================
+chains             where                           flops           shift data
+=================  ==============================  ==============  ==================
+0, 4, 8, 12        chain 0 of each partition       531             inverted
+1 to 3, 5 to 7,    chains 1 to 3 of each           532             as shifted in
+9 to 11, 13 to 15  partition
+16, 18             the top                         876             as shifted in
+17, 19             the top                         877             inverted
+=================  ==============================  ==============  ==================
+
+The chains hold 12,014 flops (8,508 in the partitions, 3,506 in the top) and are the same in both
+revisions. The longest chain, 877 flops, sets the shift time. With the unload of one pattern
+overlapped with the load of the next, a pattern takes 877 shift cycles and one capture cycle,
+878 cycles or 3.51 us at 250 MHz, and *N* patterns take (878 *N* + 877) cycles.
+
+The partitions' chains are frozen with their layouts. A balanced split at the top would put the
+top's flops ahead of the partition chains as well: 69 or 70 top flops in front of each of the 16
+partition chains and about 601 in each of the top's four chains gives a longest chain of 602
+flops, 603 cycles or 2.41 us a pattern, 31% less, with the same 20 scan ports. The top's chains
+are stitched by location, so such a split moves only top wiring.
 
 Port budgets
 ------------
 
-Port budgets are counted from the mean clock arrival at the top's port registers, not from the
-clock pin. Chip integration must balance the clocks of the pipeline block (``event_*``) and of the
+Port budgets are counted from the mean clock arrival at the top's registers, not from the clock
+pin. Chip integration must balance the clocks of the pipeline block (``event_*``) and of the
 telemetry block (``sample_*``) to that arrival.
 
 =======================================  =====  ======================================================
@@ -127,7 +165,7 @@ arrivals from 0 ps.
 Power feed
 ----------
 
-The top takes its supply on M9 from bumps. The flow's drop analysis models them as follows:
+The top takes its supply on M9 from bumps. The drop analysis models them as follows:
 
 * bumps on a 25 um checkerboard centred on the die, VDD and VSS alternating, so each rail's
   bumps are 50 um apart along rows and columns;
@@ -136,25 +174,112 @@ The top takes its supply on M9 from bumps. The flow's drop analysis models them 
 
 The mesh is M9 (1.6 um straps, a VDD and VSS pair every 8 um) over M8 (1.6 um, a pair every
 10.8 um) over M7 (0.544 um, a pair every 10.8 um). The M7 straps cross the partitions, and the
-via stacks from them land on the partitions' M6 supply straps. The drop is shared 2.5% to the
-top and 0.5% to the partition.
+via stacks from them land on the partitions' M6 supply straps. Over the flow-state macros the
+top's M5 straps stand at 2.7 um.
+
+The requirements allow 3% of static drop per rail. It is shared between the levels, because their
+drops add:
+
+==================  =======  ====================================================
+level               share    measured (signoff ir, TT, workload activity)
+==================  =======  ====================================================
+partition           0.5%     0.380% (2.66 mV), from its own M6 pins
+top ``base``        2.5%     1.94% (13.6 mV), from the bumps
+top ``north``       2.5%     1.89% (13.2 mV), from the bumps
+==================  =======  ====================================================
+
+Power at TT with the workload's activity is 211.3 mW for ``base`` and 212.8 mW for ``north``, of
+which the macros take 198.9 mW at the 3 mW a macro that the requirements give.
 
 Hand-off views
 --------------
 
+``make views`` writes the views of each level and revision from its signed-off database, and
+``make signoff`` builds and checks them. The manifests of checksums are kept as
+``runs/table_stage_handoff.sha1``, ``runs/latency_monitor-base_handoff.sha1`` and
+``runs/latency_monitor-north_handoff.sha1``.
+
 =========================  ======================================================================
 view                       content
 =========================  ======================================================================
-GDS                        the top with the partitions' layouts merged
-netlist                    the top's final netlist; the partitions appear as ``table_stage`` cells
-constraints                ``func`` and ``shift`` constraints of the top
-partition views            abstract LEF and Liberty at the slow and fast corners, one corner a
-                           session, written from the routed partition without a driving cell on
-                           its clock port; the partition's insertion delay
-power sources              the bump feed points of each revision, for the drop analysis
+GDS                        the layout; the top's holds the partitions' layouts merged
+netlist                    the final netlist; in the top the partitions appear as ``table_stage``
+                           cells
+LEF abstract               pins with their layers and shapes, obstructions, the outline as SIZE
+Liberty                    slow (SS), typical (TT) and fast (FF) timing models, one corner a
+                           session, written without a driving cell on the clock port
+SPEF                       the flow's extraction of the routed layout (one RC corner)
+constraints                the ``func`` and ``shift`` SDCs
+pin order                  edge, layer, coordinates and order of every pin
 =========================  ======================================================================
 
-The partition's Liberty views give each input a fixed setup and hold and no slew limit, so a
-slow edge into a partition pin shows in neither the views' timing nor a slew check. An
-integrator who times the top with them must set a data-path slew limit at the top, as our
-constraints do with the cells' 320 ps (``set_max_transition -data_path`` on the clock).
+Every timing view gives each input a single setup and a single hold value and each output a
+clock-to-output table over its load. Each value is written at the edge that makes it
+pessimistic: setup at a 320 ps data slew, hold at a 5 ps data edge against a clock edge of 20 ps
+at the partition's ``clk`` and 60 ps at the top's. The views are valid within these ranges:
+
+===================  =======================================================================
+quantity             valid range
+===================  =======================================================================
+data input slew      up to 320 ps, set as ``max_transition`` on every data input
+clock slew at clk    up to 20 ps (partition) and 60 ps (top) for the hold values
+output load          1.44 to 92.16 fF (2.88 to 184.3 fF on the four strongest outputs)
+corners              SS (0.63 V, 100 C), TT and FF, one view each, not to be mixed in one
+                     session with another corner's view of the same cell
+===================  =======================================================================
+
+The views carry no on-chip variation: the view writer leaves the 5% derate out. An
+integrator's own derate on our cell reaches the clock-to-output arcs but not the setup and hold
+values. ``rst_n`` has no check in the top's views, because it is asynchronous (see "Reset").
+
+The partition's views remain optimistic against flat timing by the margins per pin group that
+the specification gives ("Timing budgets"). The top's views, against timing of the top's own
+netlist and SPEF with the derate, were optimistic by at most the figures below (ps, worst port
+of each group and corner of both revisions, ``func`` mode, release run; 0.0 where the view is
+pessimistic). An integrator who times with the
+views must keep 80 ps of margin at our ports, which ``make signoff`` checks, or time our netlist
+and SPEF with our SDCs.
+
+========================================  ========  =========  =========  =========
+ports                                     check     SS         TT         FF       
+========================================  ========  =========  =========  =========
+``event_valid``, ``event_data``           setup     0.0        0.0        0.0      
+                                          hold      22.9       15.7       14.3     
+``sample_ready``                          setup     0.0        0.0        0.0      
+                                          hold      25.3       19.9       16.9     
+``sample_valid``, ``sample_data``         setup     49.8       34.7       27.9     
+                                          hold      51.4       37.7       30.1     
+``scan_en``, ``scan_in``, ``scan_out``    setup     55.1       38.2       29.6     
+                                          hold      59.8       43.1       33.5     
+========================================  ========  =========  =========  =========
+
+Estimates
+---------
+
+The macro ``fakeregfile_128x64`` has only a typical timing view and no power of its own. Its
+delays at SS and FF are the typical ones with a 10% derate, its power is the 3 mW a macro of the
+requirements, and its layout is its LEF pins and obstructions. The power, the IR drop and every
+path through a macro pin are therefore estimates.
+
+Open weaknesses
+---------------
+
+* Setup margins are thin: +7.7 ps (``base``) and +3.5 ps (``north``) at SS in sign-off, and
+  hold +11.3 ps and +8.5 ps at FF.
+* The views are optimistic (see "Hand-off views"), mostly because they carry no on-chip
+  variation. The partition's remaining error stands as an open item with its figures.
+* The strip given to the neighbour in ``north`` is 10.80 um, 7.8% of the outline's height, not
+  8% (design review, D15).
+* Three mutants survive sign-off's mutants check, within its bars: two in the partition (the
+  ahead check's release term, the valid-array write of an insert without room) and one in the
+  top (the clock gate of the insert-overflow counter held open). By reasoning no input exposes
+  them, but no proof was completed.
+* The scan chains are unbalanced: the top's four chains hold 876 and 877 flops against 531 and
+  532 in the partitions (see "Scan").
+* Repair buffers whose output drives nothing remain in every level (32 in the partition, 51 in
+  ``base``, 55 in ``north``, counted on the databases of ``44f583e``). They cost area and
+  leakage only.
+* The partition's Liberty views list ``VDD`` and ``VSS`` as plain inputs without timing, so a
+  timer sees two unconnected inputs on each partition instance.
+* The GDS and SPEF carry the time they were written, so their checksums in the manifests change
+  with every rebuild, whatever the content.

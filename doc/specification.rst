@@ -326,8 +326,9 @@ partition pins included, and the top's repair buffers long nets into them. The p
 views give each input a single setup and a single hold value, so each is written at the edge that
 makes it pessimistic: setup at a 320 ps data slew, which the view also sets as the input's
 ``max_transition``, and hold at a 5 ps data edge against a 20 ps clock edge, with no driving cell
-on any port. Measured against flat timing of the signed-off tops, the views then remain
-optimistic by up to the margins below (ps, worst of both revisions, ``func``), because the
+on any port. Measured against flat timing of the tops of ``44f583e`` and of release 1.0, the
+views then remain optimistic by up to the margins below (ps, worst of both revisions and both
+builds, ``func``), because the
 clock-to-output arcs of ``room`` and ``result_*`` and the paths that start at them are read 3 to
 10 ps early, and because hold inside the partition depends on its input edge more than the single
 value can hold. A top timed with these views must keep these margins on the paths through the
@@ -338,11 +339,11 @@ measured errors are in the integration notes ("Hand-off views").
 group       setup SS  hold SS  setup FF  hold FF
 ==========  ========  =======  ========  =======
 ``probe``   0         2        0         5
-``cfg``     2         0        0         1
-``commit``  7         13       7         8
+``cfg``     2         3        0         3
+``commit``  7         13       7         9
 ``room``    7         7        7         8
-``result``  8         10       8         6
-``rst_n``   10        0        0         0
+``result``  8         10       11        6
+``rst_n``   10        3        0         3
 scan        0         12       0         6
 ==========  ========  =======  ========  =======
 
