@@ -6,7 +6,8 @@ The top ``latency_monitor`` is a rectangle of about 2.5:1 that holds four harden
 delivered in two revisions. ``north`` has the same width as ``base`` and is 10.8 um lower, so that
 a parser stage of the neighbouring pipeline can use the strip along its north edge. Both
 revisions have the same partitions at the same places and the same west, south and east pins.
-Every figure below comes from the signed-off databases of release 1.0 unless a run is named.
+Every figure below comes from the databases of release 1.0 (runs/release_1_0.rst) unless a run is
+named.
 
 Outline
 -------
@@ -185,7 +186,7 @@ level               share    measured (signoff ir, TT, workload activity)
 ==================  =======  ====================================================
 partition           0.5%     0.380% (2.66 mV), from its own M6 pins
 top ``base``        2.5%     1.94% (13.6 mV), from the bumps
-top ``north``       2.5%     1.89% (13.2 mV), from the bumps
+top ``north``       2.5%     2.07% (14.5 mV), from the bumps
 ==================  =======  ====================================================
 
 Power at TT with the workload's activity is 211.3 mW for ``base`` and 212.8 mW for ``north``, of

@@ -329,6 +329,17 @@ in the limits of the checks:
   every port group to at most 80 ps of optimism, the margin that the integration notes ask for
   at our ports, and it still fails the fast view set against the slow netlist (101.3 ps).
 
+Release 1.0
+-----------
+
+The release run built the views of all three levels in ``make signoff`` and every check of them
+passed: the LEF and Liberty checks, the hand-off timing session within 3.7 ps of signoff's slack
+at every level, mode and corner (the partition's ``shift`` mode included, now that our sessions
+read the clock-gate views), and the tops' views per port group within the 80 ps bound, at most
+59.8 ps optimistic (``scan`` hold at SS). The manifests in runs/ are those of the release run
+(runs/release_1_0.rst). The tables above, before the release, came from the databases of
+``44f583e``.
+
 Not met or not checked
 ----------------------
 
@@ -346,6 +357,3 @@ Not met or not checked
   database.
 * The partition's abstract is written twice, by the flow and by ``make views``, and compared
   byte for byte. A change to one writer alone will stop ``make views`` at that comparison.
-* Commit ``e7e4e7c`` changed how the flow writes the partition's views for the tops. The build
-  used here predates it, so the views above and both tops' sign-off carry the earlier views.
-  Their checksums will change once the tops are built and signed off again.

@@ -354,7 +354,54 @@ stage did not produce the figure.
      - 0 (router)
      - 3,260 (standard cells, signoff)
 
+   * - latency_monitor base
+     - release 1.0, first attempt at 8352902, final stage before the ECO
+     - GDS before the ECO, then stopped in the ECO (tool crash)
+     - -8.8 (flow's final report)
+     - -8.8
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+   * - latency_monitor north
+     - release 1.0, first attempt at 8352902, final stage before the ECO
+     - GDS before the ECO, then stopped in the ECO (RSZ-0074)
+     - +9.1 (flow's final report)
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+   * - table_stage
+     - release 1.0 (ce15462 with the step order of de705a6)
+     - GDS, ``signoff`` SIGNOFF PASS (28 checks, lock compared)
+     - +13.9 (signoff)
+     - 0
+     - +13.2 (signoff)
+     - 0
+     - 0 (router)
+     - 2,083 (standard cells, signoff)
+   * - latency_monitor base
+     - release 1.0, ECO of 928bda1
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks, repeated after the partition's run)
+     - +7.7 (signoff)
+     - 0
+     - +11.3 (signoff)
+     - 0
+     - 0 (router)
+     - 3,263 (standard cells, signoff)
+   * - latency_monitor north
+     - release 1.0, ECO of 928bda1
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks, repeated after the partition's run); flat timing -0.1 ps
+     - +3.5 (signoff)
+     - 0
+     - +8.5 (signoff)
+     - 0
+     - 0 (router)
+     - 3,286 (standard cells, signoff)
+
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
-tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``).
+tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``), ``worst_paths.rst``,
+``partition_views.rst``, ``handoff_views.rst`` and ``release_1_0.rst`` (release 1.0).

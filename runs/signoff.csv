@@ -2,35 +2,35 @@ name,figure,value
 latency_monitor-base,bench_cycles,4491
 latency_monitor-base,bench_event_to_sample_cycles,15
 latency_monitor-base,bench_events_per_kcycle,1000
-latency_monitor-base,cell_area_um2,3263.25
+latency_monitor-base,cell_area_um2,3263.03
 latency_monitor-base,core_area_um2,46212.5
 latency_monitor-base,die_area_um2,47242.9
 latency_monitor-base,excepted_endpoints,8
 latency_monitor-base,exceptions,6
-latency_monitor-base,hold_slack_ns,0.008118
+latency_monitor-base,hold_slack_ns,0.011281
 latency_monitor-base,max_delays_ns,0.5
 latency_monitor-base,period_ns,0.943
-latency_monitor-base,power_mw,211.315
-latency_monitor-base,setup_slack_ns,0.005557
+latency_monitor-base,power_mw,211.309
+latency_monitor-base,setup_slack_ns,0.00769
 latency_monitor-base,synth_cells,21998
 latency_monitor-base,timed_endpoints,15658
-latency_monitor-base,wire_length_um,222883
+latency_monitor-base,wire_length_um,224694
 latency_monitor-north,bench_cycles,4491
 latency_monitor-north,bench_event_to_sample_cycles,15
 latency_monitor-north,bench_events_per_kcycle,1000
-latency_monitor-north,cell_area_um2,3259.87
+latency_monitor-north,cell_area_um2,3285.6
 latency_monitor-north,core_area_um2,42559.4
 latency_monitor-north,die_area_um2,43566.4
 latency_monitor-north,excepted_endpoints,8
 latency_monitor-north,exceptions,6
-latency_monitor-north,hold_slack_ns,0.012189
+latency_monitor-north,hold_slack_ns,0.008518
 latency_monitor-north,max_delays_ns,0.5
 latency_monitor-north,period_ns,0.943
-latency_monitor-north,power_mw,212.768
-latency_monitor-north,setup_slack_ns,0.008375
+latency_monitor-north,power_mw,212.842
+latency_monitor-north,setup_slack_ns,0.003455
 latency_monitor-north,synth_cells,21998
 latency_monitor-north,timed_endpoints,15658
-latency_monitor-north,wire_length_um,219961
+latency_monitor-north,wire_length_um,216905
 table_stage,bench_cycles,4491
 table_stage,bench_event_to_sample_cycles,15
 table_stage,bench_events_per_kcycle,1000

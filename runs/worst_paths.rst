@@ -528,3 +528,13 @@ Unchecked and weaknesses
   differs from it where the port budget's reference register differs.
 - No change to the design or flow was tried. The gains named in "Margins" come from the paths
   alone and were not timed.
+
+Release 1.0
+-----------
+
+``make signoff`` now writes these tables itself (``own-worst-paths``). The release run's worst
+paths are in the record "Release 1.0". Its thinnest margins moved: ``base`` setup is +7.7 ps on
+``u_collector.stage_evicted[1]`` to ``u_collector.u_evictions.count[30]``, and ``north`` setup
++3.5 ps on ``sample_ready`` to ``u_sample_fifo.sample_data[63]``, the port path analysed above
+for ``north``. No margin fix from this section went into the release, because none was timed and
+no requirement asks for more margin.
