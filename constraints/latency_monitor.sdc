@@ -43,8 +43,15 @@ set_max_transition -data_path 320 [get_clocks core_clk]
 
 # PORT BUDGETS
 # The telemetry and pipeline blocks' clocks are balanced to the mean arrival at our registers.
+# Sign-off and the flow read the partitions as blocks, so that mean is the top's own registers'.
+# Flat timing reads the partitions' netlists too, whose registers would join the mean, so it
+# names sign-off's reference register in port_reference_pin instead.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock core_clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival core_clk]
+}
 
 set event_ports [get_ports {event_valid event_data[*]}]
 set_input_delay {*}$outside -max 425 $event_ports

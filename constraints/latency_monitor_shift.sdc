@@ -30,8 +30,14 @@ set_load 10 [all_outputs]
 set_max_transition -data_path 320 [get_clocks scan_clk]
 
 # PORT BUDGETS
+# From the mean arrival at the top's own registers. Flat timing, which reads the partitions'
+# netlists too, names sign-off's reference register in port_reference_pin instead.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock scan_clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival scan_clk]
+}
 
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 1000 $scan_inputs

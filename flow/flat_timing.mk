@@ -9,8 +9,9 @@ FLAT_THREADS ?= 2
 FLAT_TOP ?= latency_monitor
 FLAT_PARTITIONS ?= u_stage0 u_stage1 u_stage2 u_stage3
 FLAT_TOP_NETLIST ?= $(PROJECT_ROOT)/build/latency_monitor/results/asap7/latency_monitor/$(REVISION)/6_final.v
-FLAT_TOP_SPEF_SS ?= $(PROJECT_ROOT)/build/signoff/latency_monitor-$(REVISION)/parasitics/SS.spef
-FLAT_TOP_SPEF_FF ?= $(PROJECT_ROOT)/build/signoff/latency_monitor-$(REVISION)/parasitics/FF.spef
+FLAT_TOP_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/latency_monitor-$(REVISION)
+FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SIGNOFF)/parasitics/FF.spef
 FLAT_STAGE_NETLIST ?= $(PROJECT_ROOT)/build/table_stage/results/asap7/table_stage/base/6_final.v
 FLAT_STAGE_SPEF_SS ?= $(PROJECT_ROOT)/build/signoff/table_stage/parasitics/SS.spef
 FLAT_STAGE_SPEF_FF ?= $(PROJECT_ROOT)/build/signoff/table_stage/parasitics/FF.spef
@@ -26,9 +27,11 @@ include $(PROJECT_ROOT)/flow/common/gate_libs.mk
 flat_libs = $(call gate_libs,$(filter-out %_250407.lib.gz,$(sort $(wildcard $(FLAT_LIB_FOLDER)/asap7sc7p5t_*_*VT_$(1)_nldm_2*.lib*)))) \
   $(FLAT_LIB_FOLDER)/fakeregfile_128x64.lib
 
-# One session a mode and corner. $(1) mode, $(2) corner, $(3) top SPEF, $(4) log and report name
+# One session a mode and corner. $(1) mode, $(2) corner, $(3) top SPEF, $(4) log and report name,
+# $(5) constraints that name the port budgets' reference register, when not sign-off's own
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(FLAT_PARTITIONS)" \
   FLAT_LIBS="$(call flat_libs,$(2))" FLAT_SDC=$(FLAT_SDC_$(1)) \
+  FLAT_REFERENCE_SDC=$(or $(5),$(FLAT_TOP_SIGNOFF)/timing/$(1)/$(2)/effective.sdc) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(3) \
   FLAT_STAGE_NETLIST=$(FLAT_STAGE_NETLIST) FLAT_STAGE_SPEF=$(FLAT_STAGE_SPEF_$(2)) \
   FLAT_REPORT=$(FLAT_OUT)/$(4).rpt \
@@ -53,7 +56,8 @@ flat-timing: $(GATE_LIBS)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(mode),$(corner)))) \
 	exit $$worst
 
-# The top's SPEF replaced by the partition's must fail the annotation.
+# The top's SPEF replaced by the partition's must fail the annotation, and a reference register
+# inside a partition must fail the reference.
 flat-timing-selftest: $(GATE_LIBS)
 	mkdir -p $(FLAT_OUT)
 	@status=0; \
@@ -61,4 +65,12 @@ flat-timing-selftest: $(GATE_LIBS)
 	grep '^FLAT ERROR' $(FLAT_OUT)/selftest.log | cut -c1-160 || true; \
 	if [ $$status -ne 2 ] || ! grep -q '^FLAT ERROR func/SS/annotation: [1-9]' $(FLAT_OUT)/selftest.log; then \
 	  echo "flat timing did not fail the annotation with the partition's SPEF at the top (status $$status)"; exit 1; fi; \
-	echo "flat timing failed the annotation with the partition's SPEF at the top, as it must"
+	echo "flat timing failed the annotation with the partition's SPEF at the top, as it must"; \
+	sed 's|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {$(firstword $(FLAT_PARTITIONS))/u_result/result_valid_reg/CLK}]|' \
+	  $(FLAT_TOP_SIGNOFF)/timing/func/SS/effective.sdc >$(FLAT_OUT)/selftest_reference.sdc; \
+	status=0; \
+	$(call flat_session,func,SS,$(FLAT_TOP_SPEF_SS),selftest_reference,$(FLAT_OUT)/selftest_reference.sdc) || status=$$?; \
+	grep '^FLAT ERROR' $(FLAT_OUT)/selftest_reference.log | cut -c1-160 || true; \
+	if [ $$status -ne 2 ] || ! grep -q '^FLAT ERROR func/SS/reference: .* lies in a partition' $(FLAT_OUT)/selftest_reference.log; then \
+	  echo "flat timing did not fail a reference register inside a partition (status $$status)"; exit 1; fi; \
+	echo "flat timing failed a reference register inside a partition, as it must"

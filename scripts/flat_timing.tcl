@@ -145,7 +145,7 @@ if {[catch {
   set scope $mode/$corner
   set partitions $::env(FLAT_PARTITIONS)
 
-  foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_STAGE_NETLIST FLAT_TOP_SPEF FLAT_STAGE_SPEF FLAT_SDC} {
+  foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_STAGE_NETLIST FLAT_TOP_SPEF FLAT_STAGE_SPEF FLAT_SDC FLAT_REFERENCE_SDC} {
     if {![info exists ::env($name)] || ![llength $::env($name)]} {
       flat_error input "$name is empty"
       continue
@@ -177,6 +177,30 @@ if {[catch {
   }
   stop_on_errors
   set partition_cell [get_property [get_cells [lindex $partitions 0]] ref_name]
+
+  # PORT BUDGET REFERENCE
+  # The port budgets count from the mean clock arrival at the top's own registers (specification,
+  # "Timing budgets"). Sign-off reads the partitions as blocks and takes the register nearest that
+  # mean. Flat, the mean would take in the partitions' registers too, so sign-off's register, from
+  # its effective constraints of this mode and corner, is named to the SDC. It must be one of the
+  # top's own registers, and lie near their mean here too (checked once the clocks are built).
+  set handle [open $::env(FLAT_REFERENCE_SDC)]
+  set named {}
+  foreach {- name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} [read $handle]] {
+    lappend named $name
+  }
+  close $handle
+  set named [lsort -unique $named]
+  if {[llength $named] != 1} {
+    flat_error reference "$::env(FLAT_REFERENCE_SDC) names [llength $named] reference registers, not one"
+  } elseif {[lindex [split [lindex $named 0] /] 0] in $partitions} {
+    flat_error reference "[lindex $named 0] lies in a partition, not among the top's own registers"
+  } elseif {[llength [get_pins -quiet [lindex $named 0]]] != 1} {
+    flat_error reference "[lindex $named 0] is no pin of the netlist"
+  } else {
+    set ::port_reference_pin [lindex $named 0]
+  }
+  stop_on_errors
 
   # PARASITICS
   set design [spef_design $::env(FLAT_TOP_SPEF)]
@@ -225,6 +249,40 @@ if {[catch {
   checked sdc { source $::env(FLAT_SDC) }
   stop_on_errors
 
+  # REFERENCE ARRIVAL
+  # The reference register's arrival beside the mean of the top's own registers, and of every
+  # register, the partitions' and the macros' included. Off the own mean by more than 5 ps, it is
+  # not the register that the specification names.
+  set arrivals [::clock_arrival::latencies]
+  set reference [get_pins $::port_reference_pin]
+  set references {}
+  dict for {clock pins} $arrivals {
+    set own {}
+    set every {}
+    dict for {pin corners} $pins {
+      lappend every [lindex $corners 1]
+      set outside [expr {[lindex [split [get_full_name $pin] /] 0] ni $partitions}]
+      if {$outside && ![get_property [$pin instance] is_memory]} {
+        lappend own [lindex $corners 1]
+      }
+    }
+    set rising [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
+    if {![dict exists $rising $clock] || ![llength $own]} continue
+    set arrival [sta::time_sta_ui [lindex [dict get $rising $clock] 1]]
+    set mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]]
+    lappend references [format "Port budgets of %s count from %s, clocked at %.1f ps. The top's own %d registers average %.1f ps, all %d registers %.1f ps." \
+      $clock $::port_reference_pin $arrival [llength $own] $mean [llength $every] \
+      [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]]]
+    puts "FLAT REFERENCE $scope/$clock: [lindex $references end]"
+    if {abs($arrival - $mean) > 5} {
+      flat_error reference [format "%s is clocked %.1f ps from the mean of the top's own registers" $::port_reference_pin [expr {$arrival - $mean}]]
+    }
+  }
+  if {![llength $references]} {
+    flat_error reference "no clock reaches $::port_reference_pin"
+  }
+  stop_on_errors
+
   # SLACK
   worst_figure setup_wns max
   total_figure setup_tns max
@@ -249,26 +307,6 @@ if {[catch {
   path_figure boundary_input_hold min -through $inputs
   path_figure boundary_output_hold min -through $outputs
   stop_on_errors
-
-  # PORT BUDGET REFERENCE
-  # The port budgets count from the register nearest the mean clock arrival. Flat, the mean takes
-  # in the partitions' registers and the macros too, which the top's own sign-off leaves out, so
-  # the report gives the chosen register's arrival beside the mean of the top's own registers.
-  set arrivals [::clock_arrival::latencies]
-  set references {}
-  foreach key [array names ::clock_arrival::chosen] {
-    lassign [split $key ,] clock label
-    set own {}
-    dict for {pin corners} [dict get $arrivals $clock] {
-      set outside [expr {[lindex [split [get_full_name $pin] /] 0] ni $partitions}]
-      if {$outside && ![get_property [$pin instance] is_memory]} {
-        lappend own [lindex $corners 1]
-      }
-    }
-    set chosen [lindex [dict get $arrivals $clock $::clock_arrival::chosen($key)] 1]
-    lappend references [format "Port budgets of %s count from %s, clocked at %.1f ps. The top's own %d registers average %.1f ps." \
-      $clock $label [sta::time_sta_ui $chosen] [llength $own] [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]]]
-  }
 
   # REPORT
   set report [open $::env(FLAT_REPORT) w]
