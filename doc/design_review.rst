@@ -291,3 +291,14 @@ rows D1 onwards were found while the specification and the RTL were written.
        cannot be written into a view, so the integration notes ask for 80 ps of margin at the
        ports, and ``make signoff`` fails a view that is more optimistic than that.
      - runs/handoff_views.rst; ``make views-check-ports`` within ``make signoff``
+   * - D18
+     - Port budgets were said to count from the mean arrival at "the port registers". Flat timing
+       of release 1.0 took the mean of every register, the partitions' and the macros' included,
+       which lies 4.8 ps (SS) and 9.1 ps (FF) after the mean of the top's own registers in
+       ``north``. It read -0.1 ps from ``sample_ready`` where sign-off read +3.5 ps.
+     - minor
+     - The specification ("Timing budgets") names the top's own registers. Flat timing counts
+       from the register that sign-off chose at the same mode and corner, and fails one inside a
+       partition or more than 5 ps from the top's own mean. On the release 1.0 databases it then
+       read +3.5 ps.
+     - ``make flat-timing`` and ``make flat-timing-selftest`` within ``make signoff``

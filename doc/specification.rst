@@ -291,8 +291,8 @@ Their pins need about 50 ps of hold at every corner, so room is left beside them
 
 Port budgets of the top are counted from the mean clock arrival at the top's own registers, as
 the integration notes require of the telemetry and pipeline blocks' clocks. The partitions'
-registers and the macros' clock pins do not count: they arrive about 5 to 9 ps later, and sign-off
-reads the partitions as blocks. Flat timing, which reads the partitions' netlists, counts from the
+registers and the macros' clock pins, which arrive up to 9 ps later, do not count, because
+sign-off reads the partitions as blocks. Flat timing, which reads the partitions' netlists, counts from the
 register that sign-off chose at the same mode and corner, and fails if it is not one of the top's
 own or lies more than 5 ps from their mean.
 
