@@ -24,6 +24,7 @@ include flow/flat_timing.mk
 include flow/worst_paths.mk
 include flow/view_error.mk
 -include murphi/model.mk
+include tests/mutants/mutants.mk
 
 .PHONY: help lint bench ci signoff views clean-signoff
 
@@ -41,7 +42,7 @@ lint:
 
 # SIGN-OFF CHECKS OF THE SOURCES
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest
+CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest
 
 ci-bench-top:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top
@@ -143,7 +144,8 @@ OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest
     own-pin-order-selftest \
   | own-view-error own-view-error-selftest own-worst-paths own-worst-paths-selftest \
   | own-scan-stage own-scan-top-base own-scan-top-north own-scan-selftest own-check-top-base \
-    own-check-top-north own-check-top-selftest
+    own-check-top-north own-check-top-selftest \
+  | own-mutant-proofs own-mutant-proofs-selftest
 SIGNOFF_STEPS := $(filter-out |,$(SIGNOFF_RUNS) $(OWN_LANES))
 STEP_THREADS ?= 4
 STEP_LOGS := $(SIGNOFF_OUT)/steps
@@ -208,6 +210,10 @@ own-worst-paths-selftest: worst-paths-selftest
 own-view-error:
 	$(MAKE) --no-print-directory view-error VIEW_ERROR_THREADS=$(THREADS)
 own-view-error-selftest: view-error-selftest
+
+# Formal checks of the mutants that survive the testbench.
+own-mutant-proofs: mutant-proofs
+own-mutant-proofs-selftest: mutant-proofs-selftest
 
 # $(1) lanes separated by |, $(2) threads a step
 define signoff_phase

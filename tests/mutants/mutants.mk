@@ -1,0 +1,96 @@
+MUTANT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(MUTANT_DIR)/../..)
+MUTANT_OUT ?= $(PROJECT_ROOT)/build/mutant_proofs
+MUTANT_TIMEOUT ?= 1500
+
+COUNTER_SOURCES := rtl/clock_gate.sv rtl/event_counter.sv
+STAGE_SOURCES := rtl/latency_monitor_pkg.sv rtl/clock_gate.sv rtl/sram_2p_128x64.sv \
+    rtl/stage_bucket_check.sv rtl/stage_bucket_match.sv rtl/stage_late_select.sv \
+    rtl/stage_latency_order.sv rtl/stage_latency_reduce.sv rtl/stage_valid_array.sv \
+    rtl/table_stage.sv
+CHECKED_SOURCES := $(STAGE_SOURCES) $(MUTANT_DIR)/table_stage_checked.sv
+
+.PHONY: mutant-proofs mutant-proofs-selftest mutant-proof-counter-gate mutant-proof-array-write \
+    mutant-proof-ahead-release
+
+# MITER
+# $(1) folder, $(2) settings for prepare.tcl, $(3) files for sby
+define mutant_prepare
+	rm -rf $(MUTANT_OUT)/$(1)
+	mkdir -p $(MUTANT_OUT)/$(1)
+	cd $(PROJECT_ROOT) && env $(2) PROOF_OUTPUT=$(MUTANT_OUT)/$(1)/$(if $(findstring PROOF_SINGLE,$(2)),model,miter).il \
+	    yosys -q -l $(MUTANT_OUT)/$(1)/prepare.log -c $(MUTANT_DIR)/prepare.tcl
+	cp $(addprefix $(MUTANT_DIR)/,$(3)) $(MUTANT_OUT)/$(1)/
+endef
+
+# PASS
+# $(1) folder, $(2) sby file, $(3) task
+define mutant_pass
+	status=0; cd $(MUTANT_OUT)/$(1) && timeout $(MUTANT_TIMEOUT) sby -f $(2) $(3) > sby.log 2>&1 || status=$$?; \
+	    tail -n 4 $(MUTANT_OUT)/$(1)/sby.log; \
+	    if [ $$status -ne 0 ]; then echo "$(1): no pass (sby exit $$status)"; exit 1; fi
+endef
+
+# FAIL
+# A self-test passes only on a base-case counterexample, never on an induction trace, an error or
+# a time-out.
+define mutant_fail
+	status=0; cd $(MUTANT_OUT)/$(1) && timeout $(MUTANT_TIMEOUT) sby -f $(2) $(3) > sby.log 2>&1 || status=$$?; \
+	    tail -n 4 $(MUTANT_OUT)/$(1)/sby.log; \
+	    if [ $$status -ne 2 ] || ! grep -qE "counterexample trace( \[basecase\])?:" $(MUTANT_OUT)/$(1)/sby.log; then \
+	        echo "$(1): the check did not fail on a known difference (sby exit $$status)"; exit 1; fi
+endef
+
+COUNTER_ENABLE := PROOF_TOP=event_counter PROOF_SOURCES="$(COUNTER_SOURCES)" PROOF_PARAMETERS="-G INCREMENT_BITS=1"
+STAGE_CUT := PROOF_TOP=table_stage_checked PROOF_SOURCES="$(CHECKED_SOURCES)" PROOF_ENABLES=1 \
+    PROOF_CUT=1 PROOF_ASSUME=row_step_safe
+STAGE_OBSERVED := PROOF_TOP=table_stage PROOF_SOURCES="$(STAGE_SOURCES)" PROOF_ENABLES=1 \
+    PROOF_STATE="gold/* gold/w:p2_evicted %d gold/w:p2_took_mask %d" \
+    PROOF_MATCHES=$(MUTANT_OUT)/ahead_release/matches.svh \
+    PROOF_OBSERVED="result_count result_newest result_largest"
+
+mutant-proofs: mutant-proof-counter-gate mutant-proof-array-write mutant-proof-ahead-release
+
+# EVENT COUNTER
+# Both copies start from one arbitrary state behind the clock gate's latch model (k-induction).
+mutant-proof-counter-gate:
+	@echo "=== collector insert overflow counter: '~rst_n' stuck at 1 in the gate enable"
+	$(call mutant_prepare,counter_gate,$(COUNTER_ENABLE) MUTANT_MODE=const1 \
+	    MUTANT_SRC=rtl/event_counter.sv:17.34-17.40 MUTANT_PORT=Y,event_counter.sby event_counter_proof.sv)
+	$(call mutant_pass,counter_gate,event_counter.sby)
+
+# VALID ARRAY WRITE
+# One cycle of both copies from a shared arbitrary state, wherever the stage is in reset or its
+# slot valid invariant holds, and the invariant itself by k-induction on the original.
+mutant-proof-array-write:
+	@echo "=== table stage: p2_room stuck at 1 in the valid array write"
+	$(call mutant_prepare,array_write,$(STAGE_CUT) MUTANT_MODE=const1 \
+	    MUTANT_SRC=rtl/table_stage.sv:509.37-509.55 MUTANT_PORT=B,table_stage_step.sby)
+	$(call mutant_pass,array_write,table_stage_step.sby)
+	$(call mutant_prepare,row_invariant,PROOF_TOP=table_stage_checked PROOF_SOURCES="$(CHECKED_SOURCES)" \
+	    PROOF_ENABLES=1 PROOF_SINGLE=1,table_stage_invariant.sby table_stage_invariant.sv)
+	$(call mutant_pass,row_invariant,table_stage_invariant.sby)
+
+# AHEAD RELEASE
+# Bounded only. The wrapper compares results only for releases, holds the stage enable across
+# back-to-back probes and keeps scan shift off, which the top does but nothing here proves.
+mutant-proof-ahead-release:
+	@echo "=== table stage: ahead check releases without enable, kind and occupancy (bounded)"
+	$(call mutant_prepare,ahead_release,$(STAGE_OBSERVED) MUTANT_MODE=const1 \
+	    MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
+	$(call mutant_pass,ahead_release,table_stage_observed.sby,bmc)
+
+# SELF-TEST
+mutant-proofs-selftest:
+	@echo "=== counter with its increment stuck at 0 must differ"
+	$(call mutant_prepare,selftest_counter,$(COUNTER_ENABLE) MUTANT_MODE=const0 \
+	    MUTANT_SRC=rtl/event_counter.sv:26.16-26.38 MUTANT_PORT=B,event_counter.sby event_counter_proof.sv)
+	$(call mutant_fail,selftest_counter,event_counter.sby)
+	@echo "=== table stage with the result mask select inverted must differ"
+	$(call mutant_prepare,selftest_stage,$(STAGE_CUT) MUTANT_MODE=inv \
+	    MUTANT_SRC=rtl/table_stage.sv:517.24-517.79 MUTANT_PORT=S,table_stage_step.sby)
+	$(call mutant_fail,selftest_stage,table_stage_step.sby)
+	@echo "=== ahead check with the enable dropped between back-to-back probes must differ"
+	$(call mutant_prepare,selftest_enable,$(subst ahead_release,selftest_enable,$(STAGE_OBSERVED)) MUTANT_MODE=const1 \
+	    MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
+	$(call mutant_fail,selftest_enable,table_stage_observed.sby,free_enable)

@@ -1,0 +1,142 @@
+# Settings from the environment
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set top [setting PROOF_TOP]
+set sources [setting PROOF_SOURCES]
+set parameters [setting PROOF_PARAMETERS]
+set enables [setting PROOF_ENABLES]
+set cut [setting PROOF_CUT]
+set keep_state [setting PROOF_STATE]
+set assumed [setting PROOF_ASSUME]
+set matches_include [setting PROOF_MATCHES]
+set observed [setting PROOF_OBSERVED]
+set mode [setting MUTANT_MODE]
+set source_range [setting MUTANT_SRC]
+set port [setting MUTANT_PORT]
+set driven_wire [setting MUTANT_DRIVES]
+set output [setting PROOF_OUTPUT]
+set single [setting PROOF_SINGLE]
+set scripts [file dirname [info script]]
+
+# READ
+# The macro model is read as a box so that its ports can be turned into miter ports below.
+yosys read_verilog -sv -lib macros/fakeregfile_128x64.sv
+yosys read_slang --top $top {*}$parameters tb/cell_models/asap7_cells.sv {*}$sources
+yosys hierarchy -top $top
+yosys proc
+yosys flatten
+yosys opt_clean
+
+# CLOCK ENABLES
+# Flops behind a clock gate become enable flops on the main clock, so that one step is one cycle.
+if {$enables ne ""} {
+  yosys write_json "$output.gated.json"
+  exec python3 $scripts/clock_enables.py "$output.gated.json" "$output.enables.json" >@ stdout
+  yosys design -reset
+  yosys read_json "$output.enables.json"
+  yosys hierarchy -top $top
+  yosys opt_clean -purge
+  yosys select -assert-none t:\$dlatch
+}
+yosys rename $top gold
+
+# MACRO PORTS
+# Read data becomes a miter input shared by both copies, and every write pin becomes an output
+# that must match, so both copies would see the same macro contents.
+yosys expose -evert gold/t:fakeregfile_128x64
+
+# SINGLE COPY
+# An invariant of the original design is proved on its own model, without a mutation.
+if {$single ne ""} {
+  yosys rename gold model
+  yosys hierarchy -top model
+  yosys write_rtlil $output
+  return
+}
+
+# STATE
+# Either every register is cut into a shared present-state input and a next-state output, which
+# leaves one step of the transition function to compare, or the selected registers are exposed
+# as outputs, which turns the miter into a full state match.
+if {$cut ne ""} {
+  yosys dffunmap
+  yosys expose -evert-dff gold/t:\$dff
+} elseif {$keep_state ne ""} {
+  yosys expose -dff {*}$keep_state
+}
+
+# MUTATION
+# The cell is found by its source range, and by the wire it drives where two instances share one.
+yosys copy gold mutant
+set list_file "$output.candidates"
+yosys mutate -list 1000000 -mode $mode -module mutant -src $source_range -o $list_file
+set handle [open $list_file]
+set lines [split [read $handle] "\n"]
+close $handle
+set cells {}
+foreach line $lines {
+  if {![regexp -- {-cell (\S+)} $line -> cell]} {
+    continue
+  }
+  if {$driven_wire ne ""} {
+    if {![regexp -- "-port Y .*-wire [string map {. \\.} $driven_wire] " $line]} {
+      continue
+    }
+  }
+  if {[lsearch -exact $cells $cell] < 0} {
+    lappend cells $cell
+  }
+}
+if {[llength $cells] != 1} {
+  error "mutation at $source_range matches [llength $cells] cells: $cells"
+}
+set cell [lindex $cells 0]
+yosys select -assert-count 1 mutant/c:$cell
+puts "mutation: -mode $mode -cell $cell -port $port"
+yosys mutate -mode $mode -module mutant -cell $cell -port $port -portbit 0
+
+# MITER
+if {$cut ne ""} {
+  yosys miter -equiv -flatten -make_assert -make_outputs gold mutant miter
+  yosys hierarchy -top miter
+  foreach name $assumed {
+    yosys select -assert-count 1 miter/o:gold_$name
+    yosys cd miter
+    yosys add -assume gold_$name
+    yosys cd
+  }
+  yosys opt -keepdc
+} else {
+  yosys miter -equiv -flatten -make_outputs -make_outcmp gold mutant miter
+  yosys hierarchy -top miter
+}
+yosys write_rtlil $output
+
+# OUTPUT MATCHES
+# Match flags of every output but the observed ones, which the wrapper compares only when they
+# are read.
+if {$matches_include ne ""} {
+  yosys select -write "$output.outputs" miter/o:cmp_*
+  set handle [open "$output.outputs"]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set handle [open $matches_include w]
+  set count 0
+  foreach name $names {
+    set name [string range [lindex [split $name "/"] end] 4 end]
+    if {[lsearch -exact $observed $name] >= 0} {
+      continue
+    }
+    puts $handle "    .\\cmp_$name (matches\[$count\]),"
+    incr count
+  }
+  close $handle
+  set handle [open "[file rootname $matches_include]_count.svh" w]
+  puts $handle "  localparam int MATCHES = $count;"
+  close $handle
+}
