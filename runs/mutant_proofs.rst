@@ -8,9 +8,8 @@ cell that its source range selects, and the mutant is compared with the original
 Macro read data is a free input shared by both copies, and every macro write pin must match, so
 both copies would hold the same macro contents.
 
-The run: ``make mutant-proofs`` and ``make mutant-proofs-selftest`` on commit ``a863ea6`` with the
-files of tests/mutants added, one job at a time, about 9 minutes in all (times from the SymbiYosys
-logs).
+The run: ``make mutant-proofs`` and ``make mutant-proofs-selftest`` on the files of commit
+``af13dc8``, one job at a time, about 9 minutes in all (times from the SymbiYosys logs).
 
 Verdicts
 --------
