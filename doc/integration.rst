@@ -275,8 +275,8 @@ Open weaknesses
   prove two of them equivalent: the clock gate of the insert-overflow counter held open (top)
   and the valid-array write of an insert without room (partition). The third, the ahead check's
   release term in the partition, differs at the partition's boundary if the stage enable drops
-  between back-to-back probes. The top never does that, but it is not proved, and the mutant
-  showed no difference within 9 cycles of reset under that condition (runs/mutant_proofs.rst).
+  between back-to-back probes. The top never does that, which is proved, but the mutant itself
+  is only checked to 9 cycles from reset under that condition (runs/mutant_proofs.rst).
 * The scan chains are unbalanced: the top's four chains hold 876 and 877 flops against 531 and
   532 in the partitions (see "Scan").
 * Repair buffers whose output drives nothing remain in every level (32 in the partition, 51 in

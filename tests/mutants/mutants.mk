@@ -11,7 +11,7 @@ STAGE_SOURCES := rtl/latency_monitor_pkg.sv rtl/clock_gate.sv rtl/sram_2p_128x64
 CHECKED_SOURCES := $(STAGE_SOURCES) $(MUTANT_DIR)/table_stage_checked.sv
 
 .PHONY: mutant-proofs mutant-proofs-selftest mutant-proof-counter-gate mutant-proof-array-write \
-    mutant-proof-ahead-release
+    mutant-proof-ahead-release mutant-proof-top-conditions
 
 # MITER
 # $(1) folder, $(2) settings for prepare.tcl, $(3) files for sby
@@ -49,7 +49,8 @@ STAGE_OBSERVED := PROOF_TOP=table_stage PROOF_SOURCES="$(STAGE_SOURCES)" PROOF_E
     PROOF_MATCHES=$(MUTANT_OUT)/ahead_release/matches.svh \
     PROOF_OBSERVED="result_count result_newest result_largest"
 
-mutant-proofs: mutant-proof-counter-gate mutant-proof-array-write mutant-proof-ahead-release
+mutant-proofs: mutant-proof-counter-gate mutant-proof-array-write mutant-proof-ahead-release \
+    mutant-proof-top-conditions
 
 # EVENT COUNTER
 # Both copies start from one arbitrary state behind the clock gate's latch model (k-induction).
@@ -80,6 +81,37 @@ mutant-proof-ahead-release:
 	    MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
 	$(call mutant_pass,ahead_release,table_stage_observed.sby,bmc)
 
+# TOP CONDITIONS
+# The ahead check's conditions on the stage enable and on the collector, proved on the top with
+# the table stages boxed (their outputs free), and on two collectors.
+TOP_SOURCES := rtl/latency_monitor_pkg.sv rtl/bucket_hash.sv rtl/clock_gate.sv rtl/collector.sv \
+    rtl/config_registers.sv rtl/event_counter.sv rtl/event_input.sv rtl/event_queue.sv \
+    rtl/flow_state.sv rtl/insert_priority.sv rtl/probe_issue.sv rtl/ready_select.sv \
+    rtl/reset_stage.sv rtl/reset_synchronizer.sv rtl/sample_fifo.sv rtl/sram_2p_128x64.sv \
+    $(filter-out rtl/latency_monitor_pkg.sv rtl/clock_gate.sv rtl/sram_2p_128x64.sv,$(STAGE_SOURCES)) \
+    rtl/latency_monitor.sv
+TOP_MODEL := PROOF_TOP=top_conditions_model PROOF_BOXES=table_stage \
+    PROOF_SOURCES="$(TOP_SOURCES) $(MUTANT_DIR)/top_conditions_model.sv"
+TOP_COLLECTOR := PROOF_TOP=top_collector_proof \
+    PROOF_SOURCES="rtl/latency_monitor_pkg.sv rtl/clock_gate.sv rtl/event_counter.sv rtl/collector.sv $(MUTANT_DIR)/top_collector_proof.sv"
+
+# $(1) folder, $(2) settings for top_prepare.tcl, $(3) files for sby
+define top_prepare
+	rm -rf $(MUTANT_OUT)/$(1)
+	mkdir -p $(MUTANT_OUT)/$(1)
+	cd $(PROJECT_ROOT) && env $(2) PROOF_OUTPUT=$(MUTANT_OUT)/$(1)/model.il \
+	    yosys -q -l $(MUTANT_OUT)/$(1)/prepare.log -c $(MUTANT_DIR)/top_prepare.tcl
+	cp $(addprefix $(MUTANT_DIR)/,$(3)) $(MUTANT_OUT)/$(1)/
+endef
+
+mutant-proof-top-conditions:
+	@echo "=== top: back-to-back probes carry one stage enable, release results meet a release probe"
+	$(call top_prepare,top_conditions,$(TOP_MODEL),top_conditions.sby top_conditions_proof.sv)
+	$(call mutant_pass,top_conditions,top_conditions.sby,prove)
+	@echo "=== collector: stage counts and latencies are read only for valid results of releases"
+	$(call top_prepare,top_collector,$(TOP_COLLECTOR),top_collector.sby)
+	$(call mutant_pass,top_collector,top_collector.sby,prove)
+
 # SELF-TEST
 mutant-proofs-selftest:
 	@echo "=== counter with its increment stuck at 0 must differ"
@@ -94,3 +126,15 @@ mutant-proofs-selftest:
 	$(call mutant_prepare,selftest_enable,$(subst ahead_release,selftest_enable,$(STAGE_OBSERVED)) MUTANT_MODE=const1 \
 	    MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
 	$(call mutant_fail,selftest_enable,table_stage_observed.sby,free_enable)
+	@echo "=== top with the stage enable register written every cycle must break the enable condition"
+	$(call top_prepare,selftest_top_enable,$(TOP_MODEL) MUTANT_MODE=const1 \
+	    MUTANT_SRC=rtl/config_registers.sv:56.40-56.98 MUTANT_PORT=Y,top_conditions.sby top_conditions_proof.sv)
+	$(call mutant_fail,selftest_top_enable,top_conditions.sby,bmc)
+	@echo "=== top with the release context select inverted must break the release timing"
+	$(call top_prepare,selftest_top_release,$(TOP_MODEL) MUTANT_MODE=inv \
+	    MUTANT_SRC=rtl/probe_issue.sv:99.49-99.96 MUTANT_PORT=S,top_conditions.sby top_conditions_proof.sv)
+	$(call mutant_fail,selftest_top_release,top_conditions.sby,bmc)
+	@echo "=== collectors that decode every probe as a release must differ"
+	$(call top_prepare,selftest_collector,$(TOP_COLLECTOR) MUTANT_MODE=const1 MUTANT_COPIES=2 \
+	    MUTANT_SRC=rtl/collector.sv:117.23-117.68 MUTANT_PORT=Y,top_collector.sby)
+	$(call mutant_fail,selftest_collector,top_collector.sby,bmc)
