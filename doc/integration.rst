@@ -6,8 +6,8 @@ The top ``latency_monitor`` is a rectangle of about 2.5:1 that holds four harden
 delivered in two revisions. ``north`` has the same width as ``base`` and is 10.8 um lower, so that
 a parser stage of the neighbouring pipeline can use the strip along its north edge. Both
 revisions have the same partitions at the same places and the same west, south and east pins.
-Every figure below comes from the databases of release 1.0 (runs/release_1_0.rst) unless a run is
-named.
+Every figure below comes from the databases of release 1.1 (runs/release_1_1.rst), which equal
+those of release 1.0 in content, unless a run is named.
 
 Outline
 -------
@@ -99,7 +99,7 @@ top ``north``, from ``clk``                          402.1 ps  300.7 ps  247.6 p
 partition, from its ``clk`` pin (its views)          143.6 ps  112.7 ps  96.5 ps
 ===================================================  ========  ========  ========
 
-The top's figures are signoff's ``clock_arrival_core_clk_func_*`` of the release run. The
+The top's figures are signoff's ``clock_arrival_core_clk_func_*`` of release 1.1's run. The
 partition's are measured on the routed partition when its views are written, with no driving
 cell on its clock pin.
 
@@ -236,7 +236,7 @@ values. ``rst_n`` has no check in the top's views, because it is asynchronous (s
 The partition's views remain optimistic against flat timing by the margins per pin group that
 the specification gives ("Timing budgets"). The top's views, against timing of the top's own
 netlist and SPEF with the derate, were optimistic by at most the figures below (ps, worst port
-of each group and corner of both revisions, ``func`` mode, release run; 0.0 where the view is
+of each group and corner of both revisions, ``func`` mode, release 1.1; 0.0 where the view is
 pessimistic). An integrator who times with the
 views must keep 80 ps of margin at our ports, which ``make signoff`` checks, or time our netlist
 and SPEF with our SDCs.
@@ -265,8 +265,9 @@ path through a macro pin are therefore estimates.
 Open weaknesses
 ---------------
 
-* Setup margins are thin: +7.7 ps (``base``) and +3.5 ps (``north``) at SS in sign-off, and
-  hold +11.3 ps and +8.5 ps at FF.
+* Margins are thin: setup +7.7 ps (``base``) and +3.5 ps (``north``) at SS in sign-off, and
+  hold +11.3 ps and +8.5 ps at FF. Flat timing reads hold at FF of +5.4 ps and +7.7 ps, on the
+  scan inputs into a partition's first scan flop.
 * The views are optimistic (see "Hand-off views"), mostly because they carry no on-chip
   variation. The partition's remaining error stands as an open item with its figures.
 * The strip given to the neighbour in ``north`` is 10.80 um, 7.8% of the outline's height, not

@@ -399,9 +399,38 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 3,286 (standard cells, signoff)
+   * - table_stage
+     - release 1.1 (a863ea6), one run from an empty build folder
+     - GDS, ``signoff`` SIGNOFF PASS (28 checks)
+     - +13.9 (signoff)
+     - 0
+     - +13.2 (signoff)
+     - 0
+     - 0 (router)
+     - 2,083 (standard cells, signoff)
+   * - latency_monitor base
+     - release 1.1 (a863ea6)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks); flat timing +7.7 / +5.4
+     - +7.7 (signoff)
+     - 0
+     - +11.3 (signoff)
+     - 0
+     - 0 (router)
+     - 3,263 (standard cells, signoff)
+   * - latency_monitor north
+     - release 1.1 (a863ea6)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks); flat timing +3.5 / +7.7
+     - +3.5 (signoff)
+     - 0
+     - +8.5 (signoff)
+     - 0
+     - 0 (router)
+     - 3,286 (standard cells, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
 tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``), ``worst_paths.rst``,
-``partition_views.rst``, ``handoff_views.rst`` and ``release_1_0.rst`` (release 1.0).
+``partition_views.rst``, ``handoff_views.rst``, ``release_1_0.rst`` (release 1.0),
+``release_1_1.rst`` (release 1.1) and ``mutant_proofs.rst`` (formal checks of the surviving
+mutants).
