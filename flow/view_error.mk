@@ -35,6 +35,7 @@ view_error_libs = $(call gate_libs,$(filter-out %_250407.lib.gz,$(sort $(wildcar
 view_error_session = VIEW_ERROR_TIMING=$(2) VIEW_ERROR_REVISION=$(1) VIEW_ERROR_MODE=$(3) VIEW_ERROR_CORNER=$(4) \
   VIEW_ERROR_TOP=$(VIEW_ERROR_TOP) VIEW_ERROR_PARTITIONS="$(VIEW_ERROR_PARTITIONS)" \
   VIEW_ERROR_LIBS="$(call view_error_libs,$(4))" VIEW_ERROR_SDC=$(VIEW_ERROR_SDC_$(3)) \
+  VIEW_ERROR_REFERENCE_SDC=$(VIEW_ERROR_BUILD)/signoff/latency_monitor-$(1)/timing/$(3)/$(4)/effective.sdc \
   VIEW_ERROR_TOP_NETLIST=$(call view_error_top_netlist,$(1)) VIEW_ERROR_TOP_SPEF=$(call view_error_top_spef,$(1),$(4)) \
   VIEW_ERROR_STAGE_NETLIST=$(VIEW_ERROR_STAGE_NETLIST) VIEW_ERROR_STAGE_SPEF=$(VIEW_ERROR_STAGE_SPEF_$(4)) \
   VIEW_ERROR_STAGE_VIEW=$(VIEW_ERROR_VIEW_$(4)) VIEW_ERROR_FLAT=$(VIEW_ERROR_OUT)/$(or $(6),$(1)_flat_$(3)_$(4)).tsv \

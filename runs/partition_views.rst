@@ -174,3 +174,29 @@ scan     0         12       0         6
   We did not find why.
 * Our view sessions run in ``sta``, which counts the macros' clock pins into the mean arrival. In
   sign-off they are left out, so the port-budget reference differs slightly from sign-off's.
+  This is fixed below.
+
+Port budget reference
+---------------------
+
+Each session of ``scripts/view_error.tcl`` took the register nearest the mean arrival of the
+registers that it saw. Flat sessions see the partitions' registers too, and their reference lay
+up to 9.2 ps later than the view sessions' (``north``, FF: 256.7 against 247.5 ps). Paths from the
+top's ports into the partitions were then compared against different references, which hid up to
+that much of the views' optimism on input hold. Both kinds of session now count from the register
+that signoff chose at the same mode and corner, read from its effective constraints, as flat timing
+does (design review D18).
+
+Run again on the databases of release 1.1 (``make view-error`` with ``VIEW_ERROR_BUILD`` set to
+that run's build folder), only the ``scan`` group moved, ps of error, largest of both revisions
+and modes:
+
+=======  =====  ==================  ==================
+group    check  SS, before / after  FF, before / after
+=======  =====  ==================  ==================
+scan     hold   8.2 / 9.4           1.0 / 5.9
+scan     setup  -48.0 / -51.8       -26.3 / -33.7
+=======  =====  ==================  ==================
+
+Both stay within the specification's margins for ``scan`` (12 ps and 6 ps of hold). Every other
+group's figure is unchanged.

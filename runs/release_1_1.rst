@@ -143,4 +143,7 @@ Not run or not met
 * The mutant proofs (runs/mutant_proofs.rst) were added after this commit and are not part of
   this run. They ran on their own.
 * The partition views' error against flat timing stays open (signoff/pending), with the margins of
-  the specification ("Timing budgets").
+  the specification ("Timing budgets"). In this run its sessions still counted the port budgets
+  from references of their own. Measured again after the fix, on this run's databases, the
+  ``scan`` group's hold error rose to 9.4 ps at SS and 5.9 ps at FF, within the margins
+  (runs/partition_views.rst, "Port budget reference").

@@ -1,3 +1,5 @@
+source [file join [file dirname [file normalize [info script]]] port_reference.tcl]
+
 set scope flat
 set errors 0
 set failures 0
@@ -184,21 +186,10 @@ if {[catch {
   # mean. Flat, the mean would take in the partitions' registers too, so sign-off's register, from
   # its effective constraints of this mode and corner, is named to the SDC. It must be one of the
   # top's own registers, and lie near their mean here too (checked once the clocks are built).
-  set handle [open $::env(FLAT_REFERENCE_SDC)]
-  set named {}
-  foreach {- name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]*)\}\]} [read $handle]] {
-    lappend named $name
-  }
-  close $handle
-  set named [lsort -unique $named]
-  if {[llength $named] != 1} {
-    flat_error reference "$::env(FLAT_REFERENCE_SDC) names [llength $named] reference registers, not one"
-  } elseif {[lindex [split [lindex $named 0] /] 0] in $partitions} {
-    flat_error reference "[lindex $named 0] lies in a partition, not among the top's own registers"
-  } elseif {[llength [get_pins -quiet [lindex $named 0]]] != 1} {
-    flat_error reference "[lindex $named 0] is no pin of the netlist"
+  if {[catch {signoff_reference_pin $::env(FLAT_REFERENCE_SDC) $partitions} message]} {
+    flat_error reference $message
   } else {
-    set ::port_reference_pin [lindex $named 0]
+    set ::port_reference_pin $message
   }
   stop_on_errors
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [file normalize [info script]]] port_reference.tcl]
+
 set errors 0
 set scope view_error
 
@@ -86,7 +88,7 @@ if {[catch {
   set partitions $::env(VIEW_ERROR_PARTITIONS)
   set scope $revision/$timing/$mode/$corner
 
-  set files {VIEW_ERROR_LIBS VIEW_ERROR_TOP_NETLIST VIEW_ERROR_TOP_SPEF VIEW_ERROR_SDC}
+  set files {VIEW_ERROR_LIBS VIEW_ERROR_TOP_NETLIST VIEW_ERROR_TOP_SPEF VIEW_ERROR_SDC VIEW_ERROR_REFERENCE_SDC}
   switch -- $timing {
     flat { lappend files VIEW_ERROR_STAGE_NETLIST VIEW_ERROR_STAGE_SPEF }
     view { lappend files VIEW_ERROR_STAGE_VIEW VIEW_ERROR_FLAT }
@@ -124,6 +126,17 @@ if {[catch {
     } elseif {[get_property $cell is_hierarchical] != ($timing eq "flat")} {
       view_error netlist "$instance is [expr {$timing eq "flat" ? "a leaf cell" : "hierarchical"}] in $timing timing"
     }
+  }
+  stop_on_errors
+
+  # PORT BUDGET REFERENCE
+  # Both kinds of session count the port budgets from the register that sign-off chose. On its
+  # own, each would take the mean of the registers it sees, which in flat timing takes in the
+  # partitions' registers too and lies up to 9 ps later.
+  if {[catch {signoff_reference_pin $::env(VIEW_ERROR_REFERENCE_SDC) $partitions} message]} {
+    view_error reference $message
+  } else {
+    set ::port_reference_pin $message
   }
   stop_on_errors
 
@@ -169,14 +182,10 @@ if {[catch {
   }
   stop_on_errors
 
-  # PORT BUDGET REFERENCE
-  # Port budgets count from the register nearest the mean clock arrival, which differs between
-  # flat and view timing because only flat timing sees the partitions' registers.
-  foreach key [array names ::clock_arrival::chosen] {
-    lassign [split $key ,] clock label
-    set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
-    set arrival [lindex [dict get [::clock_arrival::at_vertex $vertex rise 1] $clock] 1]
-    lappend rows [list reference $clock $label [format %.1f [sta::time_sta_ui $arrival]]]
+  # REFERENCE ARRIVAL
+  set vertex [lindex [[get_pins $::port_reference_pin] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    lappend rows [list reference $clock $::port_reference_pin [format %.1f [sta::time_sta_ui [lindex $corners 1]]]]
   }
 
   set handle [open $::env(VIEW_ERROR_OUT) w]
