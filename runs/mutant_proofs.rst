@@ -8,9 +8,11 @@ cell that its source range selects, and the mutant is compared with the original
 Macro read data is a free input shared by both copies, and every macro write pin must match, so
 both copies would hold the same macro contents.
 
-The runs: ``make mutant-proofs`` and ``make mutant-proofs-selftest`` on the files of commit
-``af13dc8``, one job at a time, about 9 minutes in all, and ``make mutant-proof-top-conditions``
-with the self-test on the commit that adds it (times from the SymbiYosys logs).
+The runs: ``make mutant-proofs`` and ``make mutant-proofs-selftest``, one job at a time, on the
+files of commit ``af13dc8`` (the first three checks, about 9 minutes) and again, with the top's
+conditions added and the scripts' shared parts moved into tests/mutants/common.tcl, on the files
+of the commit that moves them (all checks, 11 minutes, and the self-tests, 17 seconds). Times are
+from the SymbiYosys logs.
 
 Verdicts
 --------

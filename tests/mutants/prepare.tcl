@@ -1,10 +1,5 @@
-# Settings from the environment
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $default
-}
+set scripts [file dirname [file normalize [info script]]]
+source [file join $scripts common.tcl]
 
 set top [setting PROOF_TOP]
 set sources [setting PROOF_SOURCES]
@@ -21,7 +16,6 @@ set port [setting MUTANT_PORT]
 set driven_wire [setting MUTANT_DRIVES]
 set output [setting PROOF_OUTPUT]
 set single [setting PROOF_SINGLE]
-set scripts [file dirname [info script]]
 
 # READ
 # The macro model is read as a box so that its ports can be turned into miter ports below.
@@ -33,15 +27,8 @@ yosys flatten
 yosys opt_clean
 
 # CLOCK ENABLES
-# Flops behind a clock gate become enable flops on the main clock, so that one step is one cycle.
 if {$enables ne ""} {
-  yosys write_json "$output.gated.json"
-  exec python3 $scripts/clock_enables.py "$output.gated.json" "$output.enables.json" >@ stdout
-  yosys design -reset
-  yosys read_json "$output.enables.json"
-  yosys hierarchy -top $top
-  yosys opt_clean -purge
-  yosys select -assert-none t:\$dlatch
+  clock_enables $top $output
 }
 yosys rename $top gold
 
@@ -73,25 +60,7 @@ if {$cut ne ""} {
 # MUTATION
 # The cell is found by its source range, and by the wire it drives where two instances share one.
 yosys copy gold mutant
-set list_file "$output.candidates"
-yosys mutate -list 1000000 -mode $mode -module mutant -src $source_range -o $list_file
-set handle [open $list_file]
-set lines [split [read $handle] "\n"]
-close $handle
-set cells {}
-foreach line $lines {
-  if {![regexp -- {-cell (\S+)} $line -> cell]} {
-    continue
-  }
-  if {$driven_wire ne ""} {
-    if {![regexp -- "-port Y .*-wire [string map {. \\.} $driven_wire] " $line]} {
-      continue
-    }
-  }
-  if {[lsearch -exact $cells $cell] < 0} {
-    lappend cells $cell
-  }
-}
+set cells [mutation_cells mutant $mode $source_range $output $driven_wire]
 if {[llength $cells] != 1} {
   error "mutation at $source_range matches [llength $cells] cells: $cells"
 }

@@ -1,9 +1,5 @@
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $default
-}
+set scripts [file dirname [file normalize [info script]]]
+source [file join $scripts common.tcl]
 
 set top [setting PROOF_TOP]
 set sources [setting PROOF_SOURCES]
@@ -12,7 +8,6 @@ set mode [setting MUTANT_MODE]
 set source_range [setting MUTANT_SRC]
 set port [setting MUTANT_PORT]
 set output [setting PROOF_OUTPUT]
-set scripts [file dirname [info script]]
 
 # READ
 yosys read_verilog -sv -lib macros/fakeregfile_128x64.sv
@@ -37,13 +32,7 @@ foreach box $boxes {
 yosys opt_clean
 
 # CLOCK ENABLES
-yosys write_json "$output.gated.json"
-exec python3 $scripts/clock_enables.py "$output.gated.json" "$output.enables.json" >@ stdout
-yosys design -reset
-yosys read_json "$output.enables.json"
-yosys hierarchy -top $top
-yosys opt_clean -purge
-yosys select -assert-none t:\$dlatch
+clock_enables $top $output
 foreach box [concat fakeregfile_128x64 $boxes] {
   yosys expose -evert t:$box
   yosys select -assert-none $top/t:$box
@@ -54,16 +43,7 @@ foreach box [concat fakeregfile_128x64 $boxes] {
 # its unit when MUTANT_COPIES gives their number.
 set copies [setting MUTANT_COPIES 1]
 if {$mode ne ""} {
-  set list_file "$output.candidates"
-  yosys mutate -list 1000000 -mode $mode -module $top -src $source_range -o $list_file
-  set handle [open $list_file]
-  set cells {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp -- {-cell (\S+)} $line -> cell] && [lsearch -exact $cells $cell] < 0} {
-      lappend cells $cell
-    }
-  }
-  close $handle
+  set cells [mutation_cells $top $mode $source_range $output]
   if {[llength $cells] != $copies} {
     error "mutation at $source_range matches [llength $cells] cells: $cells"
   }
