@@ -147,3 +147,17 @@ Not run or not met
   from references of their own. Measured again after the fix, on this run's databases, the
   ``scan`` group's hold error rose to 9.4 ps at SS and 5.9 ps at FF, within the margins
   (runs/partition_views.rst, "Port budget reference").
+
+After the release
+-----------------
+
+Later commits change no input of any stage, so they do not change the released design. Each
+change to a step of ``make signoff`` was run on this run's build folder instead of a new full run:
+
+* the formal mutant checks (``own-mutant-proofs`` and their self-test), all passing
+  (runs/mutant_proofs.rst);
+* the views' error sessions counting from signoff's reference register
+  (runs/partition_views.rst, "Port budget reference");
+* flat timing with its reference lookup moved into scripts/port_reference.tcl, which gave the
+  figures above again, and its self-test, which failed on both bad inputs as required.
+
