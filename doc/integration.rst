@@ -273,11 +273,9 @@ Open weaknesses
 * The strip given to the neighbour in ``north`` is 10.80 um, 7.8% of the outline's height, not
   8% (design review, D15).
 * Three mutants survive sign-off's mutants check, within its bars. Formal checks of our own
-  prove two of them equivalent: the clock gate of the insert-overflow counter held open (top)
-  and the valid-array write of an insert without room (partition). The third, the ahead check's
-  release term in the partition, differs at the partition's boundary if the stage enable drops
-  between back-to-back probes. The top never does that, which is proved, but the mutant itself
-  is only checked to 9 cycles from reset under that condition (runs/mutant_proofs.rst).
+  prove all three equivalent where the design's outputs are read (runs/mutant_proofs.rst). The
+  proof of the ahead check's release term in the partition holds in functional mode only
+  (``scan_en`` low) and from one shared power-up state.
 * The scan chains are unbalanced: the top's four chains hold 876 and 877 flops against 531 and
   532 in the partitions (see "Scan").
 * Repair buffers whose output drives nothing remain in every level (32 in the partition, 51 in

@@ -8,10 +8,10 @@ cell that its source range selects, and the mutant is compared with the original
 Macro read data is a free input shared by both copies, and every macro write pin must match, so
 both copies would hold the same macro contents.
 
-The runs: ``make mutant-proofs`` and ``make mutant-proofs-selftest``, one job at a time, on the
-files of commit ``af13dc8`` (the first three checks, about 9 minutes) and again, with the top's
-conditions added and the scripts' shared parts moved into tests/mutants/common.tcl, on the files
-of the commit that moves them (all checks, 11 minutes, and the self-tests, 17 seconds). Times are
+The runs: ``make mutant-proofs`` and ``make mutant-proofs-selftest``, one job at a time. The
+first three checks ran on the files of commit ``af13dc8`` (about 9 minutes). The proof of the
+partition's mutant 18 and the top's conditions came later, and every check and self-test ran
+again on the files of the commit that adds that proof (about 11 minutes and 32 seconds). Times are
 from the SymbiYosys logs.
 
 Verdicts
@@ -39,9 +39,10 @@ Verdicts
        k-induction from reset, closing at three cycles (about 110 s).
    * - partition, 18
      - ``enable && release_probe && occupied`` stuck at 1 in ``u_ahead_check.releases``
-     - not proved; no difference within 9 cycles of reset
-     - bounded model check (abc bmc3, 319 s) from an all-zero power-up state and a reset, under
-       two conditions of the top that are proved there and one mode condition
+     - equivalent where the collector reads, proved under a mode condition
+     - one cycle of both copies agrees (85 to 101 s) under the original's ahead invariant, which is
+       proved by k-induction from reset (under 1 s), under the conditions below; also a bounded
+       model check (abc bmc3, about 6 minutes, no difference within 9 cycles of reset)
 
 For the partition's mutant 18, the wrapper holds these conditions:
 
@@ -52,9 +53,25 @@ For the partition's mutant 18, the wrapper holds these conditions:
 
 Without A the mutant differs at the partition's boundary within five cycles: an insert with the
 stage enabled, followed back to back by a release to the same index with it disabled, leaves a
-different ``p2_valid_after``. A k-induction attempt from an arbitrary state did not end within
-several minutes and was stopped. So this mutant stays a survivor, covered by the bounded check
-and the proofs of its conditions below.
+different ``p2_valid_after``. A and O are proved in the top (below). S is a mode condition: the
+mutation check judges functional behaviour.
+
+The proof (``make mutant-proof-ahead-release-step``) cuts every register into a present-state
+input and compares one cycle of both copies. Five registers are kept apart in each copy
+(``p2_evicted``, ``p2_took_mask`` and the three results), since the mutant may leave them
+different. The step assumes the original's ahead invariant and that the two copies'
+``p2_evicted`` agree when P2 holds a valid release, and their ``p2_took_mask`` too when it took the
+ahead path. It asserts every other next state and output, the macro write pins included, the same
+agreement one cycle later, and equal results wherever a valid release is at P2. The ahead
+invariant says that an insert with room at P2 leaves its bucket occupied and that the probe behind
+it carries the same high stage enable. It is proved with its helper invariants on the original
+alone, from the all-zero power-up state and a reset in the first cycle, under A and S, and closes
+at one step. Both copies start from that one state, so the step covers every cycle.
+
+Without the ahead invariant the step fails in 3 s (a valid release at P1 with its stage disabled
+behind a committing insert with room), and without the ``p2_evicted`` agreement in 5 s. These runs
+are not in the makefile. A property-directed reachability run (abc pdr) on the first miter gave no
+verdict within about 100 s and was stopped.
 
 Conditions A and O in the top
 -----------------------------
@@ -80,9 +97,10 @@ Self-test
 ---------
 
 ``make mutant-proofs-selftest`` must find a counterexample in the base case, never only an
-induction failure, an error or a time-out. All six failed as required (16.6 s): the counter with
+induction failure, an error or a time-out. All eight failed as required (about 32 s): the counter with
 its increment stuck at 0 (step 1), the table stage with the result mask select inverted (one-cycle
-check), the ahead check without the enable condition (step 5), the top with the stage enable
+check), the ahead check without the enable condition (step 5), the ahead step with the release
+term stuck at 0, the ahead invariant without the enable condition, the top with the stage enable
 register written every cycle (step 8), the top with the release context select inverted (step 7),
 and collectors that decode every probe as a release (step 1).
 
@@ -97,5 +115,10 @@ Weaknesses
   top's checks read those models with Yosys's own reader, because the SystemVerilog front end
   rejects the synchronizer flop with both set and reset, which is then modelled by
   ``async2sync``.
+* The partition's ahead proof needs the one all-zero power-up state that both copies share, as
+  the bounded check does. From another power-up the ahead invariant can fail in the reset cycle,
+  and ``p2_valid_after`` can then differ one cycle later, though not in a result that is read.
+* The step checks leave every miter input that they do not name free (``setundef -undriven
+  -anyseq``). The failing runs above show that these inputs are free, but no self-test covers it.
 * Memory contents are not modelled. Sharing read data between the copies is sound only because
   their write pins are compared.

@@ -35,3 +35,23 @@ proc mutation_cells {module mode source_range output {driven_wire ""}} {
   }
   return $cells
 }
+
+# Port list of the miter's match flags, all but the skipped outputs, for the wrapper to include.
+proc write_matches {output skipped matches_include} {
+  yosys select -write "$output.outputs" miter/o:cmp_*
+  set handle [open "$output.outputs"]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set handle [open $matches_include w]
+  set count 0
+  foreach name $names {
+    set name [string range [lindex [split $name "/"] end] 4 end]
+    if {[lsearch -exact $skipped $name] >= 0} continue
+    puts $handle "    .\\cmp_$name (matches\[$count\]),"
+    incr count
+  }
+  close $handle
+  set handle [open "[file rootname $matches_include]_count.svh" w]
+  puts $handle "  localparam int MATCHES = $count;"
+  close $handle
+}

@@ -11,7 +11,7 @@ STAGE_SOURCES := rtl/latency_monitor_pkg.sv rtl/clock_gate.sv rtl/sram_2p_128x64
 CHECKED_SOURCES := $(STAGE_SOURCES) $(MUTANT_DIR)/table_stage_checked.sv
 
 .PHONY: mutant-proofs mutant-proofs-selftest mutant-proof-counter-gate mutant-proof-array-write \
-    mutant-proof-ahead-release mutant-proof-top-conditions
+    mutant-proof-ahead-release mutant-proof-ahead-release-step mutant-proof-top-conditions
 
 # MITER
 # $(1) folder, $(2) settings for prepare.tcl, $(3) files for sby
@@ -50,7 +50,7 @@ STAGE_OBSERVED := PROOF_TOP=table_stage PROOF_SOURCES="$(STAGE_SOURCES)" PROOF_E
     PROOF_OBSERVED="result_count result_newest result_largest"
 
 mutant-proofs: mutant-proof-counter-gate mutant-proof-array-write mutant-proof-ahead-release \
-    mutant-proof-top-conditions
+    mutant-proof-ahead-release-step mutant-proof-top-conditions
 
 # EVENT COUNTER
 # Both copies start from one arbitrary state behind the clock gate's latch model (k-induction).
@@ -73,13 +73,42 @@ mutant-proof-array-write:
 	$(call mutant_pass,row_invariant,table_stage_invariant.sby)
 
 # AHEAD RELEASE
-# Bounded only. The wrapper compares results only for releases, holds the stage enable across
-# back-to-back probes and keeps scan shift off, which the top does but nothing here proves.
+# Bounded. The wrapper compares results only for releases, holds the stage enable across
+# back-to-back probes and keeps scan shift off, as the top does (top conditions below). The step
+# check after it turns this into a proof.
 mutant-proof-ahead-release:
 	@echo "=== table stage: ahead check releases without enable, kind and occupancy (bounded)"
 	$(call mutant_prepare,ahead_release,$(STAGE_OBSERVED) MUTANT_MODE=const1 \
 	    MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
 	$(call mutant_pass,ahead_release,table_stage_observed.sby,bmc)
+
+# AHEAD RELEASE STEP
+# One cycle of both copies from present states that may differ in the ahead check's eviction and
+# took mask and in the results, wherever the original's ahead invariant holds, and that invariant
+# by k-induction on the original under the wrapper's conditions.
+STAGE_AHEAD := PROOF_TOP=table_stage_ahead_checked \
+    PROOF_SOURCES="$(STAGE_SOURCES) $(MUTANT_DIR)/table_stage_ahead_checked.sv"
+AHEAD_STEP := $(STAGE_AHEAD) PROOF_OBSERVED="result_count result_newest result_largest" \
+    PROOF_SEPARATE="u_stage.p2_evicted u_stage.p2_took_mask result_count result_newest result_largest"
+AHEAD_MUTATION := MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 \
+    MUTANT_DRIVES=u_stage.u_ahead_check.releases MUTANT_PORT=A
+
+# $(1) folder, $(2) settings for table_stage_ahead_prepare.tcl, $(3) files for sby
+define ahead_prepare
+	rm -rf $(MUTANT_OUT)/$(1)
+	mkdir -p $(MUTANT_OUT)/$(1)
+	cd $(PROJECT_ROOT) && env $(2) PROOF_OUTPUT=$(MUTANT_OUT)/$(1)/miter.il \
+	    PROOF_MATCHES=$(MUTANT_OUT)/$(1)/matches.svh \
+	    yosys -q -l $(MUTANT_OUT)/$(1)/prepare.log -c $(MUTANT_DIR)/table_stage_ahead_prepare.tcl
+	cp $(addprefix $(MUTANT_DIR)/,$(3)) $(MUTANT_OUT)/$(1)/
+endef
+
+mutant-proof-ahead-release-step:
+	@echo "=== table stage: ahead check releases without enable, kind and occupancy (one step)"
+	$(call ahead_prepare,ahead_step,$(AHEAD_STEP) MUTANT_MODE=const1 $(AHEAD_MUTATION),table_stage_ahead_step.sby table_stage_ahead_step.sv)
+	$(call mutant_pass,ahead_step,table_stage_ahead_step.sby)
+	$(call mutant_prepare,ahead_invariant,$(STAGE_AHEAD) PROOF_ENABLES=1 PROOF_SINGLE=1,table_stage_ahead_invariant.sby table_stage_ahead_invariant.sv)
+	$(call mutant_pass,ahead_invariant,table_stage_ahead_invariant.sby,prove)
 
 # TOP CONDITIONS
 # The ahead check's conditions on the stage enable and on the collector, proved on the top with
@@ -126,6 +155,12 @@ mutant-proofs-selftest:
 	$(call mutant_prepare,selftest_enable,$(subst ahead_release,selftest_enable,$(STAGE_OBSERVED)) MUTANT_MODE=const1 \
 	    MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
 	$(call mutant_fail,selftest_enable,table_stage_observed.sby,free_enable)
+	@echo "=== ahead step with the release term stuck at 0 must differ"
+	$(call ahead_prepare,selftest_ahead_step,$(AHEAD_STEP) MUTANT_MODE=const0 $(AHEAD_MUTATION),table_stage_ahead_step.sby table_stage_ahead_step.sv)
+	$(call mutant_fail,selftest_ahead_step,table_stage_ahead_step.sby)
+	@echo "=== ahead invariant without the enable condition must fail"
+	$(call mutant_prepare,selftest_ahead_invariant,$(STAGE_AHEAD) PROOF_ENABLES=1 PROOF_SINGLE=1,table_stage_ahead_invariant.sby table_stage_ahead_invariant.sv)
+	$(call mutant_fail,selftest_ahead_invariant,table_stage_ahead_invariant.sby,free_enable)
 	@echo "=== top with the stage enable register written every cycle must break the enable condition"
 	$(call top_prepare,selftest_top_enable,$(TOP_MODEL) MUTANT_MODE=const1 \
 	    MUTANT_SRC=rtl/config_registers.sv:56.40-56.98 MUTANT_PORT=Y,top_conditions.sby top_conditions_proof.sv)

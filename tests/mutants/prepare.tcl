@@ -90,22 +90,5 @@ yosys write_rtlil $output
 # Match flags of every output but the observed ones, which the wrapper compares only when they
 # are read.
 if {$matches_include ne ""} {
-  yosys select -write "$output.outputs" miter/o:cmp_*
-  set handle [open "$output.outputs"]
-  set names [split [string trim [read $handle]] "\n"]
-  close $handle
-  set handle [open $matches_include w]
-  set count 0
-  foreach name $names {
-    set name [string range [lindex [split $name "/"] end] 4 end]
-    if {[lsearch -exact $observed $name] >= 0} {
-      continue
-    }
-    puts $handle "    .\\cmp_$name (matches\[$count\]),"
-    incr count
-  }
-  close $handle
-  set handle [open "[file rootname $matches_include]_count.svh" w]
-  puts $handle "  localparam int MATCHES = $count;"
-  close $handle
+  write_matches $output $observed $matches_include
 }
