@@ -11,7 +11,7 @@ both copies would hold the same macro contents.
 The runs: ``make mutant-proofs`` and ``make mutant-proofs-selftest``, one job at a time. The
 first three checks ran on the files of commit ``af13dc8`` (about 9 minutes). The proof of the
 partition's mutant 18 and the top's conditions came later, and every check and self-test ran
-again on the files of the commit that adds that proof (about 11 minutes and 32 seconds). Times are
+again on the files of the commit that adds that proof (about 12 minutes and 32 seconds). Times are
 from the SymbiYosys logs.
 
 Verdicts
