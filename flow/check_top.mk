@@ -13,16 +13,20 @@ CHECK_TOP_ODB ?= $(CHECK_TOP_ROOT)/build/latency_monitor/results/asap7/latency_m
 CHECK_TOP_STAGE_RESULTS ?= $(CHECK_TOP_ROOT)/build/table_stage/results/asap7/table_stage/base
 CHECK_TOP_STAGE_ODB ?= $(firstword $(wildcard $(CHECK_TOP_STAGE_RESULTS)/6_final.odb) $(CHECK_TOP_STAGE_RESULTS)/3_place.odb)
 CHECK_TOP_STAGE_NETLIST ?= $(CHECK_TOP_STAGE_RESULTS)/1_2_yosys.v
+CHECK_TOP_BASE_ODB ?= $(CHECK_TOP_ROOT)/build/latency_monitor/results/asap7/latency_monitor/base/$(CHECK_TOP_STAGE).odb
 
-check_top = CHECK_THREADS=$(CHECK_TOP_THREADS) $(PYTHON) $(CHECK_TOP_ROOT)/scripts/check_top.py --revision $(REVISION)
+# North's strip is measured against base's height.
+check_top = CHECK_THREADS=$(CHECK_TOP_THREADS) $(PYTHON) $(CHECK_TOP_ROOT)/scripts/check_top.py
+check_top_revision = --revision $(REVISION) $(if $(filter north,$(REVISION)),--base-odb $(CHECK_TOP_BASE_ODB))
 
 .PHONY: latency_monitor-check-top latency_monitor-check-top-selftest
 latency_monitor-check-top:
-	$(check_top) --odb $(CHECK_TOP_ODB) --stage-odb $(CHECK_TOP_STAGE_ODB) \
+	$(check_top) $(check_top_revision) --odb $(CHECK_TOP_ODB) --stage-odb $(CHECK_TOP_STAGE_ODB) \
 	  --stage-netlist $(CHECK_TOP_STAGE_NETLIST) --work $(CHECK_TOP_WORK)/$(REVISION)-$(CHECK_TOP_STAGE)
 
 # Each case in tests/cases edits a copy of the top database (or of the partition's, when it says
-# so), and the check must fail on the item that its first line names, with the text after it.
+# so), and the check must fail on the item that its first line names, with the text after it. A
+# case marked north is judged as north against the unedited database as base.
 latency_monitor-check-top-selftest:
 	mkdir -p $(CHECK_TOP_WORK)/selftest
 	@for source in $(CHECK_TOP_ODB) $(CHECK_TOP_STAGE_ODB) $(CHECK_TOP_STAGE_NETLIST); do \
@@ -39,6 +43,11 @@ latency_monitor-check-top-selftest:
 	  else \
 	    source=$(CHECK_TOP_ODB); \
 	    inputs="--odb $$edited"; \
+	  fi; \
+	  if grep -q '^# revision: north' $$case; then \
+	    inputs="$$inputs --revision north --base-odb $(CHECK_TOP_ODB)"; \
+	  else \
+	    inputs="$$inputs $(check_top_revision)"; \
 	  fi; \
 	  rm -f $$edited; \
 	  if ! CASE_ODB=$$source CASE_OUT=$$edited $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_TOP_THREADS) \

@@ -43,7 +43,8 @@ TABLE_STAGE_SYNTH_INPUTS = $(TABLE_STAGE_RTL) $(TABLE_STAGE_CONFIG) \
   $(PROJECT_ROOT)/constraints/table_stage.sdc
 TABLE_STAGE_FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,table_stage/pins.tcl \
   table_stage/scan_swap.tcl table_stage/macros.tcl table_stage/pdn.tcl common/scan.tcl)
-TABLE_STAGE_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,scan_stitch.tcl place_repair.tcl supply.tcl)
+TABLE_STAGE_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,scan_stitch.tcl place_repair.tcl spares.tcl \
+  supply.tcl) $(PROJECT_ROOT)/flow/common/spares.tcl
 TABLE_STAGE_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,clock_tree.mk pre_cts.tcl post_cts.tcl)
 TABLE_STAGE_ROUTE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,routing.mk clock_wires.tcl)
 

@@ -13,11 +13,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FACTS_TCL = ROOT / "flow" / "common" / "floorplan_facts.tcl"
 
-# Both revisions must lie within 10% of 2.5:1. North is 8% lower than base by definition, so a base
-# at exactly 2.5:1 gives 2.72:1 in north. The outline's rounding to 0.216 x 0.54 um adds far less.
+# Both revisions must lie within 10% of 2.5:1. North gives at least 8% of base's height to the
+# neighbour, so a base at exactly 2.5:1 gives about 2.73:1 in north.
 ASPECT = 2.5
 ASPECT_TOLERANCE = 0.10
 NORTH_SCALE = 0.92
+NEIGHBOUR_SHARE = 8.0  # percent of base's height, at least
 STRIP = 40.0  # um above the partitions in north
 HEIGHT_GRID = 0.54
 
@@ -144,8 +145,8 @@ def centre(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
-def snap_up(value, grid):
-    return math.ceil(value / grid - 1e-9) * grid
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
 
 
 def standard_cells(facts):
@@ -163,7 +164,7 @@ def slvt_item(report, name, facts):
 
 
 # OUTLINE AND PARTITIONS
-def check_outline(report, facts, revision):
+def check_outline(report, facts, revision, base_facts=None):
     die = facts["die"]
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -186,11 +187,18 @@ def check_outline(report, facts, revision):
         strip = die[3] - top
         report.item("strip", strip >= STRIP - EDGE_TOLERANCE,
                     f"{strip:.3f} um above the partitions, at least {STRIP:g}")
+        base_die = base_facts["die"]
+        base_height = base_die[3] - base_die[1]
+        share = 100.0 * (base_height - height) / base_height
+        report.item("neighbour_strip", share >= NEIGHBOUR_SHARE - 1e-6,
+                    f"north {height:.3f} um against base {base_height:.3f} um, a strip of "
+                    f"{base_height - height:.3f} um or {share:.2f}%, at least {NEIGHBOUR_SHARE:g}%")
     else:
-        needed = (top - die[1] + STRIP) / NORTH_SCALE
-        report.item("strip", height >= needed - EDGE_TOLERANCE,
-                    f"height {height:.3f} um, at least ({top - die[1]:.3f} + {STRIP:g}) / {NORTH_SCALE} = "
-                    f"{needed:.3f} so that north keeps a {STRIP:g} um strip")
+        north_height = snap_down(NORTH_SCALE * height, HEIGHT_GRID)
+        report.item("strip", north_height - (top - die[1]) >= STRIP - EDGE_TOLERANCE,
+                    f"height {height:.3f} um, so north is at most {north_height:.3f} um on the "
+                    f"{HEIGHT_GRID:g} um grid and keeps {north_height - (top - die[1]):.3f} um above the "
+                    f"partitions, at least {STRIP:g}")
 
     wrong = [f"{s['name']} at y {s['box'][1] - die[1]:.3f} {s['orient']}" for s in stages
              if abs(s["box"][1] - die[1] - ROW_Y) > EDGE_TOLERANCE or s["orient"] != "R0"]
@@ -291,7 +299,7 @@ def check_pins(report, facts, stages, revision):
     # West and east pins between the partitions and the north outline, so that both revisions have them
     if stages:
         height = die[3] - die[1]
-        north_height = height if revision == "north" else snap_up(NORTH_SCALE * height, HEIGHT_GRID)
+        north_height = height if revision == "north" else snap_down(NORTH_SCALE * height, HEIGHT_GRID)
         bottom = max(s["box"][3] for s in stages) - die[1]
         names = [name for name, edge in expected.items() if edge in ("west", "east")]
         wrong = [name for name in names if name not in placed
@@ -344,17 +352,21 @@ def main():
     parser.add_argument("--revision", required=True, choices=["base", "north"])
     parser.add_argument("--stage-odb", help="partition database, for its core and macro area")
     parser.add_argument("--stage-netlist", help="synthesized partition netlist (1_2_yosys.v)")
+    parser.add_argument("--base-odb", help="base revision's database, for north's strip")
     parser.add_argument("--work", required=True, help="folder for the extracted facts")
     args = parser.parse_args()
     if bool(args.stage_odb) != bool(args.stage_netlist):
         parser.error("--stage-odb and --stage-netlist go together")
+    if args.revision == "north" and not args.base_odb:
+        parser.error("north needs --base-odb")
 
     report = Report()
     work = Path(args.work)
     try:
         work.mkdir(parents=True, exist_ok=True)
         facts = read_facts(args.odb, work, "top")
-        stages = check_outline(report, facts, args.revision)
+        base_facts = read_facts(args.base_odb, work, "base") if args.revision == "north" else None
+        stages = check_outline(report, facts, args.revision, base_facts)
         slvt_item(report, "slvt_share", facts)
         check_pins(report, facts, stages, args.revision)
         if args.stage_odb:

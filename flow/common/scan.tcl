@@ -72,6 +72,35 @@ proc scan_move_iterm {iterm net} {
   $iterm connect $net
 }
 
+# Nets of the enable's buffer tree. Timing-driven global placement buffers the enable before the
+# stitch runs; an SE pin anywhere on that tree stays where it is, since moving it back to the
+# root left the tree's buffers driving nothing.
+proc scan_buffer_tree {net} {
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [scan_net_loads $current] {
+      set inst [$iterm getInst]
+      if {![scan_is_buffer $inst]} continue
+      set output [scan_buffer_pin $inst out]
+      set next [$output getNet]
+      if {$next ne "NULL" && $next ni $nets} {
+        lappend nets $next
+        lappend pending $next
+      }
+    }
+  }
+  return $nets
+}
+
+proc scan_connect_enable {iterm enable_nets} {
+  if {[$iterm getNet] ni $enable_nets} {
+    scan_move_iterm $iterm [lindex $enable_nets 0]
+  }
+}
+
 # Tie cells left without loads by a reconnection.
 proc scan_remove_idle_ties {block} {
   set removed 0
@@ -236,7 +265,7 @@ proc scan_chain_output {block port_name chain_net buffer_master} {
 # back south through the east half, so that it starts and ends near the south edge.
 proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} {buffer_master BUFx2_ASAP7_75t_R}} {
   set block [ord::get_db_block]
-  set enable_net [scan_input_net $block $scan_enable]
+  set enable_nets [scan_buffer_tree [scan_input_net $block $scan_enable]]
 
   set flops {}
   foreach inst [$block getInsts] {
@@ -297,7 +326,7 @@ proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} 
     set previous [scan_chain_input $block "$scan_in\[$chain\]" $buffer_master]
     foreach flop $order {
       scan_move_iterm [$flop findITerm SI] $previous
-      scan_move_iterm [$flop findITerm SE] $enable_net
+      scan_connect_enable [$flop findITerm SE] $enable_nets
       set previous [scan_iterm_net $block [$flop findITerm QN]]
     }
     scan_chain_output $block "$scan_out\[$chain\]" $previous $buffer_master
@@ -311,10 +340,7 @@ proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} 
   set gates 0
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      set se [$inst findITerm SE]
-      if {[$se getNet] ne $enable_net} {
-        scan_move_iterm $se $enable_net
-      }
+      scan_connect_enable [$inst findITerm SE] $enable_nets
       incr gates
     }
   }

@@ -54,6 +54,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/latency_monitor/pdn.tcl
 # route read setup at -147 ps, against -19 ps at 0.55 with the macros west of the event pins.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/latency_monitor/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/latency_monitor/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/latency_monitor/place_repair.tcl
 
 # CLOCK TREE
@@ -61,13 +62,15 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/latency_monitor/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/latency_monitor/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The stock BUFx24 tree in RVT put the registers' mean arrival at 405 ps; the partition's
-# settings serve the top as well.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
-# Global route takes the leaf nets on the signal layers, and north's strip is crowded: one leaf
-# net of 22 registers over 40 um, split between the strip and a channel, detoured on M2 and M3
-# and read 880 ps of slew at FF. North's clusters are half as wide.
-export CTS_CLUSTER_SIZE = $(if $(filter north,$(REVISION)),15,30)
-export CTS_CLUSTER_DIAMETER = $(if $(filter north,$(REVISION)),20,40)
+# buffer serves the top as well. Global route takes the leaf nets on the signal layers, and
+# north's strip is crowded: one leaf net of 22 registers over 40 um, split between the strip and
+# a channel, detoured on M2 and M3 and read 880 ps of slew at FF. North's clusters are half as
+# wide. CTS_ARGS replaces the stock arguments, so these are given as flags. The tree builder's
+# dummy loads, inverters that drive nothing, are left out.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(if $(filter north,$(REVISION)),15,30) \
+  -sink_clustering_max_diameter $(if $(filter north,$(REVISION)),20,40) \
+  -buf_list BUFx12f_ASAP7_75t_SL -dont_use_dummy_load
 # Margins of the flow's repairs. The first routed base read setup -34.5 ps at global route and
 # -22.9 ps in the final report, hold -11.7 ps and 57 slew misses (up to 0.406 ns against 0.32)
 # at sign-off: the repairs after the tree and global route aim past zero by these margins.

@@ -5,6 +5,10 @@ proc snap_up {value grid} {
   return [expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0}]
 }
 
+proc snap_down {value grid} {
+  return [expr {round(floor($value / $grid + 1e-9) * $grid * 1000) / 1000.0}]
+}
+
 proc partition_size {lef} {
   set handle [open $lef]
   set text [read $handle]
@@ -16,8 +20,9 @@ proc partition_size {lef} {
 }
 
 # PLAN
-# Partitions in a row 5 um above the south edge, 10 um channels, 5 um side margins. The height
-# leaves a 40 um strip above the partitions in north, which is 8% lower than base.
+# Partitions in a row 5 um above the south edge, 10 um channels, 5 um side margins. North is at
+# least 8% lower than base, so its height rounds down to the row grid, and base grows by a row
+# until north keeps a 40 um strip above the partitions.
 proc top_outline {lef revision} {
   lassign [partition_size $lef] width height
   set row_y 5.0
@@ -35,7 +40,10 @@ proc top_outline {lef revision} {
   }
   set die_width [snap_up [expr {[lindex $stage_x end] + $width + $margin}] 0.216]
   set base_height [snap_up [expr {max($die_width / 2.5, ($row_y + $height + $strip) / 0.92)}] 0.54]
-  set north_height [snap_up [expr {0.92 * $base_height}] 0.54]
+  while {[snap_down [expr {0.92 * $base_height}] 0.54] < $row_y + $height + $strip - 1e-9} {
+    set base_height [expr {round(($base_height + 0.54) * 1000) / 1000.0}]
+  }
+  set north_height [snap_down [expr {0.92 * $base_height}] 0.54]
   switch -- $revision {
     base { set die_height $base_height }
     north { set die_height $north_height }
