@@ -42,7 +42,7 @@ lint:
 
 # SIGN-OFF CHECKS OF THE SOURCES
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest
+CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-unloaded ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest
 
 ci-bench-top:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top
@@ -121,6 +121,41 @@ scan-top:
 	    --block-odb $(SCAN_STAGE_ODB) --block-report $(SCAN_STAGE_REPORT) \
 	    --blocks 4 --out $(BUILD)/scan/latency_monitor-$(REVISION)
 
+# Cells that drive nothing, in the final database of every level.
+UNLOADED_ODBS = table_stage:$(TABLE_STAGE_RESULTS)/6_final.odb \
+  $(foreach revision,$(REVISIONS),latency_monitor-$(revision):$(TOP_WORK)/results/asap7/latency_monitor/$(revision)/6_final.odb)
+UNLOADED_OUT := $(BUILD)/unloaded
+check_unloaded = UNLOADED_ODB=$(1) $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_unloaded.tcl >$(2) 2>&1
+.PHONY: unloaded unloaded-selftest ci-unloaded
+
+unloaded:
+	mkdir -p $(UNLOADED_OUT)
+	@status=0; for entry in $(UNLOADED_ODBS); do \
+	  level=$${entry%%:*}; odb=$${entry#*:}; \
+	  $(call check_unloaded,$$odb,$(UNLOADED_OUT)/$$level.log) || status=1; \
+	  grep -H '^UNLOADED\|^unloaded:' $(UNLOADED_OUT)/$$level.log || { echo "$$level: no verdict"; status=1; }; \
+	done; exit $$status
+
+# The check must fail on a copy of a database with one buffer that drives nothing.
+UNLOADED_SELFTEST_ODB ?= $(STAGE_PLACED_ODB)
+unloaded-selftest:
+	mkdir -p $(UNLOADED_OUT)
+	rm -f $(UNLOADED_OUT)/planted.odb
+	CASE_ODB=$(UNLOADED_SELFTEST_ODB) CASE_OUT=$(UNLOADED_OUT)/planted.odb $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/unloaded_buffer.tcl >$(UNLOADED_OUT)/planted_case.log 2>&1
+	if $(call check_unloaded,$(UNLOADED_OUT)/planted.odb,$(UNLOADED_OUT)/selftest.log); then \
+	  echo "the unloaded-cell check passed a database with a buffer that drives nothing"; exit 1; fi
+	grep 'unloaded: planted_buffer' $(UNLOADED_OUT)/selftest.log
+	grep '^UNLOADED FAIL' $(UNLOADED_OUT)/selftest.log
+
+# In CI, on the placed partition.
+ci-unloaded: table_stage-place
+	mkdir -p $(UNLOADED_OUT)
+	$(call check_unloaded,$(STAGE_PLACED_ODB),$(UNLOADED_OUT)/table_stage_place.log) \
+	  || { tail -3 $(UNLOADED_OUT)/table_stage_place.log; exit 1; }
+	grep '^UNLOADED' $(UNLOADED_OUT)/table_stage_place.log
+	$(MAKE) --no-print-directory unloaded-selftest
+
 # BENCH
 bench:
 	signoff run signoff/table_stage.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-stage
@@ -144,7 +179,7 @@ OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest
     own-pin-order-selftest \
   | own-view-error own-view-error-selftest own-worst-paths own-worst-paths-selftest \
   | own-scan-stage own-scan-top-base own-scan-top-north own-scan-selftest own-check-top-base \
-    own-check-top-north own-check-top-selftest \
+    own-check-top-north own-check-top-selftest own-unloaded own-unloaded-selftest \
   | own-mutant-proofs own-mutant-proofs-selftest
 SIGNOFF_STEPS := $(filter-out |,$(SIGNOFF_RUNS) $(OWN_LANES))
 STEP_THREADS ?= 4
@@ -169,6 +204,8 @@ signoff-top-base signoff-top-north:
 	signoff run signoff/latency_monitor.toml -D revision=$(subst signoff-top-,,$@) -j $(THREADS) $(RECORD) \
 	    --out $(SIGNOFF_OUT)/latency_monitor-$(subst signoff-top-,,$@)
 
+own-unloaded: unloaded
+own-unloaded-selftest: unloaded-selftest
 own-scan-stage: scan-stage
 own-scan-top-base own-scan-top-north:
 	$(MAKE) --no-print-directory scan-top REVISION=$(subst own-scan-top-,,$@)
