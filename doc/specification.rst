@@ -369,26 +369,26 @@ valid-bit array between them and the probe and result pins above.
 
 Top. A rectangle near 2.5:1. The partitions stand in a row 5 um above the south edge with 10 um
 channels (12 allowed) and 5 um side margins, so the width is four partition widths plus 40 um. The
-height is the larger of the width over 2.5 and the height that leaves a 40 um strip above the
-partitions in ``north``: (5 + partition height + 40) / 0.92. The top's own logic fills the strip
-above the partitions: the event input flops under the north pins, the flow-state macros and the
-queue at the centre, and the collector and the output stage at the east end, next to the telemetry
-pins. The west, south and east pins lie between the partitions' top edge and the ``north`` outline
-from the start, so that ``north`` keeps them.
+``base`` height is the larger of the width over 2.5 and (5 + partition height + 40) / 0.92, and the
+``north`` height is 0.92 times the ``base`` height. The top's own logic fills the strip above the
+partitions: the event input flops under the north pins, the flow-state macros and the queue at the
+centre, and the collector and the output stage at the east end, next to the telemetry pins. The
+west, south and east pins lie between the partitions' top edge and the ``north`` outline from the
+start, so that ``north`` keeps them.
 
-Widths are rounded up to 0.216 um and heights to 0.54 um (two rows). The final partition,
-75.015 x 82.301 um, makes the top 340.416 um wide. The height is the larger of 340.4 / 2.5 =
-136.2 um and (5 + 82.3 + 40) / 0.92 = 138.4 um, so ``base`` is 340.416 x 138.78 um (2.45:1) and
-``north`` 340.416 x 127.98 um, which leaves a strip of 40.68 um above the partitions. (The first
-partition, 73.0 x 80.1 um, gave 332.2 x 136.1 um by the same rule.)
+Widths are rounded up to 0.216 um and heights to 0.54 um (two rows), except the ``north`` height,
+which is rounded down so that the strip given to the neighbour is never under 8% of the ``base``
+height. Should the rounding leave less than 40 um above the partitions in ``north``, ``base`` grows
+by two rows. The final partition, 75.015 x 82.301 um, makes the top 340.416 um wide. The height is
+the larger of 340.4 / 2.5 = 136.2 um and (5 + 82.3 + 40) / 0.92 = 138.4 um, so ``base`` is
+340.416 x 138.78 um (2.45:1) and ``north`` 340.416 x 127.44 um (0.92 x 138.78 = 127.68 um rounded
+down), which leaves 40.14 um above the partitions. (The first partition, 73.0 x 80.1 um, gave
+332.2 x 136.1 um by the same rule.)
 
-Revision ``north`` cuts the height by 8% and keeps the width. Because the height is rounded up to
-two rows, the strip given to the neighbour is 10.80 um, 7.8% of the ``base`` height, where 8.0%
-would be 11.10 um. A full 8.0% needs the ``north`` height rounded down to 127.44 um, which also
-moves the west and east pins by 0.27 um in both revisions, because they are placed from the
-``north`` outline. The signed-off revisions keep 10.80 um. North pins keep their order and x
-positions and move down with the edge. The flow-state macros (33.6 um tall, 37.6 um with the 2 um
-halo) still fit upright in the 40 um strip, but they leave only 3.5 um above and below them, so in
+Revision ``north`` gives the neighbour a strip of 11.34 um along the north edge, 8.17% of the
+``base`` height, and keeps the width. North pins keep their order and x positions and move down
+with the edge. The flow-state macros (33.6 um tall, 37.6 um with the 2 um
+halo) still fit upright in the 40 um strip, but they leave only 3.3 um above and below them, so in
 ``north`` they stand west of the event pins (5 um clear of them) rather than under them. Both
 revisions are placed at a density of 0.55. Over the macros M6 is the only free horizontal layer,
 and the western macros' buses cross the eastern ones there, so ``north`` reserves 10% of M6 in
