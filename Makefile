@@ -162,7 +162,7 @@ bench:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-top
 
 # FULL RUN
-# Both top revisions are built side by side, four threads each, through the ECO stage on the
+# Both top revisions are built side by side, seven threads each, through the ECO stage on the
 # routed database. signoff's runs are recorded with RECORD=--record. Every step runs whatever
 # failed before it, and the summary names the failures.
 RECORD ?=
@@ -179,9 +179,10 @@ OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest
     own-pin-order-selftest \
   | own-view-error own-view-error-selftest own-worst-paths own-worst-paths-selftest \
   | own-scan-stage own-scan-top-base own-scan-top-north own-scan-selftest own-check-top-base \
-    own-check-top-north own-check-top-selftest own-unloaded own-unloaded-selftest \
-  | own-mutant-proofs own-mutant-proofs-selftest
-SIGNOFF_STEPS := $(filter-out |,$(SIGNOFF_RUNS) $(OWN_LANES))
+    own-check-top-north own-check-top-selftest own-unloaded own-unloaded-selftest
+# The mutant proofs read the RTL alone, so they run beside the build, on one thread.
+RTL_LANES := own-mutant-proofs own-mutant-proofs-selftest
+SIGNOFF_STEPS := $(filter-out |,$(SIGNOFF_RUNS) $(OWN_LANES) $(RTL_LANES))
 STEP_THREADS ?= 4
 STEP_LOGS := $(SIGNOFF_OUT)/steps
 
@@ -193,9 +194,10 @@ signoff-build:
 	$(MAKE) --no-print-directory latency_monitor-synth REVISION=north
 	$(MAKE) --no-print-directory -j2 top-final-base top-final-north
 
+TOP_BUILD_THREADS ?= 7
 .PHONY: top-final-base top-final-north
 top-final-base top-final-north:
-	$(MAKE) --no-print-directory latency_monitor-eco REVISION=$(subst top-final-,,$@) TOP_THREADS=4
+	$(MAKE) --no-print-directory latency_monitor-eco REVISION=$(subst top-final-,,$@) TOP_THREADS=$(TOP_BUILD_THREADS)
 
 signoff-stage:
 	signoff run signoff/table_stage.toml -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT)/table_stage
@@ -264,9 +266,11 @@ wait
 endef
 
 signoff:
-	$(MAKE) --no-print-directory signoff-build
 	rm -rf $(STEP_LOGS)
 	mkdir -p $(STEP_LOGS)
+	@{ $(call signoff_phase,$(RTL_LANES),1); } & lanes=$$!; status=0; \
+	$(MAKE) --no-print-directory signoff-build || status=$$?; \
+	wait $$lanes; exit $$status
 	@$(call signoff_phase,signoff-stage,$(THREADS))
 	@$(call signoff_phase,$(SIGNOFF_TOPS),7)
 	@$(call signoff_phase,$(OWN_LANES),$(STEP_THREADS))
