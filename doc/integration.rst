@@ -19,22 +19,24 @@ The outline follows from the size of the partition's abstract, 75.015 x 82.301 u
 * the width is four partition widths plus 40 um, rounded up to 0.216 um;
 * the ``base`` height is the larger of width / 2.5 and (5 + 82.301 + 40) / 0.92 um, rounded up
   to 0.54 um (two rows);
-* the ``north`` height is 0.92 times the ``base`` height, rounded up to two rows.
+* the ``north`` height is 0.92 times the ``base`` height, rounded down to two rows, so that the
+  strip given to the neighbour is at least 8% of the ``base`` height.
 
 =================================  ===========================  ===========================
 item                               ``base``                     ``north``
 =================================  ===========================  ===========================
-die                                340.416 x 138.78 um          340.416 x 127.98 um
+die                                340.416 x 138.78 um          340.416 x 127.44 um
 die area, goal at most 47,300 um2  47,243 um2                   43,566 um2
 partition origins                  x = 5.04, 90.096, 175.152,   the same
                                    260.208 um, y = 5.0 um
-strip above the partitions         51.48 um                     40.68 um
-strip given to the neighbour       none                         10.80 um along the north edge
+strip above the partitions         51.48 um                     40.14 um
+strip given to the neighbour       none                         11.34 um along the north edge,
+                                                                8.17% of the ``base`` height
 =================================  ===========================  ===========================
 
-The strip given to the neighbour is 7.8% of the ``base`` height, not 8.0%, because the ``north``
-height is rounded up to two rows (design review, D15). The partition's own die is 75.015 x
-82.301 um (6,174 um2, goal at most 6,200 um2).
+Release 1.1 rounded the ``north`` height up, to 127.98 um, which left the neighbour 10.80 um or
+7.8% (design review, D15). The partition's own die is 75.015 x 82.301 um (6,174 um2, goal at most
+6,200 um2).
 
 The four flow-state macros stand upright in the strip, 24 um apart (x = 134.208 to 206.208 um in
 ``base``), with their pins facing west. The event input flops sit under the north pins and the
@@ -50,7 +52,7 @@ tracks of their layer. The generated tables ``runs/pin_order_base.csv`` and
 ==========================================================  =====  ============================================
 pins                                                        edge   position
 ==========================================================  =====  ============================================
-``clk``                                                     west   *y* = 107.628 um, the middle of the strip
+``clk``                                                     west   *y* = 107.388 um, the middle of the strip
                                                                    of ``north`` above the partitions
 ``rst_n``                                                   west   1.92 um below ``clk``
 ``event_valid``, ``event_data[0]`` to ``event_data[127]``   north  0.576 um apart from west to east in this
@@ -69,7 +71,9 @@ pins                                                        edge   position
 
 The north pins keep their order and x positions in ``north`` and move down with the edge. The
 west and east pins lie between the partitions' top edge and the ``north`` outline, so both
-revisions have them at the same coordinates. The flow's revision comparison checks this on the
+revisions have them at the same coordinates. Against release 1.1 they are 0.240 um lower in both
+revisions, because the ``north`` outline that centres them is 0.54 um lower; the north and south
+pins have not moved. The flow's revision comparison checks this on the
 final databases of both revisions, and the pin order check compares the two tables.
 
 Clock
