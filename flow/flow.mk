@@ -75,7 +75,8 @@ $(eval $(call table_stage_step,floorplan,synth,do-floorplan))
 $(eval $(call table_stage_step,place,floorplan,do-place))
 $(eval $(call table_stage_step,cts,place,do-cts))
 $(eval $(call table_stage_step,route,cts,do-route))
-$(eval $(call table_stage_step,final,route,do-finish do-gds))
+$(eval $(call table_stage_step,final,route,do-finish do-gds \
+  && $$(PYTHON) $$(PROJECT_ROOT)/flow/common/fixed_dates.py $$(TABLE_STAGE_RESULTS)/6_final.gds $$(TABLE_STAGE_RESULTS)/6_final.spef))
 TABLE_STAGE_FINAL_INPUTS = /dev/null
 
 # CHECKS

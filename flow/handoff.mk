@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # One folder a level and revision, written from the routed database of the flow.
 HANDOFF_FOLDER ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_RECORDS ?= $(PROJECT_ROOT)/runs
 HANDOFF_THREADS ?= 2
 HANDOFF_SCRIPTS := $(PROJECT_ROOT)/flow/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -21,6 +22,7 @@ handoff-table_stage: HANDOFF_OUT = $(HANDOFF_FOLDER)/table_stage
 handoff-table_stage: HANDOFF_BLOCK_LEFS :=
 handoff-table_stage: HANDOFF_BLOCK_LIB :=
 handoff-table_stage: HANDOFF_VIEW_SOURCE = $(HANDOFF_STAGE_VIEWS)/table_stage_CORNER.lib
+handoff-table_stage: HANDOFF_MIN_VIEWS :=
 
 handoff-latency_monitor: HANDOFF_NAME := latency_monitor
 handoff-latency_monitor: HANDOFF_RESULTS = $(HANDOFF_TOP_RESULTS)
@@ -28,6 +30,7 @@ handoff-latency_monitor: HANDOFF_OUT = $(HANDOFF_FOLDER)/latency_monitor-$(REVIS
 handoff-latency_monitor: HANDOFF_BLOCK_LEFS = $(HANDOFF_STAGE_VIEWS)/table_stage.lef
 handoff-latency_monitor: HANDOFF_BLOCK_LIB = $(HANDOFF_STAGE_VIEWS)/table_stage_CORNER.lib
 handoff-latency_monitor: HANDOFF_VIEW_SOURCE :=
+handoff-latency_monitor: HANDOFF_MIN_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner)_min.lib)
 
 HANDOFF_LOGS = $(HANDOFF_FOLDER)/logs/$(notdir $(HANDOFF_OUT))
 HANDOFF_ENV = HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_FOLDER=$(HANDOFF_OUT) \
@@ -39,7 +42,8 @@ handoff_run = $(HANDOFF_ENV) $(3) $(OPENROAD) -no_init -no_splash -exit -threads
   || { tail -5 $(HANDOFF_LOGS)/$(2).log; false; }
 HANDOFF_SDCS = $(PROJECT_ROOT)/constraints/$(HANDOFF_NAME).sdc $(PROJECT_ROOT)/constraints/$(HANDOFF_NAME)_shift.sdc
 HANDOFF_FILES = $(addprefix $(HANDOFF_NAME),.gds .v .lef .spef .sdc _shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) pins.csv sources.sha1
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) $(HANDOFF_MIN_VIEWS) pins.csv sources.sha1
+FIXED_DATES = $(PYTHON) $(PROJECT_ROOT)/flow/common/fixed_dates.py
 
 handoff-table_stage handoff-latency_monitor: $(GATE_LIBS)
 	$(call need_files,$(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds spef) $(HANDOFF_SDCS) $(HANDOFF_BLOCK_LEFS) \
@@ -48,13 +52,17 @@ handoff-table_stage handoff-latency_monitor: $(GATE_LIBS)
 	mkdir -p $(HANDOFF_OUT) $(HANDOFF_LOGS)
 
 # LAYOUT
+# The GDS and the SPEF go out with fixed dates, so that a rebuild gives the same manifest. The
+# flow fixes them too, and doing it again here covers databases written before it did.
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_OUT)/$(HANDOFF_NAME).gds
+	$(FIXED_DATES) $(HANDOFF_OUT)/$(HANDOFF_NAME).gds
 	$(call handoff_run,layout,layout,HANDOFF_BLOCK_LEFS="$(HANDOFF_BLOCK_LEFS)")
 	[ -s $(HANDOFF_OUT)/$(HANDOFF_NAME).v ] && ! grep -E '^\s*(TAPCELL|FILLER|DECAP)\S*_ASAP7' $(HANDOFF_OUT)/$(HANDOFF_NAME).v
 
 # PARASITICS
 # The kit's extraction rules hold one RC corner, so the flow's SPEF serves every timing corner.
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_OUT)/$(HANDOFF_NAME).spef
+	$(FIXED_DATES) $(HANDOFF_OUT)/$(HANDOFF_NAME).spef
 
 # CONSTRAINTS
 	for sdc in $(HANDOFF_SDCS); do \
@@ -66,6 +74,10 @@ handoff-table_stage handoff-latency_monitor: $(GATE_LIBS)
 # The partition goes out with the very views that both tops were built and signed off with, so
 # they are copied. The tops' own views are written here as the partition's are, a setup and a
 # hold pass merged, with the hold checks at a clock edge of 60 ps, the slew limit at registers.
+# Each pass also times the ports with and without the SDC's derates, which the view writer
+# leaves out, and the merge puts the difference into the checks and the clock-to-output arcs.
+# A Liberty arc has one delay, so the late clock-to-output goes into the view and the early one
+# into a _min view for hold analysis.
 	$(if $(HANDOFF_VIEW_SOURCE),\
 	  $(foreach corner,$(HANDOFF_CORNERS),cp $(subst CORNER,$(corner),$(HANDOFF_VIEW_SOURCE)) $(HANDOFF_OUT)/$(HANDOFF_NAME)_$(corner).lib &&) true,\
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach pass,setup hold,\
@@ -75,8 +87,12 @@ handoff-table_stage handoff-latency_monitor: $(GATE_LIBS)
 	      HANDOFF_LIBS="$(call handoff_libs,$(corner)) $(subst CORNER,$(corner),$(HANDOFF_BLOCK_LIB))") || exit 1;) \
 	    $(PYTHON) $(PROJECT_ROOT)/flow/common/merge_views.py --delay $(HANDOFF_LOGS)/$(HANDOFF_NAME)_$(corner)_setup.lib \
 	      --setup $(HANDOFF_LOGS)/$(HANDOFF_NAME)_$(corner)_setup.lib --hold $(HANDOFF_LOGS)/$(HANDOFF_NAME)_$(corner)_hold.lib \
-	      --max-transition $(VIEW_DATA_SLEW) --asynchronous rst_n --out $(HANDOFF_OUT)/$(HANDOFF_NAME)_$(corner).lib || exit 1;))
+	      --max-transition $(VIEW_DATA_SLEW) --asynchronous rst_n \
+	      --setup-derates $(HANDOFF_LOGS)/$(HANDOFF_NAME)_$(corner)_setup_derates.tsv \
+	      --hold-derates $(HANDOFF_LOGS)/$(HANDOFF_NAME)_$(corner)_hold_derates.tsv \
+	      --out $(HANDOFF_OUT)/$(HANDOFF_NAME)_$(corner).lib --out-early $(HANDOFF_OUT)/$(HANDOFF_NAME)_$(corner)_min.lib || exit 1;))
 	tclsh $(HANDOFF_SCRIPTS)/check_corners.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(HANDOFF_NAME)_$(corner).lib)
+	$(if $(HANDOFF_MIN_VIEWS),tclsh $(HANDOFF_SCRIPTS)/check_corners.tcl $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_MIN_VIEWS)))
 
 # MANIFEST
 	cd $(HANDOFF_OUT) && sha1sum $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds spef) $(HANDOFF_SDCS) $(HANDOFF_BLOCK_LEFS) \
@@ -100,9 +116,10 @@ views:
 	done
 
 # MANIFESTS
+	mkdir -p $(HANDOFF_RECORDS)
 	for level in $(HANDOFF_LEVELS); do \
 	  { echo "# generated by make views (flow/handoff.mk): checksums of the hand-off views of $$level"; \
-	    cat $(HANDOFF_FOLDER)/$$level/manifest.sha1; } >$(PROJECT_ROOT)/runs/$${level}_handoff.sha1; \
+	    cat $(HANDOFF_FOLDER)/$$level/manifest.sha1; } >$(HANDOFF_RECORDS)/$${level}_handoff.sha1; \
 	done
 
 # The corner check must fail on the partition's views given fast to slow.
@@ -155,16 +172,19 @@ views-check-lef-selftest:
 	done
 
 # LIBERTY AGAINST THE NETLIST
+# The tops' _min views are checked as their views are.
 views-check-liberty:
 	for level in $(HANDOFF_LEVELS); do \
 	  name=$${level%%-*}; \
-	  $(PYTHON) $(HANDOFF_SCRIPTS)/check_liberty.py --supply VDD,VSS $(HANDOFF_FOLDER)/$$level/$$name.v $$name \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER)/$$level/$${name}_$(corner).lib) || exit 1; \
-	  tclsh $(HANDOFF_SCRIPTS)/check_corners.tcl \
-	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER)/$$level/$${name}_$(corner).lib) || exit 1; \
+	  for kind in "" $$([ $$name = table_stage ] || echo _min); do \
+	    libs="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER)/$$level/$${name}_$(corner)$$kind.lib)"; \
+	    $(PYTHON) $(HANDOFF_SCRIPTS)/check_liberty.py --supply VDD,VSS $(HANDOFF_FOLDER)/$$level/$$name.v $$name $$libs || exit 1; \
+	    tclsh $(HANDOFF_SCRIPTS)/check_corners.tcl $$libs || exit 1; \
+	  done; \
 	done
 
-# A view with one port renamed must fail, and so must the views in the wrong corner order.
+# A view with one port renamed must fail, and so must the views in the wrong corner order and
+# the partition's view with VDD as a plain input.
 views-check-liberty-selftest: handoff-selftest
 	mkdir -p $(HANDOFF_CHECKS)/selftest
 	sed '0,/pin("event_valid")/ s/pin("event_valid")/pin("event_valid_q")/' \
@@ -173,6 +193,13 @@ views-check-liberty-selftest: handoff-selftest
 	    latency_monitor $(HANDOFF_CHECKS)/selftest/renamed_port.lib >$(HANDOFF_CHECKS)/selftest/renamed_port.log; then \
 	  echo "check_liberty passed a view with a renamed port"; exit 1; fi
 	grep 'LIBERTY FAIL: .*event_valid only in the netlist' $(HANDOFF_CHECKS)/selftest/renamed_port.log | cut -c1-160
+	sed '/pg_pin(VDD) {/,/}/ { s/pg_pin(VDD)/pin("VDD")/; s/voltage_name : VDD;/direction : input;/; /pg_type/d; }' \
+	  $(HANDOFF_FOLDER)/table_stage/table_stage_slow.lib >$(HANDOFF_CHECKS)/selftest/plain_supply.lib
+	! cmp -s $(HANDOFF_CHECKS)/selftest/plain_supply.lib $(HANDOFF_FOLDER)/table_stage/table_stage_slow.lib
+	if $(PYTHON) $(HANDOFF_SCRIPTS)/check_liberty.py --supply VDD,VSS $(HANDOFF_FOLDER)/table_stage/table_stage.v \
+	    table_stage $(HANDOFF_CHECKS)/selftest/plain_supply.lib >$(HANDOFF_CHECKS)/selftest/plain_supply.log; then \
+	  echo "check_liberty passed a view with VDD as a plain input"; exit 1; fi
+	grep 'LIBERTY FAIL: .*supply VDD is a plain input pin' $(HANDOFF_CHECKS)/selftest/plain_supply.log | cut -c1-160
 
 # TIMING OF THE VIEWS
 # The SDCs go out with the port budgets' reference register that the timer picked at SS, while
@@ -214,16 +241,17 @@ views-check-timing-selftest: $(GATE_LIBS)
 	grep -m1 'TIMING FAIL: .*unannotated drivers' $(HANDOFF_CHECKS)/selftest/timing_spef.log | cut -c1-160
 
 # PORT GROUPS OF THE TOPS' VIEWS
-# A view may promise no more than HANDOFF_PORT_LIMIT ps beyond what the netlist gives. The
-# view writer leaves the 5% derate out, so the views are optimistic by about that share of each
-# path, and the integration notes ask for this margin at the ports. rst_n is asynchronous, bound
-# to 500 ps by the SDC, and has no check in the view.
-HANDOFF_PORT_LIMIT ?= 80
+# A view may promise no more than HANDOFF_PORT_LIMIT ps beyond what the netlist gives, the
+# margin that the integration notes ask for at the ports. The views carry the derates, and the
+# optimism left was at most 8.7 ps, so 10 ps is allowed. rst_n is asynchronous, bound to 500 ps
+# by the SDC, and has no check in the view.
+HANDOFF_PORT_LIMIT ?= 10
 # $(1) revision, $(2) corner, $(3) view, $(4) work folder, $(5) table
 check_ports = $(PYTHON) $(HANDOFF_SCRIPTS)/check_ports.py --level latency_monitor-$(1) --corner $(2) --top latency_monitor \
   --netlist $(HANDOFF_FOLDER)/latency_monitor-$(1)/latency_monitor.v --spef $(HANDOFF_FOLDER)/latency_monitor-$(1)/latency_monitor.spef \
   --sdc $(HANDOFF_FOLDER)/latency_monitor-$(1)/latency_monitor.sdc --libs "$(call handoff_corner_libs,latency_monitor,$(2))" \
-  --view $(3) --work $(4) --out $(5) --limit $(HANDOFF_PORT_LIMIT) --asynchronous rst_n
+  --view $(3) --view-min $(patsubst %.lib,%_min.lib,$(3)) --work $(4) --out $(5) --limit $(HANDOFF_PORT_LIMIT) \
+  --asynchronous rst_n
 
 views-check-ports: $(GATE_LIBS)
 	mkdir -p $(HANDOFF_CHECKS)
@@ -234,8 +262,8 @@ views-check-ports: $(GATE_LIBS)
 	    $(HANDOFF_CHECKS)/ports_$(revision),$(HANDOFF_CHECKS)/ports_$(revision)_$(corner).csv) || status=1;)) \
 	exit $$status
 
-# The fast view set against the slow netlist must fail. The netlist side of views-check-ports is
-# reused when present.
+# The fast view set against the slow netlist must fail, and so must the slow view merged without
+# the derates. The netlist side of views-check-ports is reused when present.
 views-check-ports-selftest: $(GATE_LIBS)
 	rm -rf $(HANDOFF_CHECKS)/selftest/ports
 	mkdir -p $(HANDOFF_CHECKS)/selftest/ports
@@ -244,6 +272,15 @@ views-check-ports-selftest: $(GATE_LIBS)
 	    $(HANDOFF_CHECKS)/selftest/ports,$(HANDOFF_CHECKS)/selftest/ports.csv) >$(HANDOFF_CHECKS)/selftest/ports.log 2>&1; then \
 	  echo "check_ports passed the fast view against the slow netlist"; exit 1; fi
 	grep -m2 'PORTS FAIL: .*optimistic' $(HANDOFF_CHECKS)/selftest/ports.log | cut -c1-160
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/merge_views.py \
+	  $(foreach pass,delay setup,--$(pass) $(HANDOFF_FOLDER)/logs/latency_monitor-base/latency_monitor_slow_setup.lib) \
+	  --hold $(HANDOFF_FOLDER)/logs/latency_monitor-base/latency_monitor_slow_hold.lib --max-transition $(VIEW_DATA_SLEW) \
+	  --asynchronous rst_n --out $(HANDOFF_CHECKS)/selftest/underated.lib
+	sed '0,/^library *(\([^)]*\))/ s//library (\1_min)/' $(HANDOFF_CHECKS)/selftest/underated.lib >$(HANDOFF_CHECKS)/selftest/underated_min.lib
+	if $(call check_ports,base,slow,$(HANDOFF_CHECKS)/selftest/underated.lib,\
+	    $(HANDOFF_CHECKS)/selftest/ports,$(HANDOFF_CHECKS)/selftest/underated.csv) >$(HANDOFF_CHECKS)/selftest/underated.log 2>&1; then \
+	  echo "check_ports passed the view without derates"; exit 1; fi
+	grep -m2 'PORTS FAIL: .*optimistic' $(HANDOFF_CHECKS)/selftest/underated.log | cut -c1-160
 
 # PIN ORDER
 # The committed tables must equal those of the signed-off DEFs.

@@ -93,7 +93,8 @@ $(eval $(call top_step,floorplan,FLOORPLAN,clean_floorplan do-floorplan,synth,SY
 $(eval $(call top_step,place,PLACE,clean_place do-place,floorplan,FLOORPLAN))
 $(eval $(call top_step,cts,CTS,clean_cts do-cts,place,PLACE))
 $(eval $(call top_step,route,ROUTE,clean_route do-route,cts,CTS))
-$(eval $(call top_step,final,FINAL,clean_finish do-finish do-gds,route,ROUTE))
+$(eval $(call top_step,final,FINAL,clean_finish do-finish do-gds \
+  && $$(PYTHON) $$(TOP_ROOT)/flow/common/fixed_dates.py $$(TOP_RESULTS)/6_final.gds $$(TOP_RESULTS)/6_final.spef,route,ROUTE))
 
 # PARTITION VIEWS
 # One corner a session, from the partition's constraints without a driver on the clock port.
@@ -243,4 +244,5 @@ latency_monitor-eco-round:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FILL_CELLS="$(TOP_FILL_CELLS)" ECO_DONT_USE="$(TOP_DONT_USE)" \
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP_REPORTS)/eco.log $(TOP_FLOW)/eco.tcl
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	$(PYTHON) $(TOP_ROOT)/flow/common/fixed_dates.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.spef
 	for file in $(TOP_ECO_RESULTS)/6_final.*; do cp $$file $(TOP_RESULTS)/; done

@@ -3,9 +3,9 @@
 
   check_liberty.py [--supply VDD,VSS] NETLIST TOP LIB...
 
-The views of a block whose database has supply terminals list them as plain inputs, while the
-netlist leaves supply ports out. Pins named with --supply are allowed in the view only as inputs
-without any timing group or capacitance, and are reported.
+The netlist leaves supply ports out. Names given with --supply may appear in a view only as
+pg_pin groups whose voltage_name the library's voltage_map defines, never as plain pins, which a
+timer would see as unconnected inputs on every instance.
 """
 import re
 import sys
@@ -65,6 +65,19 @@ def liberty_ports(path, top):
     return ports
 
 
+def supply_pins(path):
+    """{name: (pg_type, voltage_name)} of the pg_pin groups, and the voltage map's names."""
+    with open(path) as handle:
+        text = handle.read()
+    voltages = set(re.findall(r'\bvoltage_map\s*\(\s*"?(\w+)"?\s*,', text))
+    pins = {}
+    for name, body in re.findall(r'\bpg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', text):
+        kind = re.search(r"\bpg_type\s*:\s*\"?(\w+)", body)
+        voltage = re.search(r"\bvoltage_name\s*:\s*\"?(\w+)", body)
+        pins[name] = (kind.group(1) if kind else "", voltage.group(1) if voltage else "")
+    return pins, voltages
+
+
 def main():
     arguments = sys.argv[1:]
     supplies = []
@@ -77,27 +90,31 @@ def main():
     failed = False
     for library in libraries:
         found = liberty_ports(library, top)
-        bare = []
+        before = failed
         for supply in supplies:
             if supply in found and supply not in expected:
-                direction, timed, capacitance = found.pop(supply)
-                if direction != "input" or timed or capacitance != 0:
-                    print(f"LIBERTY FAIL: {library}: supply pin {supply} has a timing group, a capacitance or no input direction")
-                    failed = True
-                bare.append(supply)
+                print(f"LIBERTY FAIL: {library}: supply {supply} is a plain {found.pop(supply)[0]} pin, not a pg_pin")
+                failed = True
+        grounded, voltages = supply_pins(library)
+        for supply, (kind, voltage) in sorted(grounded.items()):
+            if supply not in supplies or kind not in ("primary_power", "primary_ground") or voltage not in voltages:
+                print(f"LIBERTY FAIL: {library}: pg_pin {supply} of type '{kind}' on voltage '{voltage}' is not a "
+                      f"supply of --supply with a voltage_map entry")
+                failed = True
         found = {port: value[0] for port, value in found.items()}
         differences = [f"{port} only in the netlist" for port in sorted(set(expected) - set(found))]
         differences += [f"{port} only in the view" for port in sorted(set(found) - set(expected))]
         differences += [f"{port} is {expected[port]} in the netlist and {found[port]} in the view"
                         for port in sorted(set(expected) & set(found)) if expected[port] != found[port]]
+        differences += [f"{port} is a pg_pin in the view and a port of the netlist" for port in sorted(set(expected) & set(grounded))]
         for difference in differences[:10]:
             print(f"LIBERTY FAIL: {library}: {difference}")
         if differences:
             print(f"LIBERTY FAIL: {library}: {len(differences)} differences")
             failed = True
-        else:
+        elif failed == before:
             print(f"LIBERTY PASS: {library.split('/')[-1]} {len(found)} pins equal to the netlist in name and direction"
-                  + (f", untimed supply pins {' '.join(bare)} left out" if bare else ""))
+                  + (f", supply pins {' '.join(sorted(grounded))}" if grounded else ""))
     sys.exit(1 if failed else 0)
 
 

@@ -46,10 +46,11 @@ def wrapper(netlist, top, path):
         handle.write("endmodule\n")
 
 
-def time(arguments, side, libraries, netlist, top, out):
+def time(arguments, side, libraries, netlist, top, out, early=""):
     log = out[:-len(".tsv")] + ".log"
     environment = dict(os.environ, PORT_SIDE=side, PORT_LIBS=libraries, PORT_NETLIST=netlist, PORT_TOP=top,
-                       PORT_SDC=arguments.sdc, PORT_SPEF=arguments.spef, PORT_WORK=arguments.work, PORT_OUT=out)
+                       PORT_SDC=arguments.sdc, PORT_SPEF=arguments.spef, PORT_WORK=arguments.work, PORT_OUT=out,
+                       PORT_EARLY_LIB=early, PORT_VIEW_CELL=arguments.top)
     try:
         with open(log, "w") as handle:
             status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", SCRIPT], env=environment,
@@ -81,6 +82,7 @@ def main():
     parser = argparse.ArgumentParser()
     for option in ("level", "corner", "top", "netlist", "spef", "sdc", "libs", "view", "work", "out"):
         parser.add_argument(f"--{option}", required=True)
+    parser.add_argument("--view-min", default="", help="the view for hold analysis, where there is one")
     parser.add_argument("--limit", type=float, required=True, help="largest optimism of the view allowed, ps")
     parser.add_argument("--asynchronous", default="", help="ports that the view leaves without checks, comma separated")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -95,7 +97,8 @@ def main():
     wrapper(arguments.netlist, arguments.top, wrapped)
     view_side = os.path.join(arguments.work, f"view_{arguments.corner}.tsv")
     # The view session needs the cells only for the SDC's driving cell.
-    time(arguments, "view", f"{arguments.libs} {arguments.view}", wrapped, f"{arguments.top}_view", view_side)
+    time(arguments, "view", f"{arguments.libs} {arguments.view}", wrapped, f"{arguments.top}_view", view_side,
+         arguments.view_min)
     real, model = read(netlist_side), read(view_side)
 
     failed = False

@@ -4,21 +4,26 @@ suppress_msg 1212
 foreach lib $::env(PORT_LIBS) {
   read_liberty $lib
 }
+if {$::env(PORT_EARLY_LIB) ne ""} {
+  read_liberty -min $::env(PORT_EARLY_LIB)
+}
 read_verilog $::env(PORT_NETLIST)
 link_design $::env(PORT_TOP)
 
 # CONSTRAINTS
 # The hand-off SDC with every budget counted from the clock port rather than from a register
 # inside, which the view doesn't have, and with scan_en free under its four-cycle paths, as
-# when the view was written. The view's session drops the derates, so that its arcs count as
-# written.
+# when the view was written. The view carries the derates in its arcs, so its session derates
+# everything but the view's own cell, as an integrator's would.
 set handle [open $::env(PORT_SDC)]
 set text [read $handle]
 close $handle
 regsub -all {\s+-reference_pin \[get_pins \{[^\}]*\}\]} $text {} text
 regsub -all -line {^set_case_analysis 0 \[get_ports \{scan_en\}\]$} $text {} text
 if {$side eq "view"} {
-  regsub -all -line {^(set_timing_derate|current_design) .*$} $text {} text
+  regsub -all -line {^current_design .*$} $text {} text
+  append text "set_timing_derate -cell_delay -early 1.0 \[get_lib_cells */$::env(PORT_VIEW_CELL)\]\n"
+  append text "set_timing_derate -cell_delay -late 1.0 \[get_lib_cells */$::env(PORT_VIEW_CELL)\]\n"
 }
 append text "set_multicycle_path -setup 4 -from \[get_ports {scan_en}\]\n"
 append text "set_multicycle_path -hold 3 -from \[get_ports {scan_en}\]\n"

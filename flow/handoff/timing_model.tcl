@@ -19,7 +19,9 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 # No driver on any port. The view writer counts a driver into every arc, and on a data input it
 # adds a buffer delay to the hold check that the integrator's own wire already has.
 rename ::set_driving_cell ::handoff_set_driving_cell
-proc ::set_driving_cell {args} {}
+proc ::set_driving_cell {args} {
+  set ::handoff_driver [lrange $args 0 end-1]
+}
 read_sdc $::env(HANDOFF_SDC)
 
 # PARASITICS
@@ -44,4 +46,73 @@ if {$pass eq "setup"} {
 
 # VIEW
 write_timing_model -library_name ${name}_$corner -cell_name $name $folder/${name}_${corner}_$pass.lib
-puts "handoff: $name $corner timing model, $pass pass"
+
+# DERATES
+# The writer leaves the SDC's derates out. Every port is timed again from and to the clock port,
+# without the derates as the view was written, with them, and with them and the SDC's driver on
+# the clock port. merge_views.py moves the view's arcs by the difference. The driver's slow
+# clock edge makes the clock-to-output and the hold checks longer, and its own delay is
+# taken off again, since it lies outside the block.
+set clock [get_clocks core_clk]
+set ports [concat $data [all_outputs]]
+unset_input_delay $data
+set_input_delay 0 -clock $clock $data
+unset_output_delay [all_outputs]
+set_output_delay 0 -clock $clock [all_outputs]
+set registers [all_registers -clock_pins]
+# The timer gives the clock port itself no arrival, so the driver's delay is read at its loads.
+set source [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+if {![llength $source]} {
+  error "no load on the clock port's net"
+}
+
+proc port_timing {ports registers source} {
+  set values {}
+  set source_late 0
+  set source_early 1e30
+  foreach pin $source {
+    set source_late [expr {max($source_late, [get_property $pin arrival_max_rise])}]
+    set source_early [expr {min($source_early, [get_property $pin arrival_min_rise])}]
+  }
+  foreach port $ports {
+    set pin [sta::get_port_pin $port]
+    set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    dict set values [get_full_name $port] \
+      [list [get_property $pin slack_max] [get_property $pin slack_min] $late $early $source_late $source_early]
+  }
+  # Clock arrival at the registers, for the view's clock tree arcs
+  set late 0
+  set early 1e30
+  foreach pin $registers {
+    set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    set early [expr {min($early, [get_property $pin arrival_min_rise])}]
+  }
+  dict set values clk [list INF INF $late $early $source_late $source_early]
+  return $values
+}
+
+set derated [port_timing $ports $registers $source]
+unset_timing_derate
+set plain [port_timing $ports $registers $source]
+set handle [open $::env(HANDOFF_SDC)]
+foreach command [regexp -all -inline -line {^set_timing_derate .*$} [read $handle]] {
+  eval $command
+}
+close $handle
+::handoff_set_driving_cell {*}$::handoff_driver [get_ports clk]
+set driven [port_timing $ports $registers $source]
+
+set handle [open $folder/${name}_${corner}_${pass}_derates.tsv w]
+set header port
+foreach side {plain derated driven} {
+  foreach column {setup hold late early source_late source_early} {
+    lappend header ${column}_$side
+  }
+}
+puts $handle [join $header \t]
+foreach port [dict keys $plain] {
+  puts $handle [join [concat $port [dict get $plain $port] [dict get $derated $port] [dict get $driven $port]] \t]
+}
+close $handle
+puts "handoff: $name $corner timing model, $pass pass, derates measured at [llength $ports] ports"
