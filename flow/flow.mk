@@ -47,13 +47,14 @@ TABLE_STAGE_PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,scan_st
   supply.tcl) $(PROJECT_ROOT)/flow/common/spares.tcl
 TABLE_STAGE_CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,clock_tree.mk pre_cts.tcl post_cts.tcl)
 TABLE_STAGE_ROUTE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/table_stage/,routing.mk clock_wires.tcl)
+TABLE_STAGE_FINAL_INPUTS = $(PROJECT_ROOT)/flow/common/fixed_dates.py
 
 TABLE_STAGE_SYNTH_HASH = $(call content_hash,$(TABLE_STAGE_SYNTH_INPUTS),$(ASAP7_DONT_USE) $(ASAP7_LAYOUT_DONT_USE) $(FLOW_HOME))
 TABLE_STAGE_FLOORPLAN_HASH = $(call content_hash,$(TABLE_STAGE_FLOORPLAN_INPUTS),$(TABLE_STAGE_SYNTH_HASH))
 TABLE_STAGE_PLACE_HASH = $(call content_hash,$(TABLE_STAGE_PLACE_INPUTS),$(TABLE_STAGE_FLOORPLAN_HASH))
 TABLE_STAGE_CTS_HASH = $(call content_hash,$(TABLE_STAGE_CTS_INPUTS),$(TABLE_STAGE_PLACE_HASH))
 TABLE_STAGE_ROUTE_HASH = $(call content_hash,$(TABLE_STAGE_ROUTE_INPUTS),$(TABLE_STAGE_CTS_HASH))
-TABLE_STAGE_FINAL_HASH = $(call content_hash,/dev/null,$(TABLE_STAGE_ROUTE_HASH))
+TABLE_STAGE_FINAL_HASH = $(call content_hash,$(TABLE_STAGE_FINAL_INPUTS),$(TABLE_STAGE_ROUTE_HASH))
 
 # STAGES
 # $(1) stage, $(2) stage before it, $(3) ORFS targets
@@ -78,7 +79,6 @@ $(eval $(call table_stage_step,cts,place,do-cts))
 $(eval $(call table_stage_step,route,cts,do-route))
 $(eval $(call table_stage_step,final,route,do-finish do-gds \
   && $$(PYTHON) $$(PROJECT_ROOT)/flow/common/fixed_dates.py $$(TABLE_STAGE_RESULTS)/6_final.gds $$(TABLE_STAGE_RESULTS)/6_final.spef))
-TABLE_STAGE_FINAL_INPUTS = /dev/null
 
 # CHECKS
 TABLE_STAGE_CHECK_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) \
