@@ -212,7 +212,8 @@ netlist                    the final netlist; in the top the partitions appear a
                            cells
 LEF abstract               pins with their layers and shapes, obstructions, the outline as SIZE
 Liberty                    slow (SS), typical (TT) and fast (FF) timing models, one corner a
-                           session, written without a driving cell on the clock port
+                           session, written without a driving cell on the clock port; the tops
+                           add an early view of each corner (``_min``)
 SPEF                       the flow's extraction of the routed layout (one RC corner)
 constraints                the ``func`` and ``shift`` SDCs
 pin order                  edge, layer, coordinates and order of every pin
@@ -233,30 +234,30 @@ corners              SS (0.63 V, 100 C), TT and FF, one view each, not to be mix
                      session with another corner's view of the same cell
 ===================  =======================================================================
 
-The views carry no on-chip variation: the view writer leaves the 5% derate out. An
-integrator's own derate on our cell reaches the clock-to-output arcs but not the setup and hold
-values. ``rst_n`` has no check in the top's views, because it is asynchronous (see "Reset").
+The top's views carry the sign-off derates (5% on cells and wires, 10% on the flow-state
+macro). The view writer leaves them out, so each writer session times every port again from and
+to ``clk``, as written and with the derates, and the merge shifts the setup and hold values by
+the slack that the derates take and scales the clock-to-output and clock-tree arcs by the ratio
+of the arrivals, never towards optimism. A Liberty arc holds one delay, so each corner comes as
+two files with the same setup and hold values: ``latency_monitor_CORNER.lib`` holds the late
+clock-to-output and is read as the corner's maximum library, and ``latency_monitor_CORNER_min.lib``
+holds the early one for hold analysis (``read_liberty -min`` in OpenSTA). A timer given only the
+first file reads the late clock-to-output in hold analysis as well. Our instance needs no
+further derate. ``rst_n`` has no check in the top's views, because it is asynchronous (see
+"Reset"). The partition's views declare ``VDD`` and ``VSS`` as supply pins under a voltage map.
 
 The partition's views remain optimistic against flat timing by the margins per pin group that
 the specification gives ("Timing budgets"). The top's views, against timing of the top's own
-netlist and SPEF with the derate, were optimistic by at most the figures below (ps, worst port
-of each group and corner of both revisions, ``func`` mode, release 1.1; 0.0 where the view is
-pessimistic). An integrator who times with the
-views must keep 80 ps of margin at our ports, which ``make signoff`` checks, or time our netlist
-and SPEF with our SDCs.
+netlist and SPEF with the derates, are optimistic by at most the figures below (ps, worst port of
+each group and corner of both revisions, ``func`` mode; 0.0 where the view is pessimistic).
+What remains is the wire delay of the output ports' nets, which the writer session does not see.
+An integrator who times with the views must keep 12 ps of margin at our ports, which
+``make signoff`` checks, or time our netlist and SPEF with our SDCs.
 
-========================================  ========  =========  =========  =========
-ports                                     check     SS         TT         FF       
-========================================  ========  =========  =========  =========
-``event_valid``, ``event_data``           setup     0.0        0.0        0.0      
-                                          hold      22.9       15.7       14.3     
-``sample_ready``                          setup     0.0        0.0        0.0      
-                                          hold      25.3       19.9       16.9     
-``sample_valid``, ``sample_data``         setup     49.8       34.7       27.9     
-                                          hold      51.4       37.7       30.1     
-``scan_en``, ``scan_in``, ``scan_out``    setup     55.1       38.2       29.6     
-                                          hold      59.8       43.1       33.5     
-========================================  ========  =========  =========  =========
+PORT_TABLE
+
+The GDS and SPEF are written with fixed dates (zero in the GDS, 1 January 1970 in the SPEF), so
+two builds of one commit at one thread count give the same manifests.
 
 Estimates
 ---------
