@@ -91,8 +91,11 @@ fourstate-selftest:
 	echo "fourstate failed on the faulty copy, as it must"
 
 # Scan shift through every chain of the partition, on its latest database (SCAN_STAGE_ODB).
+# The partition's stitch report also sizes the top's segments ahead of its chains, so it is an
+# input of the top's place stage.
 SCAN_STAGE_ODB ?= $(TABLE_STAGE_RESULTS)/6_final.odb
-SCAN_STAGE_REPORT := $(TABLE_STAGE_WORK)/reports/asap7/table_stage/base/scan_chains.txt
+SCAN_STAGE_REPORT ?= $(subst /results/,/reports/,$(TABLE_STAGE_RESULTS))/scan_chains.txt
+export SCAN_STAGE_REPORT
 .PHONY: scan-stage scan-selftest
 
 scan-stage:
@@ -100,7 +103,9 @@ scan-stage:
 	    --report $(SCAN_STAGE_REPORT) --sdc constraints/table_stage.sdc --out $(BUILD)/scan/table_stage
 
 # The check must fail when one chain is one flop longer than the layout's, and when the clock
-# restarts inside the scan_en window.
+# restarts inside the scan_en window. On the top it must fail when chain 0's segment is one flop
+# longer than the layout's, and when the top's report gives a partition chain the partition's
+# report does not.
 scan-selftest:
 	mkdir -p $(BUILD)/scan
 	awk 'BEGIN { OFS = "\t" } NR == 2 { $$2 = $$2 + 1 } { print }' $(SCAN_STAGE_REPORT) >$(BUILD)/scan/wrong_length.txt
@@ -112,14 +117,26 @@ scan-selftest:
 	    --report $(SCAN_STAGE_REPORT) --resume-early --out $(BUILD)/scan/selftest_window >$(BUILD)/scan/selftest_window.log 2>&1; then \
 	    echo "scan check passed a clock edge inside the scan_en window"; exit 1; fi
 	grep 'SCAN_EN FAIL' $(BUILD)/scan/selftest_window.log
+	awk -f tests/cases/scan_longer_segment.awk $(SCAN_TOP_REPORT) >$(BUILD)/scan/longer_segment.txt
+	if $(SCAN_TOP_RUN) --report $(BUILD)/scan/longer_segment.txt --out $(BUILD)/scan/selftest_segment \
+	    >$(BUILD)/scan/selftest_segment.log 2>&1; then \
+	    echo "scan check passed a segment one flop longer than the layout's"; exit 1; fi
+	grep 'SCAN FAIL: [0-9]* of' $(BUILD)/scan/selftest_segment.log
+	awk -f tests/cases/scan_partition_mismatch.awk $(SCAN_TOP_REPORT) >$(BUILD)/scan/partition_mismatch.txt
+	if $(SCAN_TOP_RUN) --report $(BUILD)/scan/partition_mismatch.txt --out $(BUILD)/scan/selftest_partition \
+	    >$(BUILD)/scan/selftest_partition.log 2>&1; then \
+	    echo "scan check passed a partition chain unlike the partition's report"; exit 1; fi
+	grep 'SCAN FAIL: chain 0: u_stage0/scan_in\[0\] given' $(BUILD)/scan/selftest_partition.log
 
-# Scan shift through the top's own chains and the sixteen partition chains behind its ports.
+# Scan shift through all twenty chains of the top, each through its segment of the top's flops
+# and the partition chain behind it, on the top's latest database (SCAN_TOP_ODB).
+SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_TOP_REPORT = $(TOP_REPORTS)/scan_chains.txt
+SCAN_TOP_RUN = python3 scripts/scan_shift_sim.py --top latency_monitor --odb $(SCAN_TOP_ODB) \
+  --sdc constraints/latency_monitor.sdc --block-odb $(SCAN_STAGE_ODB) --block-report $(SCAN_STAGE_REPORT) --blocks 4
 .PHONY: scan-top
 scan-top:
-	python3 scripts/scan_shift_sim.py --top latency_monitor --odb $(TOP_RESULTS)/6_final.odb \
-	    --report $(TOP_REPORTS)/scan_chains.txt --sdc constraints/latency_monitor.sdc \
-	    --block-odb $(SCAN_STAGE_ODB) --block-report $(SCAN_STAGE_REPORT) \
-	    --blocks 4 --out $(BUILD)/scan/latency_monitor-$(REVISION)
+	$(SCAN_TOP_RUN) --report $(SCAN_TOP_REPORT) --out $(BUILD)/scan/latency_monitor-$(REVISION)
 
 # BENCH
 bench:

@@ -63,7 +63,7 @@ TOP_SYNTH_INPUTS = $(LATENCY_MONITOR_RTL) $(TOP_CONFIG) $(TOP_ROOT)/constraints/
 TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan.tcl
 TOP_PLACE_INPUTS = $(addprefix $(TOP_FLOW)/,scan_stitch.tcl spares.tcl place_repair.tcl) \
-  $(TOP_ROOT)/flow/common/spares.tcl
+  $(TOP_ROOT)/flow/common/spares.tcl $(SCAN_STAGE_REPORT)
 TOP_CTS_INPUTS = $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl)
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/clock_wires.tcl
 TOP_FINAL_INPUTS = $(TOP_FLOW)/final_report.tcl

@@ -5,6 +5,10 @@ Each chain's length and inversion come from the stitch reports. With scan_en hel
 applied before edge t must leave scan_out just before edge t + length, inverted when the chain
 is odd in length. The simulation is Icarus on the kit's cell models and the macro model.
 
+A top chain 4P+b may run through a segment of the top's own flops and then u_stageP's chain b.
+The top's report then gives the segment and the partition chain, which must agree with the
+partition's own report, and the chain is shifted at their sum.
+
 Midway the clock stops, scan_en falls and rises again, and the chains must keep their bits. The
 bench asserts that no clock edge comes sooner after a change of scan_en than the multicycle
 window that the level's constraints give its paths in the flow.
@@ -22,6 +26,7 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = sorted((FLOW_HOME / "platforms/asap7/verilog/stdcell").glob("asap7sc7p5t_*_TT_*.v"))
 MACRO_MODEL = ROOT / "macros/fakeregfile_128x64.sv"
+SEGMENT_COLUMNS = ["top_flops", "top_inverted", "partition_pin", "partition_flops", "partition_inverted"]
 
 
 def fail(message):
@@ -30,18 +35,57 @@ def fail(message):
 
 
 def read_report(path):
+    """Chains as (chain, flops, inverted, segment), where segment is (top flops, top inverted,
+    partition pin, partition flops, partition inverted) in a report with segment columns."""
     chains = []
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0].split("\t")[:3] != ["chain", "flops", "inverted"]:
         fail(f"{path}: not a scan chain report")
+    header = lines[0].split("\t")
+    segmented = header[5:] == SEGMENT_COLUMNS
+    if len(header) != 5 and not segmented:
+        fail(f"{path}: unknown columns {header}")
     for line in lines[1:]:
         fields = line.split("\t")
-        if len(fields) < 3 or fields[2] not in ("yes", "no"):
+        if (len(fields) != len(header) or fields[2] not in ("yes", "no")
+                or not fields[0].isdigit() or not fields[1].isdigit()):
             fail(f"{path}: cannot read line '{line}'")
-        chains.append((int(fields[0]), int(fields[1]), fields[2] == "yes"))
+        segment = None
+        if segmented:
+            top_flops, top_inverted, pin, partition_flops, partition_inverted = fields[5:]
+            if (not top_flops.isdigit() or not partition_flops.isdigit()
+                    or top_inverted not in ("yes", "no") or partition_inverted not in ("yes", "no")):
+                fail(f"{path}: cannot read line '{line}'")
+            segment = (int(top_flops), top_inverted == "yes", pin, int(partition_flops),
+                       partition_inverted == "yes")
+        chains.append((int(fields[0]), int(fields[1]), fields[2] == "yes", segment))
     if not chains:
         fail(f"{path}: no chains")
     return chains
+
+
+def combine(chains, block, blocks):
+    """Checks the top's segmented report against the partition's, chain by chain."""
+    numbers = sorted(chain for chain, _, _, _ in chains)
+    if numbers != list(range(4 * blocks + 4)):
+        fail(f"the top's report has chains {numbers}, not 0 to {4 * blocks + 3}")
+    lengths = {chain: (length, inverted) for chain, length, inverted, _ in block}
+    for chain, length, inverted, segment in chains:
+        top_flops, top_inverted, pin, partition_flops, partition_inverted = segment
+        if top_flops < 1 or top_inverted != bool(top_flops % 2):
+            fail(f"chain {chain}: a segment of {top_flops} flops given as inverted {top_inverted}")
+        if chain < 4 * blocks:
+            expected = f"u_stage{chain // 4}/scan_in[{chain % 4}]"
+            if pin != expected:
+                fail(f"chain {chain} runs into {pin}, not {expected}")
+            if (partition_flops, partition_inverted) != lengths[chain % 4]:
+                fail(f"chain {chain}: {pin} given {partition_flops} flops, inverted {partition_inverted}, "
+                     f"the partition's report {lengths[chain % 4]}")
+        elif pin != "-" or partition_flops != 0:
+            fail(f"chain {chain} has no partition ports, yet runs into {pin}")
+        if length != top_flops + partition_flops or inverted != (top_inverted != partition_inverted):
+            fail(f"chain {chain}: {length} flops, inverted {inverted}, is not its segment and partition chain")
+    return [(chain, length, inverted) for chain, length, inverted, _ in sorted(chains)]
 
 
 def scan_en_window(sdc):
@@ -157,26 +201,34 @@ def main():
     args = parser.parse_args()
     window = scan_en_window(Path(args.sdc))
 
-    out = Path(args.out).resolve()
-    out.mkdir(parents=True, exist_ok=True)
-    netlists = [out / f"{args.top}.v"]
-    write_netlist(Path(args.odb).resolve(), netlists[0])
-
     chains = read_report(args.report)
     if args.blocks:
         if not (args.block_odb and args.block_report):
             fail("a top needs the partition's database and report")
+        block = read_report(args.block_report)
+        if sorted(chain for chain, _, _, _ in block) != [0, 1, 2, 3] or block[0][3] is not None:
+            fail(f"the partition's report has chains {[chain for chain, _, _, _ in block]}, not 0 to 3")
+        if chains[0][3] is not None:
+            chains = combine(chains, block, args.blocks)
+        else:
+            # A top without segments numbers its own chains after the partitions' (16 to 19).
+            if min(chain for chain, _, _, _ in chains) < 4 * args.blocks:
+                fail(f"the top's chains must be numbered from {4 * args.blocks}, after the partitions'")
+            chains = [(copy * 4 + chain, length, inverted)
+                      for copy in range(args.blocks) for chain, length, inverted, _ in block] \
+                + [(chain, length, inverted) for chain, length, inverted, _ in chains]
+    else:
+        if chains[0][3] is not None:
+            fail("a report with segments needs the partition's database and report")
+        chains = [(chain, length, inverted) for chain, length, inverted, _ in chains]
+
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    netlists = [out / f"{args.top}.v"]
+    write_netlist(Path(args.odb).resolve(), netlists[0])
+    if args.blocks:
         netlists.append(out / "block.v")
         write_netlist(Path(args.block_odb).resolve(), netlists[1])
-        block = read_report(args.block_report)
-        if len(block) != 4:
-            fail(f"the partition has {len(block)} chains, not 4")
-        inner = [(copy * 4 + chain, length, inverted)
-                 for copy in range(args.blocks) for chain, length, inverted in block]
-        # The top's stitch report numbers its own chains after the partitions' (16 to 19).
-        if min(chain for chain, _, _ in chains) < 4 * args.blocks:
-            fail(f"the top's chains must be numbered from {4 * args.blocks}, after the partitions'")
-        chains = inner + chains
 
     longest = max(length for _, length, _ in chains)
     bench = out / "scan_shift_tb.v"

@@ -256,6 +256,40 @@ proc scan_chain_output {block port_name chain_net buffer_master} {
   [scan_buffer_pin $buffer out] connect $port_net
 }
 
+# Orders a strip of flops (instance, x, y) for one chain or segment that starts and ends near the
+# south edge: north through the west half and back south through the east half.
+proc scan_strip_order {strip not_last chain} {
+  set strip [lsort -integer -index 1 $strip]
+  set half [expr {[llength $strip] / 2}]
+  set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+  set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+  set order [lmap flop [concat $north $south] {lindex $flop 0}]
+
+  # A chain or segment must not end on a synchronizer's first stage.
+  if {[scan_matches [lindex $order end] $not_last]} {
+    for {set keep [expr {[llength $order] - 2}]} {$keep >= 0} {incr keep -1} {
+      if {![scan_matches [lindex $order $keep] $not_last]} break
+    }
+    if {$keep < 0} {
+      error "scan: chain $chain has no flop that may end it"
+    }
+    set flop [lindex $order $keep]
+    set order [lreplace $order $keep $keep]
+    lappend order $flop
+  }
+  return $order
+}
+
+# Threads the flops of order from net previous, and returns the net of the last flop's QN.
+proc scan_link {block order previous enable_nets} {
+  foreach flop $order {
+    scan_move_iterm [$flop findITerm SI] $previous
+    scan_connect_enable [$flop findITerm SE] $enable_nets
+    set previous [scan_iterm_net $block [$flop findITerm QN]]
+  }
+  return $previous
+}
+
 # SDFHx* has only QN, so every flop of a chain inverts. What leaves scan_out[k] is what entered
 # scan_in[k], inverted once for each flop of the chain, so inverted when the chain is odd in
 # length. The report file gives each chain's length and parity.
@@ -263,7 +297,14 @@ proc scan_chain_output {block port_name chain_net buffer_master} {
 # Splits the placed scan flops into one vertical strip per chain, in the order of the chains'
 # scan_in pins from west to east. Each chain runs north through the west half of its strip and
 # back south through the east half, so that it starts and ends near the south edge.
-proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} {buffer_master BUFx2_ASAP7_75t_R}} {
+#
+# Each entry of segments {chain pin flops inverted last} puts a segment of the level's own flops
+# between scan_in[chain] and a partition's scan input pin, ahead of that partition chain (flops
+# long, ending on flop last). The segments are sized so that every chain is within one flop of
+# the mean, and each takes the flops nearest its pin in x. The report then gives each chain's
+# segment and partition chain as well.
+proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} {buffer_master BUFx2_ASAP7_75t_R}
+                  {segments {}}} {
   set block [ord::get_db_block]
   set enable_nets [scan_buffer_tree [scan_input_net $block $scan_enable]]
 
@@ -277,10 +318,6 @@ proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} 
       lappend flops [list $inst $x $y]
     }
   }
-  set chain_count [llength $chains]
-  if {[llength $flops] < 2 * $chain_count} {
-    error "scan: [llength $flops] scan flops for $chain_count chains"
-  }
 
   set ordered_chains {}
   foreach chain $chains {
@@ -291,49 +328,99 @@ proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} 
     lappend ordered_chains [list $chain [[$bterm getBBox] xMin]]
   }
   set ordered_chains [lsort -integer -index 1 $ordered_chains]
+  set lines {}
 
+  # SEGMENT LENGTHS
+  # The chains with a segment take what is left of the remainder after the level's own chains.
+  set partition_total 0
+  foreach segment $segments {
+    incr partition_total [lindex $segment 2]
+  }
+  set all_chains [expr {[llength $chains] + [llength $segments]}]
+  set all_flops [expr {[llength $flops] + $partition_total}]
+  set mean [expr {$all_flops / $all_chains}]
+  set longer [expr {max(0, $all_flops % $all_chains - [llength $chains])}]
+
+  # SEGMENTS
+  set ordered_segments {}
+  foreach segment $segments {
+    lassign $segment chain pin_name
+    set pin [$block findITerm $pin_name]
+    if {$pin eq "NULL"} {
+      error "scan: no pin $pin_name"
+    }
+    lappend ordered_segments [concat $segment $pin [[$pin getBBox] xMin]]
+  }
+  set ordered_segments [lsort -integer -index 6 $ordered_segments]
+  set index 0
+  foreach segment $ordered_segments {
+    lassign $segment chain pin_name partition_flops partition_inverted partition_last pin pin_x
+    set length [expr {$mean + ($index < $longer) - $partition_flops}]
+    incr index
+    if {$length < 1} {
+      error "scan: $pin_name has a chain of $partition_flops flops, more than the mean of $mean"
+    }
+    set nearest [lsort -integer -index 3 [lmap flop $flops {
+      list {*}$flop [expr {abs([lindex $flop 1] - $pin_x)}]
+    }]]
+    if {[llength $nearest] < $length} {
+      error "scan: too few scan flops for the segment of chain $chain"
+    }
+    set strip [lmap flop [lrange $nearest 0 [expr {$length - 1}]] {lrange $flop 0 2}]
+    set flops [lmap flop [lrange $nearest $length end] {lrange $flop 0 2}]
+    set order [scan_strip_order $strip $not_last $chain]
+
+    # The partition pin leaves the port, which then feeds the segment through its own buffer.
+    set port "$scan_in\[$chain\]"
+    if {[$pin getNet] ne [scan_input_net $block $port]} {
+      error "scan: $pin_name is not driven from $port"
+    }
+    $pin disconnect
+    set previous [scan_chain_input $block $port $buffer_master]
+    $pin connect [scan_link $block $order $previous $enable_nets]
+
+    set segment_inverted [expr {$length % 2 ? "yes" : "no"}]
+    set inverted [expr {($segment_inverted eq "yes") != ($partition_inverted eq "yes") ? "yes" : "no"}]
+    set total [expr {$length + $partition_flops}]
+    lappend lines [list $chain $total $inverted [[lindex $order 0] getName] $partition_last \
+                     $length $segment_inverted $pin_name $partition_flops $partition_inverted]
+    puts "scan: chain $chain has $length flops ahead of $pin_name, $total in all, shift data out inverted: $inverted"
+  }
+
+  # OWN CHAINS
+  set chain_count [llength $chains]
+  if {[llength $flops] < 2 * $chain_count} {
+    error "scan: [llength $flops] scan flops for $chain_count chains"
+  }
   set flops [lsort -integer -index 1 $flops]
   set total [llength $flops]
-  set report [open $report_file w]
-  puts $report "chain\tflops\tinverted\tfirst\tlast"
   set start 0
   set index 0
   foreach entry $ordered_chains {
     set chain [lindex $entry 0]
     incr index
     set end [expr {$total * $index / $chain_count}]
-    set strip [lrange $flops $start [expr {$end - 1}]]
+    set order [scan_strip_order [lrange $flops $start [expr {$end - 1}]] $not_last $chain]
     set start $end
 
-    set half [expr {[llength $strip] / 2}]
-    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set order [lmap flop [concat $north $south] {lindex $flop 0}]
-
-    # A chain must not end on a synchronizer's first stage.
-    if {[scan_matches [lindex $order end] $not_last]} {
-      for {set keep [expr {[llength $order] - 2}]} {$keep >= 0} {incr keep -1} {
-        if {![scan_matches [lindex $order $keep] $not_last]} break
-      }
-      if {$keep < 0} {
-        error "scan: chain $chain has no flop that may end it"
-      }
-      set flop [lindex $order $keep]
-      set order [lreplace $order $keep $keep]
-      lappend order $flop
-    }
-
     set previous [scan_chain_input $block "$scan_in\[$chain\]" $buffer_master]
-    foreach flop $order {
-      scan_move_iterm [$flop findITerm SI] $previous
-      scan_connect_enable [$flop findITerm SE] $enable_nets
-      set previous [scan_iterm_net $block [$flop findITerm QN]]
-    }
-    scan_chain_output $block "$scan_out\[$chain\]" $previous $buffer_master
+    scan_chain_output $block "$scan_out\[$chain\]" [scan_link $block $order $previous $enable_nets] $buffer_master
 
     set inverted [expr {[llength $order] % 2 ? "yes" : "no"}]
-    puts $report "$chain\t[llength $order]\t$inverted\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
+    lappend lines [list $chain [llength $order] $inverted [[lindex $order 0] getName] [[lindex $order end] getName] \
+                     [llength $order] $inverted - 0 no]
     puts "scan: chain $chain has [llength $order] flops, shift data out inverted: $inverted"
+  }
+
+  # REPORT
+  set report [open $report_file w]
+  set columns {chain flops inverted first last}
+  if {[llength $segments]} {
+    lappend columns top_flops top_inverted partition_pin partition_flops partition_inverted
+  }
+  puts $report [join $columns \t]
+  foreach line [lsort -integer -index 0 $lines] {
+    puts $report [join [lrange $line 0 [expr {[llength $columns] - 1}]] \t]
   }
   close $report
 
