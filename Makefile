@@ -94,8 +94,6 @@ fourstate-selftest:
 # The partition's stitch report also sizes the top's segments ahead of its chains, so it is an
 # input of the top's place stage.
 SCAN_STAGE_ODB ?= $(TABLE_STAGE_RESULTS)/6_final.odb
-SCAN_STAGE_REPORT ?= $(subst /results/,/reports/,$(TABLE_STAGE_RESULTS))/scan_chains.txt
-export SCAN_STAGE_REPORT
 .PHONY: scan-stage scan-selftest
 
 scan-stage:

@@ -35,6 +35,9 @@ TABLE_STAGE_RESULTS ?= $(TABLE_STAGE_WORK)/results/asap7/table_stage/base
 TABLE_STAGE_VIEWS ?= $(TOP_WORK)/views
 TABLE_STAGE_SOURCE ?= $(firstword $(wildcard $(TABLE_STAGE_RESULTS)/6_final.odb) $(TABLE_STAGE_RESULTS)/3_place.odb)
 TABLE_STAGE_GDS ?= $(wildcard $(TABLE_STAGE_RESULTS)/6_final.gds)
+# The partition's chain lengths, which the top's stitch balances its own chains against.
+SCAN_STAGE_REPORT ?= $(subst /results/,/reports/,$(TABLE_STAGE_RESULTS))/scan_chains.txt
+export SCAN_STAGE_REPORT
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command line. Synthesis
 # maps every flop to DFFHQx4, which has no scan twin, unless it is barred here.
