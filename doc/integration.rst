@@ -120,31 +120,38 @@ edge after it rises. The reset stage behind the synchronizer drives one flop for
 Scan
 ----
 
-In shift mode ``scan_en`` is 1 and ``clk`` runs at 250 MHz (4 ns). There are 20 chains. Chains 0
-to 15 run through the partitions, four each, and chains 16 to 19 through the top's own flops. A
-chain's shift data leaves inverted when the chain holds an odd number of flops, because the scan
-flops have only an inverting output.
+In shift mode ``scan_en`` is 1 and ``clk`` runs at 250 MHz (4 ns). There are 20 chains on 20
+pairs of scan ports. Chain 4P+k enters at ``scan_in[4P+k]``, runs through 68 to 70 of the top's
+own flops into ``u_stageP/scan_in[k]``, then through chain k of the partition, and leaves at
+``scan_out[4P+k]``. Chains 16 to 19 run through the top's own flops alone. A chain's shift data
+leaves inverted when the chain holds an odd number of flops, because the scan flops have only an
+inverting output.
 
-=================  ==============================  ==============  ==================
-chains             where                           flops           shift data
-=================  ==============================  ==============  ==================
-0, 4, 8, 12        chain 0 of each partition       531             inverted
-1 to 3, 5 to 7,    chains 1 to 3 of each           532             as shifted in
-9 to 11, 13 to 15  partition
-16, 18             the top                         876             as shifted in
-17, 19             the top                         877             inverted
-=================  ==============================  ==============  ==================
+=====================================  =========  ==========================  =======  ================
+chains                                 top flops  partition chain             flops    shift data
+=====================================  =========  ==========================  =======  ================
+0, 4, 8                                70         chain 0, 531 flops          601      inverted
+1 to 3, 5 to 7, 9                      69         chains 1 to 3, 532 flops    601      inverted
+10, 11, 13 to 15                       68         chains 1 to 3, 532 flops    600      as shifted in
+12                                     69         chain 0, 531 flops          600      as shifted in
+16 to 19                               601        none                        601      inverted
+=====================================  =========  ==========================  =======  ================
 
-The chains hold 12,014 flops (8,508 in the partitions, 3,506 in the top) and are the same in both
-revisions. The longest chain, 877 flops, sets the shift time. With the unload of one pattern
-overlapped with the load of the next, a pattern takes 877 shift cycles and one capture cycle,
-878 cycles or 3.51 us at 250 MHz, and *N* patterns take (878 *N* + 877) cycles.
+The chains hold 12,014 flops (8,508 in the partitions and 3,506 in the top), a mean of 600.7, and
+are the same in both revisions. With the unload of one pattern overlapped with the load of the
+next, a pattern takes 601 shift cycles and one capture cycle, 602 cycles or 2.41 us at 250 MHz,
+and *N* patterns take (602 *N* + 601) cycles, 31% fewer than the 878 a pattern of release 1.1,
+whose top chains held 877 flops.
 
-The partitions' chains are frozen with their layouts. A balanced split at the top would put the
-top's flops ahead of the partition chains as well: 69 or 70 top flops in front of each of the 16
-partition chains and about 601 in each of the top's four chains gives a longest chain of 602
-flops, 603 cycles or 2.41 us a pattern, 31% less, with the same 20 scan ports. The top's chains
-are stitched by location, so such a split moves only top wiring.
+The top's chains are stitched after global placement. The stitch reads the partition's own
+stitch report and sizes each segment so that every chain is within one flop of the mean. Each
+segment takes the top flops nearest in x to its partition pin, in the strip north of the
+partitions. The segments stand ahead of the partition chains, so that a partition's first scan
+flop is reached from a top flop on a path that the top's hold repair covers, where release 1.1
+had the port's short wire (its thinnest flat hold margin). The wires to and from a segment are
+85 to 175 um long, the longest under ``u_stage0`` in ``base``, and carry two to five buffers. The
+stitch report gives each chain's segment and partition chain, and the scan shift check compares
+them with the partition's report before it shifts every chain of the routed netlist.
 
 Port budgets
 ------------
