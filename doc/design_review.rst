@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan,
-and was read again while the specification was written. Each row is a fault shown by a concrete
+The plan was checked against the requirements before design work, and again while the
+specification was written. Each row is a fault shown by a concrete
 case, with the fix that went into the specification and the test or run that covers it. Rows
 R1 to R15 are the review of the plan. Rows S1 to S5 come from a second reading of the plan, and
 rows D1 onwards were found while the specification and the RTL were written.
@@ -260,16 +260,15 @@ rows D1 onwards were found while the specification and the RTL were written.
        grid rebuilt so read 13.2 mV (1.9%), against 18.7 mV, in sign-off's drop analysis.
      - runs/latency_monitor_route.rst; signoff ir of both tops
    * - D15
-     - The neighbour's strip in ``north``: the outline rule takes 0.92 times the ``base`` height
-       and rounds it up to two rows, so 0.92 x 138.78 um = 127.68 um becomes 127.98 um and the
-       strip is 10.80 um, 7.8% of the outline's height, where the requirements ask for 8% (11.10 um).
+     - The neighbour's strip in ``north``: the outline rule took 0.92 times the ``base`` height
+       and rounded it up to two rows, so 0.92 x 138.78 um = 127.68 um became 127.98 um and the
+       strip was 10.80 um, 7.8% of the outline's height, where the requirements ask for 8% (11.10 um).
      - minor
-     - None in the signed-off revisions. Rounding down (127.44 um, a strip of 11.34 um) keeps the
-       40 um above the partitions, but it moves ``clk``, ``rst_n`` and the east pins of both
-       revisions by 0.27 um, since they are placed from the ``north`` outline, and so rebuilds
-       both tops. The specification ("Floorplan") and the integration notes give the strip as
-       built, and the change is left to the approval of the neighbour's parser stage.
-     - ``make latency_monitor-check-top`` (outline figures); integration notes, "Outline"
+     - The ``north`` height rounds down (127.44 um, a strip of 11.34 um or 8.17%), and ``base``
+       grows by two rows should that leave less than 40 um above the partitions (40.14 um now).
+       ``clk``, ``rst_n`` and the east pins, centred on the ``north`` strip, moved 0.24 um down in
+       both revisions (release 1.2).
+     - own top check, item ``neighbour_strip``, with a self-test on the earlier rule's height
    * - D16
      - Partition views: each input's setup and hold was a single value written at the slew of a
        BUFx2 driving 10 fF, with that driver counted into the check. Against flat timing of the
@@ -302,3 +301,49 @@ rows D1 onwards were found while the specification and the RTL were written.
        partition or more than 5 ps from the top's own mean. On the release 1.0 databases it then
        read +3.5 ps.
      - ``make flat-timing`` and ``make flat-timing-selftest`` within ``make signoff``
+   * - D19
+     - Every level held repair buffers that drive nothing: 32 in the partition, 47 in ``base`` and
+       52 in ``north`` in release 1.1, with 144, 38 and 28 clock-tree dummy loads. Timing-driven
+       global placement buffers ``scan_en``, and the scan stitch then moved every SE pin back to
+       the enable's root net, which left the buffer tree without loads.
+     - minor
+     - The stitch leaves an SE pin where it is when it already sits on the enable's buffer tree,
+       and the tree builder adds no dummy loads (its skew in the partition moved from 140 to
+       137 ps).
+     - own unloaded-cell check of every final database, with a self-test on a planted buffer
+   * - D20
+     - The top's own 3,506 flops were stitched into chains 16 to 19 alone, 877 flops against the
+       partitions' 532, so a pattern took 878 shift cycles where 603 suffice.
+     - minor
+     - Segments of 68 to 70 top flops stand ahead of each partition chain, and the rest fill
+       chains 16 to 19: 601 flops at most, 602 cycles a pattern.
+     - scan shift simulation of the routed netlists, with self-tests on a wrong segment and a
+       wrong partition length
+   * - D21
+     - The tops' timing views carried no on-chip variation, so integration was asked for 80 ps of
+       margin at our ports against up to 59.8 ps of measured optimism (``scan`` hold at SS).
+     - major
+     - Each writer session measures the ports with and without the derates, and the merge moves
+       the arcs by the difference, never towards optimism; an early view per corner carries the
+       early clock-to-output. The margin asked falls to 12 ps (integration notes, "Hand-off
+       views").
+     - own view-port check, with self-tests on a fast view and on a view without derates
+   * - D22
+     - The partition's Liberty views listed ``VDD`` and ``VSS`` as plain inputs, which a timer
+       sees unconnected on every partition instance.
+     - minor
+     - Supply pins (``pg_pin``) under a voltage map.
+     - own Liberty check of the views, with a self-test on a plain ``VDD`` pin
+   * - D23
+     - The GDS and SPEF carried the time of writing, so the hand-off manifests changed on every
+       rebuild of one commit.
+     - minor
+     - The final stages write fixed dates into both.
+     - the manifests of two builds (runs/handoff_views.rst)
+   * - D24
+     - No spare cells were placed, so a later functional change would need new base layers.
+     - major
+     - Groups of spare cells (``spare_*``) in each partition and in the top's strip, inputs tied,
+       outputs open, clocks tied (integration notes, "Spare cells").
+     - the place stage's spare-cell report; ``signoff`` structure and equivalence with the
+       spares listed under ``[[allow]]``
