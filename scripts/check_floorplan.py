@@ -23,6 +23,7 @@ CHAINS = 4
 EDGE_TOLERANCE = 0.01  # um
 M4_PITCH = 0.048  # um, the macro pin layer
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -32,7 +33,14 @@ class CheckError(Exception):
 
 def read_settings(path):
     settings = {}
+    # A setting continued with a backslash is read as one line.
+    lines = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if lines and lines[-1][1].endswith("\\"):
+            lines[-1] = (lines[-1][0], lines[-1][1][:-1] + " " + line)
+        else:
+            lines.append((number, line))
+    for number, line in lines:
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
@@ -114,14 +122,23 @@ def check_settings(report, settings):
 def check_utilization(report, settings, facts):
     target = float(setting(settings, "CORE_UTILIZATION"))
     core = area(facts["core"])
-    cells = sum(i["area"] for i in facts["instances"]
-                if not i["block"] and not PHYSICAL_ONLY.match(i["master"]))
+    standard = [i for i in facts["instances"] if not i["block"] and not PHYSICAL_ONLY.match(i["master"])]
+    spares = sum(i["area"] for i in standard if SPARE.match(i["name"]))
+    cells = sum(i["area"] for i in standard) - spares
     macros = sum(i["area"] for i in facts["instances"] if i["block"])
     measured = 100.0 * (cells + macros) / core
     ok = abs(measured - target) <= UTILIZATION_TOLERANCE
     report.item("utilization", ok,
-                f"(cells {cells:.1f} + macros {macros:.1f}) / core {core:.1f} um2 = {measured:.1f}%, "
+                f"(cells {cells:.1f} + macros {macros:.1f}) / core {core:.1f} um2 = {measured:.1f}% without spares, "
                 f"target {target:g}% +/- {UTILIZATION_TOLERANCE:g}")
+
+    # The core is sized before the spares are added, so they must fit the same tolerance.
+    measured = 100.0 * (cells + spares + macros) / core
+    ok = abs(measured - target) <= UTILIZATION_TOLERANCE
+    share = 100.0 * spares / cells if cells else 0.0
+    report.item("utilization_spares", ok,
+                f"(cells {cells:.1f} + spares {spares:.1f} + macros {macros:.1f}) / core {core:.1f} um2 = "
+                f"{measured:.1f}%, spares {share:.2f}% of the cells, target {target:g}% +/- {UTILIZATION_TOLERANCE:g}")
     aspect = float(setting(settings, "CORE_ASPECT_RATIO"))
     height = facts["core"][3] - facts["core"][1]
     width = facts["core"][2] - facts["core"][0]
