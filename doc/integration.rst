@@ -153,6 +153,36 @@ had the port's short wire (its thinnest flat hold margin). The wires to and from
 stitch report gives each chain's segment and partition chain, and the scan shift check compares
 them with the partition's report before it shifts every chain of the routed netlist.
 
+Spare cells
+-----------
+
+Every level holds groups of spare cells for metal-only changes. They are placed after global
+placement, the scan stitch and resizing, and detailed placement legalizes them. Each group holds
+16 cells (1.98 um2):
+
+==========================================================  ======  ==================================================
+cells (all ``_ASAP7_75t_R``)                                count   inputs
+==========================================================  ======  ==================================================
+``DFFASRHQNx1``                                             2       ``D`` and ``CLK`` low, ``SETN`` and ``RESETN`` high
+``NAND2x1``, ``NOR2x1``, ``INVx1``                          2 each  low
+``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``BUFx2``  1 each  low
+``TIELOx1``, ``TIEHIx1``                                    2, 1    the group's own ties
+==========================================================  ======  ==================================================
+
+Outputs are left open. Half the planned groups sit on the registers where late changes usually
+fall: in the partition the configuration registers and the release and match registers of the
+bucket checks, in the top the collector and its counters, the configuration registers and the
+flow-state update. The rest are added until every register has a group within 22 um. Gates and
+ties are ``dont_touch``. The flops are left free, because the tree builder stops on a
+``dont_touch`` flop, and their clocks are tied, so they are on no clock tree and in no scan chain.
+Every cell and net is named ``spare_<group>_<kind>_<index>``. A change disconnects the tie from
+the pins it needs and routes to them.
+
+SPARE_TABLE
+
+signoff finds nothing to list for the spare cells: its structure check passes with them in
+place, and an ``[[allow]]`` entry naming them fails as a name that matches no finding.
+
 Port budgets
 ------------
 
