@@ -160,14 +160,14 @@ Every level holds groups of spare cells for metal-only changes. They are placed 
 placement, the scan stitch and resizing, and detailed placement legalizes them. Each group holds
 16 cells (1.98 um2):
 
-==========================================================  ======  ==================================================
-cells (all ``_ASAP7_75t_R``)                                count   inputs
-==========================================================  ======  ==================================================
-``DFFASRHQNx1``                                             2       ``D`` and ``CLK`` low, ``SETN`` and ``RESETN`` high
-``NAND2x1``, ``NOR2x1``, ``INVx1``                          2 each  low
-``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``BUFx2``  1 each  low
-``TIELOx1``, ``TIEHIx1``                                    2, 1    the group's own ties
-==========================================================  ======  ==================================================
+==============================================================  ======  ==================================================
+cells (all ``_ASAP7_75t_R``)                                    count   inputs
+==============================================================  ======  ==================================================
+``DFFASRHQNx1``                                                 2       ``D`` and ``CLK`` low, ``SETN`` and ``RESETN`` high
+``NAND2x1``, ``NOR2x1``, ``INVx1``                              2 each  low
+``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``BUFx2``    1 each  low
+``TIELOx1``, ``TIEHIx1``                                        2, 1    the group's own ties
+==============================================================  ======  ==================================================
 
 Outputs are left open. Half the planned groups sit on the registers where late changes usually
 fall: in the partition the configuration registers and the release and match registers of the
