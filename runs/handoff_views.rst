@@ -340,17 +340,67 @@ read the clock-gate views), and the tops' views per port group within the 80 ps 
 (runs/release_1_0.rst). The tables above, before the release, came from the databases of
 ``44f583e``.
 
+Derates, supply pins and fixed dates
+------------------------------------
+
+The tops' views carried no on-chip variation, which left up to 59.8 ps of optimism at their
+ports, and the partition's views listed ``VDD`` and ``VSS`` as plain inputs. Each writer session
+of the tops' views now times every port again from and to ``clk``: as written, with the SDC's
+derates, and with the derates and the SDC's ``BUFx2`` driver on ``clk``, whose own delay is taken
+off again. The merge shifts setup and hold by the slack that the derates take, and scales the
+clock-to-output and clock-tree arcs by the ratio of the arrivals, never towards optimism. The
+early clock-to-output, taken against the late value that the table holds, goes into a ``_min``
+view of each corner, since a Liberty arc holds one delay and OpenSTA ignores both duplicate arcs
+and ``ocv_derate`` groups. The check's own session had also dropped the derates on the clock and
+input drivers, which overstated the error by 5 to 10 ps: it now derates everything but the view's
+cell. The merge turns ``VDD`` and ``VSS`` of the partition's views into ``pg_pin`` groups under a
+voltage map. OpenSTA and OpenROAD read the new views and give the same slack on the top's routed
+netlist as with the old ones. Yosys reads them too, although the flow's synthesis never does.
+
+The figures come from the release 1.1 databases as input, on ``c610592`` with this change not
+yet committed, two threads::
+
+    make views views-check-ports views-check-timing views-check-liberty views-check-lef \
+      views-check-ports-selftest views-check-liberty-selftest views-check-lef-selftest
+
+Every check passed, and the self-tests failed as required: the fast view against the slow
+netlist (321 ps of optimism), the slow view merged without the derates (55.0 ps) and the
+partition's slow view with ``VDD`` a plain input again. Worst optimism at the tops' ports (ps, the
+larger of both revisions, ``func``, setup / hold):
+
+==============  ================  ============  ================  ============
+group           SS, release 1.1   SS, now       FF, release 1.1   FF, now
+==============  ================  ============  ================  ============
+event           0.0 / 22.9        0.0 / 0.0     0.0 / 14.3        0.0 / 0.0
+sample_ready    0.0 / 25.3        0.0 / 0.0     0.0 / 16.9        0.0 / 0.0
+sample          49.8 / 51.4       8.6 / 0.0     27.9 / 30.1       8.7 / 0.0
+scan            55.1 / 59.8       6.6 / 0.0     29.6 / 33.5       6.8 / 0.0
+==============  ================  ============  ================  ============
+
+The remaining 2 to 9 ps on the outputs is the port nets' wire delay. In the writer session the
+output nets' parasitics are not seen (10.0 fF of load against 12.8 fF in the timing session, and
+no wire delay against about 9 ps at SS). The views now pay pessimism instead: event setup 23 to
+50 ps, ``sample_ready`` setup 30 to 34 ps, scan setup up to 65 ps and hold 2 to 24 ps. The bound
+of the port check is 12 ps.
+
+The GDS and SPEF carried the time of writing. The final stages now set every BGNLIB and BGNSTR
+date of the GDS to zero and the SPEF's ``*DATE`` to a constant, and the hand-off runs the same
+step on what it copies. Two builds of the partition a day apart had equal ``.odb``, ``.v``,
+``.def`` and ``.sdc``, and GDS and SPEF that differed only in their dates; after the step they
+were equal. KLayout's layout comparison found the rewritten GDS equal to the original for the
+partition and ``base``. Two ``make views`` runs gave equal manifests at every level.
+
 Not met or not checked
 ----------------------
 
-* The views' error against their netlists stays up to 63 ps (``scan`` hold at slow) at the
-  tops' ports, mostly for the missing derate, and up to 25 ps for a cause not found.
-* The tops' views hold no OCV derate. The partition's views are written by the same command,
-  so they lack it as well. Their error against flat timing, which has the derate, is measured
-  per pin group in the record "Partition views against flat timing".
-* Buffers whose output drives nothing remain in every level (32, 51 and 55). They cost area and
-  leakage only, and no check of ours looks for them.
-* The remaining view error of up to 25 ps is not explained.
+* The tops' views remain optimistic by up to 8.7 ps on release 1.1's databases (``sample``
+  setup), the output ports' wire delay that the writer session does not see.
+* The partition's views are written without the derates. Their error against flat timing,
+  which has them, is measured per pin group in the record "Partition views against flat
+  timing".
+* An integrator who reads only the late view of a top reads the late clock-to-output in hold
+  analysis too. Tools other than OpenSTA were not tried on the ``_min`` views.
+* The tops' views have no supply pins.
 * The port comparison covers ``func`` only, and covers neither the partition's view nor the
   flat netlist with the partitions' own netlists.
 * The shape of the supply pins in the LEF is not compared, and neither is the GDS against the
