@@ -7,6 +7,28 @@ foreach lib $::env(CHECK_LIBS) {
 read_db $::env(CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# SPARE CELLS
+# Their clocks and inputs are tied on purpose, so this session drops them before timing. The
+# database on disk is not written.
+set block [ord::get_db_block]
+set spare_nets [lmap net [$block getNets] {
+  if {![string match spare_* [$net getName]]} continue
+  $net setDoNotTouch 0
+  set net
+}]
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr spares
+  }
+}
+foreach net $spare_nets {
+  odb::dbNet_destroy $net
+}
+puts "check_setup: $spares spare cells left out of timing"
+
 # CONSTRAINTS
 # OpenSTA only warns on a name that matches nothing, so each pattern is looked up again here.
 set unmatched 0
