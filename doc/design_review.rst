@@ -315,8 +315,11 @@ rows D1 onwards were found while the specification and the RTL were written.
      - The top's own 3,506 flops were stitched into chains 16 to 19 alone, 877 flops against the
        partitions' 532, so a pattern took 878 shift cycles where 603 suffice.
      - minor
-     - Segments of 68 to 70 top flops stand ahead of each partition chain, and the rest fill
-       chains 16 to 19: 601 flops at most, 602 cycles a pattern.
+     - Segments of 68 to 70 top flops stand behind each partition chain, each ending on a flop
+       of the event bus, and the rest fill chains 16 to 19: 601 flops at most, 602 cycles a
+       pattern. Segments ahead of the partition chains changed the partitions' scan inputs, which
+       signoff's equivalence and RTL checks compare, and made their first flops registers at the
+       ports, eight of them clocked up to 80 ps from the mean in ``base``.
      - scan shift simulation of the routed netlists, with self-tests on a wrong segment and a
        wrong partition length
    * - D21

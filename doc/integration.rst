@@ -121,11 +121,10 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1 and ``clk`` runs at 250 MHz (4 ns). There are 20 chains on 20
-pairs of scan ports. Chain 4P+k enters at ``scan_in[4P+k]``, runs through 68 to 70 of the top's
-own flops into ``u_stageP/scan_in[k]``, then through chain k of the partition, and leaves at
-``scan_out[4P+k]``. Chains 16 to 19 run through the top's own flops alone. A chain's shift data
-leaves inverted when the chain holds an odd number of flops, because the scan flops have only an
-inverting output.
+pairs of scan ports. Chain 4P+k enters at ``scan_in[4P+k]``, runs through chain k of
+``u_stageP``, then through 68 to 70 of the top's own flops, and leaves at ``scan_out[4P+k]``.
+Chains 16 to 19 run through the top's own flops alone. A chain's shift data leaves inverted when
+the chain holds an odd number of flops, because the scan flops have only an inverting output.
 
 =====================================  =========  ==========================  =======  ================
 chains                                 top flops  partition chain             flops    shift data
@@ -145,13 +144,14 @@ whose top chains held 877 flops.
 
 The top's chains are stitched after global placement. The stitch reads the partition's own
 stitch report and sizes each segment so that every chain is within one flop of the mean. Each
-segment takes the top flops nearest in x to its partition pin, in the strip north of the
-partitions. The segments stand ahead of the partition chains, so that a partition's first scan
-flop is reached from a top flop on a path that the top's hold repair covers, where release 1.1
-had the port's short wire (its thinnest flat hold margin). The wires to and from a segment are
-85 to 175 um long, the longest under ``u_stage0`` in ``base``, and carry two to five buffers. The
-stitch report gives each chain's segment and partition chain, and the scan shift check compares
-them with the partition's report before it shifts every chain of the routed netlist.
+segment takes the top flops nearest in x to its partition's scan output pin, and ends on a flop
+of the event bus (``u_event_input.bus_timestamp``), whose input port already makes it a register
+at the ports: the flop that drives a scan output port is timed against the port budget and must
+be clocked near the mean arrival, which an arbitrary flop of the strip is not. The segments stand
+behind the partition chains, so that the partitions' scan inputs stay on their ports, as the
+synthesized netlist and the RTL have them. The stitch report gives each chain's partition chain
+and segment, and the scan shift check compares them with the partition's report before it
+shifts every chain of the routed netlist.
 
 Spare cells
 -----------
@@ -178,7 +178,20 @@ ties are ``dont_touch``. The flops are left free, because the tree builder stops
 Every cell and net is named ``spare_<group>_<kind>_<index>``. A change disconnects the tie from
 the pins it needs and routes to them.
 
-SPARE_TABLE
+=============  ======  =====  ===========  ==========================  ==================
+level          groups  cells  spare area   share of the cell area      farthest register
+                                           before the spares           from a group
+=============  ======  =====  ===========  ==========================  ==================
+partition      16      256    31.73 um2    1.62% of 1,952.7 um2        21.09 um
+``base``       28      448    55.52 um2    1.85% of 3,000.4 um2        21.76 um
+``north``      29      464    57.50 um2    1.92% of 2,992.6 um2        20.93 um
+=============  ======  =====  ===========  ==========================  ==================
+
+Eight groups of the partition and eleven of each top sit at the registers where late changes
+fall; the rest cover. The tops need more than 1.5% because the strip and the channels are long
+and narrow. Distances are Manhattan, from a register to its group's point before legalization.
+The figures are the place stage's spare-cell report of release 1.2. The partition's utilization
+is 52.8% without the spares and 53.4% with them, against the plan's 50% (own floorplan check).
 
 signoff finds nothing to list for the spare cells: its structure check passes with them in
 place, and an ``[[allow]]`` entry naming them fails as a name that matches no finding.

@@ -5,7 +5,7 @@ Each chain's length and inversion come from the stitch reports. With scan_en hel
 applied before edge t must leave scan_out just before edge t + length, inverted when the chain
 is odd in length. The simulation is Icarus on the kit's cell models and the macro model.
 
-A top chain 4P+b may run through a segment of the top's own flops and then u_stageP's chain b.
+A top chain 4P+b may run through u_stageP's chain b and then a segment of the top's own flops.
 The top's report then gives the segment and the partition chain, which must agree with the
 partition's own report, and the chain is shifted at their sum.
 
@@ -75,14 +75,14 @@ def combine(chains, block, blocks):
         if top_flops < 1 or top_inverted != bool(top_flops % 2):
             fail(f"chain {chain}: a segment of {top_flops} flops given as inverted {top_inverted}")
         if chain < 4 * blocks:
-            expected = f"u_stage{chain // 4}/scan_in[{chain % 4}]"
+            expected = f"u_stage{chain // 4}/scan_out[{chain % 4}]"
             if pin != expected:
-                fail(f"chain {chain} runs into {pin}, not {expected}")
+                fail(f"chain {chain} runs out of {pin}, not {expected}")
             if (partition_flops, partition_inverted) != lengths[chain % 4]:
                 fail(f"chain {chain}: {pin} given {partition_flops} flops, inverted {partition_inverted}, "
                      f"the partition's report {lengths[chain % 4]}")
         elif pin != "-" or partition_flops != 0:
-            fail(f"chain {chain} has no partition ports, yet runs into {pin}")
+            fail(f"chain {chain} has no partition ports, yet runs out of {pin}")
         if length != top_flops + partition_flops or inverted != (top_inverted != partition_inverted):
             fail(f"chain {chain}: {length} flops, inverted {inverted}, is not its segment and partition chain")
     return [(chain, length, inverted) for chain, length, inverted, _ in sorted(chains)]

@@ -256,6 +256,30 @@ proc scan_chain_output {block port_name chain_net buffer_master} {
   [scan_buffer_pin $buffer out] connect $port_net
 }
 
+# Scan flops whose D pin an input port drives, through the port buffer if there is one.
+proc scan_port_registers {block patterns} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![scan_matches_name [$bterm getName] $patterns]} continue
+    foreach iterm [scan_net_loads [scan_input_net $block [$bterm getName]]] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc scan_matches_name {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Orders a strip of flops (instance, x, y) for one chain or segment that starts and ends near the
 # south edge: north through the west half and back south through the east half.
 proc scan_strip_order {strip not_last chain} {
@@ -298,25 +322,34 @@ proc scan_link {block order previous enable_nets} {
 # scan_in pins from west to east. Each chain runs north through the west half of its strip and
 # back south through the east half, so that it starts and ends near the south edge.
 #
-# Each entry of segments {chain pin flops inverted last} puts a segment of the level's own flops
-# between scan_in[chain] and a partition's scan input pin, ahead of that partition chain (flops
-# long, ending on flop last). The segments are sized so that every chain is within one flop of
-# the mean, and each takes the flops nearest its pin in x. The report then gives each chain's
-# segment and partition chain as well.
+# Each entry of segments {chain pin flops inverted first} puts a segment of the level's own flops
+# between a partition's scan output pin and scan_out[chain], behind that partition chain (flops
+# long, starting on flop first). The segments are sized so that every chain is within one flop
+# of the mean, and each takes the flops nearest its pin in x. A segment ends on one of tails,
+# flops that already take an input port, so that no other flop of the level joins the registers
+# at its ports. The report then gives each chain's segment and partition chain as well.
 proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} {buffer_master BUFx2_ASAP7_75t_R}
-                  {segments {}}} {
+                  {segments {}} {tails {}}} {
   set block [ord::get_db_block]
   set enable_nets [scan_buffer_tree [scan_input_net $block $scan_enable]]
 
   set flops {}
+  set tail_flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       if {![$inst isPlaced]} {
         error "scan: [$inst getName] is not placed"
       }
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      if {[$inst getName] in $tails} {
+        lappend tail_flops [list $inst $x $y]
+      } else {
+        lappend flops [list $inst $x $y]
+      }
     }
+  }
+  if {[llength $tail_flops] < [llength $segments]} {
+    error "scan: [llength $tail_flops] flops to end [llength $segments] segments"
   }
 
   set ordered_chains {}
@@ -337,7 +370,7 @@ proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} 
     incr partition_total [lindex $segment 2]
   }
   set all_chains [expr {[llength $chains] + [llength $segments]}]
-  set all_flops [expr {[llength $flops] + $partition_total}]
+  set all_flops [expr {[llength $flops] + [llength $tail_flops] + $partition_total}]
   set mean [expr {$all_flops / $all_chains}]
   set longer [expr {max(0, $all_flops % $all_chains - [llength $chains])}]
 
@@ -352,39 +385,59 @@ proc scan_stitch {chains scan_enable scan_in scan_out report_file {not_last {}} 
     lappend ordered_segments [concat $segment $pin [[$pin getBBox] xMin]]
   }
   set ordered_segments [lsort -integer -index 6 $ordered_segments]
+  set tail_flops [lsort -integer -index 1 $tail_flops]
+  set spare_tails [lrange $tail_flops [llength $segments] end]
+  set tail_flops [lrange $tail_flops 0 [expr {[llength $segments] - 1}]]
+  set flops [concat $flops $spare_tails]
   set index 0
-  foreach segment $ordered_segments {
-    lassign $segment chain pin_name partition_flops partition_inverted partition_last pin pin_x
+  foreach segment $ordered_segments tail $tail_flops {
+    lassign $segment chain pin_name partition_flops partition_inverted partition_first pin pin_x
     set length [expr {$mean + ($index < $longer) - $partition_flops}]
     incr index
-    if {$length < 1} {
-      error "scan: $pin_name has a chain of $partition_flops flops, more than the mean of $mean"
+    if {$length < 2} {
+      error "scan: $pin_name has a chain of $partition_flops flops, too many for the mean of $mean"
     }
     set nearest [lsort -integer -index 3 [lmap flop $flops {
       list {*}$flop [expr {abs([lindex $flop 1] - $pin_x)}]
     }]]
-    if {[llength $nearest] < $length} {
+    if {[llength $nearest] < $length - 1} {
       error "scan: too few scan flops for the segment of chain $chain"
     }
-    set strip [lmap flop [lrange $nearest 0 [expr {$length - 1}]] {lrange $flop 0 2}]
-    set flops [lmap flop [lrange $nearest $length end] {lrange $flop 0 2}]
-    set order [scan_strip_order $strip $not_last $chain]
-
-    # The partition pin leaves the port, which then feeds the segment through its own buffer.
-    set port "$scan_in\[$chain\]"
-    if {[$pin getNet] ne [scan_input_net $block $port]} {
-      error "scan: $pin_name is not driven from $port"
+    set strip [lmap flop [lrange $nearest 0 [expr {$length - 2}]] {lrange $flop 0 2}]
+    set flops [lmap flop [lrange $nearest [expr {$length - 1}] end] {lrange $flop 0 2}]
+    set order [concat [scan_strip_order $strip {} $chain] [list [lindex $tail 0]]]
+    if {[scan_matches [lindex $order end] $not_last]} {
+      error "scan: chain $chain would end on [[lindex $order end] getName]"
     }
-    $pin disconnect
-    set previous [scan_chain_input $block $port $buffer_master]
-    $pin connect [scan_link $block $order $previous $enable_nets]
+
+    # The port leaves the partition pin and is driven from the segment's last flop.
+    set port "$scan_out\[$chain\]"
+    set head [$pin getNet]
+    if {$head eq "NULL"} {
+      error "scan: $pin_name drives nothing"
+    }
+    if {$head eq [scan_port_net $block $port]} {
+      $pin disconnect
+      set head [odb::dbNet_create $block "[scan_port_stem $port]_partition"]
+      $pin connect $head
+    } else {
+      set drivers [scan_net_drivers [scan_port_net $block $port]]
+      if {[llength $drivers] != 1 || ![scan_is_buffer [[lindex $drivers 0] getInst]]
+          || [[scan_buffer_pin [[lindex $drivers 0] getInst] in] getNet] ne $head} {
+        error "scan: $port is not driven from $pin_name"
+      }
+    }
+    scan_chain_output $block $port [scan_link $block $order $head $enable_nets] $buffer_master
 
     set segment_inverted [expr {$length % 2 ? "yes" : "no"}]
     set inverted [expr {($segment_inverted eq "yes") != ($partition_inverted eq "yes") ? "yes" : "no"}]
     set total [expr {$length + $partition_flops}]
-    lappend lines [list $chain $total $inverted [[lindex $order 0] getName] $partition_last \
+    lappend lines [list $chain $total $inverted $partition_first [[lindex $order end] getName] \
                      $length $segment_inverted $pin_name $partition_flops $partition_inverted]
-    puts "scan: chain $chain has $length flops ahead of $pin_name, $total in all, shift data out inverted: $inverted"
+    puts "scan: chain $chain has $length flops behind $pin_name, $total in all, shift data out inverted: $inverted"
+  }
+  if {![llength $segments]} {
+    set flops [concat $flops $tail_flops]
   }
 
   # OWN CHAINS

@@ -3,11 +3,12 @@
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
 
 # PARTITION CHAINS
-# Chain 4P+b runs through a segment of the top's own flops and then u_stageP's chain b, so that
-# all twenty chains are about as long. The segment goes ahead of the partition chain because
-# the port's short wire into the partition's first flop had the thinnest hold margin of the flat
-# timing at FF, and the segment's last wire into the partition is one that the flow repairs.
-# The lengths come from the partition's own stitch report.
+# Chain 4P+b runs through u_stageP's chain b and then a segment of the top's own flops, so that
+# all twenty chains are about as long. The segment goes behind the partition chain, so that the
+# partitions' scan inputs stay on their ports, and it ends on a flop of the event bus, which is a
+# port register already: a segment's last flop drives a scan output port, and any other flop
+# there would join the registers at the ports with its own clock arrival. The lengths come from
+# the partition's own stitch report.
 if {![info exists ::env(SCAN_STAGE_REPORT)]} {
   error "scan_stitch: SCAN_STAGE_REPORT, the partition's stitch report, is not set"
 }
@@ -24,7 +25,7 @@ foreach line [lrange $stage_lines 1 end] {
       || $last eq ""} {
     error "scan_stitch: cannot read '$line' in $::env(SCAN_STAGE_REPORT)"
   }
-  dict set stage_chains $chain [list $flops $inverted $last]
+  dict set stage_chains $chain [list $flops $inverted $first]
 }
 if {[lsort -integer [dict keys $stage_chains]] ne {0 1 2 3}} {
   error "scan_stitch: the partition has chains [dict keys $stage_chains], not 0 to 3"
@@ -33,11 +34,13 @@ if {[lsort -integer [dict keys $stage_chains]] ne {0 1 2 3}} {
 set segments {}
 foreach stage {0 1 2 3} {
   dict for {chain facts} $stage_chains {
-    lassign $facts flops inverted last
-    lappend segments [list [expr {4 * $stage + $chain}] "u_stage$stage/scan_in\[$chain\]" $flops $inverted \
-                        "u_stage$stage/$last"]
+    lassign $facts flops inverted first
+    lappend segments [list [expr {4 * $stage + $chain}] "u_stage$stage/scan_out\[$chain\]" $flops $inverted \
+                        "u_stage$stage/$first"]
   }
 }
 
-scan_stitch {16 17 18 19} scan_en scan_in scan_out $::env(REPORTS_DIR)/scan_chains.txt {} BUFx2_ASAP7_75t_R $segments
+set tails [scan_port_registers [ord::get_db_block] {event_valid event_data*}]
+scan_stitch {16 17 18 19} scan_en scan_in scan_out $::env(REPORTS_DIR)/scan_chains.txt {} BUFx2_ASAP7_75t_R $segments \
+  $tails
 estimate_parasitics -placement
