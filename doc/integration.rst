@@ -304,7 +304,20 @@ What remains is the wire delay of the output ports' nets, which the writer sessi
 An integrator who times with the views must keep 12 ps of margin at our ports, which
 ``make signoff`` checks, or time our netlist and SPEF with our SDCs.
 
-PORT_TABLE
+========================================  ========  =========  =========  =========
+ports                                     check     SS         TT         FF
+========================================  ========  =========  =========  =========
+``event_valid``, ``event_data``           setup     0.0        0.0        0.0
+                                          hold      0.0        0.0        0.0
+``sample_ready``                          setup     0.0        0.0        0.0
+                                          hold      0.0        0.0        0.0
+``sample_valid``, ``sample_data``         setup     6.7        6.5        6.5
+                                          hold      0.0        0.0        0.0
+``scan_en``, ``scan_in``, ``scan_out``    setup     5.3        5.3        5.3
+                                          hold      0.0        0.0        0.0
+========================================  ========  =========  =========  =========
+
+These figures come from the first run of release 1.2 (runs/release_1_2.rst, "First run").
 
 The GDS and SPEF are written with fixed dates (zero in the GDS, 1 January 1970 in the SPEF), so
 two builds of one commit at one thread count give the same manifests.
@@ -320,23 +333,23 @@ path through a macro pin are therefore estimates.
 Open weaknesses
 ---------------
 
-* Margins are thin: setup +7.7 ps (``base``) and +3.5 ps (``north``) at SS in sign-off, and
-  hold +11.3 ps and +8.5 ps at FF. Flat timing reads hold at FF of +5.4 ps and +7.7 ps, on the
-  scan inputs into a partition's first scan flop.
-* The views are optimistic (see "Hand-off views"), mostly because they carry no on-chip
-  variation. The partition's remaining error stands as an open item with its figures.
-* The strip given to the neighbour in ``north`` is 10.80 um, 7.8% of the outline's height, not
-  8% (design review, D15).
+* Margins are thin: setup at SS in sign-off is +6.6 ps in ``base`` and +5.3 ps in ``north``, on
+  ``sample_ready`` into the sample FIFO, and hold at FF +13.4 ps and +11.0 ps (first run of
+  release 1.2).
+* The partition's views remain optimistic against flat timing by the margins per pin group that
+  the specification gives. The partition's views carry no derate of their own.
+* The tops' views remain optimistic by up to 6.7 ps at the output ports (see "Hand-off views"),
+  the output nets' wire delay. A timer that reads only the late view of a top reads the late
+  clock-to-output in hold analysis too, and the tops' views have no supply pins.
 * Three mutants survive sign-off's mutants check, within its bars. Formal checks of our own
   prove all three equivalent where the design's outputs are read (runs/mutant_proofs.rst). The
   proof of the ahead check's release term in the partition holds in functional mode only
   (``scan_en`` low) and from one shared power-up state.
-* The scan chains are unbalanced: the top's four chains hold 876 and 877 flops against 531 and
-  532 in the partitions (see "Scan").
-* Repair buffers whose output drives nothing remain in every level (32 in the partition, 51 in
-  ``base``, 55 in ``north``, counted on the databases of ``44f583e``). They cost area and
-  leakage only.
-* The partition's Liberty views list ``VDD`` and ``VSS`` as plain inputs without timing, so a
-  timer sees two unconnected inputs on each partition instance.
-* The GDS and SPEF carry the time they were written, so their checksums in the manifests change
-  with every rebuild, whatever the content.
+* The spare flops are kept only by being untimed: the flow's repairs leave them alone, but they
+  carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.85% and
+  1.92% of spare area against the 1.5% planned, to cover the long strip within 22 um.
+* The last flop of each partition chain's segment is an event-bus flop, so 16 scan paths cross
+  the strip from the centre to the south edge (up to about 300 um). Shift timing has 4 ns for
+  them.
+* The hand-off SDC names the port budgets' reference register that the timer picks at SS, so at
+  TT and FF its worst slack may differ from signoff's by up to 5.9 ps.

@@ -426,11 +426,38 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 3,286 (standard cells, signoff)
+   * - table_stage
+     - release 1.2, first run (7cbddfc), one run from an empty build folder
+     - GDS, ``signoff`` SIGNOFF PASS (28 checks)
+     - +15.4 (signoff)
+     - 0
+     - +12.9 (signoff)
+     - 0
+     - 0 (router)
+     - 2,089 (standard cells and spares, signoff)
+   * - latency_monitor base
+     - release 1.2, first run (7cbddfc)
+     - GDS, ``signoff`` SIGNOFF FAIL (equiv, rtl, clocks); flat timing +6.6 / +12.9
+     - +6.6 (signoff)
+     - 0
+     - +13.4 (signoff)
+     - 0
+     - 0 (router)
+     - 3,303 (standard cells and spares, signoff)
+   * - latency_monitor north
+     - release 1.2, first run (7cbddfc)
+     - GDS, ``signoff`` SIGNOFF FAIL (equiv, rtl); flat timing +5.3 / +11.0
+     - +5.3 (signoff)
+     - 0
+     - +11.0 (signoff)
+     - 0
+     - 0 (router)
+     - 3,308 (standard cells and spares, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
 tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``), ``worst_paths.rst``,
 ``partition_views.rst``, ``handoff_views.rst``, ``release_1_0.rst`` (release 1.0),
-``release_1_1.rst`` (release 1.1) and ``mutant_proofs.rst`` (formal checks of the surviving
+``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2) and ``mutant_proofs.rst`` (formal checks of the surviving
 mutants).
