@@ -348,5 +348,5 @@ rows D1 onwards were found while the specification and the RTL were written.
      - major
      - Groups of spare cells (``spare_*``) in each partition and in the top's strip, inputs tied,
        outputs open, clocks tied (integration notes, "Spare cells").
-     - the place stage's spare-cell report; ``signoff`` structure and equivalence with the
-       spares listed under ``[[allow]]``
+     - the place stage's spare-cell report; ``signoff`` structure, equivalence and RTL checks
+       pass with the spares in place, and need no ``[[allow]]`` entry for them
