@@ -73,3 +73,22 @@ hold at FF +12.9, +13.4 and +11.0; flat timing hold at FF +12.9 (``base``) and +
 through three ECO rounds at seven threads each (placement 5, clock tree 3, routing 25, final 2,
 ECO 48 min), signoff 15 min for the partition and 24 min for the tops, and the own checks about
 20 min. The mutant proofs ran beside the partition's build and took 14 min.
+
+Spare cells and signoff
+-----------------------
+
+The spare cells were to be listed under signoff's ``[[allow]]``. signoff finds nothing in them to
+allow: on a routed partition with its 256 spare cells, every check that the spares could touch
+passed without an entry (structure, equiv, rtl, constrained, clocks, gatesim and the rest of a
+whole run of ``signoff run signoff/table_stage.toml``, on the working tree of ``ff6d7d9`` with the
+spare-cell step). The same partition with this entry in its configuration::
+
+    [[allow]]
+    what = "constant_output"
+    names = ["spare_*"]
+
+failed ``structure`` (``signoff run signoff/table_stage.toml --only structure``)::
+
+    fail listed: 1 [[allow]] names that match no finding: constant_output spare_*
+
+so the configurations carry a comment in place of the entry.

@@ -86,3 +86,8 @@ input_ns = [0.0, 1.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 1.0]
+
+# SPARE CELLS
+# The spare_* groups need no [[allow]] entry: their inputs are tied and their outputs open, and
+# the structure check finds nothing in them. An entry naming them fails as a name that matches no
+# finding (release 1.2 record, "Spare cells and signoff").

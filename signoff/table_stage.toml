@@ -79,3 +79,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# SPARE CELLS
+# The spare_* groups need no [[allow]] entry: their inputs are tied and their outputs open, and
+# the structure check finds nothing in them. An entry naming them fails as a name that matches no
+# finding (release 1.2 record, "Spare cells and signoff").
