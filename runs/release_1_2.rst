@@ -35,8 +35,8 @@ First run (7cbddfc)
 -------------------
 
 The first ``make signoff RECORD=--record THREADS=14`` of release 1.2 ran from a clean checkout of
-``7cbddfc`` with an empty build folder, from 17:45 to 20:10 UTC on 2026-12-26. The partition
-passed, and both revisions failed::
+``7cbddfc`` with an empty build folder, from 17:45 to 20:08 UTC on 2026-12-26 (log excerpt
+runs/release_1_2_first_run.txt). The partition passed, and both revisions failed::
 
     SIGNOFF PASS table_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL latency_monitor-base (not signed off): 26 passed; failed: equiv, rtl, clocks
