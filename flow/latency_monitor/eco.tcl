@@ -265,7 +265,51 @@ foreach net [dict values $changed] {
 }
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
+
+# DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch, beside a cell that it moved. Such a net loses its wires as well, and the route runs
+# again, at most three times.
+proc eco_iterm {block pin} {
+  set split [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance for pin $pin"
+  }
+  return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set route_log {}
+  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt}} message]} {
+    break
+  }
+  set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set pin
+  }]]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "eco: detailed_route stopped: $message"
+  }
+  global_route -start_incremental
+  foreach pin $pins {
+    set net [[eco_iterm $block $pin] getNet]
+    if {$net eq "NULL"} {
+      error "eco: $pin without access has no net"
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setDoNotTouch $held
+    puts "eco: $pin has no access point, [$net getName] is routed again"
+  }
+  global_route -end_incremental
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_TARGET)
