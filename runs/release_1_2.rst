@@ -6,7 +6,8 @@ its full 8%, take out the cells that drive nothing, place spare cells, balance t
 and put the derates into the tops' views. Its first ``make signoff`` run failed two checks of
 signoff in both revisions and a third in ``base``, all caused by the first form of the scan
 balancing. The release run of the corrected commit ``e89342a`` started at 20:13 UTC on
-2026-12-26 from a clean checkout with an empty build folder.
+2026-12-26 from a clean checkout with an empty build folder, and stopped in the tops' ECO (see
+"Release run of e89342a"). Release 1.2 is not signed off.
 
 What changed since release 1.1
 ------------------------------
@@ -92,3 +93,29 @@ failed ``structure`` (``signoff run signoff/table_stage.toml --only structure``)
     fail listed: 1 [[allow]] names that match no finding: constant_output spare_*
 
 so the configurations carry a comment in place of the entry.
+
+Release run of e89342a
+----------------------
+
+``make signoff RECORD=--record THREADS=14`` ran from a clean checkout of ``e89342a`` with an empty
+build folder from 20:13 UTC. The partition's final database, netlist and GDS came out byte for
+byte those of the first run (SHA-1 ``b5675641`` for ``6_final.odb``), so the first run's SIGNOFF
+PASS of the partition holds for them. The scan chains of both revisions hold 600 or 601 flops,
+with every segment behind its partition chain and ending on an event-bus flop. After routing, the
+flow's final report read setup -2.42 ps (TNS -18.91 ps) in ``base`` and +8.78 ps in ``north``.
+
+The first ECO round stopped both revisions in detailed routing::
+
+    [ERROR DRT-1231] Pin u_event_queue.store\[9\]\[55\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin spare_4_xnor2_0/A does not have access point
+
+Neither net had been touched by the round. The pins lost their access when the round's detailed
+placement moved cells beside them. The build stopped there, so ``make signoff`` ran no signoff
+step and no own check (``exit 2`` at 21:16 UTC).
+
+``ea80090`` makes the ECO route such a net again: the router's output is kept, the nets of the
+pins that it names lose their wires (a spare tie net's ``dont_touch`` is lifted for that and set
+again), and the route runs again, at most three times. That change was copied into the release
+checkout, and ``make signoff`` was started again there at 21:39 UTC, so that the ECO restarts from
+the routed databases. A run so resumed is not a release run from a clean checkout.
+
