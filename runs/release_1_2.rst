@@ -113,6 +113,15 @@ Neither net had been touched by the round. The pins lost their access when the r
 placement moved cells beside them. The build stopped there, so ``make signoff`` ran no signoff
 step and no own check (``exit 2`` at 21:16 UTC).
 
+signoff was run on the routed databases before the ECO, in a folder of its own
+(``signoff run signoff/latency_monitor.toml -D revision=REV -j 4 --only equiv,rtl,clocks,slack``).
+``equiv`` and ``rtl`` passed in both revisions, so the segments behind the partition chains keep
+the partitions' inputs as the synthesized netlist and the RTL have them, and ``slack`` passed too.
+``clocks`` failed before the ECO, as it may: in ``base`` the clock slew at TT reached 79.4 ps
+against 60 ps on 12 pins (``u_event_queue.head_flow_slot[3]``), and in ``north`` a register at
+the ports, ``u_sample_fifo.write_pointer[0]``, was clocked 50.1 ps before the mean, where 47.2 ps
+is allowed (4 of 179 port registers over). These are what the ECO's clock repairs are for.
+
 ``ea80090`` makes the ECO route such a net again: the router's output is kept, the nets of the
 pins that it names lose their wires (a spare tie net's ``dont_touch`` is lifted for that and set
 again), and the route runs again, at most three times. That change was copied into the release
