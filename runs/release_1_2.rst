@@ -120,7 +120,8 @@ the partitions' inputs as the synthesized netlist and the RTL have them, and ``s
 ``clocks`` failed before the ECO, as it may: in ``base`` the clock slew at TT reached 79.4 ps
 against 60 ps on 12 pins (``u_event_queue.head_flow_slot[3]``), and in ``north`` a register at
 the ports, ``u_sample_fifo.write_pointer[0]``, was clocked 50.1 ps before the mean, where 47.2 ps
-is allowed (4 of 179 port registers over). These are what the ECO's clock repairs are for.
+is allowed (4 of 179 port registers over). The ECO splits clock leaves whose sinks read too much
+slew. It has no step for port skew.
 
 ``ea80090`` makes the ECO route such a net again: the router's output is kept, the nets of the
 pins that it names lose their wires (a spare tie net's ``dont_touch`` is lifted for that and set
