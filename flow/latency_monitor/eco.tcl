@@ -285,7 +285,8 @@ proc eco_iterm {block pin} {
 
 for {set attempt 1} {1} {incr attempt} {
   set route_log {}
-  if {![catch {tee -variable route_log {detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt}} message]} {
+  set route [list detailed_route -output_drc $::env(ECO_REPORTS)/eco_drc.rpt]
+  if {![catch {tee -variable route_log $route} message]} {
     break
   }
   set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
