@@ -129,3 +129,10 @@ again), and the route runs again, at most three times. That change was copied in
 checkout, and ``make signoff`` was started again there at 21:39 UTC, so that the ECO restarts from
 the routed databases. A run so resumed is not a release run from a clean checkout.
 
+In the resumed run the retry worked as meant: ``eco: u_event_queue.store\[9\]\[55\]$_DFFE_PP_/SE
+has no access point, net5036 is routed again`` in ``base``, and the same for ``spare_4_low_1`` in
+``north``, and the second route of ``base`` converged. It then stopped on writing its report,
+``[ERROR ODB-0269] Unable to open $::env(ECO_REPORTS)/eco_drc.rpt``, because ``tee`` runs its
+command without substituting variables. ``1043ce8`` hands the command over as a list, and
+``make signoff`` was started again in the release checkout at 22:04 UTC with that change.
+
