@@ -75,6 +75,32 @@ through three ECO rounds at seven threads each (placement 5, clock tree 3, routi
 ECO 48 min), signoff 15 min for the partition and 24 min for the tops, and the own checks about
 20 min. The mutant proofs ran beside the partition's build and took 14 min.
 
+Other figures of the first run:
+
+==========================================  ==============================================
+item                                        figure
+==========================================  ==============================================
+``north`` outline                           340.416 x 127.44 um, 43,382.6 um2; strip given
+                                            to the neighbour 11.34 um, 8.17% of ``base``;
+                                            40.14 um above the partitions
+die area                                    6,173.8 um2 (partition), 47,242.9 um2 (``base``)
+static IR drop                              0.386%, 1.96%, 2.07%
+power                                       40.8, 211.0, 212.4 mW
+cells that drive nothing                    0 in every final database (14,397, 23,937 and
+                                            23,844 cells with outputs checked)
+spare cells                                 256, 448 and 464 (16, 28 and 29 groups), 1.62%,
+                                            1.85% and 1.92% of the cell area
+scan chains                                 partition 531 and 532; tops 600 and 601 (every
+                                            chain), 602 cycles a pattern; shift simulation
+                                            passed on 20 chains, 13,026 bits
+partition views against flat timing         up to 10.7 ps of hold (``commit``, SS) and
+                                            8.5 ps of setup (``scan``, SS), within the
+                                            specification's margins
+tops' views against their netlists          up to 6.7 ps optimistic (``sample`` setup), 12 ps
+                                            allowed
+==========================================  ==============================================
+
+
 Spare cells and signoff
 -----------------------
 
