@@ -162,3 +162,10 @@ has no access point, net5036 is routed again`` in ``base``, and the same for ``s
 command without substituting variables. ``1043ce8`` hands the command over as a list, and
 ``make signoff`` was started again in the release checkout at 22:04 UTC with that change.
 
+In the run resumed at 22:04 UTC the ECO finished its three rounds in ``base`` at 23:09 UTC. Round 1
+again found the two pins without access and routed their nets again. signoff on ``base``'s final
+database (``--only slack,clocks,equiv,rtl,electrical,routing``, in a folder of its own) passed all
+six checks: setup +10.1 / +85.1 / +117.1 ps and hold +33.3 / +17.4 / +8.8 ps at SS / TT / FF in
+``func``, port skew 40.6 ps (at most 47.2), clock slew 42.1 ps (at most 60). The rest of signoff
+and the own checks were not run on it within the session.
+
