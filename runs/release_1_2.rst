@@ -172,8 +172,9 @@ six checks: setup +10.1 / +85.1 / +117.1 ps and hold +33.3 / +17.4 / +8.8 ps at 
 by -2.7 ps of setup at SS, ``sample_ready to u_sample_fifo.write_pointer[0]$_SDFF_PN0_/D``, 4 of
 7,742 endpoints, -6.6 ps in all. ``clocks`` failed port skew: ``u_sample_fifo.write_pointer[0]
 $_SDFF_PN0_/CLK at 0.3489, mean 0.399``, 50.1 ps early where 47.2 ps is allowed, 4 of 179 port
-registers over, as before the ECO. Both misses are that one register's early clock: its port
-budget counts from the mean, so the early launch eats the setup from ``sample_ready``. The ECO
+registers over, as before the ECO. Both misses are that one register's early clock: the input
+budget of ``sample_ready`` counts from the mean arrival, and the register captures 50 ps before
+it. The ECO
 has no step that delays a register's clock, which is the fix to make next. The rest of signoff
 and the own checks were not run on either revision within the session.
 
