@@ -335,7 +335,9 @@ Open weaknesses
 
 * Margins are thin: setup at SS in sign-off is +6.6 ps in ``base`` and +5.3 ps in ``north``, on
   ``sample_ready`` into the sample FIFO, and hold at FF +13.4 ps and +11.0 ps (first run of
-  release 1.2).
+  release 1.2). In the resumed run of the release commit, ``north``'s
+  ``u_sample_fifo.write_pointer[0]`` is clocked 50.1 ps before the mean, which misses port skew
+  by 2.9 ps and setup from ``sample_ready`` by 2.7 ps (runs/release_1_2.rst).
 * The partition's views remain optimistic against flat timing by the margins per pin group that
   the specification gives. The partition's views carry no derate of their own.
 * The tops' views remain optimistic by up to 6.7 ps at the output ports (see "Hand-off views"),
