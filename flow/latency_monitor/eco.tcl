@@ -132,6 +132,75 @@ foreach net_name [dict keys $slow_leaves] {
   puts "eco: leaf net $net_name split, [llength $far] of [llength $sinks] sinks now on $name"
 }
 
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# EARLY PORT REGISTERS
+# Sign-off holds every port register's clock within 47.15 ps of the mean arrival (clocks, port
+# skew), and the port budgets count from that mean. The post-tree step balances only the
+# partitions' and macros' clock pins, so a leaf that the tree builder hangs near the root clocks
+# its port registers early: in north four sample FIFO registers on one leaf came 50 ps before
+# the mean at SS, and sample_ready missed their setup by 2.7 ps. Port registers are the ends of
+# paths from the data inputs and the starts of paths to the outputs. Those more than 40 ps
+# before the mean at SS, where the spread is widest, go onto a buffer of their own on their leaf
+# net, one a round, while the paths that they launch keep 60 ps of setup slack.
+set mean_slow [mean_clock_arrival core_clk slow]
+set port_registers {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 1e30] {
+  lappend port_registers [get_cells -of_objects [get_property $path_end endpoint]]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 1e30] {
+  lappend port_registers [get_cells -of_objects [get_property $path_end startpoint]]
+}
+set early [dict create]
+set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+foreach name [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin eq ""} continue
+  set found [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+  if {![dict exists $found core_clk slow]} continue
+  set offset [expr {[dict get $found core_clk slow] * 1e12 - $mean_slow}]
+  if {$offset >= -40.0} continue
+  set launch 1e30
+  foreach output [get_pins -quiet $name/Q*] {
+    set slack [get_property $output slack_max]
+    if {$slack ne "INF" && $slack < $launch} {
+      set launch $slack
+    }
+  }
+  if {$launch < 60.0} {
+    puts "eco: port register $name clocked [format %.1f $offset] ps from the mean kept, launch setup slack [format %.1f $launch] ps"
+    continue
+  }
+  dict lappend early [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  puts "eco: port register $name clocked [format %.1f $offset] ps from the mean at SS"
+}
+set delayed 0
+dict for {leaf_name pins} $early {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_xy $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  # insert_buffer appends a number to the names that it is given.
+  set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -load_pins $pins \
+    -buffer_name eco_clock_delay -net_name eco_clock_delay_net \
+    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]]]
+  set name [$buffer getName]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  lappend rerouted $leaf_net
+  puts "eco: [llength $pins] port registers on $leaf_name now behind $name"
+  incr delayed
+}
+puts "eco: $delayed clock delay buffers at early port registers"
+
 repair_design -slew_margin 10 -verbose
 
 # SLOW DATA PINS
@@ -148,10 +217,6 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set db_net [[sta::sta_to_db_pin $pin] getNet]
   if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
   dict lappend slow_nets [get_nets -of_objects $pin] $pin
-}
-proc pin_xy {pin} {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 set split 0
 dict for {net slow_pins} $slow_nets {
