@@ -140,12 +140,15 @@ proc pin_xy {pin} {
 # EARLY PORT REGISTERS
 # Sign-off holds every port register's clock within 47.15 ps of the mean arrival (clocks, port
 # skew), and the port budgets count from that mean. The post-tree step balances only the
-# partitions' and macros' clock pins, so a leaf that the tree builder hangs near the root clocks
-# its port registers early: in north four sample FIFO registers on one leaf came 50 ps before
-# the mean at SS, and sample_ready missed their setup by 2.7 ps. Port registers are the ends of
-# paths from the data inputs and the starts of paths to the outputs. Those more than 40 ps
-# before the mean at SS, where the spread is widest, go onto a buffer of their own on their leaf
-# net, one a round, while the paths that they launch keep 60 ps of setup slack.
+# partitions' and macros' clock pins, so the tree builder's leaves clock some port registers
+# early. In north's release 1.2 databases the sample FIFO's registers sat 15 to 50 ps before the
+# mean at SS, four of them beyond the port skew limit, and sample_ready reached them with 0 to
+# 15 ps of setup to spare while their own outputs had 60 ps or more. Port registers are the ends
+# of paths from the data inputs and the starts of paths to the outputs. One more than 40 ps
+# before the mean at SS, where the spread is widest, or more than 15 ps before it with under
+# 20 ps of setup slack at its data input, goes onto a buffer of its own on its leaf net, one for
+# each leaf a round, while the paths that it launches keep 60 ps of setup slack. A register
+# so delayed comes out near the mean, so a later round does not delay it again.
 set mean_slow [mean_clock_arrival core_clk slow]
 set port_registers {}
 foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 \
@@ -156,28 +159,37 @@ foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 1e30] {
   lappend port_registers [get_cells -of_objects [get_property $path_end startpoint]]
 }
+proc worst_setup {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 set early [dict create]
-set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+# The delay is a regular-Vt buffer, slower at SS than at FF as the tree's spread is. A leaf's
+# group of more than four registers gets a strong one, whose edge stays near the tree's.
+set small_delay [lindex [get_lib_cells */BUFx4f_ASAP7_75t_R] 0]
+set large_delay [lindex [get_lib_cells */BUFx12f_ASAP7_75t_R] 0]
 foreach name [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
   set clock_pin [get_pins -quiet $name/CLK]
   if {$clock_pin eq ""} continue
   set found [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
   if {![dict exists $found core_clk slow]} continue
   set offset [expr {[dict get $found core_clk slow] * 1e12 - $mean_slow}]
-  if {$offset >= -40.0} continue
-  set launch 1e30
-  foreach output [get_pins -quiet $name/Q*] {
-    set slack [get_property $output slack_max]
-    if {$slack ne "INF" && $slack < $launch} {
-      set launch $slack
-    }
-  }
+  set capture [worst_setup [get_pins -quiet $name/D]]
+  if {!($offset < -40.0 || ($offset < -15.0 && $capture < 20.0))} continue
+  set launch [worst_setup [get_pins -quiet $name/Q*]]
+  set figures "clocked [format %.1f $offset] ps from the mean at SS, setup slack [format %.1f $capture] ps at its input and [format %.1f $launch] ps at its output"
   if {$launch < 60.0} {
-    puts "eco: port register $name clocked [format %.1f $offset] ps from the mean kept, launch setup slack [format %.1f $launch] ps"
+    puts "eco: port register $name kept, $figures"
     continue
   }
   dict lappend early [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
-  puts "eco: port register $name clocked [format %.1f $offset] ps from the mean at SS"
+  puts "eco: port register $name $figures"
 }
 set delayed 0
 dict for {leaf_name pins} $early {
@@ -190,6 +202,7 @@ dict for {leaf_name pins} $early {
   }
   # insert_buffer appends a number to the names that it is given.
   set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set delay_cell [expr {[llength $pins] > 4 ? $large_delay : $small_delay}]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -load_pins $pins \
     -buffer_name eco_clock_delay -net_name eco_clock_delay_net \
     -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]]]
