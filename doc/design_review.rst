@@ -350,3 +350,16 @@ rows D1 onwards were found while the specification and the RTL were written.
        outputs open, clocks tied (integration notes, "Spare cells").
      - the place stage's spare-cell report; ``signoff`` structure, equivalence and RTL checks
        pass with the spares in place, and need no ``[[allow]]`` entry for them
+   * - D25
+     - The tree builder clocks the top's port registers where their leaves fall, and only the
+       partitions' and macros' clock pins are balanced after it. In ``north`` of release 1.2 four
+       sample FIFO registers on one leaf came 50.1 ps before the mean at SS, over signoff's port
+       skew of 47.15 ps, and ``sample_ready`` missed their setup by 2.7 ps; 57 sample FIFO
+       registers sat 15 to 50 ps early with 0 to 15 ps of input setup slack.
+     - major
+     - The routed top's ECO puts a port register more than 40 ps before the mean at SS, or more
+       than 15 ps before it with under 20 ps of input setup slack, behind a delay buffer on its
+       leaf, while the paths that it launches keep 60 ps (specification, "Clocks, scan and clock
+       gates"). The first form, for the 40 ps rule alone, passed port skew (27.9 ps) and left
+       ``sample_data[29]`` at -0.2 ps of setup (runs/release_1_2.rst).
+     - ``signoff`` clocks (port skew) and slack of the release run

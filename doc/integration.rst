@@ -89,7 +89,11 @@ and clocked afterwards through buffer chains of their own:
 * delay stages go in between the port and the top's tree until the mean arrival at the top's
   registers is the latest partition pin plus that insertion delay, because the far partitions
   lie 300 um from the port;
-* a macro's ``rclk`` and ``wclk`` get a chain from the register tree that arrives at the mean.
+* a macro's ``rclk`` and ``wclk`` get a chain from the register tree that arrives at the mean;
+* after routing, the ECO puts a port register that the tree clocks more than 40 ps before the
+  mean at SS, or more than 15 ps before it with under 20 ps of setup slack at its data input,
+  behind a delay buffer (``eco_clock_delay*``) on its leaf, one for each leaf, so that the port
+  registers stay within signoff's port skew of 47.15 ps and ``sample_ready`` keeps its margin.
 
 The mean clock arrival at the registers, from ``clk`` with a ``BUFx2_ASAP7_75t_R`` driving it, is
 the insertion delay that chip integration balances the neighbours' clocks to. Port budgets count

@@ -272,7 +272,12 @@ pins lie about 300 um from the clock pin, which a buffer chain crosses in about 
 each partition pin is fed by a chain of its own from the clock port, and the top's tree starts
 behind delay stages that make its registers' mean arrival the latest partition pin plus the
 insertion delay (about 400 ps at SS). The partitions' and the top's clock paths then share only
-the port, so a crossing carries the derate of both whole paths, about 40 ps at SS. The partition's timing
+the port, so a crossing carries the derate of both whole paths, about 40 ps at SS. The top's
+port registers are clocked within 47.15 ps of its mean arrival at every corner. The tree builder
+does not balance them against the mean, so the routed top's ECO puts a port register that comes
+more than 40 ps before the mean at SS, or more than 15 ps before it with under 20 ps of setup
+slack at its data input, behind a delay buffer on its leaf, where the paths that it launches keep
+60 ps. The partition's timing
 views are written one corner per session, from an SDC without a driving cell on the clock port.
 
 Scan is mux-D (``SDFHx*``). A flow script swaps the flops after the floorplan and stitches four

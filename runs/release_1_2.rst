@@ -178,3 +178,31 @@ it. The ECO
 has no step that delays a register's clock, which is the fix to make next. The rest of signoff
 and the own checks were not run on either revision within the session.
 
+
+Port registers clocked early (north)
+------------------------------------
+
+The ECO's new step for early port registers (design review D25) was tried on the routed
+databases of the resumed run before the next release run, by ``make latency_monitor-eco
+REVISION=REV TOP_THREADS=7`` in that checkout, which starts the three rounds again from the
+routed database kept before the ECO, then ``signoff run signoff/latency_monitor.toml -D
+revision=REV --only slack,clocks`` in a folder of its own.
+
+Its first form (``3c50b93``) delayed only port registers more than 40 ps before the mean at SS:
+the four registers on ``clknet_leaf_161_clk_regs`` in round 1, ``count[3]`` in round 2 and
+``sample_valid`` in round 3, each group behind a ``BUFx2_ASAP7_75t_R``. ``clocks`` then passed in
+``north``, port skew 27.9 ps (``u_event_input.bus_psn[23]``, late), but ``slack`` failed by
+-0.19 ps of setup at SS, ``sample_ready`` to ``u_sample_fifo.sample_data[29]``, whose clock comes
+25 ps before the mean. The round's own repair had read +4.8 ps there. ``base`` had no port register
+that early, so its three rounds made the same changes as before and signoff passed both checks
+(setup +10.1 ps at SS, hold +8.8 ps at FF).
+
+In ``north`` the paths from ``sample_ready`` end on 57 sample FIFO registers that the tree clocks
+15 to 50 ps before the mean, each with 0 to 15 ps of setup slack and 60 ps or more on the paths
+that it launches (a dry run of the selection on ``north``'s routed database before the ECO;
+``base`` had none). The second form (``519e55f``) also delays a port register more than 15 ps
+before the mean with under 20 ps of input setup slack, behind a ``BUFx12f_ASAP7_75t_R`` where its
+leaf's group holds more than four registers. On the same database, with placement estimates for
+every net, the 57 registers went behind 8 buffers, came out between -25 and +9 ps of the mean, and
+the estimated worst setup went from -2.0 to +14.1 ps. That form was not tried through routing
+before the release run of ``519e55f``.
