@@ -453,6 +453,15 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 3,308 (standard cells and spares, signoff)
+   * - latency_monitor north
+     - ECO with the 40 ps port register rule (3c50b93) on the resumed release databases of e89342a, three rounds at seven threads
+     - GDS, ``signoff --only slack,clocks``: clocks PASS (port skew 27.9), slack FAIL
+     - -0.19 (signoff)
+     - -0.19
+     - +10.6 (signoff)
+     - 0
+     - \-
+     - \-
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
