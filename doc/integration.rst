@@ -102,12 +102,12 @@ from it.
 ===================================================  ========  ========  ========
 mean clock arrival at the registers                  SS        TT        FF
 ===================================================  ========  ========  ========
-top ``base``, from ``clk``                           412.9 ps  312.2 ps  259.9 ps
-top ``north``, from ``clk``                          402.1 ps  300.7 ps  247.6 ps
-partition, from its ``clk`` pin (its views)          143.6 ps  112.7 ps  96.5 ps
+top ``base``, from ``clk``                           403.1 ps  304.4 ps  252.9 ps
+top ``north``, from ``clk``                          399.5 ps  298.0 ps  244.4 ps
+partition, from its ``clk`` pin (its views)          142.1 ps  111.7 ps  95.7 ps
 ===================================================  ========  ========  ========
 
-The top's figures are signoff's ``clock_arrival_core_clk_func_*`` of release 1.1's run. The
+The top's figures are signoff's ``clock_arrival_core_clk_func_*`` of the release 1.2 run. The
 partition's are measured on the routed partition when its views are written, with no driving
 cell on its clock pin.
 
@@ -187,8 +187,8 @@ level          groups  cells  spare area   share of the cell area      farthest 
                                            before the spares           from a group
 =============  ======  =====  ===========  ==========================  ==================
 partition      16      256    31.73 um2    1.62% of 1,952.7 um2        21.09 um
-``base``       28      448    55.52 um2    1.85% of 3,000.4 um2        21.76 um
-``north``      29      464    57.50 um2    1.92% of 2,992.6 um2        20.93 um
+``base``       28      448    55.52 um2    1.84% of 3,010.3 um2        21.76 um
+``north``      29      464    57.50 um2    1.91% of 3,003.6 um2        20.93 um
 =============  ======  =====  ===========  ==========================  ==================
 
 Eight groups of the partition and eleven of each top sit at the registers where late changes
@@ -337,11 +337,13 @@ path through a macro pin are therefore estimates.
 Open weaknesses
 ---------------
 
-* Margins are thin: setup at SS in sign-off is +6.6 ps in ``base`` and +5.3 ps in ``north``, on
-  ``sample_ready`` into the sample FIFO, and hold at FF +13.4 ps and +11.0 ps (first run of
-  release 1.2). In the resumed run of the release commit, ``north``'s
-  ``u_sample_fifo.write_pointer[0]`` is clocked 50.1 ps before the mean, which misses port skew
-  by 2.9 ps and setup from ``sample_ready`` by 2.7 ps (runs/release_1_2.rst).
+* Margins are thin in ``base``: setup at SS +10.1 ps (``u_event_queue.head_flow_slot[8]``) and
+  hold at FF +8.8 ps (``u_collector.delay_untracked[3]``) in sign-off; ``north`` reads +24.3 ps
+  and +10.9 ps (release 1.2 run). Port skew in ``base`` is 40.6 ps of the 47.15 ps allowed.
+* Port registers are balanced only after routing: the tree builder clocks them where their
+  leaves fall, and the ECO moves early ones later behind delay buffers (``north``: 57 registers
+  on 8 buffers in the release 1.2 run). A register that the tree clocks late is not moved, and
+  the ECO does not look at TT or FF.
 * The partition's views remain optimistic against flat timing by the margins per pin group that
   the specification gives. The partition's views carry no derate of their own.
 * The tops' views remain optimistic by up to 6.7 ps at the output ports (see "Hand-off views"),
@@ -352,8 +354,8 @@ Open weaknesses
   proof of the ahead check's release term in the partition holds in functional mode only
   (``scan_en`` low) and from one shared power-up state.
 * The spare flops are kept only by being untimed: the flow's repairs leave them alone, but they
-  carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.85% and
-  1.92% of spare area against the 1.5% planned, to cover the long strip within 22 um.
+  carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.84% and
+  1.91% of spare area against the 1.5% planned, to cover the long strip within 22 um.
 * The last flop of each partition chain's segment is an event-bus flop, so 16 scan paths cross
   the strip from the centre to the south edge (up to about 300 um). Shift timing has 4 ns for
   them.
