@@ -124,7 +124,7 @@ scan-selftest:
 	if $(SCAN_TOP_RUN) --report $(BUILD)/scan/partition_mismatch.txt --out $(BUILD)/scan/selftest_partition \
 	    >$(BUILD)/scan/selftest_partition.log 2>&1; then \
 	    echo "scan check passed a partition chain unlike the partition's report"; exit 1; fi
-	grep 'SCAN FAIL: chain 0: u_stage0/scan_in\[0\] given' $(BUILD)/scan/selftest_partition.log
+	grep 'SCAN FAIL: chain 0: u_stage0/scan_out\[0\] given' $(BUILD)/scan/selftest_partition.log
 
 # Scan shift through all twenty chains of the top, each through its segment of the top's flops
 # and the partition chain behind it, on the top's latest database (SCAN_TOP_ODB).
