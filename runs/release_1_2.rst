@@ -3,11 +3,14 @@ Release 1.2
 
 Release 1.2 builds every level again from the RTL of release 1.1 to give the neighbour's strip
 its full 8%, take out the cells that drive nothing, place spare cells, balance the scan chains
-and put the derates into the tops' views. Its first ``make signoff`` run failed two checks of
-signoff in both revisions and a third in ``base``, all caused by the first form of the scan
-balancing. The release run of the corrected commit ``e89342a`` started at 20:13 UTC on
-2026-12-26 from a clean checkout with an empty build folder, and stopped in the tops' ECO (see
-"Release run of e89342a"). Release 1.2 is not signed off.
+and put the derates into the tops' views. Release 1.2 is commit ``519e55f``. Its release run,
+``make signoff RECORD=--record THREADS=14`` from a clean checkout with an empty build folder, ran
+once without a stop from 01:26 to 05:00 UTC on 2026-12-27 and gave SIGNOFF PASS on the partition
+and on both revisions, with the lock compared (see "Release run of 519e55f"). Two earlier runs
+did not: the first run of ``7cbddfc`` failed signoff in both revisions from the first form of the
+scan balancing, and the release run of ``e89342a`` stopped in the tops' ECO and, resumed with
+fixes, left ``north`` 2.7 ps short of setup and 2.9 ps over port skew at one early-clocked
+register.
 
 What changed since release 1.1
 ------------------------------
@@ -31,6 +34,9 @@ these changes:
   (D21 to D23).
 * The mutant proofs run beside the build, and the tops are built at seven threads each rather
   than four, which shortens the run.
+* The routed top's ECO clocks early port registers later: one more than 40 ps before the mean at
+  SS, or more than 15 ps before it with under 20 ps of input setup slack, goes behind a delay
+  buffer on its leaf (D25).
 
 First run (7cbddfc)
 -------------------
@@ -206,3 +212,183 @@ leaf's group holds more than four registers. On the same database, with placemen
 every net, the 57 registers went behind 8 buffers, came out between -25 and +9 ps of the mean, and
 the estimated worst setup went from -2.0 to +14.1 ps. That form was not tried through routing
 before the release run of ``519e55f``.
+
+Release run of 519e55f
+----------------------
+
+Release 1.2 is commit ``519e55f``. ``make signoff RECORD=--record THREADS=14`` ran in a clean
+checkout whose build folder started empty, once and without a stop, from 01:26 to 05:00 UTC on
+2026-12-27. signoff compared the lock (``PASS lock`` at every level) and gave::
+
+    SIGNOFF PASS table_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS latency_monitor-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS latency_monitor-north: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    failed steps: own-scan-selftest
+    34 passed, 1 failed
+
+The run took 3 h 34 min. The one failed step is a self-test of the project's own scan check: its
+last case plants a partition chain one flop off the partition's report, and the check failed it
+as it must (``SCAN FAIL: chain 0: u_stage0/scan_out[0] given 532 flops, inverted False, the
+partition's report (531, True)``), but the self-test looked for the message at ``scan_in[0]``,
+where the chains began before the segments moved behind the partition chains. ``cfd2401``
+corrects the expected message; ``make scan-selftest`` with it, run afterwards on this run's
+databases in the release checkout, passed. The other 34 steps passed: the three signoff runs,
+flat timing, the four-state check, the partition's floorplan check, the revision comparison,
+the hand-off views and their five checks, the view error, the worst paths, the scan shift
+simulations, the top checks, the unloaded-cell check and the mutant proofs, with their
+self-tests.
+
+The log excerpt is runs/release_1_2.txt, and signoff's figures are in runs/signoff.csv. The
+partition's final database, netlist and GDS are byte for byte those of the first run (SHA-1
+``b5675641`` for ``6_final.odb``), and the tops up to routing are those of the release run of
+``e89342a`` (the same stage hashes). In round 1 of ``north``'s ECO, 57 port registers, clocked
+15.4 to 50.1 ps before the mean at SS with 0.4 to 15.7 ps of input setup slack, went behind 8
+delay buffers; rounds 2 and 3 found none, and ``base`` had none in any round. Both revisions
+again met the two pins without access points in round 1 and routed their nets again.
+
+Results
+~~~~~~~
+
+Worst slack of every level, mode and corner, from signoff's reports (report.json of each
+level), ps:
+
+=============  =====  ==========================  ==========================
+level          mode   setup SS / TT / FF          hold SS / TT / FF
+=============  =====  ==========================  ==========================
+table_stage    func   +15.4 / +46.3 / +63.0       +38.2 / +22.9 / +12.9
+table_stage    shift  +2,770.1 / +2,839.3 /       +38.2 / +22.9 / +12.9
+                      +2,878.7
+``base``       func   +10.1 / +85.1 / +117.1      +33.3 / +17.4 / +8.8
+``base``       shift  +436.3 / +460.2 / +473.3    +33.3 / +17.4 / +8.8
+``north``      func   +24.3 / +96.2 / +128.4      +42.4 / +24.3 / +10.9
+``north``      shift  +437.3 / +460.6 / +473.3    +42.4 / +24.3 / +10.9
+=============  =====  ==========================  ==========================
+
+The tops' worst setup at SS: ``base`` ``_39187_/QN`` to ``u_event_queue.head_flow_slot[8]``
+(+10.1), ``north`` ``sample_ready`` to ``u_sample_fifo.read_pointer[0]`` (+24.3, where the
+first run read +5.3 on the same port). Worst hold at FF: ``base``
+``u_collector.delay_untracked[2]`` to ``[3]`` (+8.8), ``north``
+``u_config_registers.stage_enable[2]`` to ``u_stage2/cfg_enable`` (+10.9). The shift items of
+the tops are the reset bound; shift setup of the scan paths themselves is larger.
+
+Own checks, in the same run:
+
+* Flat timing with each partition's netlist and parasitics passed in both revisions: setup at SS
+  +10.1 ps (``base``) and +24.3 ps (``north``), hold at FF +7.4 ps and +6.2 ps, both at a
+  partition's input (``boundary_input_hold``), where signoff, reading the partitions' views,
+  gives +8.8 and +10.9 ps.
+* The partition views' error against flat timing stayed within the specification's margins per
+  pin group: at most 12.5 ps optimistic for hold (``scan``, ``func`` SS, ``base``) and 8.2 ps for
+  setup (``rst_n``, SS, ``base``).
+* The tops' own views are at most 6.5 ps optimistic at a port (``sample_valid``,
+  ``sample_data`` setup at SS; ``scan`` 5.3 ps), against the 12 ps asked of integration:
+
+  ========================================  ========  =========  =========  =========
+  ports                                     check     SS         TT         FF
+  ========================================  ========  =========  =========  =========
+  ``event_valid``, ``event_data``           setup     0.0        0.0        0.0
+                                            hold      0.0        0.0        0.0
+  ``sample_ready``                          setup     0.0        0.0        0.0
+                                            hold      0.0        0.0        0.0
+  ``sample_valid``, ``sample_data``         setup     6.5        6.4        6.3
+                                            hold      0.0        0.0        0.0
+  ``scan_en``, ``scan_in``, ``scan_out``    setup     5.3        5.3        5.3
+                                            hold      0.0        0.0        0.0
+  ========================================  ========  =========  =========  =========
+
+* The scan shift simulation of the routed netlists shifted 13,026 bits through the tops' 20
+  chains (longest 601) and 2,329 through the partition's four (longest 532).
+* No cell drives nothing: 14,397, 23,989 and 23,475 cells with outputs checked in the final
+  databases, with 28, 267 and 267 tie cells and 256, 448 and 464 spare cells left out; the
+  self-test's planted buffer failed as it must.
+* The top checks passed in both revisions: 238 of 238 pins on their edges and layers, channels
+  10.04 um, the ``north`` strip 11.34 um (8.17%) with 40.14 um above the partitions, SLVT
+  6.9% (``base``) and 7.4% (``north``) of the standard cells, 14.6% in the partition. The
+  partition's utilization is 52.8% without the spares and 53.4% with them.
+
+Worst paths
+~~~~~~~~~~~
+
+The path behind each worst figure of signoff (``own-worst-paths``, scripts/worst_paths.py on
+signoff's reports); a class of ``port`` is a path that starts or ends at a port of the level:
+
+Partition
+
+=====  ======  =====  ==========  ======  ================================  ===============================================================
+mode   corner  check  slack (ps)  class   start                             end
+=====  ======  =====  ==========  ======  ================================  ===============================================================
+func   SS      setup  +15.4       port    ``result_newest[2]$_DFF_P_/QN``   ``result_newest[2]``
+func   SS      hold   +38.2       inside  ``result_largest[2]$_DFF_P_/QN``  ``u_valid_array.g_group[5].g_row[2].row_valid[3]$_DFFE_PP_/SI``
+func   TT      setup  +46.3       port    ``room$_SDFF_PN0_/QN``            ``room``
+func   TT      hold   +22.9       inside  ``result_largest[2]$_DFF_P_/QN``  ``u_valid_array.g_group[5].g_row[2].row_valid[3]$_DFFE_PP_/SI``
+func   FF      setup  +63.0       port    ``room$_SDFF_PN0_/QN``            ``room``
+func   FF      hold   +12.9       inside  ``p2_earlier[79]$_DFF_P_/QN``     ``p2_earlier[17]$_DFF_P_/SI``
+shift  SS      setup  +2,770.1    port    ``scan_in[0]``                    ``p1_row[4]$_DFF_P_/SI``
+shift  SS      hold   +38.2       inside  ``result_largest[2]$_DFF_P_/QN``  ``u_valid_array.g_group[5].g_row[2].row_valid[3]$_DFFE_PP_/SI``
+shift  TT      setup  +2,839.3    port    ``scan_in[0]``                    ``p1_row[4]$_DFF_P_/SI``
+shift  TT      hold   +22.9       inside  ``result_largest[2]$_DFF_P_/QN``  ``u_valid_array.g_group[5].g_row[2].row_valid[3]$_DFFE_PP_/SI``
+shift  FF      setup  +2,878.7    port    ``scan_in[0]``                    ``p1_row[4]$_DFF_P_/SI``
+shift  FF      hold   +12.9       inside  ``p2_earlier[79]$_DFF_P_/QN``     ``p2_earlier[17]$_DFF_P_/SI``
+=====  ======  =====  ==========  ======  ================================  ===============================================================
+
+``base``
+
+=====  ======  =====  ==========  ======  =============================================  ===============================================
+mode   corner  check  slack (ps)  class   start                                          end
+=====  ======  =====  ==========  ======  =============================================  ===============================================
+func   SS      setup  +10.1       inside  ``_39187_/QN``                                 ``u_event_queue.head_flow_slot[8]$_DFFE_PP_/D``
+func   SS      hold   +33.3       port    ``sample_ready``                               ``u_sample_fifo.sample_data[1]$_DFF_P_/D``
+func   TT      setup  +85.1       port    ``sample_ready``                               ``u_sample_fifo.sample_data[36]$_DFF_P_/D``
+func   TT      hold   +17.4       port    ``sample_ready``                               ``u_sample_fifo.sample_data[1]$_DFF_P_/D``
+func   FF      setup  +117.1      port    ``sample_ready``                               ``u_sample_fifo.sample_data[36]$_DFF_P_/D``
+func   FF      hold   +8.8        inside  ``u_collector.delay_untracked[2]$_DFF_P_/QN``  ``u_collector.delay_untracked[3]$_DFF_P_/D``
+shift  SS      setup  +436.3      reset   ``rst_n``                                      ``u_reset_synchronizer.u_first/SETN``
+shift  SS      hold   +33.3       port    ``sample_ready``                               ``u_sample_fifo.sample_data[1]$_DFF_P_/D``
+shift  TT      setup  +460.2      reset   ``rst_n``                                      ``u_reset_synchronizer.u_first/SETN``
+shift  TT      hold   +17.4       port    ``sample_ready``                               ``u_sample_fifo.sample_data[1]$_DFF_P_/D``
+shift  FF      setup  +473.3      reset   ``rst_n``                                      ``u_reset_synchronizer.u_first/SETN``
+shift  FF      hold   +8.8        inside  ``u_collector.delay_untracked[2]$_DFF_P_/QN``  ``u_collector.delay_untracked[3]$_DFF_P_/D``
+=====  ======  =====  ==========  ======  =============================================  ===============================================
+
+``north``
+
+=====  ======  =====  ==========  ================  ====================================================  ================================================
+mode   corner  check  slack (ps)  class             start                                                 end
+=====  ======  =====  ==========  ================  ====================================================  ================================================
+func   SS      setup  +24.3       port              ``sample_ready``                                      ``u_sample_fifo.read_pointer[0]$_SDFF_PN0_/D``
+func   SS      hold   +42.4       partition to top  ``u_stage3/result_newest[14]``                        ``u_collector.candidate_newest[86]$_DFF_P_/D``
+func   TT      setup  +96.2       port              ``sample_ready``                                      ``u_sample_fifo.sample_data[54]$_DFF_P_/D``
+func   TT      hold   +24.3       inside            ``u_sample_fifo.entries[216]$_DFFE_PP_/QN``           ``u_sample_fifo.write_pointer[0]$_SDFF_PN0_/SI``
+func   FF      setup  +128.4      port              ``sample_ready``                                      ``u_sample_fifo.sample_data[54]$_DFF_P_/D``
+func   FF      hold   +10.9       top to partition  ``u_config_registers.stage_enable[2]$_SDFF_PN1_/QN``  ``u_stage2/cfg_enable``
+shift  SS      setup  +437.3      reset             ``rst_n``                                             ``u_reset_synchronizer.u_second/SETN``
+shift  SS      hold   +42.4       partition to top  ``u_stage3/result_newest[14]``                        ``u_collector.candidate_newest[86]$_DFF_P_/D``
+shift  TT      setup  +460.6      reset             ``rst_n``                                             ``u_reset_synchronizer.u_second/SETN``
+shift  TT      hold   +24.3       inside            ``u_sample_fifo.entries[216]$_DFFE_PP_/QN``           ``u_sample_fifo.write_pointer[0]$_SDFF_PN0_/SI``
+shift  FF      setup  +473.3      reset             ``rst_n``                                             ``u_reset_synchronizer.u_second/SETN``
+shift  FF      hold   +10.9       top to partition  ``u_config_registers.stage_enable[2]$_SDFF_PN1_/QN``  ``u_stage2/cfg_enable``
+=====  ======  =====  ==========  ================  ====================================================  ================================================
+
+
+===================  ============  ============  ============
+figure               partition     ``base``      ``north``
+===================  ============  ============  ============
+die area             6,173.8 um2   47,242.9 um2  43,382.6 um2
+outline              75.0 x 82.3   340.4 x       340.4 x
+                     um            138.8 um      127.4 um
+cells (placed)       14,677        24,696        24,198
+cell area            2,088.7 um2   3,302.6 um2   3,286.0 um2
+power (TT)           40.8 mW       211.0 mW      212.5 mW
+static IR drop       0.386%        2.09% (VSS)   1.89% (VDD)
+clock slew, TT       35.8 ps       42.1 ps       25.2 ps
+port skew, SS        12.3 ps       40.6 ps       27.3 ps
+mean clock arrival,  215.2 ps      403.1 ps      399.5 ps
+SS
+router, DRC          0, 0          0, 0          0, 0
+===================  ============  ============  ============
+
+The ``north`` strip given to the neighbour is 11.34 um, 8.17% of the ``base`` height, with
+40.14 um above the partitions (own top check). The partition's chains hold 531 and 532 flops,
+the tops' 600 or 601 (ten chains of 601 and six of 600 among the partition-and-segment chains,
+four of 601 at the top), 602 shift cycles a pattern. Spare cells: 256, 448 and 464 (16, 28 and
+29 groups), 1.62%, 1.84% and 1.91% of the cell area.
