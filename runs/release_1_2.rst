@@ -240,8 +240,8 @@ self-tests.
 
 The log excerpt is runs/release_1_2.txt, and signoff's figures are in runs/signoff.csv. The
 partition's final database, netlist and GDS are byte for byte those of the first run (SHA-1
-``b5675641`` for ``6_final.odb``), and the tops up to routing are those of the release run of
-``e89342a`` (the same stage hashes). In round 1 of ``north``'s ECO, 57 port registers, clocked
+``b5675641`` for ``6_final.odb``), and the tops' routed databases (``5_route.odb``) are byte for byte those of the release run
+of ``e89342a``. In round 1 of ``north``'s ECO, 57 port registers, clocked
 15.4 to 50.1 ps before the mean at SS with 0.4 to 15.7 ps of input setup slack, went behind 8
 delay buffers; rounds 2 and 3 found none, and ``base`` had none in any round. Both revisions
 again met the two pins without access points in round 1 and routed their nets again.
