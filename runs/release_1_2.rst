@@ -392,3 +392,6 @@ The ``north`` strip given to the neighbour is 11.34 um, 8.17% of the ``base`` he
 the tops' 600 or 601 (ten chains of 601 and six of 600 among the partition-and-segment chains,
 four of 601 at the top), 602 shift cycles a pattern. Spare cells: 256, 448 and 464 (16, 28 and
 29 groups), 1.62%, 1.84% and 1.91% of the cell area.
+
+``.ci/run`` in a fresh clone of ``620dec0`` (the record's commit), with an empty ``HOME``, ended
+``11 passed, 0 failed`` in 17 min, as it did at ``7efb79c``.
