@@ -1,6 +1,9 @@
 Worst paths of the signed-off design
 ====================================
 
+This record reads the design of commit ``44f583e``. The worst paths of release 1.2 are in
+runs/release_1_2.rst ("Worst paths"), from its release run.
+
 The three signed-off levels are the partition ``table_stage`` and the two top revisions
 ``base`` and ``north`` of ``latency_monitor``, at 943 ps. We name here the path behind every
 worst setup and hold figure of sign-off, and behind the setup and hold figures of flat timing,
