@@ -267,7 +267,7 @@ rows D1 onwards were found while the specification and the RTL were written.
      - The ``north`` height rounds down (127.44 um, a strip of 11.34 um or 8.17%), and ``base``
        grows by two rows should that leave less than 40 um above the partitions (40.14 um now).
        ``clk``, ``rst_n`` and the east pins, centred on the ``north`` strip, moved 0.24 um down in
-       both revisions (release 1.2, whose release run of ``519e55f`` passes the item).
+       both revisions (release 1.2, whose release runs of ``519e55f`` and ``3cb5241`` pass the item).
      - own top check, item ``neighbour_strip``, with a self-test on the earlier rule's height
    * - D16
      - Partition views: each input's setup and hold was a single value written at the slew of a

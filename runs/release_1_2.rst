@@ -3,14 +3,17 @@ Release 1.2
 
 Release 1.2 builds every level again from the RTL of release 1.1 to give the neighbour's strip
 its full 8%, take out the cells that drive nothing, place spare cells, balance the scan chains
-and put the derates into the tops' views. Release 1.2 is commit ``519e55f``. Its release run,
+and put the derates into the tops' views. Release 1.2 is commit ``3cb5241``. Its release run,
 ``make signoff RECORD=--record THREADS=14`` from a clean checkout with an empty build folder, ran
-once without a stop from 01:26 to 05:00 UTC on 2026-12-27 and gave SIGNOFF PASS on the partition
-and on both revisions, with the lock compared (see "Release run of 519e55f"). Two earlier runs
-did not: the first run of ``7cbddfc`` failed signoff in both revisions from the first form of the
-scan balancing, and the release run of ``e89342a`` stopped in the tops' ECO and, resumed with
-fixes, left ``north`` 2.7 ps short of setup and 2.9 ps over port skew at one early-clocked
-register.
+once without a stop from 05:43 to 09:39 UTC on 2026-12-27 and gave SIGNOFF PASS on the partition
+and on both revisions, with the lock compared, and 35 of 35 own steps (see "Release run of
+3cb5241"). Its flow inputs are those of ``519e55f``, whose release run gave the same signoff
+verdicts and figures but failed one own self-test on a stale expected message (see "Release run
+of 519e55f"); every figure in "Results" and "Worst paths" below is the same in both runs. Two
+earlier runs did not pass: the first run of ``7cbddfc`` failed signoff in both revisions from the
+first form of the scan balancing, and the release run of ``e89342a`` stopped in the tops' ECO
+and, resumed with fixes, left ``north`` 2.7 ps short of setup and 2.9 ps over port skew at one
+early-clocked register.
 
 What changed since release 1.1
 ------------------------------
@@ -238,7 +241,7 @@ the hand-off views and their five checks, the view error, the worst paths, the s
 simulations, the top checks, the unloaded-cell check and the mutant proofs, with their
 self-tests.
 
-The log excerpt is runs/release_1_2.txt, and signoff's figures are in runs/signoff.csv. The
+The log excerpt is runs/release_1_2_519e55f.txt, and signoff's figures are in runs/signoff.csv. The
 partition's final database, netlist and GDS are byte for byte those of the first run (SHA-1
 ``b5675641`` for ``6_final.odb``), and the tops' routed databases (``5_route.odb``) are byte for byte those of the release run
 of ``e89342a``. In round 1 of ``north``'s ECO, 57 port registers, clocked
@@ -395,3 +398,47 @@ four of 601 at the top), 602 shift cycles a pattern. Spare cells: 256, 448 and 4
 
 ``.ci/run`` in a fresh clone of ``620dec0`` (the record's commit), with an empty ``HOME``, ended
 ``11 passed, 0 failed`` in 17 min, as it did at ``7efb79c``.
+
+Release run of 3cb5241
+----------------------
+
+Release 1.2 is commit ``3cb5241``. Since ``519e55f`` only the scan self-test's expected message
+(``cfd2401``, the Makefile) and the run records changed; no input of the flow did. ``make signoff
+RECORD=--record THREADS=14`` ran in a clean checkout of ``3cb5241`` whose build folder started
+empty, once and without a stop, from 05:43 to 09:39 UTC on 2026-12-27 (3 h 55 min). signoff
+compared the lock (``PASS lock`` at every level) and gave::
+
+    SIGNOFF PASS table_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS latency_monitor-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS latency_monitor-north: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    35 passed, 0 failed
+
+The log excerpt is runs/release_1_2.txt. Compared with the release run of ``519e55f`` (both
+build folders read after the run):
+
+* signoff's figures in the three report.json files are equal, every slack, area, cell count,
+  power, IR drop, clock slew, skew and arrival among them, and so runs/signoff.csv is unchanged.
+* The final DEF, GDS, SPEF and netlist of every level are byte for byte those of the ``519e55f``
+  run, and so are the partition's and ``north``'s ``6_final.odb``. ``base``'s ``.odb`` files
+  differ in their bytes from global route on (``5_1_grt.odb`` to ``6_final.odb``), while its
+  route guides, DEF, GDS, SPEF and netlist are the same; what differs inside the database was not
+  looked into.
+* The hand-off manifests (runs/\*_handoff.sha1) list the same checksums for every view, GDS,
+  LEF, SPEF, netlist and pin table; only ``sources.sha1``, the checksum of the flow's sources,
+  changed, with the Makefile.
+* The result lines of the own checks are the same (flat timing, view error, scan, top checks,
+  unloaded cells, views, worst paths), with only times and folder names changed, and the
+  corrected scan self-test passed: ``SCAN FAIL: chain 0: u_stage0/scan_out[0] given 532 flops,
+  inverted False, the partition's report (531, True)`` on its planted bad chain.
+
+Stage times, from the build's stamps (UTC): the partition to its final database 05:44 to 06:04,
+its views by 06:06; both tops from synthesis (06:07) to routing 06:55 and their final databases
+06:58; the ECO of ``base`` ended 08:23 and that of ``north`` 08:53; signoff of the partition
+ended 08:59, of ``north`` 09:21 and of ``base`` 09:22; the own checks ended 09:39. The mutant
+proofs ran beside the build from 05:43 to 05:59. The run took 21 minutes longer than that of
+``519e55f`` (3 h 34 min) at the same thread count, spread over the stages: the partition 20
+minutes to its final database against 18, the tops' tree to routing 35 minutes against 27, the
+ECO of ``base`` and ``north`` 84 and 116 minutes against 76 and 108, signoff and the own checks the same. The cause was not
+looked into; the builds' results are the same. The layout pictures in runs/ were drawn from the
+``519e55f`` run, whose layouts are the same.
+

@@ -489,6 +489,33 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 3,286 (standard cells and spares, signoff)
+   * - table_stage
+     - release 1.2 (3cb5241), release run from an empty build folder; own steps 35 of 35
+     - GDS, ``signoff`` SIGNOFF PASS (28 checks); final DEF, GDS, SPEF and netlist as in the 519e55f run
+     - +15.4 (signoff)
+     - 0
+     - +12.9 (signoff)
+     - 0
+     - 0 (router)
+     - 2,089 (standard cells and spares, signoff)
+   * - latency_monitor base
+     - release 1.2 (3cb5241)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks); flat timing +10.1 / +7.4; final DEF, GDS, SPEF and netlist as in the 519e55f run
+     - +10.1 (signoff)
+     - 0
+     - +8.8 (signoff)
+     - 0
+     - 0 (router)
+     - 3,303 (standard cells and spares, signoff)
+   * - latency_monitor north
+     - release 1.2 (3cb5241)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks); flat timing +24.3 / +6.2; final DEF, GDS, SPEF and netlist as in the 519e55f run
+     - +24.3 (signoff)
+     - 0
+     - +10.9 (signoff)
+     - 0
+     - 0 (router)
+     - 3,286 (standard cells and spares, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
