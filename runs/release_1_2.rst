@@ -442,3 +442,5 @@ ECO of ``base`` and ``north`` 84 and 116 minutes against 76 and 108, signoff and
 looked into; the builds' results are the same. The layout pictures in runs/ were drawn from the
 ``519e55f`` run, whose layouts are the same.
 
+``.ci/run`` in a fresh clone of ``c91f499`` (the commit that records this run), with an empty
+``HOME``, ended ``11 passed, 0 failed`` in 16 min.
