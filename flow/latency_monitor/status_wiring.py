@@ -1,0 +1,164 @@
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import def_wiring  # noqa: E402
+
+
+def replace_entries(text, entries):
+    """Text with the named net entries replaced, from the last to the first."""
+    sections = def_wiring.net_sections(text)
+    for name in sorted(entries, key=lambda n: sections[n][0], reverse=True):
+        first, last = sections[name]
+        text = text[:first] + entries[name] + text[last:]
+    return text
+
+
+def layer_set(elements):
+    layers = set()
+    for element in elements:
+        layers |= element.layers()
+    return sorted(layers, key=lambda name: (name[0], int(name[1:])))
+
+
+# PRUNE
+# The wiring that led only to pins which left a net is removed; the rest stays as it was.
+def prune(args):
+    record = json.load(open(args.patch))
+    text = open(args.source).read()
+    sections = def_wiring.net_sections(text)
+    entries = {}
+    report = {}
+    for change in record["changed_nets"]:
+        name = change["net"]
+        first, last = sections[name]
+        header, elements = def_wiring.parse_entry(text[first:last])
+        kept, dropped = elements, []
+        if change["removed"]:
+            kept, dropped = def_wiring.prune(elements, change["removed_shapes"], change["kept_shapes"])
+        entries[name] = def_wiring.format_entry(header, kept)
+        report[name] = {
+            "elements_before": len(elements),
+            "elements_dropped": len(dropped),
+            "layers_before": layer_set(elements),
+            "layers_dropped": layer_set(dropped),
+            "length_dropped_dbu": sum(element.length() for element in dropped),
+            "dropped": [element.text for element in dropped],
+            "kept": [element.text for element in kept],
+        }
+    with open(args.out, "w") as out:
+        out.write(replace_entries(text, entries))
+    json.dump(report, open(args.report, "w"), indent=1, sort_keys=True)
+    print(f"status_wiring: pruned {sum(r['elements_dropped'] for r in report.values())} elements "
+          f"from {sum(1 for r in report.values() if r['elements_dropped'])} nets")
+
+
+# SPLICE
+# A net routed whole comes from the routed scratch DEF as it is. A net with a branch keeps its
+# entry and its wiring, and gains the branch's wiring.
+def splice(args):
+    record = json.load(open(args.patch))
+    pruned = json.load(open(args.pruned))
+    routes = json.load(open(args.routed + ".json"))
+    text = open(args.source).read()
+    sections = def_wiring.net_sections(text)
+    routed = open(args.routed).read()
+    routed_sections = def_wiring.net_sections(routed)
+    entries = {}
+    report = {}
+    changes = {change["net"]: change for change in record["changed_nets"]}
+    for name in sorted(set(changes) | set(routes["whole"])):
+        change = changes.get(name, {"added": []})
+        first, last = sections[name]
+        header, old = def_wiring.parse_entry(text[first:last])
+        if name not in pruned:
+            pruned[name] = {"kept": [e.text for e in old], "dropped": [], "layers_before": layer_set(old)}
+        if name in routes["branches"]:
+            branch = routes["branches"][name]["branch"]
+            _, added = def_wiring.parse_entry(routed[slice(*routed_sections[branch])])
+            elements = old + added
+            entries[name] = def_wiring.format_entry(header, elements)
+        elif name in routes["whole"]:
+            _, elements = def_wiring.parse_entry(routed[slice(*routed_sections[name])])
+            added = elements
+            entries[name] = def_wiring.format_entry(header, elements)
+        else:
+            elements, added = old, []
+        before = pruned[name]["kept"] + pruned[name]["dropped"]
+        report[name] = {
+            "anchor": routes["branches"].get(name, {}).get("anchor"),
+            "routed_whole": name in routes["whole"],
+            "elements_added": len(added),
+            "length_added_dbu": sum(element.length() for element in added),
+            "layers_before": pruned[name]["layers_before"],
+            "layers_after": layer_set(elements),
+            "elements_before": len(before),
+            "elements_after": len(elements),
+        }
+        if change["added"] and not added:
+            print(f"status_wiring: {name} gained pins but no wiring")
+            return 1
+    with open(args.out, "w") as out:
+        out.write(replace_entries(text, entries))
+    json.dump(report, open(args.report, "w"), indent=1, sort_keys=True)
+    print(f"status_wiring: spliced {len(entries)} nets, "
+          f"{sum(r['length_added_dbu'] for r in report.values()) / 1000.0:.1f} um of wire added")
+    return 0
+
+
+# AVOID
+# After a route with violations, each branch net in a violation gives up its anchor pin for the
+# next attempt. A violation without a branch net has no such remedy.
+def avoid(args):
+    routes = json.load(open(args.routed + ".json"))
+    state = json.load(open(args.avoid)) if os.path.exists(args.avoid) else {"anchors": []}
+    by_branch = {entry["branch"]: entry["anchor"] for entry in routes["branches"].values()}
+    remedied = True
+    count = 0
+    for line in open(args.drc):
+        if "srcs:" not in line:
+            continue
+        count += 1
+        nets = [item[4:] for item in line.split() if item.startswith("net:")]
+        anchors = [by_branch[net] for net in nets if net in by_branch]
+        if not anchors:
+            remedied = False
+        state["anchors"] = sorted(set(state["anchors"]) | set(anchors))
+        print(f"status_wiring: violation between {' and '.join(nets)}")
+    json.dump(state, open(args.avoid, "w"), indent=1)
+    if count == 0:
+        return 0
+    return 2 if remedied else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="step", required=True)
+    step = sub.add_parser("prune")
+    step.add_argument("--patch", required=True)
+    step.add_argument("--source", required=True)
+    step.add_argument("--out", required=True)
+    step.add_argument("--report", required=True)
+    step = sub.add_parser("splice")
+    step.add_argument("--patch", required=True)
+    step.add_argument("--pruned", required=True)
+    step.add_argument("--source", required=True)
+    step.add_argument("--routed", required=True)
+    step.add_argument("--out", required=True)
+    step.add_argument("--report", required=True)
+    step = sub.add_parser("avoid")
+    step.add_argument("--routed", required=True)
+    step.add_argument("--drc", required=True)
+    step.add_argument("--avoid", required=True)
+    args = parser.parse_args()
+    if args.step == "prune":
+        prune(args)
+        return 0
+    if args.step == "avoid":
+        return avoid(args)
+    return splice(args)
+
+
+sys.exit(main())
