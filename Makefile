@@ -18,6 +18,8 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 include flow/flow.mk
 include flow/common/gate_libs.mk
 include flow/top.mk
+include flow/status_patch.mk
+include flow/eco_checks.mk
 include flow/check_top.mk
 include flow/handoff.mk
 include flow/flat_timing.mk
@@ -25,6 +27,7 @@ include flow/worst_paths.mk
 include flow/view_error.mk
 -include murphi/model.mk
 include tests/mutants/mutants.mk
+include flow/eco_function.mk
 
 .PHONY: help lint bench ci signoff views clean-signoff
 
@@ -32,6 +35,7 @@ help:
 	@echo "make lint        Verilator lint of the whole RTL"
 	@echo "make bench       signoff's design and bench checks at both levels"
 	@echo "make ci          what CI runs (README: Tests)"
+	@echo "make eco-sources the release 1.3 change applied to a copy of the sources"
 	@echo "make model       the protocol models (rumur, outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then signoff and the own checks"
 	@echo "make views       hand-off views of both revisions"
@@ -42,7 +46,8 @@ lint:
 
 # SIGN-OFF CHECKS OF THE SOURCES
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-unloaded ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest
+CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-unloaded ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest \
+  ci-bench-eco fourstate-eco fourstate-eco-selftest
 
 ci-bench-top:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top
@@ -60,7 +65,7 @@ ci-early-top:
 	$(MAKE) --no-print-directory latency_monitor-synth
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early-top
 
-CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
+CI_TOP_CHECKS ?= lock,design,bench,coverage
 
 ci:
 	@pass=0; fail=0; failed=""; \
@@ -130,11 +135,12 @@ scan-selftest:
 # and the partition chain behind it, on the top's latest database (SCAN_TOP_ODB).
 SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 SCAN_TOP_REPORT = $(TOP_REPORTS)/scan_chains.txt
+SCAN_TOP_OUT ?= $(BUILD)/scan/latency_monitor-$(REVISION)
 SCAN_TOP_RUN = python3 scripts/scan_shift_sim.py --top latency_monitor --odb $(SCAN_TOP_ODB) \
   --sdc constraints/latency_monitor.sdc --block-odb $(SCAN_STAGE_ODB) --block-report $(SCAN_STAGE_REPORT) --blocks 4
 .PHONY: scan-top
 scan-top:
-	$(SCAN_TOP_RUN) --report $(SCAN_TOP_REPORT) --out $(BUILD)/scan/latency_monitor-$(REVISION)
+	$(SCAN_TOP_RUN) --report $(SCAN_TOP_REPORT) --out $(SCAN_TOP_OUT)
 
 # Cells that drive nothing, in the final database of every level.
 UNLOADED_ODBS = table_stage:$(TABLE_STAGE_RESULTS)/6_final.odb \
@@ -196,8 +202,8 @@ OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest
   | own-scan-stage own-scan-top-base own-scan-top-north own-scan-selftest own-check-top-base \
     own-check-top-north own-check-top-selftest own-unloaded own-unloaded-selftest
 # The mutant proofs read the RTL alone, so they run beside the build, on one thread.
-RTL_LANES := own-mutant-proofs own-mutant-proofs-selftest
-SIGNOFF_STEPS := $(filter-out |,$(SIGNOFF_RUNS) $(OWN_LANES) $(RTL_LANES))
+RTL_LANES := own-mutant-proofs own-mutant-proofs-selftest own-mutant-proofs-eco own-mutant-proofs-eco-selftest
+SIGNOFF_STEPS := $(filter-out |,$(SIGNOFF_RUNS) $(OWN_LANES) $(RTL_LANES) $(ECO_STEPS))
 STEP_THREADS ?= 4
 STEP_LOGS := $(SIGNOFF_OUT)/steps
 
@@ -289,6 +295,9 @@ signoff:
 	@$(call signoff_phase,signoff-stage,$(THREADS))
 	@$(call signoff_phase,$(SIGNOFF_TOPS),7)
 	@$(call signoff_phase,$(OWN_LANES),$(STEP_THREADS))
+	@$(call signoff_phase,$(ECO_BUILD_LANES),$(TOP_BUILD_THREADS))
+	@$(call signoff_phase,$(ECO_SIGNOFF_TOPS),7)
+	@$(call signoff_phase,$(ECO_LANES),$(STEP_THREADS))
 	@pass=0; fail=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \

@@ -5,7 +5,10 @@ The plan was checked against the requirements before design work, and again whil
 specification was written. Each row is a fault shown by a concrete
 case, with the fix that went into the specification and the test or run that covers it. Rows
 R1 to R15 are the review of the plan. Rows S1 to S5 come from a second reading of the plan, and
-rows D1 onwards were found while the specification and the RTL were written.
+rows D1 onwards were found while the specification and the RTL were written. Rows E1 to E6 are
+the review of the plan for engineering change 1 (specification, "Engineering changes"), read
+against the requirements, the interface, the RTL and the sign-off tool's ``[frozen]`` rules, and
+rows E7 onwards were found while the change was made.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +366,91 @@ rows D1 onwards were found while the specification and the RTL were written.
        gates"). The first form, for the 40 ps rule alone, passed port skew (27.9 ps) and left
        ``sample_data[29]`` at -0.2 ps of setup (runs/release_1_2.rst).
      - ``signoff`` clocks (port skew) and slack of the release run
+   * - E1
+     - ``[frozen]`` holds M6 to M9. A net that the patch must reroute (a clock leaf, a reset or an
+       opcode branch near the flow-state macros, where M6 is the only free horizontal layer)
+       already has M6 or M7 shapes, and rerouting it removes them, so a correct patch fails
+       ``layer/M6``.
+     - serious
+     - A changed net keeps its wiring and gains only branches, routed with M5 as the top layer;
+       taps, leaf and groups are chosen so that nothing above M5 is needed. The patch report
+       gives each changed net's layers before and after.
+     - ``signoff`` frozen (layers) on both patched tops; the patch report
+   * - E2
+     - "As an unknown opcode does" and "acknowledgment" disagree on admission: with the monitor
+       enable at 0 an unknown opcode is queued and an acknowledgment is discarded; at a full
+       queue the event is dropped and counted in DROPPED_EVENTS, against "no counter".
+     - serious
+     - A reserved acknowledgment is filtered, queued or dropped and counted like every
+       acknowledgment; once queued it does nothing. Only a queued one sets STATUS.
+     - directed bench cases with the monitor disabled, a filtered slot and a full queue
+   * - E3
+     - The start database's DEF and ``6_final`` files are not in release 1.2's manifests, which
+       hold the hand-off views, and the ``.odb`` bytes differ between identical runs.
+     - minor
+     - The hand-off views (GDS, netlist, SPEF) built from the rebuilt start are compared with
+       release 1.2's manifests; ``.odb`` bytes are never compared.
+     - manifest comparison in the release record
+   * - E4
+     - STATUS behind a configuration clock gate whose enable is not held during reset stays X,
+       and a read of ``0x15`` returns X; the four-state check ran on the frozen RTL only.
+     - serious
+     - STATUS is on the free-running clock with a synchronous reset, and the four-state check
+       and its self-test run on the patched copy too, with a read of ``0x15`` after reset.
+     - four-state simulation of the patched RTL
+   * - E5
+     - STATUS was called "the one flop outside scan", but the reset synchronizer's two flops and
+       every unused spare flop are outside scan too.
+     - minor
+     - STATUS is listed as the third working flop outside scan, beside the synchronizer's.
+     - specification ("Engineering changes") and integration notes
+   * - E6
+     - Replacing the D cone of ``s1_release`` and ``s1_nak`` with spare gates leaves the old
+       cone's gates without a load, and the unloaded-cell check then fails the patched tops.
+     - serious
+     - The patch gates the existing cones (new = old AND NOT reserved acknowledgment). A cell
+       that the patch still orphans is listed by name in the patch report, and the unloaded-cell
+       check of the patched tops takes exactly that list.
+     - own unloaded-cell check of the patched tops
+   * - E7
+     - Gating ``merged_data[0]``'s cone where it ends, at the flop or at its last OAI21, adds two
+       x1 gates to the collector's register select, the top's worst path: setup at SS missed by
+       124 ps (``base``) and by 60 ps (``north``) in the first patched runs.
+     - serious
+     - STATUS is merged into a reply of ``0x15`` behind the collector's output flops, from their
+       address and reply bits; the RTL patch makes the same change, so equivalence holds.
+     - ``signoff`` slack of the patched tops; runs/release_1_3.rst
+   * - E8
+     - In the scratch routing session a net with wiring left and new pins is taken as routed:
+       the new pins of eight tapped nets stayed open, and three new nets that only fed moved
+       flop pins were not routed at all (signoff parasitics: partial parasitics).
+     - serious
+     - A net with wiring left gets a branch net of its new pins and its old pin nearest them,
+       which the router joins; every new net is a changed net from its creation.
+     - the splice step fails a net that gained pins but no wiring; ``signoff`` parasitics and
+       routing of the patched tops
+   * - E9
+     - The tie nets of a used group, held as special wiring, run over the spare pins that the
+       patch now uses, and the router kept a short against them through 60 iterations
+       (29 minutes).
+     - minor
+     - The tie nets of every group that gives a cell are routed again inside the group, on M1
+       to M3; the route stops after eight iterations, and a violation fails the stage.
+     - the patch stage's route reports (0 violations)
+   * - E10
+     - A branch net's anchor pin, already reached by its parent net's held wiring, or crossed by
+       another net's, leaves the router a short it cannot clear.
+     - minor
+     - The stage tries again with the anchors of the branch nets in the violations avoided, up
+       to three attempts; a violation without a branch net stops it.
+     - the patch stage's route reports (``base`` needed a second attempt)
+   * - E11
+     - The router in the scratch session does not hold new wiring to the corner spacing of the
+       held special wires: the first patched tops, clean in the router, failed ``signoff``
+       routing and DRC with 11 (``base``) and 20 (``north``) corner-to-corner spacings on M2
+       to M4 between patch wiring and held nets.
+     - serious
+     - After each route the router's checker runs on the new and the start database in the
+       changed nets' boxes; a violation new in the patch becomes a blockage on its layer for
+       the next attempt.
+     - ``signoff`` routing and drc of the patched tops

@@ -200,6 +200,40 @@ is 52.8% without the spares and 53.4% with them, against the plan's 50% (own flo
 signoff finds nothing to list for the spare cells: its structure check passes with them in
 place, and an ``[[allow]]`` entry naming them fails as a name that matches no finding.
 
+Engineering change 1
+--------------------
+
+Release 1.3 is release 1.2 with engineering change 1 (specification, "Engineering changes"): an
+acknowledgment with the reserved syndrome 10 is queued and does nothing, and sets bit 0 of the
+read-only register STATUS at ``0x15``. It is a metal-only patch of both top revisions on their spare
+cells. The partition, the base layers, the pins, the pin order and the outline are those of
+release 1.2, and no shape changes on M6 to M9 or V5 to V8. The changed masks are M1 to M5 and V1
+to V4.
+
+Each revision uses 23 spare cells in four groups (``base``: groups 2, 14, 21 and 25; ``north``: 9,
+10, 17 and 24):
+
+=========================  ====  ==================  ===================
+cell                       used  left in ``base``    left in ``north``
+=========================  ====  ==================  ===================
+``DFFASRHQNx1``            1     55                  57
+``NAND2x1``                5     51                  53
+``NOR2x1``                 6     50                  52
+``INVx1``                  7     49                  51
+``AOI21x1``                3     25                  26
+``BUFx2``                  1     27                  28
+``OAI21x1``                0     28                  29
+``XOR2x1``, ``XNOR2x1``    0     28 each             29 each
+=========================  ====  ==================  ===================
+
+The STATUS flop (``spare_2_dff_0`` in ``base``, ``spare_24_dff_0`` in ``north``) is on no scan
+chain. With the reset synchronizer's two flops it is one of three working flops outside scan; the
+chains and their lengths are those of release 1.2. It has a synchronous reset through its D input
+and joins an ungated leaf of the register tree. The patch record of each revision
+(``build/latency_monitor_eco/reports/asap7/latency_monitor/REVISION/patch_report.txt``, excerpted in
+runs/release_1_3.rst) lists every spare used, the nets rewired and the worst paths through each
+patch cell.
+
 Port budgets
 ------------
 

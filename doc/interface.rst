@@ -79,12 +79,19 @@ opcode    name                  action
 ``0x1``   request               allocates or updates the flow entry and inserts its PSN
 ``0x2``   response              releases every tracked PSN of the flow up to ``psn``
 ``0x3``   acknowledgment        ``syndrome[6:5]`` = 00 is an ACK and acts as a response;
-                                any other value is a NAK, which releases every PSN before
-                                ``psn`` and starts a new epoch
+                                01 (RNR NAK) and 11 (NAK) are NAKs, which release every PSN
+                                before ``psn`` and start a new epoch; 10 is reserved (see
+                                below); release 1.2 reads 10 as a NAK
 ``0x8``   configuration write   writes ``timestamp`` to the register at ``psn[7:0]``
 ``0x9``   configuration read    returns the register at ``psn[7:0]`` as a reply sample
 other     none                  takes a queue entry and does nothing else
 ========  ====================  ==============================================================
+
+An acknowledgment with the reserved syndrome (``syndrome[6:5]`` = 10) is the release 1.3 design's
+rule. It is filtered, queued or dropped, and counted when dropped, like every acknowledgment. Once
+queued it takes a queue entry and does nothing else: it releases nothing, sends no sample, and
+leaves the flow entry and its epoch as they were. It sets bit 0 of STATUS. A reserved
+acknowledgment that the input discards, or that is dropped at a full queue, sets nothing.
 
 ``psn[23:8]`` of a configuration packet is ignored. A write to an address that is not in the
 register table, or to a read-only register, changes nothing. A read of such an address replies 0.
@@ -141,10 +148,16 @@ address      name                   type  reset         fields
 ``0x12``     EVICTIONS              RO    ``0``         buckets reclaimed or found over age
 ``0x13``     DROPPED_EVENTS         RO    ``0``         events not admitted to the queue
 ``0x14``     DROPPED_SAMPLES        RO    ``0``         samples lost to a full sample FIFO
+``0x15``     STATUS                 RO    ``0``         bit 0 reserved acknowledgment seen (release
+                                                        1.3); other bits read 0
 ===========  =====================  ====  ============  ===============================================
 
 Bits that a register does not define are written as anything, stored as 0 and read as 0. The five
 counters are 32 bits wide, wrap modulo 2^32 and are cleared only by reset.
+
+STATUS exists in the release 1.3 design only; in release 1.2 a read of ``0x15`` replies 0. Bit 0
+is set at the edge after a reserved acknowledgment is admitted to the queue, stays set until
+reset, and is cleared only by reset. A write to ``0x15`` changes nothing.
 
 With the monitor enable at 0, requests, responses and acknowledgments are discarded at the input
 and change nothing; configuration packets still act. A request, response or acknowledgment is
@@ -251,7 +264,10 @@ a configuration read and the events around it                  the reply shows e
                                                                collector (12 cycles when the queue is empty).
                                                                DROPPED_SAMPLES counts every sample dropped before the
                                                                one event ahead of the read; the order is free for
-                                                               that one
+                                                               that one. STATUS (release 1.3) shows every reserved
+                                                               acknowledgment queued before the read, and the order
+                                                               is free for those queued after it until its reply
+                                                               leaves the collector
 a configuration read when the sample FIFO is full              the last FIFO entry is kept for replies, so the reply is
                                                                queued while only one read is outstanding
 a full event queue                                             the last queue entry is kept for configuration packets;

@@ -460,3 +460,86 @@ level                  die area, at most   outline it stands for
 =====================  ==================  ====================================================
 
 A floorplan change that grows either outline past its goal fails sign-off.
+
+Engineering changes
+-------------------
+
+Release 1.2 (``3cb5241``) is signed off and stays as make builds it: ``rtl/`` is unchanged since
+``933efc2``, and so are the scripts that build its databases. An engineering change is a set of
+patches in ``eco/``, which make applies to a copy under ``build/eco/src``, and a scripted stage
+that patches each top revision's routed database on its spare cells. It has its own sign-off
+configuration (``signoff/latency_monitor_eco.toml``) with the same limits and a ``[frozen]`` table.
+The partition does not change.
+
+Engineering change 1 (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AETH syndrome of the InfiniBand transport codes an acknowledgment as ACK (00), RNR NAK (01),
+NAK (11) or reserved (10). Release 1.2 reads every value other than 00 as a NAK. Take a flow with
+requests carrying PSNs 100 to 107. An acknowledgment with ``syndrome[6:5]`` = 10 and PSN 104
+releases 100 to 103, starts a new epoch and sets pending to 0, so the later ACK of 107 finds no
+entry of that epoch, 104 to 107 are never sampled, and their buckets wait for the age rule.
+
+In the release 1.3 design a reserved acknowledgment is filtered, queued or dropped like every
+acknowledgment, and once queued it does nothing but set bit 0 of the read-only register STATUS at
+``0x15`` (interface, "Event format" and "Configuration registers"). The patches are:
+
+==================  ===========================================================================
+patch               change
+==================  ===========================================================================
+``eco/rtl.patch``   ``event_input`` flags an admitted acknowledgment with syndrome 10;
+                    ``flow_state`` loads ``s1_release`` only for a response or a syndrome other
+                    than 10, and ``s1_nak`` for syndrome bit 0; ``config_registers`` holds the
+                    STATUS flop, on the free-running clock with the synchronous reset; the top
+                    merges STATUS into bit 0 of a reply of ``0x15`` behind the collector's
+                    output flops, where the reply reads 0 from the collector
+``eco/model.patch`` the reference model's rule and register
+``eco/tb.patch``    directed cases and the reserved syndrome in the random stimulus
+==================  ===========================================================================
+
+STATUS is merged behind the collector's output flops because ``merged_data[0]``'s own cone ends
+on the collector's register select, the top's worst path. In a first patch that gated that cone,
+the two added gates took 60 to 124 ps of setup at SS (runs/release_1_3.rst). Behind the flops the
+address and reply flag are flop outputs, and STATUS, which only ever rises, can be read one cycle
+later, within the order that the interface leaves free.
+
+Netlist patch. The changed cones are written by hand in the spare kinds and mapped onto spare
+cells by ``flow/latency_monitor/status_patch.py``. Existing cones are gated, never replaced, so
+every base-layer cell keeps a load:
+
+* syndrome cone: ``s1_nak`` takes the old NAK term AND ``syndrome[0]``, and ``s1_release`` the
+  old release term AND NOT (old NAK term AND NOT ``syndrome[0]``); two INV, a NOR2 and an AOI21;
+* STATUS: a spare ``DFFASRHQNx1`` whose D is NOT reset AND (STATUS OR admitted AND reserved),
+  from a NAND2, a NOR2, an INV and an AOI21; its set and reset pins stay tied high;
+* reply merge: the decode of address ``0x15`` and the reply flag from the output flops' inverted
+  outputs (four NAND2, four NOR2, two INV), and an AOI21 that gives the inverted bit 0, NOT
+  (bit 0 OR hit AND STATUS), to the functional loads of ``merged_data[0]``; the flop's scan path
+  stays as it was.
+
+Each cell takes the free spare of its kind nearest the pins that its cone rewires. The STATUS flop
+is the free spare flop nearest the admission flop ``u_flow_state.s1_valid``, and its cone's cells
+go nearest it. The flop joins the nearest clock leaf that drives registers only and reaches the
+clock port through buffers and inverters only, so it runs in every cycle. It is on no scan chain:
+STATUS is the third working flop outside scan, beside the reset synchronizer's two.
+
+Metal-only stage. ``make latency_monitor-patch`` copies the revision's routed database after its
+ECO and runs four steps. The connections are made in the database and written as DEF. The wiring
+that led only to a pin that left its net is removed. A scratch session from that DEF makes every
+other net special, with its shapes as special wires, and routes only the changed connections
+with M5 as the top layer, so that nothing is drawn on M6 to M9. A net that keeps wiring gets its
+new pins and its old pin nearest them as a branch net of its own, so its old wiring stays as it
+was and only gains branches; the tie nets of each group that gives a cell are routed again inside
+the group, because their wiring runs over the pins that the patch now uses. The routed nets are
+spliced into the DEF, which is read into the new database. The router does not hold its new
+wiring to the corner spacing of special wires, so the router's own checker then runs on the new
+database and on the start database, in the boxes of the changed nets, and every violation that
+the start does not have becomes a small blockage for another attempt, at most five in all. The
+flow's report and GDS steps then stream the database from the results folder. No cell is added, removed, moved or resized. Timing would be
+repaired with the spare ``BUFx2`` cells only.
+
+Sign-off of the patched tops. ``signoff/latency_monitor_eco.toml`` includes the locked limits,
+takes ``files.synth`` from the patched RTL synthesized by release 1.2's script, and its
+``[frozen]`` table holds the ports, the base layers, the pins, the pin order and the outline to
+the release 1.2 routed database of the revision, with M6 to M9 and V5 to V8 unchanged. Its goals
+bar any cell added, removed, moved or resized. The equivalence check compares the patched netlist
+with the resynthesized one, and the RTL check with the patched RTL.

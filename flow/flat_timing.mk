@@ -34,7 +34,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITI
   FLAT_REFERENCE_SDC=$(or $(5),$(FLAT_TOP_SIGNOFF)/timing/$(1)/$(2)/effective.sdc) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(3) \
   FLAT_STAGE_NETLIST=$(FLAT_STAGE_NETLIST) FLAT_STAGE_SPEF=$(FLAT_STAGE_SPEF_$(2)) \
-  FLAT_REPORT=$(FLAT_OUT)/$(4).rpt \
+  FLAT_REPORT=$(FLAT_OUT)/$(4).rpt $(if $(FLAT_PATCH_CELLS),FLAT_PATCH_CELLS="$(FLAT_PATCH_CELLS)") \
   $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(PROJECT_ROOT)/scripts/flat_timing.tcl \
   >$(FLAT_OUT)/$(4).log 2>&1
 

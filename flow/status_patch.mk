@@ -16,16 +16,16 @@ FROZEN_VIEWS := $(TOP_WORK)/views
 .PHONY: latency_monitor-eco-synth
 latency_monitor-eco-synth:
 	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory latency_monitor-synth TOP_WORK=$(ECO_WORK) TABLE_STAGE_VIEWS=$(FROZEN_VIEWS) \
+	$(MAKE) --no-print-directory latency_monitor-synth TOP_WORK=$(ECO_WORK)/synth TABLE_STAGE_VIEWS=$(FROZEN_VIEWS) \
 	  LATENCY_MONITOR_RTL="$(ECO_RTL)" REVISION=$(REVISION)
 
 # PATCH
-PATCH_FLOW := $(addprefix $(TOP_FLOW)/,status_patch.py status_wiring.py status_route.py status_database.tcl) \
+PATCH_FLOW := $(addprefix $(TOP_FLOW)/,status_patch.py status_wiring.py status_route.py status_database.tcl status_drc.tcl) \
   $(TOP_ROOT)/flow/common/def_wiring.py
 PATCH_HASH = $(call top_hash,$(PATCH_FLOW),$(TOP_ECO_HASH) $(PATCH_ATTEMPTS) $(PATCH_THREADS))
 PATCH_LEFS = $(shell $(TOP_ORFS) --eval 'print-lefs: ; @echo $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' print-lefs)
 PATCH_ORFS = $(subst WORK_HOME=$(TOP_WORK),WORK_HOME=$(ECO_WORK),$(TOP_ORFS))
-PATCH_ATTEMPTS := 3
+PATCH_ATTEMPTS := 5
 PATCH_THREADS ?= 8
 PATCH_ROUTE = ROUTE_LEFS="$(PATCH_LEFS)" ROUTE_DEF=pruned.def ROUTE_PATCH=patch.json ROUTE_OUT=routed.def \
   ROUTE_REPORTS=. ROUTE_THREADS=$(PATCH_THREADS) ROUTE_AVOID=avoid.json ROUTE_TOP_LAYER=M5
@@ -34,7 +34,13 @@ PATCH_ROUTE = ROUTE_LEFS="$(PATCH_LEFS)" ROUTE_DEF=pruned.def ROUTE_PATCH=patch.
 latency_monitor-patch: $(ECO_STAMPS)/patch.$(PATCH_HASH)
 
 # A route that ends with violations is tried again with the anchors of its branch nets
-# avoided, up to PATCH_ATTEMPTS times; a violation that no anchor explains stops the stage.
+# avoided, up to PATCH_ATTEMPTS times; a violation that no anchor explains stops the stage. A
+# clean route is spliced, read into the new database and checked by the router's own checker in
+# the boxes of the changed nets of the first clean route, 5 um larger, against the start database
+# in the same boxes. A violation that
+# the start does not have becomes a blockage for the next attempt.
+PATCH_DRC = DRC_THREADS=$(PATCH_THREADS) $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/status_drc.tcl
+
 $(ECO_STAMPS)/patch.$(PATCH_HASH): $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
 	$(call top_need,$(PATCH_FLOW) $(TOP_RESULTS)/6_final.odb)
 	rm -f $(ECO_STAMPS)/patch.*
@@ -54,13 +60,27 @@ $(ECO_STAMPS)/patch.$(PATCH_HASH): $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
 	  cp route_drc.rpt route_drc_$$attempt.rpt; \
 	  status=0; $(PYTHON) $(TOP_FLOW)/status_wiring.py avoid --routed routed.def --drc route_drc.rpt \
 	    --avoid avoid.json || status=$$?; \
-	  [ $$status -eq 0 ] && break; \
+	  if [ $$status -eq 0 ]; then \
+	    $(PYTHON) $(TOP_FLOW)/status_wiring.py splice --patch patch.json --pruned pruned.json \
+	      --source pruned.def --routed routed.def --out patched.def --report spliced.json || exit 1; \
+	    PATCH_LEFS="$(PATCH_LEFS)" PATCH_DEF=patched.def PATCH_ODB=patched.odb \
+	      $(OPENROAD) -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/status_database.tcl >database.log 2>&1 || exit 1; \
+	    if [ ! -f drc_boxes.txt ]; then \
+	      $(PYTHON) $(TOP_FLOW)/status_wiring.py boxes --source patched.def --spliced spliced.json \
+	        --out drc_boxes.txt || exit 1; \
+	      DRC_ODB=start.odb DRC_BOXES=drc_boxes.txt DRC_OUT=drc_start $(PATCH_DRC) >drc_start.log 2>&1 || exit 1; \
+	    fi; \
+	    rm -f drc_patched_*.rpt; \
+	    DRC_ODB=patched.odb DRC_BOXES=drc_boxes.txt DRC_OUT=drc_patched \
+	      $(PATCH_DRC) >drc_patched_$$attempt.log 2>&1 || exit 1; \
+	    grep -h '^status_drc:' drc_patched_$$attempt.log drc_start.log; \
+	    $(PYTHON) $(TOP_FLOW)/status_wiring.py drc --start drc_start --patched drc_patched --avoid avoid.json \
+	      || status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	  fi; \
 	  [ $$status -eq 2 ] && [ $$attempt -lt $(PATCH_ATTEMPTS) ] || { echo "patch: the route keeps violations"; exit 1; }; \
 	done
-	cd $(ECO_PATCH_WORK) && $(PYTHON) $(TOP_FLOW)/status_wiring.py splice --patch patch.json --pruned pruned.json \
-	  --source pruned.def --routed routed.def --out patched.def --report spliced.json
-	cd $(ECO_PATCH_WORK) && PATCH_LEFS="$(PATCH_LEFS)" PATCH_DEF=patched.def PATCH_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(OPENROAD) -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/status_database.tcl >database.log 2>&1
+	cp $(ECO_PATCH_WORK)/patched.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	rm -f $(ECO_RESULTS)/6_final.*

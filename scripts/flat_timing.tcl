@@ -299,12 +299,42 @@ if {[catch {
   path_figure boundary_output_hold min -through $outputs
   stop_on_errors
 
+  # PATCHED PATHS
+  # With FLAT_PATCH_CELLS, the worst setup and hold path through the output of each named cell.
+  # These are recorded, not judged: the figures above already hold every path.
+  set patched {}
+  if {[info exists ::env(FLAT_PATCH_CELLS)]} {
+    foreach cell $::env(FLAT_PATCH_CELLS) {
+      set pin [get_pins -quiet -filter direction==output $cell/*]
+      if {[llength $pin] != 1} {
+        flat_error patch "$cell has [llength $pin] output pins"
+        continue
+      }
+      set line [format "%-24s" $cell]
+      foreach side {max min} {
+        set end [worst_end $side [list -through $pin]]
+        if {$end eq ""} {
+          flat_error patch "no $side path through [get_full_name $pin]"
+          continue
+        }
+        append line [format " %s %7.1f ps to %s" [expr {$side eq "max" ? "setup" : "hold"}] \
+          [sta::time_sta_ui [$end slack]] [get_full_name [get_property $end endpoint]]]
+      }
+      lappend patched $line
+      puts "FLAT PATCH $scope/$line"
+    }
+    stop_on_errors
+  }
+
   # REPORT
   set report [open $::env(FLAT_REPORT) w]
   puts $report "Flat timing of $::env(FLAT_TOP) with $partition_cell at [join $partitions {, }], mode $mode, corner $corner\n"
   puts $report [join $summary \n]
   puts $report [format "%-22s %10d" unannotated_nets [llength $bare]]
   puts $report \n[join $references \n]
+  if {[llength $patched]} {
+    puts $report "\nWorst paths through the patch cells\n[join $patched \n]"
+  }
   close $report
   set options {-format full_clock_expanded -digits 1 -fields {input_pins slew cap fanout}}
   sta::parse_report_path_options report_checks options full 0

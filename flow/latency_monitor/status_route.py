@@ -64,6 +64,38 @@ for change in record["changed_nets"]:
         net.setDoNotTouch(False)
         whole.add(change["net"])
 
+# MARKERS
+# The router does not hold its wiring to the corner spacing of special wires. A held wire of a
+# net named at a violation of an earlier attempt is therefore also given to it as a blockage of
+# the same shape. A net with a branch here is blocked only where the other net of the violation
+# is routed here too, since otherwise its own branch made the violation.
+dbu = block.getDefUnits()
+markers = []
+for layer, x1, y1, x2, y2, *nets in avoid.get("blockages", []):
+    markers.append((layer, round(x1 * dbu) - 100, round(y1 * dbu) - 100, round(x2 * dbu) + 100, round(y2 * dbu) + 100,
+                    set(nets)))
+blocked = 0
+
+
+def blockable(net_name, nets):
+    if net_name not in nets:
+        return False
+    if net_name not in branches:
+        return True
+    others = nets - {net_name}
+    return any(other in whole or other in branches for other in others)
+
+
+def near_marker(net_name, layer, box):
+    global blocked
+    for name, x1, y1, x2, y2, nets in markers:
+        if name == layer.getName() and box.xMin() <= x2 and box.xMax() >= x1 and box.yMin() <= y2 and box.yMax() >= y1 \
+                and blockable(net_name, nets):
+            odb.dbObstruction_create(block, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            blocked += 1
+            return
+
+
 # HELD NETS
 # Every other net is made special, with its shapes as special wires, so that the router
 # neither moves nor reroutes it.
@@ -85,14 +117,18 @@ for net in block.getNets():
                 if item.isVia():
                     via = item.getTechVia() if item.getTechVia() is not None else item.getVia()
                     odb.dbSBox_create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
+                    for layer in (via.getBottomLayer(), via.getTopLayer()):
+                        near_marker(net.getName(), layer, item.getBox())
                 else:
                     box = item.getBox()
                     odb.dbSBox_create(swire, item.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
                                       "NONE")
+                    near_marker(net.getName(), item.getTechLayer(), box)
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"status_route: {held} nets held, {len(whole)} routed whole, {len(branches)} branches")
+print(f"status_route: {held} nets held, {len(whole)} routed whole, {len(branches)} branches, "
+      f"{blocked} held shapes blocked at {len(markers)} markers")
 
 # ROUTE
 # The iteration limit stops a route that cannot converge; its violations then fail the stage.

@@ -1,6 +1,8 @@
 import argparse
+import glob
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
@@ -133,6 +135,76 @@ def avoid(args):
     return 2 if remedied else 1
 
 
+# BOXES
+# The changed nets' wiring, 5 um larger, merged where boxes overlap, in database units.
+def boxes(args):
+    text = open(args.source).read()
+    sections = def_wiring.net_sections(text)
+    found = []
+    for name in json.load(open(args.spliced)):
+        _, elements = def_wiring.parse_entry(text[slice(*sections[name])])
+        points = [point for element in elements for point in element.points]
+        if not points:
+            continue
+        found.append([min(p[0] for p in points) - 5000, min(p[1] for p in points) - 5000,
+                      max(p[0] for p in points) + 5000, max(p[1] for p in points) + 5000])
+    merged = True
+    while merged:
+        merged = False
+        out = []
+        for box in found:
+            for other in out:
+                if box[0] <= other[2] and box[2] >= other[0] and box[1] <= other[3] and box[3] >= other[1]:
+                    other[:] = [min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3])]
+                    merged = True
+                    break
+            else:
+                out.append(box)
+        found = out
+    with open(args.out, "w") as out_file:
+        out_file.write("\n".join(" ".join(str(value) for value in box) for box in found) + "\n")
+    print(f"status_wiring: {len(found)} boxes to check")
+    return 0
+
+
+# DRC
+# Violations in the patched database that the start database does not have, inside the boxes of
+# the changed nets, are the patch's. Each marker is kept for the next attempt, where the held
+# shapes at it become blockages as well, so that the new wiring keeps clear of them.
+def read_markers(paths):
+    markers = []
+    for path in paths:
+        kind = None
+        nets = None
+        for line in open(path):
+            line = line.strip()
+            if line.startswith("violation type:"):
+                kind = line.split(":", 1)[1].strip()
+            elif line.startswith("srcs:"):
+                nets = tuple(sorted(line.split()[1:]))
+            elif line.startswith("bbox"):
+                numbers = [float(value) for value in re.findall(r"-?\d+\.\d+", line)]
+                layer = line.split()[-1]
+                markers.append((kind, nets, layer, tuple(round(value, 3) for value in numbers[:4])))
+    return markers
+
+
+def drc(args):
+    start = set(read_markers(glob.glob(args.start + "_*.rpt")))
+    patched = read_markers(glob.glob(args.patched + "_*.rpt"))
+    # A marker on one net alone (an end-of-line of a new net at a pin) is left to sign-off's
+    # routing check; only markers between two nets lead to another attempt.
+    new = sorted(marker for marker in set(patched) - start if len(set(marker[1])) > 1)
+    state = json.load(open(args.avoid)) if os.path.exists(args.avoid) else {"anchors": []}
+    blockages = state.setdefault("blockages", [])
+    for kind, nets, layer, box in new:
+        print(f"status_wiring: new {kind} on {layer} at ({box[0]:.3f}, {box[1]:.3f}) between {' and '.join(nets)}")
+        blockages.append([layer] + list(box) + [net[4:] for net in nets if net.startswith("net:")])
+    json.dump(state, open(args.avoid, "w"), indent=1)
+    print(f"status_wiring: {len(new)} new violations, {len(patched) - len(new)} also in the start database")
+    return 2 if new else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="step", required=True)
@@ -152,7 +224,19 @@ def main():
     step.add_argument("--routed", required=True)
     step.add_argument("--drc", required=True)
     step.add_argument("--avoid", required=True)
+    step = sub.add_parser("boxes")
+    step.add_argument("--source", required=True)
+    step.add_argument("--spliced", required=True)
+    step.add_argument("--out", required=True)
+    step = sub.add_parser("drc")
+    step.add_argument("--start", required=True, help="report prefix of the start database")
+    step.add_argument("--patched", required=True, help="report prefix of the patched database")
+    step.add_argument("--avoid", required=True)
     args = parser.parse_args()
+    if args.step == "drc":
+        return drc(args)
+    if args.step == "boxes":
+        return boxes(args)
     if args.step == "prune":
         prune(args)
         return 0
