@@ -532,8 +532,11 @@ was and only gains branches; the tie nets of each group that gives a cell are ro
 the group, because their wiring runs over the pins that the patch now uses. The routed nets are
 spliced into the DEF, which is read into the new database. The router does not hold its new
 wiring to the corner spacing of special wires, so the router's own checker then runs on the new
-database and on the start database, in the boxes of the changed nets, and every violation that
-the start does not have becomes a small blockage for another attempt, at most five in all. The
+database and on the start database, in the boxes of the changed nets, and every violation between two nets that
+the start does not have is kept for another attempt, at most five in all. There the held wires
+of the nets at a kept violation are also given to the router as blockages of their own shape.
+This closed ``north`` in three attempts; ``base`` still ends with corner spacings after five
+(runs/release_1_3.rst, and the pending list). The
 flow's report and GDS steps then stream the database from the results folder. No cell is added, removed, moved or resized. Timing would be
 repaired with the spare ``BUFx2`` cells only.
 

@@ -26,7 +26,7 @@ PATCH_HASH = $(call top_hash,$(PATCH_FLOW),$(TOP_ECO_HASH) $(PATCH_ATTEMPTS) $(P
 PATCH_LEFS = $(shell $(TOP_ORFS) --eval 'print-lefs: ; @echo $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' print-lefs)
 PATCH_ORFS = $(subst WORK_HOME=$(TOP_WORK),WORK_HOME=$(ECO_WORK),$(TOP_ORFS))
 PATCH_ATTEMPTS := 5
-PATCH_THREADS ?= 8
+PATCH_THREADS ?= 7
 PATCH_ROUTE = ROUTE_LEFS="$(PATCH_LEFS)" ROUTE_DEF=pruned.def ROUTE_PATCH=patch.json ROUTE_OUT=routed.def \
   ROUTE_REPORTS=. ROUTE_THREADS=$(PATCH_THREADS) ROUTE_AVOID=avoid.json ROUTE_TOP_LAYER=M5
 
@@ -54,7 +54,7 @@ $(ECO_STAMPS)/patch.$(PATCH_HASH): $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
 	  --out pruned.def --report pruned.json
 	cd $(ECO_PATCH_WORK) && for attempt in $$(seq $(PATCH_ATTEMPTS)); do \
 	  echo "patch: route attempt $$attempt"; \
-	  $(PATCH_ROUTE) $(OPENROAD) -python -no_init -no_splash -exit \
+	  ROUTE_ATTEMPT=$$attempt $(PATCH_ROUTE) $(OPENROAD) -python -no_init -no_splash -exit \
 	    $(TOP_FLOW)/status_route.py >route_$$attempt.log 2>&1 || { tail -5 route_$$attempt.log; exit 1; }; \
 	  grep '^status_route:\|Number of violations' route_$$attempt.log | tail -2; \
 	  cp route_drc.rpt route_drc_$$attempt.rpt; \
@@ -116,3 +116,11 @@ latency_monitor-patch-report-selftest:
 	  echo "the patch report passed a net that gains M6"; exit 1; fi
 	grep 'PATCH REPORT ERROR: .* changes a frozen layer' $(ECO_REPORTS)/selftest/layer.txt
 	echo "the patch report failed both bad inputs, as it must"
+
+# PATCH PICTURE
+# The patch's spare cells and the changed nets' wiring over the patched top, for runs/.
+.PHONY: latency_monitor-patch-image
+latency_monitor-patch-image:
+	PATCH_ODB=$(ECO_RESULTS)/6_final.odb PATCH_RECORD=$(ECO_REPORTS)/patch.json PATCH_NETS=$(ECO_REPORTS)/spliced.json \
+	  PATCH_IMAGE=$(TOP_ROOT)/runs/latency_monitor_$(REVISION)_patch.png \
+	  $(OPENROAD) -python -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/patch_image.py

@@ -40,8 +40,21 @@ All runs here were made at eight or fewer threads beside other work, so their ti
        fail on 20 corner-to-corner spacings (M2 to M4) between patch wiring and held nets, and
        ``levels`` on a stale partition record in the build folder. ``base``: the same 11
        spacings in ``routing``; stopped before its DRC
-   * - 5, both
-     - the router's checker after each route, new violations as blockages
+   * - 5, ``north``, whole configuration, ``--record``
+     - the router's checker after each route; held wires at new violations given as blockages
+     - SIGNOFF PASS, 30 checks (see "Sign-off of the patched tops"); the stage took three route
+       attempts (21, 1, then 0 new violations)
+   * - 5, ``base``, patch stage
+     - the same stage
+     - stopped after five attempts: 11, 11, 3, 3 and 3 new corner spacings (anchor retries
+       included)
+   * - 6 and 7, ``base``, patch stage
+     - as run 5, and the nets at the violations routed with a spacing rule of twice, then one and
+       a half times, the layer's spacing
+     - the router itself ended with 9 spacing violations under the rule, at the pins in the
+       collector's dense rows; both stopped
+   * - 8, ``base``, whole configuration, ``--record``
+     - run 4's database (no checker in the loop)
      - see "Sign-off of the patched tops"
 
 Causes and fixes
@@ -69,3 +82,78 @@ clean in the router and failed ``signoff`` routing (E11). The router's checker o
 start database, in the changed nets' boxes, found the same 11 violations in ``base`` that
 ``signoff`` listed, and 4 end-of-line markers on one new net besides, against 175 that the start
 database has too. Each new violation now becomes a blockage for another attempt.
+Blockages do not help either. Run 5 gave the router each held wire at a violation as a blockage of
+the same shape: ``north`` closed in three attempts, but in ``base`` the violations moved from
+corner to corner around the reply merge's AOI21 (``spare_25_aoi21_0``) and stayed at three. A
+spacing rule on the nets at the violations, which the router does hold against every shape, left
+it no legal way into the pins there (runs 6 and 7), so the committed stage is run 5's, and
+``base`` stays open (pending list). A repair in the whole database with the router's own
+incremental mode stopped at once (DRT-0626, guide loading failed), since the database read back
+from DEF has no route guides for the held nets. Next to try: another group for the reply merge
+in ``base`` (group 25 sits in the collector's densest rows), or the repair of the few new nets in
+a database that keeps its guides.
+
+Sign-off of the patched tops
+----------------------------
+
+``signoff run signoff/latency_monitor_eco.toml -D revision=R -j 7 --record``, lock compared.
+
+=====================  ================================  ===================================
+item                   ``north`` (run 5)                 ``base`` (run 8, run 4's database)
+=====================  ================================  ===================================
+verdict                SIGNOFF PASS, 30 checks           BASE_VERDICT
+frozen                 13 of 13 (ports, base layers,     BASE_FROZEN
+                       pins, pin order, outline, M6 to
+                       M9, V5 to V8)
+goals                  0 cells added, removed, resized   BASE_GOALS
+                       or moved; 50 nets rerouted
+setup, SS              +24.2 ps (release 1.2: +24.3)     BASE_SETUP
+hold, FF               +10.9 ps (release 1.2: +10.9)     BASE_HOLD
+equiv, rtl             pass                              BASE_EQUIV
+bench, coverage        pass                              BASE_BENCH
+mutants                pass                              BASE_MUTANTS
+routing, drc           pass                              BASE_ROUTING
+=====================  ================================  ===================================
+
+Flat timing of the patched ``north`` (own check, SS TT FF): setup +24.2 ps at SS, hold +6.5 ps at
+FF (release 1.2: +24.3 and +6.2). Through the 23 patch cells the worst setup is +212.8 ps (func, SS) and the
+worst hold +30.3 ps (FF), both on the STATUS flop ``spare_24_dff_0``. No level's
+worst slack fell by more than 2 ps. The own checks of the patched ``north`` (scan shift through
+all 20 chains, top checks, patch report) passed.
+
+Patch of each revision
+----------------------
+
+From the patch reports (``make latency_monitor-patch-report``):
+
+=============================  ===================  ===================
+figure                         ``base`` (run 4)     ``north`` (run 5)
+=============================  ===================  ===================
+spare cells used               23 in groups 2, 14,  23 in groups 9, 10,
+                               21, 25               17, 24
+STATUS flop, clock leaf        ``spare_2_dff_0``,   ``spare_24_dff_0``,
+                               ``clknet_leaf_42``   ``clknet_leaf_85``
+nets changed                   51                   51
+wire drawn, removed            832.0 um, 105.4 um   635.1 um, 85.2 um
+layers with changed shapes     M1 to M5, V1 to V4   M1 to M5, V1 to V4
+cells left without a load      none                 none
+=============================  ===================  ===================
+
+Every changed net keeps its layers above M5: the clock leaf of each revision has M6 wiring before
+and after, and gains only a branch on M1 to M4. Tapped nets keep every element of their old
+wiring (checked in the splice step), and the tie nets of the used groups are routed again inside
+their groups on M1 to M4. The picture runs/latency_monitor_north_patch.png shows the patch's
+spare cells (red) and the changed nets' wiring (green) over the patched ``north``.
+
+What was not run
+----------------
+
+* The release run (``make signoff`` from a clean checkout) of release 1.3.
+* The hand-off views and their checks, the worst-paths record and the revision comparison were
+  run on the patched tops as listed under "Own checks" below; the views' manifests were not
+  written to runs/.
+* CI passed 14 of 14 in a fresh clone of ``6e39d9f`` with an empty HOME in 24.5 minutes, beside
+  two patch routes and a sign-off run on the same machine, so the 20-minute aim is not shown.
+  The patched copy's mutants score 29 of 30 (96.7%) and 20 of 20 in control logic; the survivor
+  is the counter gate's ``~rst_n`` stuck at 1, the mutant that the formal check
+  ``counter_gate`` proves equivalent, which also passed on the patched copy.

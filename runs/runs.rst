@@ -516,11 +516,20 @@ stage did not produce the figure.
      - 0
      - 0 (router)
      - 3,286 (standard cells and spares, signoff)
+   * - latency_monitor north, patched
+     - release 1.3 development: engineering change 1 on the release 1.2 database (release_1_3.rst)
+     - GDS, ``signoff`` (ECO configuration) SIGNOFF PASS (30 checks); frozen 13 of 13; flat timing +24.2 / +6.5; 23 spare cells, 50 nets rerouted
+     - +24.2 (signoff)
+     - 0
+     - +10.9 (signoff)
+     - 0
+     - 0 (router and checker)
+     - 3,286 (standard cells and spares, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
 tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``), ``worst_paths.rst``,
 ``partition_views.rst``, ``handoff_views.rst``, ``release_1_0.rst`` (release 1.0),
-``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2) and ``mutant_proofs.rst`` (formal checks of the surviving
+``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3 development) and ``mutant_proofs.rst`` (formal checks of the surviving
 mutants).
