@@ -454,6 +454,7 @@ rows E7 onwards were found while the change was made.
        changed nets' boxes. For a violation new in the patch, the next attempt gives the held
        wires at it to the router as blockages of the same shape. ``north`` closed in three
        attempts. ``base`` is not closed: blockages over the gaps, blockages of the held shapes,
-       and a spacing rule of twice and of one and a half times the spacing on the nets at the
-       violations were tried, and the best ended with 3 corner spacings (runs/release_1_3.rst).
+       a spacing rule of twice and of one and a half times the spacing on the nets at the
+       violations, and routing the held neighbours again were tried, and the best ended with 3
+       corner spacings (runs/release_1_3.rst).
      - ``signoff`` routing and drc of the patched tops; open for ``base`` in the pending list

@@ -54,7 +54,7 @@ $(ECO_STAMPS)/patch.$(PATCH_HASH): $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
 	  --out pruned.def --report pruned.json
 	cd $(ECO_PATCH_WORK) && for attempt in $$(seq $(PATCH_ATTEMPTS)); do \
 	  echo "patch: route attempt $$attempt"; \
-	  ROUTE_ATTEMPT=$$attempt $(PATCH_ROUTE) $(OPENROAD) -python -no_init -no_splash -exit \
+	  $(PATCH_ROUTE) $(OPENROAD) -python -no_init -no_splash -exit \
 	    $(TOP_FLOW)/status_route.py >route_$$attempt.log 2>&1 || { tail -5 route_$$attempt.log; exit 1; }; \
 	  grep '^status_route:\|Number of violations' route_$$attempt.log | tail -2; \
 	  cp route_drc.rpt route_drc_$$attempt.rpt; \

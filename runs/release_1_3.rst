@@ -56,6 +56,11 @@ All runs here were made at eight or fewer threads beside other work, so their ti
    * - 8, ``base``, whole configuration, ``--record``
      - run 4's database (no checker in the loop)
      - see "Sign-off of the patched tops"
+   * - 9, ``base``, patch stage
+     - as run 5, and from the fourth attempt the held nets at the remaining violations routed
+       again with the patch
+     - worse: 19 new violations in the fourth attempt, now between rerouted neighbours; stopped,
+       and the change was taken back
 
 Causes and fixes
 ----------------
@@ -86,12 +91,14 @@ Blockages do not help either. Run 5 gave the router each held wire at a violatio
 the same shape: ``north`` closed in three attempts, but in ``base`` the violations moved from
 corner to corner around the reply merge's AOI21 (``spare_25_aoi21_0``) and stayed at three. A
 spacing rule on the nets at the violations, which the router does hold against every shape, left
-it no legal way into the pins there (runs 6 and 7), so the committed stage is run 5's, and
-``base`` stays open (pending list). A repair in the whole database with the router's own
+it no legal way into the pins there (runs 6 and 7). Routing the held neighbours at the
+violations again (run 9) only moved the violations onto them. The committed stage is run 5's,
+which rebuilds ``north`` exactly at seven threads (the stage's input hash matches the stamp of
+run 5), and ``base`` stays open (pending list). A repair in the whole database with the router's own
 incremental mode stopped at once (DRT-0626, guide loading failed), since the database read back
 from DEF has no route guides for the held nets. Next to try: another group for the reply merge
 in ``base`` (group 25 sits in the collector's densest rows), or the repair of the few new nets in
-a database that keeps its guides.
+a database that keeps its route guides, where the router sees the held nets as nets.
 
 Sign-off of the patched tops
 ----------------------------
@@ -101,25 +108,46 @@ Sign-off of the patched tops
 =====================  ================================  ===================================
 item                   ``north`` (run 5)                 ``base`` (run 8, run 4's database)
 =====================  ================================  ===================================
-verdict                SIGNOFF PASS, 30 checks           BASE_VERDICT
-frozen                 13 of 13 (ports, base layers,     BASE_FROZEN
+verdict                SIGNOFF PASS, 30 checks           SIGNOFF FAIL: 28 pass, routing and drc fail
+frozen                 13 of 13 (ports, base layers,     13 of 13
                        pins, pin order, outline, M6 to
                        M9, V5 to V8)
-goals                  0 cells added, removed, resized   BASE_GOALS
+goals                  0 cells added, removed, resized   as ``north``; 50 nets rerouted
                        or moved; 50 nets rerouted
-setup, SS              +24.2 ps (release 1.2: +24.3)     BASE_SETUP
-hold, FF               +10.9 ps (release 1.2: +10.9)     BASE_HOLD
-equiv, rtl             pass                              BASE_EQUIV
-bench, coverage        pass                              BASE_BENCH
-mutants                pass                              BASE_MUTANTS
-routing, drc           pass                              BASE_ROUTING
+setup, SS              +24.2 ps (release 1.2: +24.3)     +10.1 ps (release 1.2: +10.1)
+hold, FF               +10.9 ps (release 1.2: +10.9)     +8.7 ps (release 1.2: +8.8)
+equiv, rtl             pass                              pass
+bench, coverage        pass                              pass
+mutants                pass                              pass
+routing, drc           pass                              fail: 11 corner spacings in routing,
+                                                         9 (M2.S.6, M3.S.6) in the DRC
+                                                         windows
 =====================  ================================  ===================================
 
 Flat timing of the patched ``north`` (own check, SS TT FF): setup +24.2 ps at SS, hold +6.5 ps at
 FF (release 1.2: +24.3 and +6.2). Through the 23 patch cells the worst setup is +212.8 ps (func, SS) and the
-worst hold +30.3 ps (FF), both on the STATUS flop ``spare_24_dff_0``. No level's
-worst slack fell by more than 2 ps. The own checks of the patched ``north`` (scan shift through
-all 20 chains, top checks, patch report) passed.
+worst hold +30.3 ps (FF), both on the STATUS flop ``spare_24_dff_0``. Flat timing of the patched ``base`` (run 4's database): +10.1 ps and
++7.7 ps (release 1.2: +10.1 and +7.4); through its patch cells the worst setup is +207.6 ps
+(``spare_14_inv_0``, SS) and the worst hold +31.8 ps (``spare_2_dff_0``, FF). No level's worst
+slack, in sign-off or in flat timing, fell by more than 2 ps from release 1.2.
+
+Own checks
+----------
+
+Run on the patched tops by their make targets (``own-eco-*``), each on its own folder:
+
+* flat timing, SS TT FF, both modes, with a line for every patch cell in every session: pass in
+  both revisions; its self-test fails the bad inputs;
+* the patch reports: 0 errors in both; the self-test fails a net that gains M6 and a report
+  without flat timing;
+* scan shift through all 20 chains (longest 601): pass in both;
+* top checks: pass in both, and the self-test's cases fail;
+* the revision comparison of the patched tops: pass;
+* cells that drive nothing: none in either patched top (the patch record lists no orphans), and
+  the planted buffer fails on a patched database;
+* the worst-paths record of the patched levels and its self-test: pass;
+* hand-off views of both patched revisions (GDS, netlists, LEF, Liberty, SDC) built, and their
+  LEF, Liberty, timing, port and pin-order checks pass, each with its self-test.
 
 Patch of each revision
 ----------------------
@@ -149,9 +177,7 @@ What was not run
 ----------------
 
 * The release run (``make signoff`` from a clean checkout) of release 1.3.
-* The hand-off views and their checks, the worst-paths record and the revision comparison were
-  run on the patched tops as listed under "Own checks" below; the views' manifests were not
-  written to runs/.
+* The hand-off views' manifests of the patched tops were not written to runs/.
 * CI passed 14 of 14 in a fresh clone of ``6e39d9f`` with an empty HOME in 24.5 minutes, beside
   two patch routes and a sign-off run on the same machine, so the 20-minute aim is not shown.
   The patched copy's mutants score 29 of 30 (96.7%) and 20 of 20 in control logic; the survivor

@@ -525,6 +525,15 @@ stage did not produce the figure.
      - 0
      - 0 (router and checker)
      - 3,286 (standard cells and spares, signoff)
+   * - latency_monitor base, patched
+     - release 1.3 development: engineering change 1 on the release 1.2 database, patch run 4 (release_1_3.rst, run 8)
+     - GDS, ``signoff`` (ECO configuration) SIGNOFF FAIL: 28 checks pass, routing (11 corner spacings) and drc (9) fail; frozen 13 of 13; patch stage not closed after five attempts
+     - +10.1 (signoff)
+     - 0
+     - +8.7 (signoff)
+     - 0
+     - 11 corner spacings (signoff routing)
+     - 3,303 (standard cells and spares, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``

@@ -96,39 +96,6 @@ def near_marker(net_name, layer, box):
             return
 
 
-# NEIGHBOURS ROUTED AGAIN
-# From the fourth attempt, a held net at a violation that blockages have not cleared is routed
-# again with the patch, if its wiring stays on M1 to M5; the router then holds the corner
-# spacing between two nets that it routes.
-attempt = int(os.environ.get("ROUTE_ATTEMPT", "1"))
-if attempt >= 4:
-    for *_, nets in markers:
-        for name in sorted(nets):
-            net = block.findNet(name)
-            if net is None or name in whole or name in branches or name.startswith("branch_") \
-                    or net.getWire() is None or net.isSpecial() or net.getSigType() != "SIGNAL":
-                continue
-            layers = set()
-            paths = odb.dbWirePathItr()
-            paths.begin(net.getWire())
-            path = odb.dbWirePath()
-            shape = odb.dbWirePathShape()
-            while paths.getNextPath(path):
-                while paths.getNextShape(shape):
-                    item = shape.shape
-                    if item.isVia():
-                        via = item.getTechVia() if item.getTechVia() is not None else item.getVia()
-                        layers.add(via.getTopLayer().getName())
-                    else:
-                        layers.add(item.getTechLayer().getName())
-            if any(layer in layers for layer in ("M6", "M7", "M8", "M9")):
-                continue
-            odb.dbWire_destroy(net.getWire())
-            net.setDoNotTouch(False)
-            whole.add(name)
-            print(f"status_route: held net {name} at a violation is routed again")
-
-
 # HELD NETS
 # Every other net is made special, with its shapes as special wires, so that the router
 # neither moves nor reroutes it.
