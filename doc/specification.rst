@@ -510,15 +510,18 @@ every base-layer cell keeps a load:
 * syndrome cone: ``s1_nak`` takes the old NAK term AND ``syndrome[0]``, and ``s1_release`` the
   old release term AND NOT (old NAK term AND NOT ``syndrome[0]``); two INV, a NOR2 and an AOI21;
 * STATUS: a spare ``DFFASRHQNx1`` whose D is NOT reset AND (STATUS OR admitted AND reserved),
-  from a NAND2, a NOR2, an INV and an AOI21; its set and reset pins stay tied high;
+  from a NAND2, a NOR2, an INV and an AOI21; its set and reset pins stay tied high, and a spare
+  ``BUFx2`` drives its output to the reply merge 60 to 100 um away, which the x1 flop alone
+  drove past the slew limit;
 * reply merge: the decode of address ``0x15`` and the reply flag from the output flops' inverted
-  outputs (four NAND2, four NOR2, two INV), and an AOI21 that gives the inverted bit 0, NOT
+  outputs (four NAND2, four NOR2, four INV), and an AOI21 that gives the inverted bit 0, NOT
   (bit 0 OR hit AND STATUS), to the functional loads of ``merged_data[0]``; the flop's scan path
   stays as it was.
 
-Each cell takes the free spare of its kind nearest the pins that its cone rewires. The STATUS flop
-is the free spare flop nearest the admission flop ``u_flow_state.s1_valid``, and its cone's cells
-go nearest it. The flop joins the nearest clock leaf that drives registers only and reaches the
+A cone goes to the nearest group that holds a free spare of every kind it needs, measured from
+the pins that it rewires, which are the inputs of the registers that it feeds; a cone too large
+for one group fills the groups in order of distance. The STATUS cone goes to the group nearest
+the admission flop ``u_flow_state.s1_valid``, and that group's flop is STATUS. The flop joins the nearest clock leaf that drives registers only and reaches the
 clock port through buffers and inverters only, so it runs in every cycle. It is on no scan chain:
 STATUS is the third working flop outside scan, beside the reset synchronizer's two.
 
@@ -531,14 +534,15 @@ new pins and its old pin nearest them as a branch net of its own, so its old wir
 was and only gains branches; the tie nets of each group that gives a cell are routed again inside
 the group, because their wiring runs over the pins that the patch now uses. The routed nets are
 spliced into the DEF, which is read into the new database. The router does not hold its new
-wiring to the corner spacing of special wires, so the router's own checker then runs on the new
-database and on the start database, in the boxes of the changed nets, and every violation between two nets that
-the start does not have is kept for another attempt, at most five in all. There the held wires
+wiring to the corner spacing of special wires, so the router's own
+checker then runs on the new database and on the start database, in the boxes of the changed
+nets, and every violation between two nets that the start does not have is kept for another
+attempt, at most five in all. There the held wires
 of the nets at a kept violation are also given to the router as blockages of their own shape.
 This closed ``north`` in three attempts; ``base`` still ends with corner spacings after five
-(runs/release_1_3.rst, and the pending list). The
-flow's report and GDS steps then stream the database from the results folder. No cell is added, removed, moved or resized. Timing would be
-repaired with the spare ``BUFx2`` cells only.
+(runs/release_1_3.rst, and the pending list). The flow's report and GDS steps then stream the
+database from the results folder. No cell is added, removed, moved or resized, and no timing
+repair was needed; a repair would use spare ``BUFx2`` cells only.
 
 Sign-off of the patched tops. ``signoff/latency_monitor_eco.toml`` includes the locked limits,
 takes ``files.synth`` from the patched RTL synthesized by release 1.2's script, and its

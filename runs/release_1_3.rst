@@ -179,7 +179,7 @@ What was not run
 * The release run (``make signoff`` from a clean checkout) of release 1.3.
 * The hand-off views' manifests of the patched tops were not written to runs/.
 * CI passed 14 of 14 in a fresh clone of ``6e39d9f`` with an empty HOME in 24.5 minutes, beside
-  two patch routes and a sign-off run on the same machine, so the 20-minute aim is not shown.
-  The patched copy's mutants score 29 of 30 (96.7%) and 20 of 20 in control logic; the survivor
+  two patch routes and a sign-off run on the same machine, and again in a fresh clone of
+  ``c0701a3`` in 17.1 minutes (1,027 s) with the machine otherwise idle. The patched copy's mutants score 29 of 30 (96.7%) and 20 of 20 in control logic; the survivor
   is the counter gate's ``~rst_n`` stuck at 1, the mutant that the formal check
   ``counter_gate`` proves equivalent, which also passed on the patched copy.
