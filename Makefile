@@ -47,7 +47,7 @@ lint:
 # SIGN-OFF CHECKS OF THE SOURCES
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-unloaded ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest \
-  ci-bench-eco fourstate-eco fourstate-eco-selftest
+  ci-bench-eco fourstate-eco fourstate-eco-selftest patch-prune-selftest
 
 ci-bench-top:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top
@@ -183,16 +183,20 @@ bench:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench-top
 
 # FULL RUN
-# Both top revisions are built side by side, seven threads each, through the ECO stage on the
-# routed database. signoff's runs are recorded with RECORD=--record. Every step runs whatever
-# failed before it, and the summary names the failures.
+# The partition is built first, on every thread. Then each top revision has a lane of its own,
+# seven threads, side by side: the build through the ECO stage on the routed database, its
+# sign-off, the release 1.3 patch, the patched RTL's synthesis and the patched top's sign-off.
+# The partition's sign-off opens the base lane, because the tops' levels check and power read
+# its run, and base's build ends about half an hour before north's. signoff's runs are recorded
+# with RECORD=--record. Every step runs whatever failed before it, and the summary names the
+# failures.
 RECORD ?=
 # The steps run in lanes, each lane in order and the lanes of a phase side by side, since the
 # own checks only read the sign-off results and each writes a folder of its own. Each step's
-# output goes to its own log, printed in step order at the end. The partition is judged first,
-# because the tops' levels check and power read its run.
+# output goes to its own log, printed in step order at the end.
 SIGNOFF_RUNS := signoff-stage signoff-top-base signoff-top-north
-SIGNOFF_TOPS := signoff-top-base | signoff-top-north
+REVISION_LANES := signoff-stage top-final-base signoff-top-base eco-patch-base eco-synth-base signoff-eco-base \
+  | top-final-north wait-signoff-stage signoff-top-north eco-patch-north eco-synth-north signoff-eco-north
 OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest own-fourstate own-check-stage \
     own-compare-revisions \
   | own-views own-views-lef own-views-liberty own-views-timing own-views-ports own-pin-order \
@@ -203,7 +207,7 @@ OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest
     own-check-top-north own-check-top-selftest own-unloaded own-unloaded-selftest
 # The mutant proofs read the RTL alone, so they run beside the build, on one thread.
 RTL_LANES := own-mutant-proofs own-mutant-proofs-selftest own-mutant-proofs-eco own-mutant-proofs-eco-selftest
-SIGNOFF_STEPS := $(filter-out |,$(SIGNOFF_RUNS) $(OWN_LANES) $(RTL_LANES) $(ECO_STEPS))
+SIGNOFF_STEPS := $(filter-out | wait-signoff-stage,$(REVISION_LANES) $(OWN_LANES) $(RTL_LANES) $(ECO_LANES))
 STEP_THREADS ?= 4
 STEP_LOGS := $(SIGNOFF_OUT)/steps
 
@@ -213,7 +217,6 @@ signoff-build:
 	$(MAKE) --no-print-directory latency_monitor-views
 	$(MAKE) --no-print-directory latency_monitor-synth REVISION=base
 	$(MAKE) --no-print-directory latency_monitor-synth REVISION=north
-	$(MAKE) --no-print-directory -j2 top-final-base top-final-north
 
 TOP_BUILD_THREADS ?= 7
 .PHONY: top-final-base top-final-north
@@ -222,6 +225,12 @@ top-final-base top-final-north:
 
 signoff-stage:
 	signoff run signoff/table_stage.toml -j $(THREADS) $(RECORD) --out $(SIGNOFF_OUT)/table_stage
+
+# In the full run, the north lane waits for the partition's sign-off in the base lane, whatever
+# its verdict, since signoff empties that run's folder first and the tops read it.
+.PHONY: wait-signoff-stage
+wait-signoff-stage:
+	while [ ! -f $(STEP_LOGS)/signoff-stage.status ]; do sleep 20; done
 
 signoff-top-base signoff-top-north:
 	signoff run signoff/latency_monitor.toml -D revision=$(subst signoff-top-,,$@) -j $(THREADS) $(RECORD) \
@@ -289,14 +298,12 @@ endef
 signoff:
 	rm -rf $(STEP_LOGS)
 	mkdir -p $(STEP_LOGS)
+	$(MAKE) --no-print-directory eco-sources
 	@{ $(call signoff_phase,$(RTL_LANES),1); } & lanes=$$!; status=0; \
 	$(MAKE) --no-print-directory signoff-build || status=$$?; \
 	wait $$lanes; exit $$status
-	@$(call signoff_phase,signoff-stage,$(THREADS))
-	@$(call signoff_phase,$(SIGNOFF_TOPS),7)
+	@$(call signoff_phase,$(REVISION_LANES),$(TOP_BUILD_THREADS))
 	@$(call signoff_phase,$(OWN_LANES),$(STEP_THREADS))
-	@$(call signoff_phase,$(ECO_BUILD_LANES),$(TOP_BUILD_THREADS))
-	@$(call signoff_phase,$(ECO_SIGNOFF_TOPS),7)
 	@$(call signoff_phase,$(ECO_LANES),$(STEP_THREADS))
 	@pass=0; fail=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

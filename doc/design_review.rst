@@ -442,7 +442,7 @@ rows E7 onwards were found while the change was made.
        another net's, leaves the router a short it cannot clear.
      - minor
      - The stage tries again with the anchors of the branch nets in the violations avoided, up
-       to three attempts; a violation without a branch net stops it.
+       to eight attempts in all; a violation without a branch net stops it.
      - the patch stage's route reports (``base`` needed a second attempt)
    * - E11
      - The router in the scratch session does not hold new wiring to the corner spacing of the
@@ -452,9 +452,22 @@ rows E7 onwards were found while the change was made.
      - serious
      - After each route the router's checker runs on the new and the start database in the
        changed nets' boxes. For a violation new in the patch, the next attempt gives the held
-       wires at it to the router as blockages of the same shape. ``north`` closed in three
-       attempts. ``base`` is not closed: blockages over the gaps, blockages of the held shapes,
-       a spacing rule of twice and of one and a half times the spacing on the nets at the
-       violations, and routing the held neighbours again were tried, and the best ended with 3
-       corner spacings (runs/release_1_3.rst).
-     - ``signoff`` routing and drc of the patched tops; open for ``base`` in the pending list
+       wires at it to the router as blockages of the same shape, and a branch net at it gives up
+       its anchor pin. Blockages alone closed ``north`` but left ``base`` with 3 corner spacings
+       at best; blockages over the gaps, a spacing rule of twice and of one and a half times the
+       spacing, and routing the held neighbours again did no better (runs/release_1_3.rst). With
+       E12 and the anchor rule, ``base`` closed in three attempts and ``north`` in five.
+     - ``signoff`` routing and drc of the patched tops
+   * - E12
+     - The reply merge moved the functional loads of ``merged_data[0]`` to a new net. In
+       ``base`` that net drives nine gates in the collector's densest rows, so the patch drew
+       new wiring to each of them there, and the corner spacings that stayed were all in those
+       rows; one recurred in every attempt where a branch met its anchor pin at a second access
+       point beside the old wiring's.
+     - serious
+     - The merge's AOI21 takes over the flop's output net with its wiring to the loads; the
+       flop's output pin and its scan load move to a new net that feeds the merge. A branch net
+       at a violation that the checker finds gives up its anchor pin, as at one that the router
+       reports. The prune step fails a net whose remaining wiring no longer joins its remaining
+       pins (self-test ``make patch-prune-selftest``).
+     - the patch stage of both revisions (0 new violations); ``signoff`` of the patched tops

@@ -210,8 +210,8 @@ cells. The partition, the base layers, the pins, the pin order and the outline a
 release 1.2, and no shape changes on M6 to M9 or V5 to V8. The changed masks are M1 to M5 and V1
 to V4.
 
-Each revision uses 23 spare cells in four groups (``north``: groups 9, 10, 17 and 24; ``base``, in
-its development run 4, which is not closed: 2, 14, 21 and 25):
+Each revision uses 23 spare cells in four groups (``north``: groups 9, 10, 17 and 24; ``base``:
+2, 10, 14 and 25):
 
 =========================  ====  ==================  ===================
 cell                       used  left in ``base``    left in ``north``
@@ -390,11 +390,12 @@ Open weaknesses
 * The spare flops are kept only by being untimed: the flow's repairs leave them alone, but they
   carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.84% and
   1.91% of spare area against the 1.5% planned, to cover the long strip within 22 um.
-* Release 1.3: the patched ``base`` keeps 11 corner-to-corner spacings between patch wiring and
-  held nets (runs/release_1_3.rst), and its patch stage stops after five attempts. The patch
-  route holds every other net as special wiring, and the router does not hold new wiring to the
-  corner spacing of special wires or blockages; the stage's own check with the router's checker
-  catches it, but only blockages and spacing rules were tried as remedies.
+* Release 1.3: the patch route holds every other net as special wiring, and the router does not
+  hold new wiring to the corner spacing of special wires or blockages. The stage's own check with
+  the router's checker catches such spacings, and each attempt moves the new wiring away from
+  the last attempt's; ``base`` closed in three attempts and ``north`` in five of the eight
+  allowed (runs/release_1_3.rst). A change of the start database or of the thread count can
+  take more attempts, and the stage fails if eight do not close it.
 * Release 1.3: a reply of ``0x15`` takes STATUS one cycle after the collector decides the reply,
   within the order that the interface leaves free. The testbench allows a later reserved
   acknowledgment to show until the reply reaches the port, looser than the interface; its drop

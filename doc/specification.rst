@@ -515,19 +515,24 @@ every base-layer cell keeps a load:
   drove past the slew limit;
 * reply merge: the decode of address ``0x15`` and the reply flag from the output flops' inverted
   outputs (four NAND2, four NOR2, four INV), and an AOI21 that gives the inverted bit 0, NOT
-  (bit 0 OR hit AND STATUS), to the functional loads of ``merged_data[0]``; the flop's scan path
-  stays as it was.
+  (bit 0 OR hit AND STATUS). The AOI21 takes over the net of ``merged_data[0]``'s inverted
+  output, with its wiring to the functional loads; the flop's output pin and its scan load move
+  to a new net that feeds the merge, so the scan chain keeps its order. In ``base`` that net has
+  nine functional loads in the collector's densest rows, and moving them to a new net, as a
+  first form of the stage did, needed new wiring to each of them there (design review E12).
 
 A cone goes to the nearest group that holds a free spare of every kind it needs, measured from
-the pins that it rewires, which are the inputs of the registers that it feeds; a cone too large
-for one group fills the groups in order of distance. The STATUS cone goes to the group nearest
+the pins that it rewires: the data inputs of the registers that it feeds, and for the reply
+merge the flop's output pin and its scan load. A cone too large for one group fills the groups
+in order of distance. The STATUS cone goes to the group nearest
 the admission flop ``u_flow_state.s1_valid``, and that group's flop is STATUS. The flop joins the nearest clock leaf that drives registers only and reaches the
 clock port through buffers and inverters only, so it runs in every cycle. It is on no scan chain:
 STATUS is the third working flop outside scan, beside the reset synchronizer's two.
 
 Metal-only stage. ``make latency_monitor-patch`` copies the revision's routed database after its
 ECO and runs four steps. The connections are made in the database and written as DEF. The wiring
-that led only to a pin that left its net is removed. A scratch session from that DEF makes every
+that led only to a pin that left its net is removed, and the step fails a net whose remaining
+wiring no longer joins all its remaining pins. A scratch session from that DEF makes every
 other net special, with its shapes as special wires, and routes only the changed connections
 with M5 as the top layer, so that nothing is drawn on M6 to M9. A net that keeps wiring gets its
 new pins and its old pin nearest them as a branch net of its own, so its old wiring stays as it
@@ -537,10 +542,11 @@ spliced into the DEF, which is read into the new database. The router does not h
 wiring to the corner spacing of special wires, so the router's own
 checker then runs on the new database and on the start database, in the boxes of the changed
 nets, and every violation between two nets that the start does not have is kept for another
-attempt, at most five in all. There the held wires
-of the nets at a kept violation are also given to the router as blockages of their own shape.
-This closed ``north`` in three attempts; ``base`` still ends with corner spacings after five
-(runs/release_1_3.rst, and the pending list). The flow's report and GDS steps then stream the
+attempt, at most eight in all. There the held wires
+of the nets at a kept violation are also given to the router as blockages of their own shape,
+and a net whose branch is at a kept violation gives up its anchor pin, where the branch met the
+pin at a second access point beside the old wiring's. ``base`` closed in three attempts and ``north`` in five
+(runs/release_1_3.rst). The flow's report and GDS steps then stream the
 database from the results folder. No cell is added, removed, moved or resized, and no timing
 repair was needed; a repair would use spare ``BUFx2`` cells only.
 

@@ -2,7 +2,7 @@
 # Each writes into a folder of its own with eco in its name, beside the frozen run's.
 ECO_BUILD := $(abspath $(BUILD))
 ECO_HANDOFF_FOLDER := $(ECO_BUILD)/handoff_eco
-ECO_HANDOFF_RECORDS ?=
+ECO_HANDOFF_RECORDS ?= $(PROJECT_ROOT)/runs
 eco_results = $(ECO_WORK)/results/asap7/latency_monitor/$(1)
 eco_reports = $(ECO_WORK)/reports/asap7/latency_monitor/$(1)
 eco_signoff = $(ECO_BUILD)/signoff/latency_monitor-eco-$(1)
@@ -117,7 +117,7 @@ eco-compare:
 
 # HAND-OFF VIEWS
 # The partition's folder is written again beside the tops', since the tops' checks read its
-# views there. Manifests go to ECO_HANDOFF_RECORDS when it is set, named with _eco.
+# views there. Manifests go to ECO_HANDOFF_RECORDS (runs/ unless set empty), named with _eco.
 ECO_HANDOFF = TOP_WORK=$(ECO_WORK) TABLE_STAGE_VIEWS=$(FROZEN_VIEWS) HANDOFF_FOLDER=$(ECO_HANDOFF_FOLDER) \
   HANDOFF_TOP_SIGNOFF=latency_monitor-eco HANDOFF_RECORDS=$(ECO_HANDOFF_RECORDS) HANDOFF_RECORD_TAG=_eco \
   HANDOFF_RECORD_LEVELS="$(addprefix latency_monitor-,$(REVISIONS))"
@@ -147,11 +147,9 @@ eco-worst-paths-selftest:
 	$(MAKE) --no-print-directory worst-paths-selftest $(ECO_WORST_PATHS) WORST_PATHS_SOURCE=$(call eco_signoff,base)
 
 # FULL RUN
-# Both revisions are patched side by side, and beside them the patched RTL is synthesized for
-# each, one after the other, since both synthesis runs write the same patched sources first.
-# Their sign-off and checks follow, as for release 1.2.
-ECO_BUILD_LANES := eco-patch-base | eco-patch-north | eco-synth-base eco-synth-north
-ECO_SIGNOFF_TOPS := signoff-eco-base | signoff-eco-north
+# Each revision's patch, patched synthesis and sign-off run in its lane of the full run, after
+# the revision's own sign-off (the Makefile, REVISION_LANES); the patched sources are written
+# once before the lanes start. The own checks of the patched tops follow those of release 1.2.
 ECO_LANES := own-eco-flat-timing-base own-eco-flat-timing-north own-eco-flat-timing-selftest own-eco-compare-revisions \
     own-eco-patch-report-base own-eco-patch-report-north own-eco-patch-report-selftest \
   | own-eco-views own-eco-views-lef own-eco-views-liberty own-eco-views-timing own-eco-views-ports own-eco-pin-order \
@@ -160,7 +158,6 @@ ECO_LANES := own-eco-flat-timing-base own-eco-flat-timing-north own-eco-flat-tim
   | own-eco-worst-paths own-eco-worst-paths-selftest own-eco-scan-top-base own-eco-scan-top-north \
   | own-eco-check-top-base own-eco-check-top-north own-eco-check-top-selftest own-eco-unloaded \
     own-eco-unloaded-selftest
-ECO_STEPS := $(filter-out |,$(ECO_BUILD_LANES) $(ECO_SIGNOFF_TOPS) $(ECO_LANES))
 
 eco-patch-base eco-patch-north:
 	$(MAKE) --no-print-directory latency_monitor-patch REVISION=$(subst eco-patch-,,$@) \

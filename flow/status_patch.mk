@@ -25,7 +25,7 @@ PATCH_FLOW := $(addprefix $(TOP_FLOW)/,status_patch.py status_wiring.py status_r
 PATCH_HASH = $(call top_hash,$(PATCH_FLOW),$(TOP_ECO_HASH) $(PATCH_ATTEMPTS) $(PATCH_THREADS))
 PATCH_LEFS = $(shell $(TOP_ORFS) --eval 'print-lefs: ; @echo $$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' print-lefs)
 PATCH_ORFS = $(subst WORK_HOME=$(TOP_WORK),WORK_HOME=$(ECO_WORK),$(TOP_ORFS))
-PATCH_ATTEMPTS := 5
+PATCH_ATTEMPTS := 8
 PATCH_THREADS ?= 7
 PATCH_ROUTE = ROUTE_LEFS="$(PATCH_LEFS)" ROUTE_DEF=pruned.def ROUTE_PATCH=patch.json ROUTE_OUT=routed.def \
   ROUTE_REPORTS=. ROUTE_THREADS=$(PATCH_THREADS) ROUTE_AVOID=avoid.json ROUTE_TOP_LAYER=M5
@@ -74,7 +74,8 @@ $(ECO_STAMPS)/patch.$(PATCH_HASH): $(TOP_STAMPS)/eco.$(TOP_ECO_HASH)
 	    DRC_ODB=patched.odb DRC_BOXES=drc_boxes.txt DRC_OUT=drc_patched \
 	      $(PATCH_DRC) >drc_patched_$$attempt.log 2>&1 || exit 1; \
 	    grep -h '^status_drc:' drc_patched_$$attempt.log drc_start.log; \
-	    $(PYTHON) $(TOP_FLOW)/status_wiring.py drc --start drc_start --patched drc_patched --avoid avoid.json \
+	    $(PYTHON) $(TOP_FLOW)/status_wiring.py drc --start drc_start --patched drc_patched --routed routed.def \
+	      --avoid avoid.json \
 	      || status=$$?; \
 	    [ $$status -eq 0 ] && break; \
 	  fi; \
@@ -124,3 +125,18 @@ latency_monitor-patch-image:
 	PATCH_ODB=$(ECO_RESULTS)/6_final.odb PATCH_RECORD=$(ECO_REPORTS)/patch.json PATCH_NETS=$(ECO_REPORTS)/spliced.json \
 	  PATCH_IMAGE=$(TOP_ROOT)/runs/latency_monitor_$(REVISION)_patch.png \
 	  $(OPENROAD) -python -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/patch_image.py
+
+# The prune step must fail a net whose kept wiring no longer joins its kept pins: here a pin that
+# joined two branches leaves the net. Taking a leaf pin off the same net must pass.
+.PHONY: patch-prune-selftest
+PRUNE_SELFTEST_OUT := $(BUILD)/prune_selftest
+patch-prune-selftest:
+	rm -rf $(PRUNE_SELFTEST_OUT)
+	mkdir -p $(PRUNE_SELFTEST_OUT)
+	$(PYTHON) $(TOP_FLOW)/status_wiring.py prune --patch tests/cases/prune_leaf.json --source tests/cases/prune_split.def \
+	  --out $(PRUNE_SELFTEST_OUT)/leaf.def --report $(PRUNE_SELFTEST_OUT)/leaf.json
+	if $(PYTHON) $(TOP_FLOW)/status_wiring.py prune --patch tests/cases/prune_split.json \
+	  --source tests/cases/prune_split.def --out $(PRUNE_SELFTEST_OUT)/split.def --report $(PRUNE_SELFTEST_OUT)/split.json \
+	  >$(PRUNE_SELFTEST_OUT)/split.log; then \
+	  echo "the prune step passed a net that falls apart"; exit 1; fi
+	grep 'n1 falls apart when pruned: 2 pieces' $(PRUNE_SELFTEST_OUT)/split.log

@@ -61,6 +61,26 @@ All runs here were made at eight or fewer threads beside other work, so their ti
        again with the patch
      - worse: 19 new violations in the fourth attempt, now between rerouted neighbours; stopped,
        and the change was taken back
+   * - 10, both, patch stage
+     - the reply merge's AOI21 takes over ``merged_data[0]``'s output net; the flop's output
+       and scan load move to a new net (design review E12)
+     - ``base``: router violations at one anchor, then 10 and 1 new violations, the one at an
+       anchor pin of ``_03386_`` as in every earlier run; stopped in its fourth attempt.
+       ``north``: 21, 1, then 0 new violations
+   * - 11, both, patch stage
+     - as run 10, and a branch net at a new violation gives up its anchor pin
+     - ``base``: router violations, 10, then 0 new violations (three attempts); ``north``: 21,
+       router violations, 2, 5, then 0 (five attempts)
+   * - 12, ``base``, whole configuration (stopped after routing)
+     - run 11's database
+     - ``routing`` fails on one corner spacing on M3 of ``_01306_`` alone, between its new
+       branch at the AOI21 and its held wiring; the stage's check had left markers on one net
+       out
+   * - 13, both, patch stage (the committed stage)
+     - as run 11, and every new marker counts but end-of-line markers on one net; at a marker
+       on one net the net's held wiring there is blocked
+     - ``base``: router violations, 11, then 0 new violations (three attempts); ``north``: as
+       in run 11 (five attempts)
 
 Causes and fixes
 ----------------
@@ -92,13 +112,28 @@ the same shape: ``north`` closed in three attempts, but in ``base`` the violatio
 corner to corner around the reply merge's AOI21 (``spare_25_aoi21_0``) and stayed at three. A
 spacing rule on the nets at the violations, which the router does hold against every shape, left
 it no legal way into the pins there (runs 6 and 7). Routing the held neighbours at the
-violations again (run 9) only moved the violations onto them. The committed stage is run 5's,
-which rebuilds ``north`` exactly at seven threads (the stage's input hash matches the stamp of
-run 5), and ``base`` stays open (pending list). A repair in the whole database with the router's own
-incremental mode stopped at once (DRT-0626, guide loading failed), since the database read back
-from DEF has no route guides for the held nets. Next to try: another group for the reply merge
-in ``base`` (group 25 sits in the collector's densest rows), or the repair of the few new nets in
-a database that keeps its route guides, where the router sees the held nets as nets.
+violations again (run 9) only moved the violations onto them. Run 5's stage was the committed one until run 13.
+
+A repair in the whole database with the router's own incremental mode stopped at once (DRT-0626, guide loading failed), since the
+database read back from DEF has no route guides for the held nets.
+
+What stayed in ``base`` was the reply merge. The merge gave the functional loads of
+``merged_data[0]`` a new net, and in ``base`` that flop drives nine gates directly, in the
+collector's densest rows, so the patch drew new wiring to each of them there; every corner
+spacing left after run 5 was in those rows. Run 10 lets the merge's AOI21 take over the flop's
+output net, whose wiring to the nine gates stays, and moves only the flop's output pin and its
+scan load (the next flop of the chain, about 2 um away) to a new net that feeds the merge (design
+review E12). One violation then stayed where it had stayed in every run: the branch of
+``_03386_`` (bit 54) met its anchor pin ``_20923_/A`` at a second access point 36 nm above the
+old wiring's, a corner's width from ``net4018``. Run 11 lets a branch net at a violation that the
+checker finds give up its anchor pin, as at one that the router reports, and both revisions
+closed. The sign-off of ``base`` (run 12) then found one corner spacing that the stage's check
+had passed: on ``_01306_`` alone, between its new branch and its own held wiring, which the
+check had left out as a marker on one net. Run 13 counts every new marker but the end-of-line
+markers on one net, which ``signoff`` does not count, and blocks a net's held wiring at a marker
+of its own. The prune step also fails a net whose kept wiring no longer joins its kept pins,
+since the router only adds branches; its self-test is ``make patch-prune-selftest``. The stage
+allows eight attempts instead of five; both revisions closed within five.
 
 Sign-off of the patched tops
 ----------------------------

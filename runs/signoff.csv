@@ -23,14 +23,14 @@ latency_monitor-eco-base,core_area_um2,46212.5
 latency_monitor-eco-base,die_area_um2,47242.9
 latency_monitor-eco-base,excepted_endpoints,8
 latency_monitor-eco-base,exceptions,6
-latency_monitor-eco-base,hold_slack_ns,0.008747
+latency_monitor-eco-base,hold_slack_ns,0.008835
 latency_monitor-eco-base,max_delays_ns,0.5
 latency_monitor-eco-base,period_ns,0.943
 latency_monitor-eco-base,power_mw,211.077
-latency_monitor-eco-base,setup_slack_ns,0.010116
+latency_monitor-eco-base,setup_slack_ns,0.010025
 latency_monitor-eco-base,synth_cells,21670
 latency_monitor-eco-base,timed_endpoints,15660
-latency_monitor-eco-base,wire_length_um,222303
+latency_monitor-eco-base,wire_length_um,222281
 latency_monitor-eco-north,bench_cycles,4493
 latency_monitor-eco-north,bench_event_to_sample_cycles,15
 latency_monitor-eco-north,bench_events_per_kcycle,1000
@@ -39,14 +39,14 @@ latency_monitor-eco-north,core_area_um2,42376.7
 latency_monitor-eco-north,die_area_um2,43382.6
 latency_monitor-eco-north,excepted_endpoints,8
 latency_monitor-eco-north,exceptions,6
-latency_monitor-eco-north,hold_slack_ns,0.010869
+latency_monitor-eco-north,hold_slack_ns,0.01087
 latency_monitor-eco-north,max_delays_ns,0.5
 latency_monitor-eco-north,period_ns,0.943
 latency_monitor-eco-north,power_mw,212.539
-latency_monitor-eco-north,setup_slack_ns,0.0242
+latency_monitor-eco-north,setup_slack_ns,0.024086
 latency_monitor-eco-north,synth_cells,21670
 latency_monitor-eco-north,timed_endpoints,15660
-latency_monitor-eco-north,wire_length_um,210807
+latency_monitor-eco-north,wire_length_um,210828
 latency_monitor-north,bench_cycles,4491
 latency_monitor-north,bench_event_to_sample_cycles,15
 latency_monitor-north,bench_events_per_kcycle,1000

@@ -163,3 +163,40 @@ def prune(elements, removed_shapes, kept_shapes):
     kept = [element for index, element in enumerate(elements) if index in live_elements]
     dropped = [element for index, element in enumerate(elements) if index not in live_elements]
     return kept, dropped
+
+
+def pieces(elements, shapes):
+    """Connected pieces of wiring and pin shapes: ports join along edges, a port joins a shape
+    that it lies in, and shapes that overlap on one layer join. Returns the number of pieces
+    that hold a shape, and the number of wiring pieces that hold none."""
+    parent = {}
+
+    def find(node):
+        parent.setdefault(node, node)
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    def join(a, b):
+        parent[find(a)] = find(b)
+
+    ports = set()
+    for _, first, second in graph(elements):
+        ports.add(first)
+        find(first)
+        if second is not None:
+            ports.add(second)
+            join(first, second)
+    for index, shape in enumerate(shapes):
+        find(("shape", index))
+        for port in ports:
+            if inside(port, [shape]):
+                join(port, ("shape", index))
+        for other in range(index):
+            a, b = shape, shapes[other]
+            if a[0] == b[0] and a[1] <= b[3] and b[1] <= a[3] and a[2] <= b[4] and b[2] <= a[4]:
+                join(("shape", index), ("shape", other))
+    with_shape = {find(("shape", index)) for index in range(len(shapes))}
+    bare = {find(port) for port in ports} - with_shape
+    return len(with_shape), len(bare)

@@ -6,8 +6,10 @@ import odb
 
 # CONES
 # Each cell: label, spare kind, inputs by pin, output net. A source is the net now on a pin of
-# the routed design (pin), the output of another patch cell (cell), or a clock leaf (leaf).
-# A cell's output replaces the net on the pins listed under moves.
+# the routed design (pin), the output of another patch cell (cell), a clock leaf (leaf), or the
+# new net of a driver pin whose net a patch cell takes over (driven). A cell's output replaces
+# the net on the pins listed under moves; a move of the loads of a driver pin takes every load
+# on its net but scan inputs, and a move of a driver takes its net over.
 FLOW_NAK = ("pin", "u_flow_state.s1_nak$_DFF_P_", "D")
 FLOW_RELEASE = ("pin", "u_flow_state.s1_release$_DFF_P_", "D")
 SYNDROME0_N = ("pin", "u_event_input.bus_syndrome[0]$_DFF_P_", "QN")
@@ -19,9 +21,12 @@ def reply_n(bit):
     return ("pin", f"u_collector.merged_data[{bit}]$_DFF_P_", "QN")
 
 
-# A reply of 0x15 takes STATUS behind the collector's output flops. The functional loads of
-# merged_data[0] move to the gated bit; its scan path stays on the flop.
+# A reply of 0x15 takes STATUS behind the collector's output flops. The gate takes over the
+# flop's output net, with its wiring to the functional loads; the flop's output pin and its scan
+# load move to a new net that feeds the gate. In base, merged_data[0] drives nine loads in the
+# collector's densest rows, and moving them to a new net needed new wiring to each of them there.
 DATA0 = "u_collector.merged_data[0]$_DFF_P_"
+DATA0_FLOP = ("driven", DATA0, "QN")
 
 
 # The status cone moves no pin; its cells go near the STATUS flop, which is the free spare
@@ -66,10 +71,10 @@ CONES = [
             ("read_x2", "nand2", {"A": ("cell", "read_m2"), "B": ("cell", "read_reply")}, []),
             ("read_hit", "nor2", {"A": ("cell", "read_x1"), "B": ("cell", "read_x2")}, []),
             ("read_status", "inv", {"A": ("cell", "status_buffer")}, []),
-            ("read_data0", "inv", {"A": reply_n(0)}, []),
+            ("read_data0", "inv", {"A": DATA0_FLOP}, []),
             ("read_data0_n", "aoi21", {"A1": ("cell", "read_hit"), "A2": ("cell", "read_status"),
                                        "B": ("cell", "read_data0")},
-             [("loads", DATA0, "QN")]),
+             [("driver", DATA0, "QN")]),
         ],
     },
 ]
@@ -168,12 +173,21 @@ def main():
         free[kind].sort(key=lambda spare: spare.getName())
 
     # LOADS THAT MOVE
-    # A move of the loads of a driver pin takes every load on its net but scan inputs.
+    # A move of the loads of a driver pin takes every load on its net but scan inputs. A move of
+    # a driver leaves the net, its wiring and its functional loads to the patch cell; the driver
+    # pin and its scan loads move to a new net.
+    takeovers = {}
     for cone in CONES:
         cells = []
         for label, kind, inputs, moves in cone["cells"]:
             explicit = []
             for move in moves:
+                if move[0] == "driver":
+                    net = pin(move[1], move[2]).getNet()
+                    scan = sorted((it.getInst().getName(), it.getMTerm().getName()) for it in net.getITerms()
+                                  if it.isInputSignal() and it.getMTerm().getName() == "SI")
+                    takeovers[label] = {"driver": (move[1], move[2]), "scan": scan, "net": net}
+                    continue
                 if move[0] != "loads":
                     explicit.append(move)
                     continue
@@ -216,6 +230,10 @@ def main():
             anchor = centre(inst(STATUS_NEAR).getBBox())
         else:
             points = [centre(inst(move[0]).getBBox()) for cell in cone["cells"] for move in cell[3]]
+            for cell in cone["cells"]:
+                if cell[0] in takeovers:
+                    entry = takeovers[cell[0]]
+                    points += [centre(inst(ref[0]).getBBox()) for ref in [entry["driver"]] + entry["scan"]]
             anchor = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
         anchors[cone["name"]] = anchor
         needed = {}
@@ -271,13 +289,26 @@ def main():
 
     # NEW NETS
     outputs = {}
+    driven = {}
     for cone in CONES:
         for label, kind, _, _ in cone["cells"]:
-            net_name = f"patch_{label}"
+            net_name = f"patch_{label}" if label not in takeovers else f"patch_{label}_from"
             if block.findNet(net_name) is not None:
                 fail(f"net {net_name} exists before the patch")
-            outputs[label] = odb.dbNet_create(block, net_name)
-            touch(outputs[label])
+            created = odb.dbNet_create(block, net_name)
+            touch(created)
+            if label in takeovers:
+                entry = takeovers[label]
+                outputs[label] = entry["net"]
+                driven[entry["driver"]] = created
+                touch(entry["net"])
+                entry["net"].setDoNotTouch(False)
+                for inst_name, pin_name in [entry["driver"]] + entry["scan"]:
+                    iterm = pin(inst_name, pin_name)
+                    iterm.disconnect()
+                    iterm.connect(created)
+            else:
+                outputs[label] = created
 
     # EDITS
     used = []
@@ -300,6 +331,8 @@ def main():
                     net = nets_before[source_ref[1:]]
                 elif source_ref[0] == "cell":
                     net = outputs[source_ref[1]]
+                elif source_ref[0] == "driven":
+                    net = driven[source_ref[1:]]
                 else:
                     net = leaf
                 touch(net)

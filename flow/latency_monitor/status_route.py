@@ -68,7 +68,8 @@ for change in record["changed_nets"]:
 # The router does not hold its wiring to the corner spacing of special wires. A held wire of a
 # net named at a violation of an earlier attempt is therefore also given to it as a blockage of
 # the same shape. A net with a branch here is blocked only where the other net of the violation
-# is routed here too, since otherwise its own branch made the violation.
+# is routed here too, since otherwise its own branch made the violation; at a violation of one
+# net alone, its branch and its held wiring made it, and the held wiring is blocked.
 dbu = block.getDefUnits()
 markers = []
 for layer, x1, y1, x2, y2, *nets in avoid.get("blockages", []):
@@ -83,7 +84,7 @@ def blockable(net_name, nets):
     if net_name not in branches:
         return True
     others = nets - {net_name}
-    return any(other in whole or other in branches for other in others)
+    return not others or any(other in whole or other in branches for other in others)
 
 
 def near_marker(net_name, layer, box):

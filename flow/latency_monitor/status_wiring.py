@@ -33,6 +33,7 @@ def prune(args):
     sections = def_wiring.net_sections(text)
     entries = {}
     report = {}
+    failed = False
     for change in record["changed_nets"]:
         name = change["net"]
         first, last = sections[name]
@@ -41,6 +42,14 @@ def prune(args):
         if change["removed"]:
             kept, dropped = def_wiring.prune(elements, change["removed_shapes"], change["kept_shapes"])
         entries[name] = def_wiring.format_entry(header, kept)
+        # The wiring that stays must still join every pin that stays, since the router only
+        # adds branches to it. Tie nets of the used groups are routed again whole.
+        if change["removed"] and kept and not name.startswith("spare_"):
+            joined, bare = def_wiring.pieces(kept, change["kept_shapes"])
+            if joined != 1 or bare:
+                print(f"status_wiring: {name} falls apart when pruned: {joined} pieces with pins, "
+                      f"{bare} without")
+                failed = True
         report[name] = {
             "elements_before": len(elements),
             "elements_dropped": len(dropped),
@@ -55,6 +64,7 @@ def prune(args):
     json.dump(report, open(args.report, "w"), indent=1, sort_keys=True)
     print(f"status_wiring: pruned {sum(r['elements_dropped'] for r in report.values())} elements "
           f"from {sum(1 for r in report.values() if r['elements_dropped'])} nets")
+    return 1 if failed else 0
 
 
 # SPLICE
@@ -170,7 +180,9 @@ def boxes(args):
 # DRC
 # Violations in the patched database that the start database does not have, inside the boxes of
 # the changed nets, are the patch's. Each marker is kept for the next attempt, where the held
-# shapes at it become blockages as well, so that the new wiring keeps clear of them.
+# shapes at it become blockages as well, so that the new wiring keeps clear of them, and a net
+# with a branch at a marker gives up its anchor pin, as at a violation that the router reports:
+# the branch meets the anchor at a second access point beside the old wiring's.
 def read_markers(paths):
     markers = []
     for path in paths:
@@ -192,14 +204,23 @@ def read_markers(paths):
 def drc(args):
     start = set(read_markers(glob.glob(args.start + "_*.rpt")))
     patched = read_markers(glob.glob(args.patched + "_*.rpt"))
-    # A marker on one net alone (an end-of-line of a new net at a pin) is left to sign-off's
-    # routing check; only markers between two nets lead to another attempt.
-    new = sorted(marker for marker in set(patched) - start if len(set(marker[1])) > 1)
+    # An end-of-line marker on one net alone (a new net at a pin) is left to sign-off's routing
+    # check, which does not count it; every other new marker leads to another attempt, one net's
+    # too: a branch drawn near its own net's held wiring breaks the corner spacing like any other.
+    def end_of_line(kind):
+        return "EndOfLine" in kind or "Eol" in kind
+
+    new = sorted(marker for marker in set(patched) - start
+                 if len(set(marker[1])) > 1 or not end_of_line(marker[0]))
     state = json.load(open(args.avoid)) if os.path.exists(args.avoid) else {"anchors": []}
     blockages = state.setdefault("blockages", [])
+    branches = json.load(open(args.routed + ".json"))["branches"]
     for kind, nets, layer, box in new:
         print(f"status_wiring: new {kind} on {layer} at ({box[0]:.3f}, {box[1]:.3f}) between {' and '.join(nets)}")
-        blockages.append([layer] + list(box) + [net[4:] for net in nets if net.startswith("net:")])
+        names = [net[4:] for net in nets if net.startswith("net:")]
+        blockages.append([layer] + list(box) + names)
+        anchors = [branches[name]["anchor"] for name in names if name in branches]
+        state["anchors"] = sorted(set(state["anchors"]) | set(anchors))
     json.dump(state, open(args.avoid, "w"), indent=1)
     print(f"status_wiring: {len(new)} new violations, {len(patched) - len(new)} also in the start database")
     return 2 if new else 0
@@ -231,6 +252,7 @@ def main():
     step = sub.add_parser("drc")
     step.add_argument("--start", required=True, help="report prefix of the start database")
     step.add_argument("--patched", required=True, help="report prefix of the patched database")
+    step.add_argument("--routed", required=True)
     step.add_argument("--avoid", required=True)
     args = parser.parse_args()
     if args.step == "drc":
@@ -238,8 +260,7 @@ def main():
     if args.step == "boxes":
         return boxes(args)
     if args.step == "prune":
-        prune(args)
-        return 0
+        return prune(args)
     if args.step == "avoid":
         return avoid(args)
     return splice(args)
