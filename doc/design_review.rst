@@ -468,6 +468,8 @@ rows E7 onwards were found while the change was made.
      - The merge's AOI21 takes over the flop's output net with its wiring to the loads; the
        flop's output pin and its scan load move to a new net that feeds the merge. A branch net
        at a violation that the checker finds gives up its anchor pin, as at one that the router
-       reports. The prune step fails a net whose remaining wiring no longer joins its remaining
-       pins (self-test ``make patch-prune-selftest``).
+       reports. A new marker on one net counts too, unless it is an end-of-line marker: the
+       first sign-off of the closed ``base`` found a corner spacing between a branch and its own
+       net's held wiring that the stage had passed. The prune step fails a net whose remaining
+       wiring no longer joins its remaining pins (self-test ``make patch-prune-selftest``).
      - the patch stage of both revisions (0 new violations); ``signoff`` of the patched tops

@@ -231,8 +231,8 @@ chain. With the reset synchronizer's two flops it is one of three working flops 
 chains and their lengths are those of release 1.2. It has a synchronous reset through its D input
 and joins an ungated leaf of the register tree. The patch record of each revision
 (``build/latency_monitor_eco/reports/asap7/latency_monitor/REVISION/patch_report.txt``, excerpted in
-runs/release_1_3.rst) lists every spare used, the nets rewired and the worst paths through each
-patch cell.
+runs/release_1_3_patch_base.txt and runs/release_1_3_patch_north.txt) lists every spare used, the
+nets rewired and the worst paths through each patch cell.
 
 Port budgets
 ------------

@@ -541,12 +541,13 @@ the group, because their wiring runs over the pins that the patch now uses. The 
 spliced into the DEF, which is read into the new database. The router does not hold its new
 wiring to the corner spacing of special wires, so the router's own
 checker then runs on the new database and on the start database, in the boxes of the changed
-nets, and every violation between two nets that the start does not have is kept for another
-attempt, at most eight in all. There the held wires
-of the nets at a kept violation are also given to the router as blockages of their own shape,
-and a net whose branch is at a kept violation gives up its anchor pin, where the branch met the
-pin at a second access point beside the old wiring's. ``base`` closed in three attempts and ``north`` in five
-(runs/release_1_3.rst). The flow's report and GDS steps then stream the
+nets, and every violation that the start does not have is kept for another attempt, at most
+eight in all; only end-of-line markers on one net alone are left to sign-off, whose routing check
+does not count them. There the held wires of the nets at a kept violation are also given to the
+router as blockages of their own shape (a net's own held wiring, at a violation of that net
+alone), and a net whose branch is at a kept violation gives up its anchor pin, where the branch
+met the pin at a second access point beside the old wiring's. ``base`` closed in three attempts
+and ``north`` in five (runs/release_1_3.rst). The flow's report and GDS steps then stream the
 database from the results folder. No cell is added, removed, moved or resized, and no timing
 repair was needed; a repair would use spare ``BUFx2`` cells only.
 

@@ -138,38 +138,49 @@ allows eight attempts instead of five; both revisions closed within five.
 Sign-off of the patched tops
 ----------------------------
 
-``signoff run signoff/latency_monitor_eco.toml -D revision=R -j 7 --record``, lock compared.
+Run 14 is ``make signoff THREADS=14 RECORD=--record RTL_LANES=`` in the development build
+folder, on the patch stage of run 13 and the release 1.2 databases, with the lock compared. Every
+stage's stamp matched, so nothing was built again; every sign-off run and own check ran. The
+mutant proofs (``RTL_LANES``) were left out of it and run beside it on one thread
+(``own-mutant-proofs-eco`` and its self-test: pass). It is not a release run.
 
 =====================  ================================  ===================================
-item                   ``north`` (run 5)                 ``base`` (run 8, run 4's database)
+item                   ``base`` (run 14)                 ``north`` (run 14)
 =====================  ================================  ===================================
-verdict                SIGNOFF PASS, 30 checks           SIGNOFF FAIL: 28 pass, routing and drc fail
+verdict                SIGNOFF PASS, 30 checks           SIGNOFF PASS, 30 checks
 frozen                 13 of 13 (ports, base layers,     13 of 13
                        pins, pin order, outline, M6 to
                        M9, V5 to V8)
-goals                  0 cells added, removed, resized   as ``north``; 50 nets rerouted
-                       or moved; 50 nets rerouted
-setup, SS              +24.2 ps (release 1.2: +24.3)     +10.1 ps (release 1.2: +10.1)
-hold, FF               +10.9 ps (release 1.2: +10.9)     +8.7 ps (release 1.2: +8.8)
+goals                  0 cells added, removed, resized   as ``base``; 49 nets rerouted
+                       or moved; 51 nets rerouted
+setup, SS              +10.0 ps (release 1.2: +10.1)     +24.1 ps (release 1.2: +24.3)
+hold, FF               +8.8 ps (release 1.2: +8.8)       +10.9 ps (release 1.2: +10.9)
 equiv, rtl             pass                              pass
 bench, coverage        pass                              pass
 mutants                pass                              pass
-routing, drc           pass                              fail: 11 corner spacings in routing,
-                                                         9 (M2.S.6, M3.S.6) in the DRC
-                                                         windows
+routing, drc           pass                              pass
 =====================  ================================  ===================================
 
-Flat timing of the patched ``north`` (own check, SS TT FF): setup +24.2 ps at SS, hold +6.5 ps at
-FF (release 1.2: +24.3 and +6.2). Through the 23 patch cells the worst setup is +212.8 ps (func, SS) and the
-worst hold +30.3 ps (FF), both on the STATUS flop ``spare_24_dff_0``. Flat timing of the patched ``base`` (run 4's database): +10.1 ps and
-+7.7 ps (release 1.2: +10.1 and +7.4); through its patch cells the worst setup is +207.6 ps
-(``spare_14_inv_0``, SS) and the worst hold +31.8 ps (``spare_2_dff_0``, FF). No level's worst
-slack, in sign-off or in flat timing, fell by more than 2 ps from release 1.2.
+In the same run the partition and both release 1.2 tops gave SIGNOFF PASS (28, 29 and 29
+checks) with the figures of the release run of ``3cb5241``; runs/signoff.csv changed only in the
+patched tops' rows.
+
+Earlier sign-off runs of the patched tops: ``north`` passed in run 5 (+24.2 ps, +10.9 ps) on run
+5's stage, and ``base`` failed in run 8 (11 corner spacings in routing, 9 in the DRC windows; +10.1
+ps, +8.7 ps) on run 4's database.
+
+Flat timing of the patched tops in run 14 (own check, SS TT FF): ``base`` +10.0 ps of setup at SS
+and +7.5 ps of hold at FF (release 1.2: +10.1 and +7.4), ``north`` +24.1 ps and +6.6 ps (release
+1.2: +24.3 and +6.2). Through the 23 patch cells the worst setup is +212.3 ps in ``base``
+(``spare_14_inv_0`` to ``s1_nak``, SS) and +209.9 ps in ``north`` (the STATUS read to
+``sample_data[0]``, SS), and the worst hold +31.5 ps and +30.7 ps (FF), on the STATUS flops
+``spare_2_dff_0`` and ``spare_24_dff_0``. No level's worst slack, in sign-off or in flat
+timing, fell by more than 2 ps from release 1.2.
 
 Own checks
 ----------
 
-Run on the patched tops by their make targets (``own-eco-*``), each on its own folder:
+Run on the patched tops by their make targets (``own-eco-*``) in run 14, each on its own folder, all passing:
 
 * flat timing, SS TT FF, both modes, with a line for every patch cell in every session: pass in
   both revisions; its self-test fails the bad inputs;
@@ -182,22 +193,29 @@ Run on the patched tops by their make targets (``own-eco-*``), each on its own f
   the planted buffer fails on a patched database;
 * the worst-paths record of the patched levels and its self-test: pass;
 * hand-off views of both patched revisions (GDS, netlists, LEF, Liberty, SDC) built, and their
-  LEF, Liberty, timing, port and pin-order checks pass, each with its self-test.
+  LEF, Liberty, timing, port and pin-order checks pass, each with its self-test; their manifests
+  are runs/latency_monitor-base_eco_handoff.sha1 and runs/latency_monitor-north_eco_handoff.sha1.
+
+The own checks of release 1.2 in the same run passed too. In all, run 14 ended ``68 passed, 0
+failed``: the five sign-off runs, the build, patch and synthesis steps (stamps matched) and every
+own check and self-test of both releases but the mutant proofs.
 
 Patch of each revision
 ----------------------
 
-From the patch reports (``make latency_monitor-patch-report``):
+From the patch reports of run 13's databases, written in run 14 (``make latency_monitor-patch-report``;
+excerpts in runs/release_1_3_patch_base.txt and runs/release_1_3_patch_north.txt):
 
 =============================  ===================  ===================
-figure                         ``base`` (run 4)     ``north`` (run 5)
+figure                         ``base``             ``north``
 =============================  ===================  ===================
-spare cells used               23 in groups 2, 14,  23 in groups 9, 10,
-                               21, 25               17, 24
+spare cells used               23 in groups 2, 10,  23 in groups 9, 10,
+                               14, 25               17, 24
 STATUS flop, clock leaf        ``spare_2_dff_0``,   ``spare_24_dff_0``,
                                ``clknet_leaf_42``   ``clknet_leaf_85``
 nets changed                   51                   51
-wire drawn, removed            832.0 um, 105.4 um   635.1 um, 85.2 um
+wire drawn, removed            798.7 um, 93.8 um    658.8 um, 87.9 um
+route attempts                 3                    5
 layers with changed shapes     M1 to M5, V1 to V4   M1 to M5, V1 to V4
 cells left without a load      none                 none
 =============================  ===================  ===================
@@ -205,16 +223,20 @@ cells left without a load      none                 none
 Every changed net keeps its layers above M5: the clock leaf of each revision has M6 wiring before
 and after, and gains only a branch on M1 to M4. Tapped nets keep every element of their old
 wiring (checked in the splice step), and the tie nets of the used groups are routed again inside
-their groups on M1 to M4. The picture runs/latency_monitor_north_patch.png shows the patch's
-spare cells (red) and the changed nets' wiring (green) over the patched ``north``.
+their groups on M1 to M4. The pictures runs/latency_monitor_base_patch.png and
+runs/latency_monitor_north_patch.png show the patch's spare cells (red) and the changed nets'
+wiring (green) over each patched top.
 
 What was not run
 ----------------
 
-* The release run (``make signoff`` from a clean checkout) of release 1.3.
-* The hand-off views' manifests of the patched tops were not written to runs/.
+* The release run (``make signoff`` from a clean checkout) of release 1.3. Run 14 ran the same
+  steps on a build folder whose stamps all matched, so it built nothing; its lanes, and the
+  partition's sign-off at seven threads in the base lane, are as the release run will run them.
 * CI passed 14 of 14 in a fresh clone of ``6e39d9f`` with an empty HOME in 24.5 minutes, beside
   two patch routes and a sign-off run on the same machine, and again in a fresh clone of
-  ``c0701a3`` in 17.1 minutes (1,027 s) with the machine otherwise idle. The patched copy's mutants score 29 of 30 (96.7%) and 20 of 20 in control logic; the survivor
+  ``c0701a3`` in 17.1 minutes (1,027 s) with the machine otherwise idle. With the prune
+  self-test added it passed 15 of 15 in a fresh clone of ``45d2d52`` in 14.4 minutes (865 s),
+  the machine otherwise idle. The patched copy's mutants score 29 of 30 (96.7%) and 20 of 20 in control logic; the survivor
   is the counter gate's ``~rst_n`` stuck at 1, the mutant that the formal check
   ``counter_gate`` proves equivalent, which also passed on the patched copy.

@@ -517,22 +517,22 @@ stage did not produce the figure.
      - 0 (router)
      - 3,286 (standard cells and spares, signoff)
    * - latency_monitor north, patched
-     - release 1.3 development: engineering change 1 on the release 1.2 database (release_1_3.rst)
-     - GDS, ``signoff`` (ECO configuration) SIGNOFF PASS (30 checks); frozen 13 of 13; flat timing +24.2 / +6.5; 23 spare cells, 50 nets rerouted
-     - +24.2 (signoff)
+     - release 1.3 development: engineering change 1 on the release 1.2 database (release_1_3.rst, runs 13 and 14)
+     - GDS, ``signoff`` (ECO configuration) SIGNOFF PASS (30 checks); frozen 13 of 13; flat timing +24.1 / +6.6; 23 spare cells, 49 nets rerouted; patch closed in 5 route attempts
+     - +24.1 (signoff)
      - 0
      - +10.9 (signoff)
      - 0
-     - 0 (router and checker)
+     - 0 (router, checker and signoff routing)
      - 3,286 (standard cells and spares, signoff)
    * - latency_monitor base, patched
-     - release 1.3 development: engineering change 1 on the release 1.2 database, patch run 4 (release_1_3.rst, run 8)
-     - GDS, ``signoff`` (ECO configuration) SIGNOFF FAIL: 28 checks pass, routing (11 corner spacings) and drc (9) fail; frozen 13 of 13; patch stage not closed after five attempts
-     - +10.1 (signoff)
+     - release 1.3 development: engineering change 1 on the release 1.2 database (release_1_3.rst, runs 13 and 14)
+     - GDS, ``signoff`` (ECO configuration) SIGNOFF PASS (30 checks); frozen 13 of 13; flat timing +10.0 / +7.5; 23 spare cells, 51 nets rerouted; patch closed in 3 route attempts
+     - +10.0 (signoff)
      - 0
-     - +8.7 (signoff)
+     - +8.8 (signoff)
      - 0
-     - 11 corner spacings (signoff routing)
+     - 0 (router, checker and signoff routing)
      - 3,303 (standard cells and spares, signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
