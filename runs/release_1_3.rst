@@ -12,7 +12,8 @@ yet; until it passes, release 1.2 stays the signed-off release.
 Runs
 ----
 
-All runs here were made at eight or fewer threads beside other work, so their times are rough.
+Runs 1 to 13 were made at eight or fewer threads beside other work, so their times are rough;
+run 14 ran at fourteen, seven a lane.
 
 .. list-table::
    :header-rows: 1
