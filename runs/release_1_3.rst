@@ -6,8 +6,7 @@ reserved acknowledgment syndrome is queued and ignored, and sets bit 0 of STATUS
 made as a metal-only patch on the spare cells of both top revisions. This record covers the
 development runs of the patch stage and of the patched tops' sign-off, on the release 1.2 routed
 databases of the release run of ``3cb5241`` (hard links into the build folder, so the start is
-byte for byte that run's). The release run of release 1.3 from a clean checkout has not been made
-yet; until it passes, release 1.2 stays the signed-off release.
+byte for byte that run's), and its release run from a clean checkout (last section).
 
 Runs
 ----
@@ -231,9 +230,6 @@ wiring (green) over each patched top.
 What was not run
 ----------------
 
-* The release run (``make signoff`` from a clean checkout) of release 1.3. Run 14 ran the same
-  steps on a build folder whose stamps all matched, so it built nothing; its lanes, and the
-  partition's sign-off at seven threads in the base lane, are as the release run will run them.
 * CI passed 14 of 14 in a fresh clone of ``6e39d9f`` with an empty HOME in 24.5 minutes, beside
   two patch routes and a sign-off run on the same machine, and again in a fresh clone of
   ``c0701a3`` in 17.1 minutes (1,027 s) with the machine otherwise idle. With the prune
@@ -241,3 +237,65 @@ What was not run
   the machine otherwise idle. The patched copy's mutants score 29 of 30 (96.7%) and 20 of 20 in control logic; the survivor
   is the counter gate's ``~rst_n`` stuck at 1, the mutant that the formal check
   ``counter_gate`` proves equivalent, which also passed on the patched copy.
+
+Release run of 0ae0366
+----------------------
+
+Release 1.3 is commit ``0ae0366``. ``make signoff RECORD=--record THREADS=14`` ran in a clean
+checkout of ``0ae0366`` whose build folder started empty, once and without a stop, from 18:32 to
+21:47 UTC on 2026-12-27 (3 h 15 min). signoff compared the lock (``PASS lock`` at every level) and gave::
+
+    SIGNOFF PASS table_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS latency_monitor-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS latency_monitor-north: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS latency_monitor-eco-base: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS latency_monitor-eco-north: 30 passed; not applicable: antenna, rebuilt, faults, record
+    72 passed, 0 failed
+
+The log excerpt is runs/release_1_3.txt. The run did, in order, what the requirements ask of it:
+
+1. It built release 1.2 again and signed it off. The partition's final DEF, GDS, SPEF, netlist
+   and SDC, and both tops' final DEF, GDS, SPEF and netlist, are byte for byte those of the
+   release run of ``3cb5241`` (both build folders read after the run), and the hand-off
+   manifests of release 1.2 that the run wrote (runs/\*_handoff.sha1) list the same SHA-1 for
+   every view, GDS, netlist, SPEF, LEF and pin table as release 1.2's; only ``sources.sha1``,
+   the checksum of the flow's sources, changed. signoff's figures of the three release 1.2
+   configurations in runs/signoff.csv are unchanged.
+2. It patched both revisions from those databases. The patch stage's DEFs (connected, pruned,
+   routed, patched) are byte for byte those of development run 13, with the same attempts:
+   ``base`` router violations at one anchor, 11, then 0 new violations (three attempts);
+   ``north`` 21, router violations, 2, 5, then 0 (five attempts).
+3. It signed off the patched tops and ran every own check and self-test on them.
+
+==============================  =======================  =======================
+figure (ps)                     patched ``base``         patched ``north``
+==============================  =======================  =======================
+verdict                         SIGNOFF PASS, 30 checks  SIGNOFF PASS, 30 checks
+frozen                          13 of 13                 13 of 13
+cells added, removed, resized,  0                        0
+moved
+nets rerouted                   51                       49
+setup at SS (release 1.2)       +10.0 (+10.1)            +24.1 (+24.3)
+hold at FF (release 1.2)        +8.8 (+8.8)              +10.9 (+10.9)
+flat setup at SS (release 1.2)  +10.0 (+10.1)            +24.1 (+24.3)
+flat hold at FF (release 1.2)   +7.5 (+7.4)             +6.6 (+6.2)
+spare cells used                23, groups 2, 10, 14,    23, groups 9, 10, 17,
+                                25                       24
+STATUS flop, clock leaf         ``spare_2_dff_0``,       ``spare_24_dff_0``,
+                                ``clknet_leaf_42``       ``clknet_leaf_85``
+layers changed                  M1 to M5, V1 to V4       M1 to M5, V1 to V4
+==============================  =======================  =======================
+
+No level's worst setup or hold slack fell by more than 0.2 ps from release 1.2, in signoff or in
+flat timing. The patched tops' hand-off manifests are runs/latency_monitor-base_eco_handoff.sha1 and
+runs/latency_monitor-north_eco_handoff.sha1, equal to those of development run 14 but for
+``sources.sha1``.
+
+Stage times, from the build's stamps and the steps' status files (UTC): the partition to its
+final database 18:32 to 18:44, its views by 18:46, both tops' synthesis by 18:47; the partition's
+sign-off 18:59; the tops' final databases 19:30 (``base``) and 19:21 (``north``) and their ECO
+20:25 and 20:39; sign-off of the tops 20:40 and 20:54; the patch 20:52 and 21:09; sign-off of the
+patched tops 21:09 and 21:26; the own checks ended 21:47. The mutant proofs ran beside the build
+from 18:32 to 18:51. The run took 3 h 15 min, against release 1.2's 3 h 55 min for fewer steps: from
+floorplan to final database the tops took 31 and 34 minutes and their ECO 55 and 78, against 51
+and 85 to 115 in that run. The cause was not looked into, since the builds' results are the same.

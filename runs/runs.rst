@@ -517,7 +517,7 @@ stage did not produce the figure.
      - 0 (router)
      - 3,286 (standard cells and spares, signoff)
    * - latency_monitor north, patched
-     - release 1.3 development: engineering change 1 on the release 1.2 database (release_1_3.rst, runs 13 and 14)
+     - release 1.3 (0ae0366): engineering change 1, release run (release_1_3.rst, "Release run of 0ae0366"; development runs 13 and 14 gave the same)
      - GDS, ``signoff`` (ECO configuration) SIGNOFF PASS (30 checks); frozen 13 of 13; flat timing +24.1 / +6.6; 23 spare cells, 49 nets rerouted; patch closed in 5 route attempts
      - +24.1 (signoff)
      - 0
@@ -526,7 +526,7 @@ stage did not produce the figure.
      - 0 (router, checker and signoff routing)
      - 3,286 (standard cells and spares, signoff)
    * - latency_monitor base, patched
-     - release 1.3 development: engineering change 1 on the release 1.2 database (release_1_3.rst, runs 13 and 14)
+     - release 1.3 (0ae0366): engineering change 1, release run (release_1_3.rst, "Release run of 0ae0366"; development runs 13 and 14 gave the same)
      - GDS, ``signoff`` (ECO configuration) SIGNOFF PASS (30 checks); frozen 13 of 13; flat timing +10.0 / +7.5; 23 spare cells, 51 nets rerouted; patch closed in 3 route attempts
      - +10.0 (signoff)
      - 0
@@ -540,5 +540,5 @@ Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
 tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``), ``worst_paths.rst``,
 ``partition_views.rst``, ``handoff_views.rst``, ``release_1_0.rst`` (release 1.0),
-``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3 development) and ``mutant_proofs.rst`` (formal checks of the surviving
+``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3) and ``mutant_proofs.rst`` (formal checks of the surviving
 mutants).
