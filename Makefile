@@ -18,8 +18,6 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 include flow/flow.mk
 include flow/common/gate_libs.mk
 include flow/top.mk
-include flow/status_patch.mk
-include flow/eco_checks.mk
 include flow/check_top.mk
 include flow/handoff.mk
 include flow/flat_timing.mk
@@ -27,7 +25,8 @@ include flow/worst_paths.mk
 include flow/view_error.mk
 -include murphi/model.mk
 include tests/mutants/mutants.mk
-include flow/eco_function.mk
+-include flow/power_groups.mk
+-include flow/clock_report.mk
 
 .PHONY: help lint bench ci signoff views clean-signoff
 
@@ -35,7 +34,6 @@ help:
 	@echo "make lint        Verilator lint of the whole RTL"
 	@echo "make bench       signoff's design and bench checks at both levels"
 	@echo "make ci          what CI runs (README: Tests)"
-	@echo "make eco-sources the release 1.3 change applied to a copy of the sources"
 	@echo "make model       the protocol models (rumur, outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then signoff and the own checks"
 	@echo "make views       hand-off views of both revisions"
@@ -46,8 +44,7 @@ lint:
 
 # SIGN-OFF CHECKS OF THE SOURCES
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-unloaded ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest \
-  ci-bench-eco fourstate-eco fourstate-eco-selftest patch-prune-selftest
+CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-unloaded ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest
 
 ci-bench-top:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top
@@ -65,7 +62,7 @@ ci-early-top:
 	$(MAKE) --no-print-directory latency_monitor-synth
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early-top
 
-CI_TOP_CHECKS ?= lock,design,bench,coverage
+CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	@pass=0; fail=0; failed=""; \
@@ -83,17 +80,25 @@ ci:
 fourstate:
 	tests/fourstate/run.sh $(BUILD)/fourstate
 
-# The check must fail on a copy whose configuration gates stay shut during reset.
+# The check must fail on a copy whose configuration gates stay shut during reset, and on one
+# whose STATUS flop reset does not clear.
+FOURSTATE_FAULTS := tests/faults/gate_without_reset.patch:'FOURSTATE FAIL cycle' \
+  tests/faults/status_without_reset.patch:'FOURSTATE FAIL: 0 STATUS replies'
+
 fourstate-selftest:
-	rm -rf $(BUILD)/fourstate-fault
-	mkdir -p $(BUILD)/fourstate-fault
-	cp -r rtl macros designs $(BUILD)/fourstate-fault/
-	patch -s -d $(BUILD)/fourstate-fault -p1 <tests/faults/gate_without_reset.patch
-	if tests/fourstate/run.sh $(BUILD)/fourstate-fault/out $(abspath $(BUILD)/fourstate-fault) >$(BUILD)/fourstate-fault/run.log 2>&1; then \
-	    echo "fourstate passed a design with shut gates during reset"; exit 1; fi
-	grep 'FOURSTATE FAIL' $(BUILD)/fourstate-fault/run.log | head -3
-	! grep -q 'FOURSTATE FAIL: \(elaboration\|compile\)' $(BUILD)/fourstate-fault/run.log
-	echo "fourstate failed on the faulty copy, as it must"
+	for entry in $(FOURSTATE_FAULTS); do \
+	  fault=$${entry%%:*}; says=$${entry#*:}; name=$$(basename $$fault .patch); \
+	  copy=$(BUILD)/fourstate-fault/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -r rtl macros designs $$copy/; \
+	  patch -s -p1 -F0 --no-backup-if-mismatch -d $$copy <$$fault; \
+	  if tests/fourstate/run.sh $$copy/out $$(cd $$copy && pwd) >$$copy/run.log 2>&1; then \
+	    echo "fourstate passed the copy with $$name"; exit 1; fi; \
+	  if grep -q 'FOURSTATE FAIL: \(elaboration\|compile\)' $$copy/run.log; then \
+	    echo "fourstate could not run the copy with $$name"; exit 1; fi; \
+	  grep -m 3 "$$says" $$copy/run.log; \
+	  echo "fourstate failed on the copy with $$name, as it must"; \
+	done
 
 # Scan shift through every chain of the partition, on its latest database (SCAN_STAGE_ODB).
 # The partition's stitch report also sizes the top's segments ahead of its chains, so it is an
@@ -184,19 +189,18 @@ bench:
 
 # FULL RUN
 # The partition is built first, on every thread. Then each top revision has a lane of its own,
-# seven threads, side by side: the build through the ECO stage on the routed database, its
-# sign-off, the release 1.3 patch, the patched RTL's synthesis and the patched top's sign-off.
-# The partition's sign-off opens the base lane, because the tops' levels check and power read
-# its run, and base's build ends about half an hour before north's. signoff's runs are recorded
-# with RECORD=--record. Every step runs whatever failed before it, and the summary names the
-# failures.
+# seven threads, side by side: the build through the ECO stage on the routed database, then its
+# sign-off. The partition's sign-off opens the base lane, because the tops' levels check and
+# power read its run, and base's build ends about half an hour before north's. signoff's runs
+# are recorded with RECORD=--record. Every step runs whatever failed before it, and the summary
+# names the failures.
 RECORD ?=
 # The steps run in lanes, each lane in order and the lanes of a phase side by side, since the
 # own checks only read the sign-off results and each writes a folder of its own. Each step's
 # output goes to its own log, printed in step order at the end.
 SIGNOFF_RUNS := signoff-stage signoff-top-base signoff-top-north
-REVISION_LANES := signoff-stage top-final-base signoff-top-base eco-patch-base eco-synth-base signoff-eco-base \
-  | top-final-north wait-signoff-stage signoff-top-north eco-patch-north eco-synth-north signoff-eco-north
+REVISION_LANES := signoff-stage top-final-base signoff-top-base \
+  | top-final-north wait-signoff-stage signoff-top-north
 OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest own-fourstate own-check-stage \
     own-compare-revisions \
   | own-views own-views-lef own-views-liberty own-views-timing own-views-ports own-pin-order \
@@ -204,10 +208,12 @@ OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest
     own-pin-order-selftest \
   | own-view-error own-view-error-selftest own-worst-paths own-worst-paths-selftest \
   | own-scan-stage own-scan-top-base own-scan-top-north own-scan-selftest own-check-top-base \
-    own-check-top-north own-check-top-selftest own-unloaded own-unloaded-selftest
+    own-check-top-north own-check-top-selftest own-unloaded own-unloaded-selftest \
+  | own-clock-report-base own-clock-report-north own-clock-report-selftest own-power-groups-base \
+    own-power-groups-north own-power-groups-selftest
 # The mutant proofs read the RTL alone, so they run beside the build, on one thread.
-RTL_LANES := own-mutant-proofs own-mutant-proofs-selftest own-mutant-proofs-eco own-mutant-proofs-eco-selftest
-SIGNOFF_STEPS := $(filter-out | wait-signoff-stage,$(REVISION_LANES) $(OWN_LANES) $(RTL_LANES) $(ECO_LANES))
+RTL_LANES := own-mutant-proofs own-mutant-proofs-selftest
+SIGNOFF_STEPS := $(filter-out | wait-signoff-stage,$(REVISION_LANES) $(OWN_LANES) $(RTL_LANES))
 STEP_THREADS ?= 4
 STEP_LOGS := $(SIGNOFF_OUT)/steps
 
@@ -298,13 +304,11 @@ endef
 signoff:
 	rm -rf $(STEP_LOGS)
 	mkdir -p $(STEP_LOGS)
-	$(MAKE) --no-print-directory eco-sources
 	@{ $(call signoff_phase,$(RTL_LANES),1); } & lanes=$$!; status=0; \
 	$(MAKE) --no-print-directory signoff-build || status=$$?; \
 	wait $$lanes; exit $$status
 	@$(call signoff_phase,$(REVISION_LANES),$(TOP_BUILD_THREADS))
 	@$(call signoff_phase,$(OWN_LANES),$(STEP_THREADS))
-	@$(call signoff_phase,$(ECO_LANES),$(STEP_THREADS))
 	@pass=0; fail=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \

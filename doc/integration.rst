@@ -146,6 +146,12 @@ next, a pattern takes 601 shift cycles and one capture cycle, 602 cycles or 2.41
 and *N* patterns take (602 *N* + 601) cycles, 31% fewer than the 878 a pattern of release 1.1,
 whose top chains held 877 flops.
 
+The table and the counts above are of release 1.2's layout. With STATUS in scan the top holds
+3,507 flops of its own (synthesized netlist of ``base``, ``make latency_monitor-synth`` on the
+commit that applies engineering change 1), so the chains hold 12,015, a mean of 600.75, and 15
+of them hold 601 flops instead of 14. The stitch report of the next build gives which chain takes
+the extra flop. A pattern still takes 602 cycles.
+
 The top's chains are stitched after global placement. The stitch reads the partition's own
 stitch report and sizes each segment so that every chain is within one flop of the mean. Each
 segment takes the top flops nearest in x to its partition's scan output pin, and ends on a flop
@@ -203,36 +209,16 @@ place, and an ``[[allow]]`` entry naming them fails as a name that matches no fi
 Engineering change 1
 --------------------
 
-Release 1.3 is release 1.2 with engineering change 1 (specification, "Engineering changes"): an
-acknowledgment with the reserved syndrome 10 is queued and does nothing, and sets bit 0 of the
-read-only register STATUS at ``0x15``. It is a metal-only patch of both top revisions on their spare
-cells. The partition, the base layers, the pins, the pin order and the outline are those of
-release 1.2, and no shape changes on M6 to M9 or V5 to V8. The changed masks are M1 to M5 and V1
-to V4.
+Engineering change 1 (specification, "Engineering changes") is in the RTL: an acknowledgment with
+the reserved syndrome 10 is queued and does nothing, and sets bit 0 of the read-only register
+STATUS at ``0x15``. The partition does not use the change, and its synthesized netlist is release
+1.2's byte for byte (``make table_stage-synth`` on the commit that applies engineering change 1).
+STATUS is a register of the top like any other, on the free-running clock with a synchronous
+reset, so it is swapped for a scan flop and stitched into a chain with the rest.
 
-Each revision uses 23 spare cells in four groups (``north``: groups 9, 10, 17 and 24; ``base``:
-2, 10, 14 and 25):
-
-=========================  ====  ==================  ===================
-cell                       used  left in ``base``    left in ``north``
-=========================  ====  ==================  ===================
-``DFFASRHQNx1``            1     55                  57
-``NAND2x1``                5     51                  53
-``NOR2x1``                 6     50                  52
-``INVx1``                  7     49                  51
-``AOI21x1``                3     25                  26
-``BUFx2``                  1     27                  28
-``OAI21x1``                0     28                  29
-``XOR2x1``, ``XNOR2x1``    0     28 each             29 each
-=========================  ====  ==================  ===================
-
-The STATUS flop (``spare_2_dff_0`` in ``base``, ``spare_24_dff_0`` in ``north``) is on no scan
-chain. With the reset synchronizer's two flops it is one of three working flops outside scan; the
-chains and their lengths are those of release 1.2. It has a synchronous reset through its D input
-and joins an ungated leaf of the register tree. The patch record of each revision
-(``build/latency_monitor_eco/reports/asap7/latency_monitor/REVISION/patch_report.txt``, excerpted in
-runs/release_1_3_patch_base.txt and runs/release_1_3_patch_north.txt) lists every spare used, the
-nets rewired and the worst paths through each patch cell.
+Release 1.3 (``0ae0366``) has the same function as a metal-only patch of release 1.2's tops on
+their spare cells, with the STATUS flop outside scan. Its spare use and patch records are kept
+with that commit (runs/release_1_3.rst), and it is rebuilt from there.
 
 Port budgets
 ------------
@@ -390,20 +376,12 @@ Open weaknesses
 * The spare flops are kept only by being untimed: the flow's repairs leave them alone, but they
   carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.84% and
   1.91% of spare area against the 1.5% planned, to cover the long strip within 22 um.
-* Release 1.3: the patch route holds every other net as special wiring, and the router does not
-  hold new wiring to the corner spacing of special wires or blockages. The stage's own check with
-  the router's checker catches such spacings, and each attempt moves the new wiring away from
-  the last attempt's; ``base`` closed in three attempts and ``north`` in five of the eight
-  allowed (runs/release_1_3.rst). A change of the start database or of the thread count can
-  take more attempts, and the stage fails if eight do not close it.
-* Release 1.3: a reply of ``0x15`` takes STATUS one cycle after the collector decides the reply,
+* A reply of ``0x15`` takes STATUS one cycle after the collector decides the reply,
   within the order that the interface leaves free. The testbench allows a later reserved
   acknowledgment to show until the reply reaches the port, looser than the interface; its drop
   case assumes that two equal floods from an empty queue drop at the same places; and with 2%
   reserved acknowledgments in the random runs STATUS sets early, so only the directed run
   exercises its changes.
-* Release 1.3: the patch cells keep their ``spare_*`` names. The unloaded-cell check now checks a
-  spare whose output has a net like any cell, and leaves out only spares with open outputs.
 * The last flop of each partition chain's segment is an event-bus flop, so 16 scan paths cross
   the strip from the centre to the south edge (up to about 300 um). Shift timing has 4 ns for
   them.

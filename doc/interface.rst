@@ -87,9 +87,9 @@ opcode    name                  action
 other     none                  takes a queue entry and does nothing else
 ========  ====================  ==============================================================
 
-An acknowledgment with the reserved syndrome (``syndrome[6:5]`` = 10) is the release 1.3 design's
-rule. It is filtered, queued or dropped, and counted when dropped, like every acknowledgment. Once
-queued it takes a queue entry and does nothing else: it releases nothing, sends no sample, and
+An acknowledgment with the reserved syndrome (``syndrome[6:5]`` = 10) is filtered, queued or
+dropped, and counted when dropped, like every acknowledgment. Once queued it takes a queue entry
+and does nothing else: it releases nothing, sends no sample, and
 leaves the flow entry and its epoch as they were. It sets bit 0 of STATUS. A reserved
 acknowledgment that the input discards, or that is dropped at a full queue, sets nothing.
 
@@ -148,16 +148,16 @@ address      name                   type  reset         fields
 ``0x12``     EVICTIONS              RO    ``0``         buckets reclaimed or found over age
 ``0x13``     DROPPED_EVENTS         RO    ``0``         events not admitted to the queue
 ``0x14``     DROPPED_SAMPLES        RO    ``0``         samples lost to a full sample FIFO
-``0x15``     STATUS                 RO    ``0``         bit 0 reserved acknowledgment seen (release
-                                                        1.3); other bits read 0
+``0x15``     STATUS                 RO    ``0``         bit 0 reserved acknowledgment seen; other
+                                                        bits read 0
 ===========  =====================  ====  ============  ===============================================
 
 Bits that a register does not define are written as anything, stored as 0 and read as 0. The five
 counters are 32 bits wide, wrap modulo 2^32 and are cleared only by reset.
 
-STATUS exists in the release 1.3 design only; in release 1.2 a read of ``0x15`` replies 0. Bit 0
-is set at the edge after a reserved acknowledgment is admitted to the queue, stays set until
-reset, and is cleared only by reset. A write to ``0x15`` changes nothing.
+STATUS bit 0 is set at the edge after a reserved acknowledgment is admitted to the queue, stays
+set until reset, and is cleared only by reset. A write to ``0x15`` changes nothing. Release 1.2
+has no STATUS, and a read of ``0x15`` replies 0 there.
 
 With the monitor enable at 0, requests, responses and acknowledgments are discarded at the input
 and change nothing; configuration packets still act. A request, response or acknowledgment is
@@ -264,7 +264,7 @@ a configuration read and the events around it                  the reply shows e
                                                                collector (12 cycles when the queue is empty).
                                                                DROPPED_SAMPLES counts every sample dropped before the
                                                                one event ahead of the read; the order is free for
-                                                               that one. STATUS (release 1.3) shows every reserved
+                                                               that one. STATUS shows every reserved
                                                                acknowledgment queued before the read, and the order
                                                                is free for those queued after it until its reply
                                                                leaves the collector

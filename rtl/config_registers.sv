@@ -22,6 +22,9 @@ module config_registers
   input  logic [31:0]             probe_config_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
+  input  logic                    reserved_acknowledge,
+  output logic                    reserved_seen,
+
   input  logic [7:0]              read_address,
   output logic [31:0]             read_data,
 
@@ -111,6 +114,16 @@ module config_registers
       age_limit <= AGE_LIMIT_CAP;
     end else begin
       age_limit <= age_limit_written;
+    end
+  end
+
+  // STATUS
+  // On the free-running clock, because the acknowledgment that sets it writes no register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved_seen <= 1'b0;
+    end else if (reserved_acknowledge) begin
+      reserved_seen <= 1'b1;
     end
   end
 

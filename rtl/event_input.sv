@@ -20,6 +20,7 @@ module event_input
   output logic [7:0]  input_config_address,
   output logic [31:0] input_config_data,
   output logic        event_dropped,
+  output logic        reserved_acknowledge,
 
   // CREDIT RETURN
   input  logic        queue_dequeue,
@@ -71,6 +72,7 @@ module event_input
   // The last free entry is kept for configuration packets.
   assign credit_ok = config_event ? credit_single : credit_double;
   assign bus_admitted = bus_valid && !discarded && credit_ok;
+  assign reserved_acknowledge = bus_admitted && (bus_opcode == OP_ACKNOWLEDGE) && (bus_syndrome == 2'b10);
 
   always_comb begin
     credits_next = credits;

@@ -108,8 +108,8 @@ module flow_state
 
   always_ff @(posedge clk) begin
     s1_request <= bus_opcode == OP_REQUEST;
-    s1_release <= (bus_opcode == OP_RESPONSE) || (bus_opcode == OP_ACKNOWLEDGE);
-    s1_nak <= (bus_opcode == OP_ACKNOWLEDGE) && (bus_syndrome != 2'b00);
+    s1_release <= (bus_opcode == OP_RESPONSE) || ((bus_opcode == OP_ACKNOWLEDGE) && (bus_syndrome != 2'b10));
+    s1_nak <= (bus_opcode == OP_ACKNOWLEDGE) && bus_syndrome[0];
     s1_read <= bus_opcode == OP_CONFIG_READ;
     s1_write <= bus_opcode == OP_CONFIG_WRITE;
     s1_key <= bus_key;

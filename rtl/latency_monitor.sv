@@ -62,6 +62,8 @@ module latency_monitor
   logic [31:0]                    probe_config_data;
   logic [7:0]                     read_address;
   logic [31:0]                    read_data;
+  logic                           reserved_acknowledge;
+  logic                           reserved_seen;
 
   config_registers #(
     .SLOTS (SLOTS)
@@ -75,6 +77,8 @@ module latency_monitor
     .probe_config_write   (probe_config_write),
     .probe_config_address (probe_config_address),
     .probe_config_data    (probe_config_data),
+    .reserved_acknowledge (reserved_acknowledge),
+    .reserved_seen        (reserved_seen),
     .read_address         (read_address),
     .read_data            (read_data),
     .monitor_enable       (monitor_enable),
@@ -108,6 +112,7 @@ module latency_monitor
     .input_config_address (input_config_address),
     .input_config_data    (input_config_data),
     .event_dropped        (event_dropped),
+    .reserved_acknowledge (reserved_acknowledge),
     .queue_dequeue        (queue_dequeue),
     .bus_valid            (bus_valid),
     .bus_admitted         (bus_admitted),
@@ -371,6 +376,7 @@ module latency_monitor
   logic        merged_valid;
   logic        merged_reply;
   logic [63:0] merged_data;
+  logic [63:0] reply_data;
   logic        sample_dropped;
 
   collector u_collector (
@@ -398,13 +404,19 @@ module latency_monitor
     .merged_data       (merged_data)
   );
 
+  // STATUS READ
+  // A reply of 0x15 reads 0 from the collector and takes STATUS behind its output flops, where
+  // the collector's late register select is already done.
+  assign reply_data[63:1] = merged_data[63:1];
+  assign reply_data[0] = merged_data[0] | (merged_reply & (merged_data[55:48] == REG_STATUS) & reserved_seen);
+
   // SAMPLE FIFO
   sample_fifo u_sample_fifo (
     .clk          (clk),
     .rst_n        (rst_n_top),
     .in_valid     (merged_valid),
     .in_reply     (merged_reply),
-    .in_data      (merged_data),
+    .in_data      (reply_data),
     .dropped      (sample_dropped),
     .sample_valid (sample_valid),
     .sample_ready (sample_ready),

@@ -58,6 +58,7 @@ package latency_monitor_pkg;
   localparam logic [7:0] REG_EVICTIONS = 8'h12;
   localparam logic [7:0] REG_DROPPED_EVENTS = 8'h13;
   localparam logic [7:0] REG_DROPPED_SAMPLES = 8'h14;
+  localparam logic [7:0] REG_STATUS = 8'h15;
 
   localparam logic [31:0] CONTROL_RESET = 32'h0000_00F1;
   localparam logic [15:0] SEED0_RESET = 16'h0000;

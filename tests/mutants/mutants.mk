@@ -1,17 +1,10 @@
 MUTANT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT ?= $(abspath $(MUTANT_DIR)/../..)
-MUTANT_OUT ?= $(PROJECT_ROOT)/build/mutant_proofs
+MUTANT_OUT ?= $(abspath $(or $(BUILD),$(PROJECT_ROOT)/build))/mutant_proofs
 MUTANT_TIMEOUT ?= 1500
 
-# SOURCE POSITIONS
-# The proofs run on the RTL under MUTANT_ROOT. A patched copy gives its own positions in
-# MUTANT_POSITIONS, made by positions.py, and a position missing there stops the run.
+# The proofs run on the RTL under MUTANT_ROOT.
 MUTANT_ROOT ?= $(PROJECT_ROOT)
-MUTANT_POSITIONS ?=
-ifneq ($(MUTANT_POSITIONS),)
-include $(MUTANT_POSITIONS)
-endif
-mutant_at = $(if $(MUTANT_POSITIONS),$(or $(position@$(subst :,@,$(1))),$(error no position for $(1) in $(MUTANT_POSITIONS))),$(1))
 
 COUNTER_SOURCES := rtl/clock_gate.sv rtl/event_counter.sv
 STAGE_SOURCES := rtl/latency_monitor_pkg.sv rtl/clock_gate.sv rtl/sram_2p_128x64.sv \
@@ -67,7 +60,7 @@ mutant-proofs: mutant-proof-counter-gate mutant-proof-array-write mutant-proof-a
 mutant-proof-counter-gate:
 	@echo "=== collector insert overflow counter: '~rst_n' stuck at 1 in the gate enable"
 	$(call mutant_prepare,counter_gate,$(COUNTER_ENABLE) MUTANT_MODE=const1 \
-	    MUTANT_SRC=$(call mutant_at,rtl/event_counter.sv:17.34-17.40) MUTANT_PORT=Y,event_counter.sby event_counter_proof.sv)
+	    MUTANT_SRC=rtl/event_counter.sv:17.34-17.40 MUTANT_PORT=Y,event_counter.sby event_counter_proof.sv)
 	$(call mutant_pass,counter_gate,event_counter.sby)
 
 # VALID ARRAY WRITE
@@ -76,7 +69,7 @@ mutant-proof-counter-gate:
 mutant-proof-array-write:
 	@echo "=== table stage: p2_room stuck at 1 in the valid array write"
 	$(call mutant_prepare,array_write,$(STAGE_CUT) MUTANT_MODE=const1 \
-	    MUTANT_SRC=$(call mutant_at,rtl/table_stage.sv:509.37-509.55) MUTANT_PORT=B,table_stage_step.sby)
+	    MUTANT_SRC=rtl/table_stage.sv:509.37-509.55 MUTANT_PORT=B,table_stage_step.sby)
 	$(call mutant_pass,array_write,table_stage_step.sby)
 	$(call mutant_prepare,row_invariant,PROOF_TOP=table_stage_checked PROOF_SOURCES="$(CHECKED_SOURCES)" \
 	    PROOF_ENABLES=1 PROOF_SINGLE=1,table_stage_invariant.sby table_stage_invariant.sv)
@@ -89,7 +82,7 @@ mutant-proof-array-write:
 mutant-proof-ahead-release:
 	@echo "=== table stage: ahead check releases without enable, kind and occupancy (bounded)"
 	$(call mutant_prepare,ahead_release,$(STAGE_OBSERVED) MUTANT_MODE=const1 \
-	    MUTANT_SRC=$(call mutant_at,rtl/stage_bucket_check.sv:41.21-41.68) MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
+	    MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
 	$(call mutant_pass,ahead_release,table_stage_observed.sby,bmc)
 
 # AHEAD RELEASE STEP
@@ -100,7 +93,7 @@ STAGE_AHEAD := PROOF_TOP=table_stage_ahead_checked \
     PROOF_SOURCES="$(STAGE_SOURCES) $(MUTANT_DIR)/table_stage_ahead_checked.sv"
 AHEAD_STEP := $(STAGE_AHEAD) PROOF_OBSERVED="result_count result_newest result_largest" \
     PROOF_SEPARATE="u_stage.p2_evicted u_stage.p2_took_mask result_count result_newest result_largest"
-AHEAD_MUTATION := MUTANT_SRC=$(call mutant_at,rtl/stage_bucket_check.sv:41.21-41.68) \
+AHEAD_MUTATION := MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 \
     MUTANT_DRIVES=u_stage.u_ahead_check.releases MUTANT_PORT=A
 
 # $(1) folder, $(2) settings for table_stage_ahead_prepare.tcl, $(3) files for sby
@@ -155,15 +148,15 @@ mutant-proof-top-conditions:
 mutant-proofs-selftest:
 	@echo "=== counter with its increment stuck at 0 must differ"
 	$(call mutant_prepare,selftest_counter,$(COUNTER_ENABLE) MUTANT_MODE=const0 \
-	    MUTANT_SRC=$(call mutant_at,rtl/event_counter.sv:26.16-26.38) MUTANT_PORT=B,event_counter.sby event_counter_proof.sv)
+	    MUTANT_SRC=rtl/event_counter.sv:26.16-26.38 MUTANT_PORT=B,event_counter.sby event_counter_proof.sv)
 	$(call mutant_fail,selftest_counter,event_counter.sby)
 	@echo "=== table stage with the result mask select inverted must differ"
 	$(call mutant_prepare,selftest_stage,$(STAGE_CUT) MUTANT_MODE=inv \
-	    MUTANT_SRC=$(call mutant_at,rtl/table_stage.sv:517.24-517.79) MUTANT_PORT=S,table_stage_step.sby)
+	    MUTANT_SRC=rtl/table_stage.sv:517.24-517.79 MUTANT_PORT=S,table_stage_step.sby)
 	$(call mutant_fail,selftest_stage,table_stage_step.sby)
 	@echo "=== ahead check with the enable dropped between back-to-back probes must differ"
 	$(call mutant_prepare,selftest_enable,$(subst ahead_release,selftest_enable,$(STAGE_OBSERVED)) MUTANT_MODE=const1 \
-	    MUTANT_SRC=$(call mutant_at,rtl/stage_bucket_check.sv:41.21-41.68) MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
+	    MUTANT_SRC=rtl/stage_bucket_check.sv:41.21-41.68 MUTANT_DRIVES=u_ahead_check.releases MUTANT_PORT=A,table_stage_observed.sby table_stage_proof.sv)
 	$(call mutant_fail,selftest_enable,table_stage_observed.sby,free_enable)
 	@echo "=== ahead step with the release term stuck at 0 must differ"
 	$(call ahead_prepare,selftest_ahead_step,$(AHEAD_STEP) MUTANT_MODE=const0 $(AHEAD_MUTATION),table_stage_ahead_step.sby table_stage_ahead_step.sv)
@@ -173,13 +166,13 @@ mutant-proofs-selftest:
 	$(call mutant_fail,selftest_ahead_invariant,table_stage_ahead_invariant.sby,free_enable)
 	@echo "=== top with the stage enable register written every cycle must break the enable condition"
 	$(call top_prepare,selftest_top_enable,$(TOP_MODEL) MUTANT_MODE=const1 \
-	    MUTANT_SRC=$(call mutant_at,rtl/config_registers.sv:56.40-56.98) MUTANT_PORT=Y,top_conditions.sby top_conditions_proof.sv)
+	    MUTANT_SRC=rtl/config_registers.sv:59.40-59.98 MUTANT_PORT=Y,top_conditions.sby top_conditions_proof.sv)
 	$(call mutant_fail,selftest_top_enable,top_conditions.sby,bmc)
 	@echo "=== top with the release context select inverted must break the release timing"
 	$(call top_prepare,selftest_top_release,$(TOP_MODEL) MUTANT_MODE=inv \
-	    MUTANT_SRC=$(call mutant_at,rtl/probe_issue.sv:99.49-99.96) MUTANT_PORT=S,top_conditions.sby top_conditions_proof.sv)
+	    MUTANT_SRC=rtl/probe_issue.sv:99.49-99.96 MUTANT_PORT=S,top_conditions.sby top_conditions_proof.sv)
 	$(call mutant_fail,selftest_top_release,top_conditions.sby,bmc)
 	@echo "=== collectors that decode every probe as a release must differ"
 	$(call top_prepare,selftest_collector,$(TOP_COLLECTOR) MUTANT_MODE=const1 MUTANT_COPIES=2 \
-	    MUTANT_SRC=$(call mutant_at,rtl/collector.sv:117.23-117.68) MUTANT_PORT=Y,top_collector.sby)
+	    MUTANT_SRC=rtl/collector.sv:117.23-117.68 MUTANT_PORT=Y,top_collector.sby)
 	$(call mutant_fail,selftest_collector,top_collector.sby,bmc)
