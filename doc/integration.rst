@@ -212,7 +212,7 @@ Engineering change 1
 Engineering change 1 (specification, "Engineering changes") is in the RTL: an acknowledgment with
 the reserved syndrome 10 is queued and does nothing, and sets bit 0 of the read-only register
 STATUS at ``0x15``. The partition does not use the change, and its synthesized netlist is release
-1.2's byte for byte (``make table_stage-synth`` on the commit that applies engineering change 1).
+1.2's byte for byte (``make table_stage-synth`` on ``06ff3ad``, the commit that applies engineering change 1).
 STATUS is a register of the top like any other, on the free-running clock with a synchronous
 reset, so it is swapped for a scan flop and stitched into a chain with the rest.
 

@@ -263,22 +263,48 @@ where the reset is not exercised.
 Clocks, scan and clock gates
 ----------------------------
 
-One clock enters at the west edge. The top's tree feeds the top's flops, the four flow-state
-macros (hung on the register tree after the tree is built) and the four partition clock pins at
-the centre of each partition's north edge. Each partition builds its own tree with under 150 ps of
-insertion delay, and the top delivers the partition pins early by that delay, taken from the
-routed partition, so that the top's and the partitions' flops are aligned. The far partition
-pins lie about 300 um from the clock pin, which a buffer chain crosses in about 260 ps at SS, so
-each partition pin is fed by a chain of its own from the clock port, and the top's tree starts
-behind delay stages that make its registers' mean arrival the latest partition pin plus the
-insertion delay (about 400 ps at SS). The partitions' and the top's clock paths then share only
-the port, so a crossing carries the derate of both whole paths, about 40 ps at SS. The top's
-port registers are clocked within 47.15 ps of its mean arrival at every corner. The tree builder
-does not balance them against the mean, so the routed top's ECO puts a port register that comes
-more than 40 ps before the mean at SS, or more than 15 ps before it with under 20 ps of setup
-slack at its data input, behind a delay buffer on its leaf, where the paths that it launches keep
-60 ps. The partition's timing
-views are written one corner per session, from an SDC without a driving cell on the clock port.
+One clock enters at the west edge (``clk``, y 107.388 um). A root buffer beside the pin drives
+one clock trunk that runs down the west margin and east along a single M4 track just above the
+partition row (y 88.908 um), under the flow-state macros. That track is free in both revisions,
+since ``north`` leaves 3.3 um between the partitions and the macros and no rows there. The
+floorplan script finds the partitions' clock pins and the macros by query and keeps the trunk's
+layer, track and buffer positions on the block for the tree step. The trunk has a ``BUFx12f`` on
+the first row above it beside each of the first three partition pins (moved east past a macro
+where one covers that row), so its segments are 60 to 90 um long. Its nets carry a non-default
+rule of double width and spacing and are routed by the router with the rest, not drawn ahead of
+global routing, so the router chooses their layers. Every partition ``clk`` is fed by a drop from the
+trunk point above it that ends in a ``BUFx12f`` beside the pin, which drives the pin (8.5 fF) and
+about 2 um of wire. The slew at each partition ``clk`` must stay at most 20 ps at SS, the bound
+for which the partition's views hold, and ``make signoff`` fails where it is over.
+
+Each partition builds its own tree (142.1 ps of insertion at SS, 95.7 ps at FF), and the top
+delivers the partition pins early by that delay, so that the top's and the partitions' flops are
+aligned. The far pin (``u_stage3``, x 297.7 um) therefore sets the top's mean arrival:
+
+==========================================================  ============
+item                                                        ps at SS
+==========================================================  ============
+port edge into the root buffer (``BUFx2`` drive, 10 fF)     about 62
+root ``BUFx12f``                                            about 7
+300 um of trunk and a 20 um drop at 0.33 to 0.42 ps/um      105 to 133
+5% late derate                                              9 to 10
+partition's own insertion                                   142.1
+mean arrival at the top's registers                         325 to 355
+==========================================================  ============
+
+The target is a mean arrival of at most 350 ps at SS. The top's register tree is built from
+sub-roots on the trunk, one for each partition's stretch of the strip and one more for the port
+registers of that stretch, so that the top's registers and the partition pins share the trunk up
+to their branch points. The tree builder grows a tree below each sub-root and below each clock
+gate, and nothing above them. After the tree is built, delay buffers go in ahead of each
+sub-root and each near drop, beside it, until its arrival lies within half a stage of the far
+pin's. No delay stage stands between the port and the trunk. The flow-state macros' ``rclk`` and
+``wclk`` are hung on the register tree at the registers' mean. The top's port registers are
+clocked within 47.15 ps of the mean at every corner. Their own sub-roots balance them as built,
+and the routed top's ECO still puts a port register that comes more than 40 ps before the mean at
+SS, or more than 15 ps before it with under 20 ps of setup slack at its data input, behind a delay
+buffer on its leaf, where the paths that it launches keep 60 ps. The partition's timing views are
+written one corner per session, from an SDC without a driving cell on the clock port.
 
 Scan is mux-D (``SDFHx*``). A flow script swaps the flops after the floorplan and stitches four
 chains in each partition and four at the top by location after global placement. In ``shift``,
@@ -445,9 +471,12 @@ collide.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``933efc2``, the last that changed ``rtl/``. The layout runs since
-then called for no RTL change. A later change needs a reason from a report, a review finding or
-a failing test, given in its commit message and in the design review or a run record.
+The RTL is frozen at ``06ff3ad``, the commit that applies engineering change 1, the last that changed
+``rtl/``. Its reason is engineering change 1 of release 1.3, which that commit moves from the
+spare cells into the RTL (see "Engineering changes"). Before it the RTL was frozen at
+``933efc2``, from which releases 1.2 and 1.3 were built. A later change needs a reason from a
+report, a review finding or a failing test, given in its commit message and in the design review
+or a run record.
 
 At RTL freeze the outline joins the sign-off limits as a goal on the die area of each level:
 
@@ -464,15 +493,17 @@ A floorplan change that grows either outline past its goal fails sign-off.
 Engineering changes
 -------------------
 
-Release 1.2 (``3cb5241``) is signed off and stays as make builds it: ``rtl/`` is unchanged since
-``933efc2``, and so are the scripts that build its databases. An engineering change is a set of
-patches in ``eco/``, which make applies to a copy under ``build/eco/src``, and a scripted stage
-that patches each top revision's routed database on its spare cells. It has its own sign-off
-configuration (``signoff/latency_monitor_eco.toml``) with the same limits and a ``[frozen]`` table.
-The partition does not change.
+Engineering change 1 is in the RTL, the model and the testbench, and ``make signoff`` builds and
+signs off both levels with it like any other source. The partition does not use the change.
 
-Engineering change 1 (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.3 (``0ae0366``) stays what it was signed off as: release 1.2 with engineering change 1
+as a metal-only patch on the spare cells of both top revisions, from RTL, model and testbench
+patches applied to a copy of the sources. That stage and its sign-off configuration are described
+and kept at that commit, and release 1.3 is rebuilt from it (``git checkout 0ae0366; make
+signoff``).
+
+Engineering change 1
+~~~~~~~~~~~~~~~~~~~~
 
 The AETH syndrome of the InfiniBand transport codes an acknowledgment as ACK (00), RNR NAK (01),
 NAK (11) or reserved (10). Release 1.2 reads every value other than 00 as a NAK. Take a flow with
@@ -480,80 +511,29 @@ requests carrying PSNs 100 to 107. An acknowledgment with ``syndrome[6:5]`` = 10
 releases 100 to 103, starts a new epoch and sets pending to 0, so the later ACK of 107 finds no
 entry of that epoch, 104 to 107 are never sampled, and their buckets wait for the age rule.
 
-In the release 1.3 design a reserved acknowledgment is filtered, queued or dropped like every
+With the change a reserved acknowledgment is filtered, queued or dropped like every
 acknowledgment, and once queued it does nothing but set bit 0 of the read-only register STATUS at
-``0x15`` (interface, "Event format" and "Configuration registers"). The patches are:
+``0x15`` (interface, "Event format" and "Configuration registers"):
 
-==================  ===========================================================================
-patch               change
-==================  ===========================================================================
-``eco/rtl.patch``   ``event_input`` flags an admitted acknowledgment with syndrome 10;
-                    ``flow_state`` loads ``s1_release`` only for a response or a syndrome other
-                    than 10, and ``s1_nak`` for syndrome bit 0; ``config_registers`` holds the
-                    STATUS flop, on the free-running clock with the synchronous reset; the top
-                    merges STATUS into bit 0 of a reply of ``0x15`` behind the collector's
-                    output flops, where the reply reads 0 from the collector
-``eco/model.patch`` the reference model's rule and register
-``eco/tb.patch``    directed cases and the reserved syndrome in the random stimulus
-==================  ===========================================================================
+=====================  ========================================================================
+source                 change
+=====================  ========================================================================
+``event_input``        flags an admitted acknowledgment with syndrome 10
+``flow_state``         loads ``s1_release`` only for a response or a syndrome other than 10, and
+                       ``s1_nak`` for syndrome bit 0
+``config_registers``   holds the STATUS flop, on the free-running clock with the synchronous
+                       reset
+``latency_monitor``    merges STATUS into bit 0 of a reply of ``0x15`` behind the collector's
+                       output flops, where the reply reads 0 from the collector
+reference model        the rule and the register
+testbench              directed cases, and the reserved syndrome in the random stimulus
+=====================  ========================================================================
 
 STATUS is merged behind the collector's output flops because ``merged_data[0]``'s own cone ends
-on the collector's register select, the top's worst path. In a first patch that gated that cone,
-the two added gates took 60 to 124 ps of setup at SS (runs/release_1_3.rst). Behind the flops the
-address and reply flag are flop outputs, and STATUS, which only ever rises, can be read one cycle
-later, within the order that the interface leaves free.
+on the collector's register select, the top's worst path. In a first patch of release 1.3 that
+gated that cone, the two added gates took 60 to 124 ps of setup at SS (runs/release_1_3.rst).
+Behind the flops the address and reply flag are flop outputs, and STATUS, which only ever rises,
+can be read one cycle later, within the order that the interface leaves free.
 
-Netlist patch. The changed cones are written by hand in the spare kinds and mapped onto spare
-cells by ``flow/latency_monitor/status_patch.py``. Existing cones are gated, never replaced, so
-every base-layer cell keeps a load:
-
-* syndrome cone: ``s1_nak`` takes the old NAK term AND ``syndrome[0]``, and ``s1_release`` the
-  old release term AND NOT (old NAK term AND NOT ``syndrome[0]``); two INV, a NOR2 and an AOI21;
-* STATUS: a spare ``DFFASRHQNx1`` whose D is NOT reset AND (STATUS OR admitted AND reserved),
-  from a NAND2, a NOR2, an INV and an AOI21; its set and reset pins stay tied high, and a spare
-  ``BUFx2`` drives its output to the reply merge 60 to 100 um away, which the x1 flop alone
-  drove past the slew limit;
-* reply merge: the decode of address ``0x15`` and the reply flag from the output flops' inverted
-  outputs (four NAND2, four NOR2, four INV), and an AOI21 that gives the inverted bit 0, NOT
-  (bit 0 OR hit AND STATUS). The AOI21 takes over the net of ``merged_data[0]``'s inverted
-  output, with its wiring to the functional loads; the flop's output pin and its scan load move
-  to a new net that feeds the merge, so the scan chain keeps its order. In ``base`` that net has
-  nine functional loads in the collector's densest rows, and moving them to a new net, as a
-  first form of the stage did, needed new wiring to each of them there (design review E12).
-
-A cone goes to the nearest group that holds a free spare of every kind it needs, measured from
-the pins that it rewires: the data inputs of the registers that it feeds, and for the reply
-merge the flop's output pin and its scan load. A cone too large for one group fills the groups
-in order of distance. The STATUS cone goes to the group nearest
-the admission flop ``u_flow_state.s1_valid``, and that group's flop is STATUS. The flop joins the nearest clock leaf that drives registers only and reaches the
-clock port through buffers and inverters only, so it runs in every cycle. It is on no scan chain:
-STATUS is the third working flop outside scan, beside the reset synchronizer's two.
-
-Metal-only stage. ``make latency_monitor-patch`` copies the revision's routed database after its
-ECO and runs four steps. The connections are made in the database and written as DEF. The wiring
-that led only to a pin that left its net is removed, and the step fails a net whose remaining
-wiring no longer joins all its remaining pins. A scratch session from that DEF makes every
-other net special, with its shapes as special wires, and routes only the changed connections
-with M5 as the top layer, so that nothing is drawn on M6 to M9. A net that keeps wiring gets its
-new pins and its old pin nearest them as a branch net of its own, so its old wiring stays as it
-was and only gains branches; the tie nets of each group that gives a cell are routed again inside
-the group, because their wiring runs over the pins that the patch now uses. The routed nets are
-spliced into the DEF, which is read into the new database. The router does not hold its new
-wiring to the corner spacing of special wires, so the router's own
-checker then runs on the new database and on the start database, in the boxes of the changed
-nets, and every violation that the start does not have is kept for another attempt, at most
-eight in all; only end-of-line markers on one net alone are left to sign-off, whose routing check
-does not count them. There the held wires of the nets at a kept violation are also given to the
-router as blockages of their own shape (a net's own held wiring, at a violation of that net
-alone), and a net whose branch is at a kept violation gives up its anchor pin, where the branch
-met the pin at a second access point beside the old wiring's. ``base`` closed in three attempts
-and ``north`` in five (runs/release_1_3.rst). The flow's report and GDS steps then stream the
-database from the results folder. No cell is added, removed, moved or resized, and no timing
-repair was needed; a repair would use spare ``BUFx2`` cells only.
-
-Sign-off of the patched tops. ``signoff/latency_monitor_eco.toml`` includes the locked limits,
-takes ``files.synth`` from the patched RTL synthesized by release 1.2's script, and its
-``[frozen]`` table holds the ports, the base layers, the pins, the pin order and the outline to
-the release 1.2 routed database of the revision, with M6 to M9 and V5 to V8 unchanged. Its goals
-bar any cell added, removed, moved or resized. The equivalence check compares the patched netlist
-with the resynthesized one, and the RTL check with the patched RTL.
+STATUS is an ordinary register of the top. The flow swaps it for a scan flop and stitches it into
+a chain like every other register.

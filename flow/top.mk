@@ -63,7 +63,7 @@ TOP_VIEW_FILES = $(addprefix $(TABLE_STAGE_VIEWS)/,table_stage.lef table_stage_s
 TOP_SYNTH_INPUTS = $(LATENCY_MONITOR_RTL) $(TOP_CONFIG) $(TOP_ROOT)/constraints/latency_monitor.sdc \
   $(TOP_FLOW)/synth_canonicalize.tcl \
   $(TOP_VIEW_FILES)
-TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl scan_swap.tcl pdn.tcl) \
+TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl trunk_plan.tcl scan_swap.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan.tcl
 TOP_PLACE_INPUTS = $(addprefix $(TOP_FLOW)/,scan_stitch.tcl spares.tcl place_repair.tcl) \
   $(TOP_ROOT)/flow/common/spares.tcl $(SCAN_STAGE_REPORT)

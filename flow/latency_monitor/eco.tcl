@@ -304,6 +304,38 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "eco: $hold_added hold buffers in front of their pins, hold now [format %.1f [worst_slack -min]] ps"
 
+# HOLD AT PARTITION INPUTS
+# The partition's views read hold at FF better than flat timing by up to the specification's
+# margin for each pin group (Timing budgets), so a partition input keeps that margin here. A pin
+# short of it gets a buffer in front, a round at a time, while its setup keeps 45 ps.
+set input_margins {commit 9 probe_* 5 cfg_* 3 rst_n 3 scan_in* 6 scan_en 6}
+set margin_added 0
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  dict for {pattern margin} $input_margins {
+    foreach pin [get_pins -quiet u_stage*/$pattern] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $margin} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    set setup [get_property $pin slack_max]
+    if {$setup < 45.0} {
+      puts "eco: partition input [get_full_name $pin] kept under its hold margin, setup slack [format %.1f $setup] ps"
+      continue
+    }
+    set name eco_margin_$margin_added
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+    incr margin_added
+  }
+}
+puts "eco: $margin_added hold buffers at partition inputs short of their margin"
+
 # Resized cells stay free, or they overlap their locked neighbours.
 set locked {}
 foreach inst [$block getInsts] {

@@ -145,3 +145,5 @@ foreach bterm [$block getBTerms] {
     error "floorplan: port [$bterm getName] has no place"
   }
 }
+
+source $::env(PROJECT_ROOT)/flow/latency_monitor/trunk_plan.tcl

@@ -9,11 +9,18 @@ estimate_parasitics -placement
 # of slew at FF after placement and 400 ps after global route, with 130 ps of skew between
 # neighbouring registers. Buffers every 40 um bring those inputs under 40 ps, before the chains
 # below are timed.
-repair_clock_nets -max_wire_length 40
-estimate_parasitics -placement
-
 set ::block [ord::get_db_block]
 set block $::block
+# The repair stops on a net that may not be buffered, so the trunk's long nets are kept out of
+# it as special nets for its duration.
+foreach net $::trunk_nets {
+  $net setSpecial
+}
+repair_clock_nets -max_wire_length 40
+foreach net $::trunk_nets {
+  $net clearSpecial
+}
+estimate_parasitics -placement
 source $::env(TABLE_STAGE_INSERTION)
 
 # Arrivals are read from the timer's paths, which exist only after a timing update.
@@ -34,35 +41,64 @@ proc is_tree_cell {inst} {
 }
 
 # TREE NETS
-# The ungated part of the built tree, from the port to the leaves, as {net driver} pairs.
-set root [[$block findBTerm clk] getNet]
-set ::tree_nets {}
-set pending [list $root]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# The register tree below the sub-roots, as {net driver} pairs, for the macros' chains.
+proc tree_below {nets} {
+  set found {}
+  set pending $nets
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend found [list $net "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
     }
-  }
-  if {$driver ne ""} {
-    lappend ::tree_nets [list $net $driver]
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
         }
       }
     }
   }
+  return $found
 }
+
+# Clock pins of the registers below a net, through the tree and its clock gates.
+proc registers_below {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[is_tree_cell $inst] || [string match ICG* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+set subroot_nets {}
+foreach entry $::subroots {
+  lappend subroot_nets [[[lindex $entry 1] findITerm Y] getNet]
+}
+set ::tree_nets [tree_below $subroot_nets]
 if {![llength $::tree_nets]} {
-  error "post_cts: the clock port drives no buffered tree"
+  error "post_cts: the sub-roots drive no tree"
 }
 
 # HANGING
@@ -149,62 +185,148 @@ foreach entry $::held_clock_pins {
   dict lappend held $inst_name [$inst findITerm $pin]
 }
 
-# PARTITION CHAINS
-# The partitions' own trees take their insertion delay, so their pins are due that much before
-# the top's mean, and the far ones lie 300 um from the clock port. Their chains start at the
-# port net, ahead of the top's tree.
-set port_net [[$block findBTerm clk] getNet]
-set root_loads {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend root_loads $iterm
-  }
-}
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-
+# DROPS
 set hung {}
-foreach inst_name [lsort -dictionary [dict keys $held]] {
-  set inst [$block findInst $inst_name]
-  if {[[$inst getMaster] getName] ne "table_stage"} continue
-  set pins [dict get $held $inst_name]
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[$box yMax] + 2000}]
-  lassign [build_chain $port_net $port_x $port_y $x $y $pins] buffers last
-  lappend hung [dict create probe "$inst_name/clk" pins $pins x $x y $y buffers $buffers net $last \
-    added 0 restarts 0 partition 1]
+foreach drop $::drops {
+  lassign $drop stage net inst
+  foreach pin [dict get $held $stage] {
+    $pin connect $net
+  }
 }
 
-# ROOT DELAY
-# Where the latest partition pin comes later than the top's mean less the partition's insertion
-# delay, stages go in between the port and the top's tree, so that the top's registers wait for
-# the partitions. Skew among the top's registers stays as built.
-estimate_parasitics -placement
-set latest 0.0
-foreach entry $hung {
-  set latest [expr {max($latest, [arrival_ps [dict get $entry probe] slow])}]
-}
-set root_location [[[lindex $root_loads 0] getInst] getLocation]
-set delay_stages 0
-while {[mean_clock_arrival core_clk slow] < $latest + [dict get $::table_stage_insertion slow] - 5.0
-       && $delay_stages < 12} {
-  set buffer [add_buffer [lindex $root_location 0] [lindex $root_location 1] $port_net]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm $root_loads {
-    $iterm disconnect
-    $iterm connect $output
+# BALANCE
+# Every partition pin is due the partitions' insertion delay before the top's mean, and the
+# latest of them, at the far end of the trunk, sets that mean. Each sub-root's group and each
+# near drop gets delay buffers ahead of it, beside it, until its arrival is within half a
+# stage of its target. The first round adds one buffer everywhere to learn a stage's delay.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set ::delay_cells 0
+proc delay_ahead {inst count} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clock_delay_[incr ::delay_cells]"
+    set buffer [odb::dbInst_create $::block $::delay_master_cell $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block "${name}_clk"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
   }
-  set root_loads [list [$buffer findITerm A]]
-  incr delay_stages
+  $input disconnect
+  $input connect $net
+}
+set ::delay_master_cell $delay_master
+
+set balance {}
+foreach entry $::subroots {
+  lassign $entry group inst
+  lappend balance [dict create name $group inst $inst pins [registers_below [[$inst findITerm Y] getNet]] \
+    offset 0.0 step 0.0 added 0]
+}
+foreach drop $::drops {
+  lassign $drop stage net inst
+  lappend balance [dict create name $stage inst $inst pins [list $stage/clk] \
+    offset [dict get $::table_stage_insertion slow] step 0.0 added 0]
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival_ps $pin slow]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A group's tree does not change while delay goes in ahead of it, so its mean is read once and
+# then follows the sub-root's output.
+estimate_parasitics -placement
+set updated {}
+foreach entry $balance {
+  set probe "[[dict get $entry inst] getName]/Y"
+  dict set entry probe $probe
+  dict set entry offset [expr {[dict get $entry offset] + [mean_arrival [dict get $entry pins]] - [arrival_ps $probe slow]}]
+  lappend updated $entry
+}
+set balance $updated
+proc group_arrival {entry} {
+  return [expr {[arrival_ps [dict get $entry probe] slow] + [dict get $entry offset]}]
+}
+
+set target 0.0
+foreach entry $balance {
+  set arrival [group_arrival $entry]
+  puts [format "post_cts: %s arrives at %.1f ps at SS as built" [dict get $entry name] $arrival]
+  set target [expr {max($target, $arrival)}]
+}
+puts "post_cts: balance target [format %.1f $target] ps at SS"
+# Groups that arrive within 6 ps of the target as built take no delay.
+set updated {}
+foreach entry $balance {
+  dict set entry fixed [expr {$target - [group_arrival $entry] <= 6.0}]
+  lappend updated $entry
+}
+set balance $updated
+for {set round 1} {$round <= 12} {incr round} {
+  set changed 0
+  set updated {}
+  foreach entry $balance {
+    set before [group_arrival $entry]
+    dict set entry before $before
+    dict set entry count 0
+    set need [expr {$target - $before}]
+    set step [dict get $entry step]
+    if {[dict get $entry fixed]} {
+      set count 0
+    } elseif {$step == 0.0} {
+      set count [expr {$need > 6.0 ? 1 : 0}]
+    } else {
+      set count [expr {$need > $step / 2.0 ? max(1, int(round($need / $step))) : 0}]
+    }
+    if {$count} {
+      delay_ahead [dict get $entry inst] $count
+      dict set entry count $count
+      dict incr entry added $count
+      incr changed
+    }
+    lappend updated $entry
+  }
+  if {!$changed} break
   estimate_parasitics -placement
+  set balance {}
+  foreach entry $updated {
+    if {[dict get $entry count]} {
+      set gain [expr {[group_arrival $entry] - [dict get $entry before]}]
+      dict set entry step [expr {max(2.0, $gain / [dict get $entry count])}]
+    }
+    lappend balance $entry
+  }
+  puts "post_cts: balance round $round changed $changed groups"
+}
+set updated {}
+foreach entry $balance {
+  set final [mean_arrival [dict get $entry pins]]
+  if {[string match u_stage* [dict get $entry name]]} {
+    set final [expr {$final + [dict get $::table_stage_insertion slow]}]
+  }
+  dict set entry final $final
+  puts [format "post_cts: %s %d delay buffers, arrival %.1f ps against %.1f" [dict get $entry name] \
+    [dict get $entry added] $final $target]
+  lappend updated $entry
+}
+set balance $updated
+# Timing repair may not size the trunk, the drops or the delay buffers.
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|tap|drop|delay)_} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 set top_mean [dict create]
 foreach corner {slow fast} {
   dict set top_mean $corner [mean_clock_arrival core_clk $corner]
 }
-puts "post_cts: $delay_stages delay stages at the root, latest partition pin [format %.1f $latest] ps"
 
 # MACROS
 # On the register tree at the registers' mean arrival, from the tree net that chooses best.
@@ -214,14 +336,6 @@ foreach entry $::tree_nets {
   lassign [[$block findInst [lindex [split $driver /] 0]] getLocation] start_x start_y
   lappend candidates [list $net [arrival_ps $driver slow] $start_x $start_y]
 }
-set updated {}
-foreach entry $hung {
-  dict set entry target [expr {[dict get $top_mean slow] - [dict get $::table_stage_insertion slow]}]
-  dict set entry predicted [dict get $entry target]
-  dict set entry correction 0.0
-  lappend updated $entry
-}
-set hung $updated
 foreach inst_name [lsort -dictionary [dict keys $held]] {
   set inst [$block findInst $inst_name]
   if {[[$inst getMaster] getName] eq "table_stage"} continue
@@ -234,7 +348,7 @@ foreach inst_name [lsort -dictionary [dict keys $held]] {
   lassign [choose_start $candidates $x $y $target] predicted net start_x start_y
   lassign [build_chain $net $start_x $start_y $x $y $pins] buffers last
   lappend hung [dict create probe $probe pins $pins target $target x $x y $y predicted $predicted \
-    correction 0.0 buffers $buffers net $last added 0 restarts 0 partition 0]
+    correction 0.0 buffers $buffers net $last added 0 restarts 0]
 }
 
 # ROUNDS
@@ -247,8 +361,7 @@ for {set round 1} {$round <= 10} {incr round} {
   foreach entry $hung {
     set target [dict get $entry target]
     set measured [arrival_ps [dict get $entry probe] slow]
-    if {!([dict get $entry partition]) && $measured > $target + 10.0 && [dict get $entry restarts] < 3
-        && [dict get $entry added] == 0} {
+    if {$measured > $target + 10.0 && [dict get $entry restarts] < 3 && [dict get $entry added] == 0} {
       set correction [expr {[dict get $entry correction] + $measured - [dict get $entry predicted]}]
       remove_chain [dict get $entry buffers] [dict get $entry pins]
       lassign [choose_start $candidates [dict get $entry x] [dict get $entry y] [expr {$target - $correction}]] \
@@ -285,6 +398,10 @@ foreach entry $hung {
   set probe [dict get $entry probe]
   puts $report [format "%s\t%.1f\t%.1f\t%.1f\t%d\t%d" $probe [dict get $entry target] [arrival_ps $probe slow] \
     [arrival_ps $probe fast] [llength [dict get $entry buffers]] [dict get $entry restarts]]
+}
+puts $report "\ngroup\ttarget slow\tslow\tdelay buffers"
+foreach entry $balance {
+  puts $report [format "%s\t%.1f\t%.1f\t%d" [dict get $entry name] $target [dict get $entry final] [dict get $entry added]]
 }
 close $report
 puts "post_cts: top registers' mean clock arrival [dict get $top_mean slow] ps slow, [dict get $top_mean fast] ps fast"
