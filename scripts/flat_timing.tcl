@@ -326,6 +326,104 @@ if {[catch {
     stop_on_errors
   }
 
+  # CROSSINGS
+  # With FLAT_CROSSINGS, functional mode's worst setup at SS and worst hold at FF of the paths
+  # that cross a partition boundary, sorted by where they launch and capture. These are recorded,
+  # not judged. The timer's Tcl interface has no reconvergence figure, so it is read from the
+  # path's own report.
+  set crossing_side [expr {$corner eq "SS" ? "max" : $corner eq "FF" ? "min" : ""}]
+  if {[info exists ::env(FLAT_CROSSINGS)] && $mode eq "func" && $crossing_side ne ""} {
+    set check [expr {$crossing_side eq "max" ? "setup" : "hold"}]
+    set owners [concat top $partitions]
+    foreach owner $owners {
+      dict set launch $owner {}
+      dict set capture $owner {}
+    }
+    foreach {kind pins} [list launch [all_registers -clock_pins] capture [all_registers -data_pins]] {
+      foreach pin $pins {
+        set head [lindex [split [get_full_name $pin] /] 0]
+        dict lappend $kind [expr {$head in $partitions ? $head : "top"}] $pin
+      }
+    }
+    foreach owner $owners {
+      if {![llength [dict get $launch $owner]] || ![llength [dict get $capture $owner]]} {
+        flat_error crossings "$owner has [llength [dict get $launch $owner]] clock and [llength [dict get $capture $owner]] data pins"
+      }
+    }
+    stop_on_errors
+
+    # Launch and capture sets of each crossing. Partition to partition runs from each stage to
+    # every other one, since the commit of a stage takes the room of every stage below it.
+    set inside_launch {}
+    set inside_capture {}
+    foreach owner $partitions {
+      lappend inside_launch {*}[dict get $launch $owner]
+      lappend inside_capture {*}[dict get $capture $owner]
+    }
+    set crossing_sets [list \
+      top_partition [list [dict get $launch top] $inside_capture] \
+      partition_top [list $inside_launch [dict get $capture top]]]
+    foreach owner $partitions {
+      set others {}
+      foreach other $partitions {
+        if {$other ne $owner} {
+          lappend others {*}[dict get $capture $other]
+        }
+      }
+      lappend crossing_sets partition_partition/$owner [list [dict get $launch $owner] $others]
+    }
+
+    # Setup adds the credit to the required time and hold takes it off, so its size is given.
+    set crossing_lines {}
+    set crossing_paths {}
+    set worst_between ""
+    set options {-format full_clock_expanded -digits 2 -fields {input_pins slew cap fanout}}
+    sta::parse_report_path_options report_checks options full 0
+    foreach {item sets} $crossing_sets {
+      lassign $sets from to
+      # The last stage's room reaches no other stage's commit, so a stage may have no such path.
+      set end [worst_end $crossing_side [list -from $from -to $to]]
+      if {$end eq "" && [string match partition_partition/* $item]} {
+        lappend crossing_lines [format "%-28s %-5s     none     no path to another partition" $item $check]
+        puts "FLAT CROSSING $scope/[lindex $crossing_lines end]"
+        continue
+      } elseif {$end eq ""} {
+        flat_error crossings "no $check path for $item"
+        continue
+      }
+      sta::redirect_string_begin
+      sta::report_path_ends [list $end]
+      set text [sta::redirect_string_end]
+      set credits [regexp -all -inline -line {^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock reconvergence pessimism$} $text]
+      if {[llength $credits] != 2} {
+        flat_error crossings "$item: [expr {[llength $credits] / 2}] reconvergence lines in the path's report"
+        continue
+      }
+      set slack [sta::time_sta_ui [$end slack]]
+      set line [format "%-28s %-5s %8.1f ps  CRPR %6.2f ps  from %s to %s" $item $check $slack [expr {abs([lindex $credits 1])}] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      lappend crossing_lines $line
+      lappend crossing_paths "[string toupper $item] $check: $line\n$text"
+      puts "FLAT CROSSING $scope/$line"
+      if {[string match partition_partition/* $item] && ($worst_between eq "" || $slack < [lindex $worst_between 0])} {
+        set worst_between [list $slack [string range $line 28 end]]
+      }
+    }
+    if {$worst_between eq ""} {
+      flat_error crossings "no $check path between partitions"
+    }
+    stop_on_errors
+    set line [format "%-28s%s" partition_partition [lindex $worst_between 1]]
+    set crossing_lines [linsert $crossing_lines 2 $line]
+    puts "FLAT CROSSING $scope/$line"
+
+    set channel [open $::env(FLAT_CROSSINGS) w]
+    puts $channel "Crossings of $::env(FLAT_TOP), mode $mode, corner $corner, worst $check slack and the reconvergence credit of its path\n"
+    puts $channel [join $crossing_lines \n]
+    puts $channel \n[join $crossing_paths \n]
+    close $channel
+  }
+
   # REPORT
   set report [open $::env(FLAT_REPORT) w]
   puts $report "Flat timing of $::env(FLAT_TOP) with $partition_cell at [join $partitions {, }], mode $mode, corner $corner\n"
