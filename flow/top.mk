@@ -186,6 +186,9 @@ latency_monitor-images:
 	mkdir -p $(TOP_ROOT)/runs
 	TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_IMAGE=$(TOP_ROOT)/runs/latency_monitor_$(REVISION)_$(TOP_STAGE).png \
 	  $(OPENROAD) -python -exit -threads 1 $(TOP_FLOW)/image.py
+	TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_CLOCK=1 \
+	  TOP_IMAGE=$(TOP_ROOT)/runs/latency_monitor_$(REVISION)_$(TOP_STAGE)_clock.png \
+	  $(OPENROAD) -python -exit -threads 1 $(TOP_FLOW)/image.py
 
 .PHONY: latency_monitor-clean
 latency_monitor-clean:

@@ -1,6 +1,7 @@
 # Small picture of a top database, run by 'openroad -python': partitions blue, flow-state macros
 # red, standard cells grey, ports black. The GUI's own image writer fails without a display.
 import os
+import re
 import struct
 import zlib
 
@@ -33,6 +34,26 @@ for inst in block.getInsts():
     if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST"):
         continue
     fill(inst.getBBox(), COLOURS.get(master.getName(), (150, 150, 150)))
+# CLOCK TRUNK
+# With TOP_CLOCK set, the trunk's, taps' and drops' wires are drawn green over the cells, widened
+# to a pixel, and their buffers and the delay buffers dark green.
+if os.environ.get("TOP_CLOCK"):
+    trunk = re.compile(r"^clock_(trunk|tap|drop|delay|subroot)_")
+    for net in block.getNets():
+        if not trunk.match(net.getName()) or net.getWire() is None:
+            continue
+        shapes = odb.dbWireShapeItr()
+        shapes.begin(net.getWire())
+        shape = odb.dbShape()
+        while shapes.next(shape):
+            box = shape.getBox()
+            half = unit // (2 * SCALE)
+            fill(odb.Rect(box.xMin() - half, box.yMin() - half, box.xMax() + half, box.yMax() + half), (0, 170, 0))
+    for inst in block.getInsts():
+        if trunk.match(inst.getName()):
+            box = inst.getBBox()
+            fill(odb.Rect(box.xMin() - unit // 2, box.yMin() - unit // 2, box.xMax() + unit // 2, box.yMax() + unit // 2),
+                 (0, 90, 0))
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
