@@ -8,7 +8,11 @@ R1 to R15 are the review of the plan. Rows S1 to S5 come from a second reading o
 rows D1 onwards were found while the specification and the RTL were written. Rows E1 to E6 are
 the review of the plan for engineering change 1 (specification, "Engineering changes"), read
 against the requirements, the interface, the RTL and the sign-off tool's ``[frozen]`` rules, and
-rows E7 onwards were found while the change was made.
+rows E7 onwards were found while the change was made. The patch stage that E7 to E12 cover
+left the main branch when the change moved into the RTL; its checks stand with release 1.3's
+commit (``0ae0366``). Rows C1 to C5 are the review of the plan for the clock distribution respin
+of release 1.4 (specification, "Clocks, scan and clock gates"), read against the requirements,
+the specification, the integration notes, the top's clock scripts and release 1.3's figures.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +477,52 @@ rows E7 onwards were found while the change was made.
        net's held wiring that the stage had passed. The prune step fails a net whose remaining
        wiring no longer joins its remaining pins (self-test ``make patch-prune-selftest``).
      - the patch stage of both revisions (0 new violations); ``signoff`` of the patched tops
+   * - C1
+     - A mean arrival of 320 ps needs the far partition pin (x 297.7 um) at 177.9 ps. The port's
+       ``BUFx2`` drive with 10 fF gives about 62 ps, the root buffer 7 ps and 317 um of
+       repeated ``BUFx12f`` at 0.33 to 0.42 ps/um 105 to 133 ps, so with 5% derate the pin lands
+       at 185 to 212 ps and the mean at 327 to 355 ps.
+     - serious
+     - The target is derived from that budget and set at 350 ps at SS. The trunk's layer,
+       track and buffer positions are named by the floorplan.
+     - ``signoff`` clock arrival of both tops at SS; own clock report (runs/release_1_4.rst)
+   * - C2
+     - ``clk`` (y 107.4 um) lies inside the flow-state macro row in both revisions. In ``north``
+       the macros cover x 47.7 to 128.1 um with no rows beside them, so trunk buffers cannot
+       stand at a fixed pitch there, and M6 over the macros is already full.
+     - serious
+     - The trunk runs on an M4 track in the band between the partitions and the macros, free in
+       both revisions, unbuffered under the macros, with its buffers on the first row above the
+       band where no macro covers it. ``north``'s global route is read for overflow. Global route
+       still sent ``north``'s segment under the macros round the partitions (324 um for 87),
+       so the trunk nets' guides are replaced by the plan's after global routing. Drawing the
+       trunk ahead of global routing was tried and left unconnected or unroutable nets (listed
+       in signoff/pending).
+     - global route of ``north`` (runs/clock_trunk.rst); ``signoff`` routing
+   * - C3
+     - A flat hold floor of +8 ps was never met: release 1.3 has +7.5 and +6.6 ps at partition
+       inputs, where sign-off on the views reads +8.8 and +10.9 ps, since the views overstate
+       hold at FF by up to 9 ps (``commit``). A floor of "no figure worse" also capped port
+       skew at 27.3 ps in ``north``, against the 47.15 ps stated.
+     - serious
+     - The floors are release 1.3's thinnest figures (sign-off +10.0 / +8.8 ps, flat +10.0 /
+       +6.6 ps). The routed top's ECO keeps the specification's FF hold margin for each pin
+       group at partition inputs. Port skew is held to 47.15 ps.
+     - flat timing at FF of both tops; ``signoff`` clocks
+   * - C4
+     - The top's ``power_mw`` counts the four partitions at their own runs' power (163 of
+       211 mW), and the held testbench adds 2% reserved acknowledgments, which moves the
+       partitions' activity by about as much as the clock saves. ``north``'s stated baseline
+       (212.5 mW) was below release 1.3's 212.539 mW.
+     - minor
+     - The top's own groups are compared, without partitions and macros, against release 1.3's
+       databases under the held testbench, at full precision.
+     - own power by group (runs/power_groups_release_1_3.txt, runs/release_1_4.rst)
+   * - C5
+     - A drop taken straight off the trunk loads a trunk buffer with 18 fF or more, which gives a
+       22 to 28 ps edge at SS, while the partition's views hold only up to 20 ps of clock slew.
+     - minor
+     - Each drop ends in a ``BUFx12f`` beside the pin, which drives the pin and about 2 um of
+       wire. The slew at each partition ``clk`` is measured at SS, and ``make signoff`` fails
+       where it is over 20 ps.
+     - own clock report (``own-clock-report-*``)

@@ -271,8 +271,14 @@ floorplan script finds the partitions' clock pins and the macros by query and ke
 layer, track and buffer positions on the block for the tree step. The trunk has a ``BUFx12f`` on
 the first row above it beside each of the first three partition pins (moved east past a macro
 where one covers that row), so its segments are 60 to 90 um long. Its nets carry a non-default
-rule of double width and spacing and are routed by the router with the rest, not drawn ahead of
-global routing, so the router chooses their layers. Every partition ``clk`` is fed by a drop from the
+rule of double width and spacing. They are not drawn ahead of global routing, because the global
+router takes a net with wiring for routed and the detailed router then leaves it unfinished.
+Instead, once global routing is done, the trunk nets' route guides are replaced by the plan's:
+M4 over the track's row, the row below it and the two above (y 87.78 to 90.06 um), with an M5
+column to any pin outside them. The global router had sent ``north``'s segment under the macros
+down a channel and along the south edge (324 um of wire for 87 um), because the rows above the
+partitions are busy with their pins' escapes. Detailed routing then lays the trunk in those
+rows, on the track or beside it. Every partition ``clk`` is fed by a drop from the
 trunk point above it that ends in a ``BUFx12f`` beside the pin, which drives the pin (8.5 fF) and
 about 2 um of wire. The slew at each partition ``clk`` must stay at most 20 ps at SS, the bound
 for which the partition's views hold, and ``make signoff`` fails where it is over.

@@ -68,7 +68,7 @@ TOP_FLOORPLAN_INPUTS = $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl trunk_
 TOP_PLACE_INPUTS = $(addprefix $(TOP_FLOW)/,scan_stitch.tcl spares.tcl place_repair.tcl) \
   $(TOP_ROOT)/flow/common/spares.tcl $(SCAN_STAGE_REPORT)
 TOP_CTS_INPUTS = $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl)
-TOP_ROUTE_INPUTS = $(TOP_FLOW)/clock_wires.tcl
+TOP_ROUTE_INPUTS = $(TOP_FLOW)/clock_wires.tcl $(TOP_FLOW)/trunk_guides.tcl
 TOP_FINAL_INPUTS = $(TOP_FLOW)/final_report.tcl $(TOP_ROOT)/flow/common/fixed_dates.py
 
 TOP_SYNTH_HASH = $(call top_hash,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE) $(FLOW_HOME))

@@ -83,4 +83,5 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/latency_monitor/clock_wires.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/latency_monitor/trunk_guides.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/latency_monitor/final_report.tcl

@@ -1,0 +1,86 @@
+Clock trunk of the tops
+=======================
+
+The trunk and its balancing were developed on copies of release 1.3's placed tops
+(``3_place.odb`` of the release run of ``0ae0366``, so without STATUS), by running the flow's
+tree step and then its global route step in a scratch work folder at three threads a revision.
+Figures are the tree step's own estimates at SS (placement parasitics, clock wires at M5's
+resistance, no derate), read from its log (``post_cts:`` lines) and ``clock_pins.txt``. The
+release run of release 1.4 (runs/release_1_4.rst) gives the sign-off figures.
+
+Layer and track
+---------------
+
+The floorplan script reads the partitions' top edge (87.301 um) and the lowest macro edge
+(90.576 um, the same in both revisions, because the macros are centred in ``north``'s strip).
+It puts the trunk on the M4 track 1.6 um above the partitions, y 88.908 um, which has 1.7 um to
+the macros. M4 is the lowest horizontal layer that the macros leave free outside their
+footprints, and M6, the next, is the layer that ``north``'s buses use over the macros. The
+trunk's buffers stand on the first row above the partitions' halo (y 89.301 um) beside the pins
+of ``u_stage0`` to ``u_stage2``. In both revisions a macro's halo covers that row from x 45.7 to
+130.1 um (``north``) or over the centred macros (``base``), so the buffer beside ``u_stage1``
+(``north``) or ``u_stage2`` (``base``) moves east past it. The segments are then 59 to 89 um,
+and the one under ``north``'s macros is unbuffered for 87 um.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result (``base`` / ``north``)
+   * - 1
+     - ``BUFx12f`` trunk, drops and sub-roots straight on the trunk, sub-roots at their sinks'
+       centres
+     - far pin ``u_stage3`` 213.8 / 213.5 ps, so a mean of 355.9 / 355.6 ps; the balancing read
+       every register in every round and did not end in 4 minutes
+   * - 2
+     - ``BUFx24`` trunk buffers
+     - worse: 364.0 / 365.4 ps, because their input capacitance sits at the far end of each
+       segment's wire
+   * - 3
+     - ``BUFx12f`` again; sub-roots on the trunk's row; a group's mean read once and then
+       followed at its sub-root's output
+     - as run 1 as built; after balancing the far pin read 10.7 ps earlier (345.2 ps, ``base``),
+       because delay buffers (``BUFx2``) had taken the place of sub-root inputs (``BUFx12f``)
+       on the trunk
+   * - 4
+     - one delay buffer ahead of every branch but the far drop before measuring
+     - ``u_stage2``'s drop, now the latest, set the target (357.7 ps) and the mean came out at
+       364.1 ps (``base``)
+   * - 5
+     - every branch but the far drop leaves the trunk through a ``BUFx2`` tap from the start,
+       and a stretch taps the net that arrives at the trunk buffer beside its pin (the
+       committed tree step)
+     - far pin 195.1 / 189.6 ps, unchanged by the balancing; mean 339.7 / 332.7 ps (release 1.3:
+       406.0 / 420.0 ps in the same estimate); groups within 330.0 to 344.9 / 326.7 to
+       337.6 ps; 63 / 62 delay buffers
+   * - 5, global route
+     - run 5's tree step and the flow's global route
+     - no overflow on any layer in either revision; setup slack +15.7 / +20.8 ps after the
+       stage's repair
+   * - first release run of 351684a, ``north`` (stopped)
+     - the committed tree step on the new RTL, routed by the flow
+     - no global-route overflow, but global route sent ``clock_trunk_0_clk`` (T0 to T1, under
+       the macros) down the channel east of ``u_stage0``, along the south margin at y 4.5 um and
+       back up east of ``u_stage1``: 154 um of M4 and 170 um of M5 for an 87 um segment. The M4
+       rows above ``u_stage1`` carry its pins' escapes, and global route's 0.57 um cells there
+       had no room for a double-width net. Routed parasitics would have put the partitions
+       behind that segment about 70 ps late, so the run was stopped
+   * - 6, ``north``, detailed route of that run's global route
+     - the trunk nets' route guides replaced after global route by the plan's (M4 over y 87.78
+       to 90.06 um, M5 columns to pins outside), trunk_guides.tcl
+     - the trunk lies in the band: ``clock_trunk_0_clk`` 90.9 um of M4 (79.2 um at y 89.532 um)
+       and 8.8 um of M2 and M3 at its pins; detailed route ended with 0 violations in 16.8
+       minutes at eight threads (the flow's own route of the same run: 22.2 minutes at seven)
+
+Drawing the trunk as wiring ahead of global routing was tried on a copy of the tree step's
+``north`` database with only the trunk's nets left. Global route takes a net with wiring for
+routed and gives it no guides, and detailed route then keeps the wiring and connects none of its
+pins, and still reports no violation. Wiring drawn to every pin (V1 on the pin, M2, M3 down to the
+M4 run) was connected but left four same-net M1 spacings at ``BUFx2`` pins, and detailed route
+stops with DRT-0255 on a net whose own wiring it has to rip up without guides. The guides above
+keep the trunk in its rows without that risk, but not on the exact track (signoff/pending,
+``trunk_preroute``).
