@@ -79,21 +79,23 @@ final databases of both revisions, and the pin order check compares the two tabl
 Clock
 -----
 
-One clock enters at ``clk``. Its tree feeds the top's flops and clock gates. The four flow-state
-macros and the four partitions' clock pins are taken off the clock net before the tree is built
-and clocked afterwards through buffer chains of their own:
+One clock enters at ``clk``. A root buffer beside the pin drives a trunk that runs down the west
+margin and east on M4 just above the partition row, under the flow-state macros, with a buffer
+beside each of the first three partition pins (specification, "Clocks, scan and clock gates"):
 
-* a partition's ``clk`` (at the centre of its north edge) gets a chain straight from the clock
-  port, one buffer for every 60 um, and stages beside the pin until it arrives at the top's mean
-  less the partition's own insertion delay;
-* delay stages go in between the port and the top's tree until the mean arrival at the top's
-  registers is the latest partition pin plus that insertion delay, because the far partitions
-  lie 300 um from the port;
+* each partition's ``clk`` (at the centre of its north edge) is fed by a drop from the trunk
+  point above it, which ends in a ``BUFx12f`` beside the pin;
+* the top's registers hang on trees that the tree builder grows below sub-roots on the trunk,
+  one for each partition's stretch of the strip and one for that stretch's port registers, so
+  that a crossing between the top and a partition, or between two partitions, shares the trunk
+  up to the branch point;
+* every branch but the far partition's drop leaves the trunk through a ``BUFx2`` tap, and
+  delay buffers behind the taps bring every group and every near drop to the far partition
+  pin's arrival plus the partition's insertion delay;
 * a macro's ``rclk`` and ``wclk`` get a chain from the register tree that arrives at the mean;
-* after routing, the ECO puts a port register that the tree clocks more than 40 ps before the
-  mean at SS, or more than 15 ps before it with under 20 ps of setup slack at its data input,
-  behind a delay buffer (``eco_clock_delay*``) on its leaf, one for each leaf, so that the port
-  registers stay within signoff's port skew of 47.15 ps and ``sample_ready`` keeps its margin.
+* after routing, the ECO still puts a port register that the tree clocks more than 40 ps before
+  the mean at SS, or more than 15 ps before it with under 20 ps of setup slack at its data input,
+  behind a delay buffer (``eco_clock_delay*``) on its leaf.
 
 The mean clock arrival at the registers, from ``clk`` with a ``BUFx2_ASAP7_75t_R`` driving it, is
 the insertion delay that chip integration balances the neighbours' clocks to. Port budgets count

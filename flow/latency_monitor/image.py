@@ -42,13 +42,15 @@ if os.environ.get("TOP_CLOCK"):
     for net in block.getNets():
         if not trunk.match(net.getName()) or net.getWire() is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            box = shape.getBox()
-            half = unit // (2 * SCALE)
-            fill(odb.Rect(box.xMin() - half, box.yMin() - half, box.xMax() + half, box.yMax() + half), (0, 170, 0))
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        segment = odb.dbWirePathShape()
+        half = unit // (2 * SCALE)
+        while paths.getNextPath(path):
+            while paths.getNextShape(segment):
+                box = segment.shape.getBox()
+                fill(odb.Rect(box.xMin() - half, box.yMin() - half, box.xMax() + half, box.yMax() + half), (0, 170, 0))
     for inst in block.getInsts():
         if trunk.match(inst.getName()):
             box = inst.getBBox()

@@ -317,7 +317,10 @@ foreach entry $balance {
   lappend updated $entry
 }
 set balance $updated
-# Timing repair may not size the trunk, the drops or the delay buffers.
+# Timing repair may not size the trunk, the drops or the delay buffers. Their supply pins are
+# joined first, because global_connect skips a cell marked do not touch (ODB-0383), and the
+# first release run of 41305fc failed sign-off's grid check on 168 such pins.
+global_connect
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(trunk|tap|drop|delay)_} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
