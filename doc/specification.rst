@@ -271,7 +271,8 @@ floorplan script finds the partitions' clock pins and the macros by query and ke
 layer, track and buffer positions on the block for the tree step. The trunk has a ``BUFx12f`` on
 the first row above it beside each of the first three partition pins (moved east past a macro
 where one covers that row), so its segments are 60 to 90 um long. Its nets carry a non-default
-rule of double width and spacing. They are not drawn ahead of global routing, because the global
+rule of double spacing, at the layers' own width, because double-width jogs broke the kit's M4
+and M5 width and bend rules. They are not drawn ahead of global routing, because the global
 router takes a net with wiring for routed and the detailed router then leaves it unfinished.
 Instead, once global routing is done, the trunk nets' route guides are replaced by the plan's:
 M4 over the track's row, the row below it and the two above (y 87.78 to 90.06 um), with an M5

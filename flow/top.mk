@@ -207,7 +207,7 @@ TOP_ECO_ROUNDS = 3
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/latency_monitor/$(REVISION)_eco
 TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff/latency_monitor-$(REVISION)-eco-input
 TOP_ECO_PARASITICS = $(TOP_ECO_SIGNOFF)/parasitics
-TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl,$(TOP_FINAL_HASH) $(TOP_ECO_ROUNDS) $(TOP_DONT_USE))
+TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/trunk_guides.tcl,$(TOP_FINAL_HASH) $(TOP_ECO_ROUNDS) $(TOP_DONT_USE))
 # The fill list of every Vt flavour in use, as the flow gives it.
 TOP_FILL_CELLS = $(shell $(TOP_ORFS) --eval 'print-fill: ; @echo $$(FILL_CELLS)' print-fill)
 TOP_ECO_ORFS = $(subst FLOW_VARIANT=$(REVISION),FLOW_VARIANT=$(REVISION)_eco,$(TOP_ORFS))

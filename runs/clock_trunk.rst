@@ -67,7 +67,7 @@ Runs
        the macros) down the channel east of ``u_stage0``, along the south margin at y 4.5 um and
        back up east of ``u_stage1``: 154 um of M4 and 170 um of M5 for an 87 um segment. The M4
        rows above ``u_stage1`` carry its pins' escapes, and global route's 0.57 um cells there
-       had no room for a double-width net. Routed parasitics would have put the partitions
+       had no room for a net of the trunk's double-width rule. Routed parasitics would have put the partitions
        behind that segment about 70 ps late, so the run was stopped
    * - 6, ``north``, detailed route of that run's global route
      - the trunk nets' route guides replaced after global route by the plan's (M4 over y 87.78

@@ -1,6 +1,7 @@
 # Timing ECO on a routed top, from sign-off's parasitics. Run in a session of its own with the
 # corners' libraries read (ECO_LIBS_SLOW, ECO_LIBS_FAST), then write the database and the GDS
 # again through the flow's final stage.
+set ::eco_folder [file dirname [file normalize [info script]]]
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env(ECO_LIBS_[string toupper $corner]) {
@@ -376,6 +377,23 @@ foreach net [dict values $changed] {
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
+# TRUNK WIRING
+# The router rips up and lays again neighbours of the cells that the ECO changed, the clock trunk
+# among them, and in north's third round of the release run of 41305fc it left
+# clock_trunk_1_clk open without a violation. A trunk net whose wiring changes is therefore
+# routed again from nothing on the floorplan's guides (trunk_guides.tcl) after the route.
+proc trunk_wiring {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[regexp {^clock_trunk_(root|[0-9]+)_clk$} [$net getName]]} {
+      set wire [$net getWire]
+      dict set found [$net getName] [expr {$wire eq "NULL" ? "" : [list [$wire length] [$wire count]]}]
+    }
+  }
+  return $found
+}
+set trunk_before [trunk_wiring $block]
+
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
 # touch, beside a cell that it moved. Such a net loses its wires as well, and the route runs
@@ -421,6 +439,28 @@ for {set attempt 1} {1} {incr attempt} {
   }
   global_route -end_incremental
 }
+set changed_trunk {}
+dict for {name wiring} [trunk_wiring $block] {
+  if {$wiring ne [dict get $trunk_before $name]} {
+    lappend changed_trunk $name
+  }
+}
+if {[llength $changed_trunk]} {
+  global_route -start_incremental
+  foreach name $changed_trunk {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: trunk net $name changed in the route and is routed again"
+  }
+  global_route -end_incremental
+  set ::trunk_guide_nets $changed_trunk
+  source [file join $::eco_folder trunk_guides.tcl]
+  unset ::trunk_guide_nets
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_trunk_drc.rpt
+}
+puts "eco: [llength $changed_trunk] trunk nets routed again"
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_TARGET)

@@ -174,8 +174,9 @@ foreach inst [$block getInsts] {
 # The tree builder splits the names at spaces and reads them literally, escapes included.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets { }]}"
 
-# The trunk is routed at double width and spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk is routed at double spacing. At double width too, the release run of 41305fc broke
+# the kit's M4 and M5 width and bend rules (M4.W.3, M4.W.5, M5.AUX.3) where the router jogged it.
+create_ndr -name clock_trunk -spacing *2
 foreach net $::trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }

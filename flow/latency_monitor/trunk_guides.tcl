@@ -49,6 +49,7 @@ set band_high [lindex [cell_of [lindex [cell_of $row_high $grid_y] 1] $grid_y] 1
 set count 0
 foreach net [$block getNets] {
   if {![regexp {^clock_trunk_(root|[0-9]+)_clk$} [$net getName]]} continue
+  if {[info exists ::trunk_guide_nets] && [$net getName] ni $::trunk_guide_nets} continue
   $net clearGuides
   set west 1e12
   set east -1e12
@@ -72,7 +73,7 @@ foreach net [$block getNets] {
   guide $net M4 M4 $west $band_low $east $band_high
   incr count
 }
-if {$count != 4} {
+if {![info exists ::trunk_guide_nets] && $count != 4} {
   error "trunk_guides: expected four trunk nets, found $count"
 }
 puts "trunk_guides: $count trunk nets on M4 from y [expr {$band_low / double($dbu)}] to [expr {$band_high / double($dbu)}] um"
