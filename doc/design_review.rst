@@ -12,7 +12,8 @@ rows E7 onwards were found while the change was made. The patch stage that E7 to
 left the main branch when the change moved into the RTL; its checks stand with release 1.3's
 commit (``0ae0366``). Rows C1 to C5 are the review of the plan for the clock distribution respin
 of release 1.4 (specification, "Clocks, scan and clock gates"), read against the requirements,
-the specification, the integration notes, the top's clock scripts and release 1.3's figures.
+the specification, the integration notes, the top's clock scripts and release 1.3's figures, and
+rows C6 onwards were found while the trunk was built.
 
 .. list-table::
    :header-rows: 1
@@ -526,3 +527,24 @@ the specification, the integration notes, the top's clock scripts and release 1.
        wire. The slew at each partition ``clk`` is measured at SS, and ``make signoff`` fails
        where it is over 20 ps.
      - own clock report (``own-clock-report-*``)
+   * - C6
+     - The tree step marks the trunk's, taps', drops' and delay buffers do not touch, and
+       ``global_connect`` skips such a cell (ODB-0383): in the release run of ``41305fc`` 168
+       supply pins of ``north`` were on no net, and ``grid`` and ``ir`` failed.
+     - serious
+     - The tree step runs ``global_connect`` before it marks the cells.
+     - ``signoff`` grid and ir of both tops (next release run)
+   * - C7
+     - The router rips up and lays again the neighbours of the cells that an ECO round changes.
+       In ``north``'s third round it left ``clock_trunk_1_clk`` open and reported no violation;
+       ``routing``, ``lvs`` and ``parasitics`` failed.
+     - serious
+     - The ECO compares each trunk net's wiring before and after its route, and routes a
+       changed one again from nothing on the plan's guides.
+     - ``signoff`` routing, lvs and parasitics of both tops (next release run)
+   * - C8
+     - At double width the trunk's jogs broke the kit's M4 and M5 width and bend rules (M4.W.3,
+       M4.W.5, M5.AUX.3, M5.W.3) in ``north``.
+     - minor
+     - The trunk's rule is double spacing at the layers' own width.
+     - ``signoff`` drc of both tops (next release run)

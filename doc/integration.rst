@@ -106,10 +106,14 @@ mean clock arrival at the registers                  SS        TT        FF
 ===================================================  ========  ========  ========
 top ``base``, from ``clk``                           403.1 ps  304.4 ps  252.9 ps
 top ``north``, from ``clk``                          399.5 ps  298.0 ps  244.4 ps
+top ``north`` with the trunk (not signed off)        342.0 ps  262.1 ps  219.8 ps
 partition, from its ``clk`` pin (its views)          142.1 ps  111.7 ps  95.7 ps
 ===================================================  ========  ========  ========
 
-The top's figures are signoff's ``clock_arrival_core_clk_func_*`` of the release 1.2 run. The
+The top's figures are signoff's ``clock_arrival_core_clk_func_*`` of the release 1.2 run, which
+release 1.3 keeps, and they stay the figures that neighbours balance to until release 1.4 is
+signed off. The row with the trunk is from the release run of ``41305fc`` (runs/release_1_4.rst),
+whose ``north`` failed sign-off with one of its trunk nets open, so it is approximate. The
 partition's are measured on the routed partition when its views are written, with no driving
 cell on its clock pin.
 
@@ -358,6 +362,15 @@ path through a macro pin are therefore estimates.
 
 Open weaknesses
 ---------------
+
+* The clock trunk is steered onto its rows by route guides, not drawn ahead of routing, so the
+  router chooses its track and may rip it up when it reroutes neighbours: the ECO of the release
+  run of ``41305fc`` left a trunk net open without a violation. The ECO now routes such a net
+  again on the plan's guides; no release run has been through that step yet.
+* The tree step balances the branches on placement estimates. In ``north`` of the release run of
+  ``41305fc`` the partition pins came 127.0 to 147.1 ps before the mean at SS, against 142.1 ps of
+  insertion. The setup margin (+10.4 ps, ``u_flow_state.s1_key[1]`` to ``s2_early_valid``) is
+  followed by the reset stage's path to ``u_stage1`` (+12.5 ps).
 
 * Margins are thin in ``base``: setup at SS +10.1 ps (``u_event_queue.head_flow_slot[8]``) and
   hold at FF +8.8 ps (``u_collector.delay_untracked[3]``) in sign-off; ``north`` reads +24.3 ps

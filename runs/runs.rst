@@ -534,11 +534,29 @@ stage did not produce the figure.
      - 0
      - 0 (router, checker and signoff routing)
      - 3,303 (standard cells and spares, signoff)
+   * - latency_monitor north
+     - release 1.4 candidate (41305fc): clock trunk, engineering change 1 in the RTL, release run (release_1_4.rst)
+     - GDS, ``signoff`` SIGNOFF FAIL (23 passed; grid, ir, routing, lvs, parasitics and drc failed on the trunk's cells and nets); mean clock arrival 342.0 ps at SS
+     - +10.4 (signoff)
+     - 0
+     - +6.8 (signoff)
+     - 0 (global route)
+     - 8 router-rule markers and 13 DRC markers on trunk nets, one trunk net open
+     - \-
+   * - latency_monitor north
+     - trunk development run 6 (clock_trunk.rst): trunk guides replaced after global route
+     - detailed route of the first 351684a run's global route
+     - \-
+     - \-
+     - \-
+     - 0 (global route)
+     - 0 (router)
+     - \-
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
 tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``), ``worst_paths.rst``,
 ``partition_views.rst``, ``handoff_views.rst``, ``release_1_0.rst`` (release 1.0),
-``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3) and ``mutant_proofs.rst`` (formal checks of the surviving
+``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3), ``release_1_4.rst`` (release 1.4, not signed off), ``clock_trunk.rst`` (the tops' clock trunk) and ``mutant_proofs.rst`` (formal checks of the surviving
 mutants).
