@@ -19,7 +19,8 @@ earlier release run of ``351684a`` was stopped in ``north``'s ECO stage at 00:30
 global route had sent the trunk's segment under the macros round the partitions
 (runs/clock_trunk.rst).
 
-«RESULT»
+The partition's sign-off passed (SIGNOFF PASS, 28 checks) and ``north``'s failed (SIGNOFF FAIL,
+23 passed). At the time of this record ``base`` was in its third ECO round, whose route had 83 violations after its first pass (its second round had ended with 6), so its sign-off and the own checks of both tops had not run. The log's excerpt is runs/release_1_4.txt.
 
 Sign-off of ``latency_monitor-north`` failed six checks (23 passed). Three faults caused them:
 
@@ -83,6 +84,13 @@ arrived 127.0 to 147.1 ps before the mean at SS, against the partitions' 142.1 p
 The clock reconvergence credit on the flow's worst setup path before the ECO was 8.4 ps (release
 1.3: none on any crossing).
 
+.. image:: latency_monitor_north_trunk_41305fc.png
+   :alt: north before its ECO: the trunk in green along the partitions' top edge, with the drops, taps, sub-roots and delay buffers
+
+The picture is ``north`` of this run after routing and before its ECO (``6_final_pre_eco.odb``),
+with the trunk's, taps', drops' and sub-roots' wires and their buffers in green
+(``flow/latency_monitor/image.py`` with ``TOP_CLOCK=1``).
+
 Power of ``north``'s own logic
 ------------------------------
 
@@ -102,10 +110,17 @@ leakage (top own)    0.039661      0.039471
 
 The open trunk net had partial parasitics here too, so the clock network figure is a little low.
 
-«BASE»
-
 What failed or was not run
 --------------------------
 
 * Release 1.4 is not signed off. Its fixes have not been through a release run.
-* «MISSES»
+* ``north`` failed sign-off (grid, ir, routing, lvs, parasitics, drc), as above. Hold at FF
+  (+6.8 ps) is below the floor of +8.8 ps on that database.
+* Flat timing of ``north`` (``make flat-timing REVISION=north``, run by hand on the run's
+  database) stopped on the open trunk net in every session (``FLAT ERROR func/SS/annotation: 1
+  loaded nets without parasitics, such as clock_trunk_1/Y``), so there are no flat or crossing
+  slacks of this run, and the crossing targets are unmeasured.
+* The clock report and the power groups of ``north`` above were run by hand on the run's
+  sign-off (``make clock-report`` and ``make power-groups``, ``REVISION=north``), not by the run.
+  The clock report passed (``clock report: pass, 0 failures, 0 errors``).
+* ``base``'s figures, its sign-off and every own check of the tops are missing from this run.
