@@ -397,7 +397,9 @@ set trunk_before [trunk_wiring $block]
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
 # touch, beside a cell that it moved. Such a net loses its wires as well, and the route runs
-# again, at most three times.
+# again, at most three times. It can also stop on a trunk net that it ripped up and could not
+# join again (DRT-0206, base's third round in the release run of 41305fc); that net is routed
+# again from nothing on the plan's guides.
 proc eco_iterm {block pin} {
   set split [string last / $pin]
   set inst_name [string range $pin 0 [expr {$split - 1}]]
@@ -420,10 +422,19 @@ for {set attempt 1} {1} {incr attempt} {
   set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
     set pin
   }]]
-  if {$attempt == 3 || ![llength $pins]} {
+  set broken [lsort -unique [lmap {match net} \
+    [regexp -all -inline {INSTTERM: \(INST/CELL/TERM/NET\) \S+ \S+ \S+ (clock_trunk_\S+)} $route_log] {set net}]]
+  if {$attempt == 3 || (![llength $pins] && ![llength $broken])} {
     error "eco: detailed_route stopped: $message"
   }
   global_route -start_incremental
+  foreach name $broken {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: trunk net $name left disconnected by the route is routed again"
+  }
   foreach pin $pins {
     set net [[eco_iterm $block $pin] getNet]
     if {$net eq "NULL"} {
@@ -438,6 +449,11 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: $pin has no access point, [$net getName] is routed again"
   }
   global_route -end_incremental
+  if {[llength $broken]} {
+    set ::trunk_guide_nets $broken
+    source [file join $::eco_folder trunk_guides.tcl]
+    unset ::trunk_guide_nets
+  }
 }
 set changed_trunk {}
 dict for {name wiring} [trunk_wiring $block] {
