@@ -12,8 +12,11 @@ Release run of 41305fc
 ----------------------
 
 ``make signoff RECORD=--record THREADS=14`` ran from a clean checkout of ``41305fc`` (a sibling
-of the lock's folder, so the lock was compared) with an empty build folder, from 00:40:55 UTC on
-2026-12-28. The continuous integration ran at low priority beside it from 01:13 for 18 minutes,
+of the lock's folder, so the lock was compared) with an empty build folder, from 00:40:55 to 04:05:15 UTC on
+2026-12-28 (3 h 24 min). It ended ``37 passed, 6 failed``; the failed steps were
+``top-final-base``, ``signoff-top-base``, ``signoff-top-north``, ``own-flat-timing-base``,
+``own-flat-timing-north`` and ``own-views-timing`` (which found the open trunk net as an
+unannotated driver in the views' timing). The continuous integration ran at low priority beside it from 01:13 for 18 minutes,
 and a stopped start of the next release run shared the machine for two minutes at 02:55. An
 earlier release run of ``351684a`` was stopped in ``north``'s ECO stage at 00:30, because its
 global route had sent the trunk's segment under the macros round the partitions
@@ -132,5 +135,7 @@ What failed or was not run
 * Flat timing of both tops stopped on the open trunk net in every session (``FLAT ERROR
   func/SS/annotation: 1 loaded nets without parasitics, such as clock_trunk_1/Y``), so there are
   no flat or crossing slacks of this run, and the crossing targets are unmeasured.
-* The own checks' totals are in the excerpt (runs/release_1_4.txt), as far as the run had come
-  when it was taken.
+* Every other own check and self-test passed: scan shift of both tops and the partition, the
+  four-state check, the floorplan and top checks, the revision comparison and pin order, the
+  views' LEF, Liberty and port checks, the views' error, the worst paths, the unloaded-cell
+  check, the clock reports, the power groups and the mutant proofs.
