@@ -84,3 +84,16 @@ M4 run) was connected but left four same-net M1 spacings at ``BUFx2`` pins, and 
 stops with DRT-0255 on a net whose own wiring it has to rip up without guides. The guides above
 keep the trunk in its rows without that risk, but not on the exact track (signoff/pending,
 ``trunk_preroute``).
+
+Width of the trunk's rule
+-------------------------
+
+The release run of ``41305fc`` routed the trunk at double width and spacing, and the kit's M4 to
+M7 width and bend rules failed at its jogs (runs/release_1_4.rst), so ``565c32b`` keeps double
+spacing at the layers' own width. The tree step's estimate reads the rule's width: in the
+release run of ``565c32b`` the far pin came out 366.2 ps (``base``) and 359.7 ps (``north``) as
+built, against 337.4 and 333.0 ps at double width, so the estimated mean rose by about 27 ps.
+Extracted, the difference is smaller. On ``north``'s routed database before its ECO, with the
+ECO's own extraction of sign-off (``SS.spef``), the registers' mean with a 5% late clock derate
+read 353.7 ps, against 350.8 ps on the final database of ``41305fc`` read the same way, where
+sign-off's mean was 342.0 ps.
