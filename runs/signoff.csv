@@ -1,20 +1,20 @@
 name,figure,value
-latency_monitor-base,bench_cycles,4491
+latency_monitor-base,bench_cycles,4493
 latency_monitor-base,bench_event_to_sample_cycles,15
 latency_monitor-base,bench_events_per_kcycle,1000
-latency_monitor-base,cell_area_um2,3302.57
+latency_monitor-base,cell_area_um2,3222.3
 latency_monitor-base,core_area_um2,46212.5
 latency_monitor-base,die_area_um2,47242.9
 latency_monitor-base,excepted_endpoints,8
 latency_monitor-base,exceptions,6
-latency_monitor-base,hold_slack_ns,0.008839
+latency_monitor-base,hold_slack_ns,0.013338
 latency_monitor-base,max_delays_ns,0.5
 latency_monitor-base,period_ns,0.943
-latency_monitor-base,power_mw,211.046
-latency_monitor-base,setup_slack_ns,0.010073
-latency_monitor-base,synth_cells,21998
-latency_monitor-base,timed_endpoints,15658
-latency_monitor-base,wire_length_um,221586
+latency_monitor-base,power_mw,210.259
+latency_monitor-base,setup_slack_ns,0.026739
+latency_monitor-base,synth_cells,21670
+latency_monitor-base,timed_endpoints,15662
+latency_monitor-base,wire_length_um,207546
 latency_monitor-eco-base,bench_cycles,4493
 latency_monitor-eco-base,bench_event_to_sample_cycles,15
 latency_monitor-eco-base,bench_events_per_kcycle,1000
@@ -47,23 +47,23 @@ latency_monitor-eco-north,setup_slack_ns,0.024086
 latency_monitor-eco-north,synth_cells,21670
 latency_monitor-eco-north,timed_endpoints,15660
 latency_monitor-eco-north,wire_length_um,210828
-latency_monitor-north,bench_cycles,4491
+latency_monitor-north,bench_cycles,4493
 latency_monitor-north,bench_event_to_sample_cycles,15
 latency_monitor-north,bench_events_per_kcycle,1000
-latency_monitor-north,cell_area_um2,3285.98
+latency_monitor-north,cell_area_um2,3283.46
 latency_monitor-north,core_area_um2,42376.7
 latency_monitor-north,die_area_um2,43382.6
 latency_monitor-north,excepted_endpoints,8
 latency_monitor-north,exceptions,6
-latency_monitor-north,hold_slack_ns,0.01087
+latency_monitor-north,hold_slack_ns,0.009979
 latency_monitor-north,max_delays_ns,0.5
 latency_monitor-north,period_ns,0.943
-latency_monitor-north,power_mw,212.518
-latency_monitor-north,setup_slack_ns,0.024331
-latency_monitor-north,synth_cells,21998
-latency_monitor-north,timed_endpoints,15658
-latency_monitor-north,wire_length_um,210269
-table_stage,bench_cycles,4491
+latency_monitor-north,power_mw,211.523
+latency_monitor-north,setup_slack_ns,0.018897
+latency_monitor-north,synth_cells,21670
+latency_monitor-north,timed_endpoints,15662
+latency_monitor-north,wire_length_um,204197
+table_stage,bench_cycles,4493
 table_stage,bench_event_to_sample_cycles,15
 table_stage,bench_events_per_kcycle,1000
 table_stage,cell_area_um2,2088.75
@@ -73,7 +73,7 @@ table_stage,excepted_endpoints,0
 table_stage,exceptions,2
 table_stage,hold_slack_ns,0.012916
 table_stage,period_ns,0.943
-table_stage,power_mw,40.8302
+table_stage,power_mw,40.7493
 table_stage,setup_slack_ns,0.015393
 table_stage,synth_cells,13866
 table_stage,timed_endpoints,9776
