@@ -486,7 +486,7 @@ rows C6 onwards were found while the trunk was built.
      - serious
      - The target is derived from that budget and set at 350 ps at SS. The trunk's layer,
        track and buffer positions are named by the floorplan.
-     - ``signoff`` clock arrival of both tops at SS; own clock report (runs/release_1_4.rst)
+     - own clock report of both tops at SS: 361.6 and 351.9 ps in the release run of ``2d6c0f8``, target missed (C10) (runs/release_1_4.rst)
    * - C2
      - ``clk`` (y 107.4 um) lies inside the flow-state macro row in both revisions. In ``north``
        the macros cover x 47.7 to 128.1 um with no rows beside them, so trunk buffers cannot
@@ -533,7 +533,7 @@ rows C6 onwards were found while the trunk was built.
        supply pins of ``north`` were on no net, and ``grid`` and ``ir`` failed.
      - serious
      - The tree step runs ``global_connect`` before it marks the cells.
-     - ``signoff`` grid and ir of both tops (next release run)
+     - ``signoff`` grid and ir of both tops (release run of ``2d6c0f8``: pass)
    * - C7
      - The router rips up and lays again the neighbours of the cells that an ECO round changes.
        In ``north``'s third round it left ``clock_trunk_1_clk`` open and reported no violation;
@@ -541,10 +541,28 @@ rows C6 onwards were found while the trunk was built.
      - serious
      - The ECO compares each trunk net's wiring before and after its route, and routes a
        changed one again from nothing on the plan's guides.
-     - ``signoff`` routing, lvs and parasitics of both tops (next release run)
+     - ``signoff`` routing, lvs and parasitics of both tops (release run of ``2d6c0f8``: pass)
    * - C8
      - At double width the trunk's jogs broke the kit's M4 and M5 width and bend rules (M4.W.3,
        M4.W.5, M5.AUX.3, M5.W.3) in ``north``.
      - minor
      - The trunk's rule is double spacing at the layers' own width.
-     - ``signoff`` drc of both tops (next release run)
+     - ``signoff`` drc of both tops (release run of ``2d6c0f8``: pass)
+   * - C9
+     - The ECO's trunk check compares each trunk net's wire length and shape count before and
+       after the route. The router rewrites those wires even when it leaves them in place, so in
+       the release run of ``2d6c0f8`` every round of both tops rerouted all four trunk nets,
+       and every round ran a full detailed route although no round changed a cell.
+     - minor
+     - Open: compare the trunk nets' shapes, and end the ECO at the first round that changes
+       nothing. The extra routes cost run time, not correctness: both tops' trunks were connected
+       at sign-off.
+     - ECO log of both tops (runs/release_1_4.rst)
+   * - C10
+     - At the layers' own width (C8) the trunk's wires are slower: the mean arrival at SS rose
+       from 338.0 and 342.0 ps (``41305fc``, double width) to 361.6 and 351.9 ps, over the
+       350 ps target of C1.
+     - serious
+     - Open, in signoff/pending (``clock_arrival_ss``): double width on the straight M4 run
+       alone needs the run drawn on its track ahead of routing (``trunk_preroute``).
+     - own clock report of both tops (runs/release_1_4.rst)

@@ -6,8 +6,10 @@ The top ``latency_monitor`` is a rectangle of about 2.5:1 that holds four harden
 delivered in two revisions. ``north`` has the same width as ``base`` and is 10.8 um lower, so that
 a parser stage of the neighbouring pipeline can use the strip along its north edge. Both
 revisions have the same partitions at the same places and the same west, south and east pins.
-Every figure below comes from the databases of release 1.1 (runs/release_1_1.rst), which equal
-those of release 1.0 in content, unless a run is named.
+Figures of the clock, power and the open weaknesses come from the release run of release 1.4
+(runs/release_1_4.rst, "Release run of 2d6c0f8"); other figures come from the run that each names,
+or else from the databases of release 1.1 (runs/release_1_1.rst), which hold for the outline and
+pins of every later release.
 
 Outline
 -------
@@ -95,7 +97,7 @@ beside each of the first three partition pins (specification, "Clocks, scan and 
 * a macro's ``rclk`` and ``wclk`` get a chain from the register tree that arrives at the mean;
 * after routing, the ECO still puts a port register that the tree clocks more than 40 ps before
   the mean at SS, or more than 15 ps before it with under 20 ps of setup slack at its data input,
-  behind a delay buffer (``eco_clock_delay*``) on its leaf.
+  behind a delay buffer (``eco_clock_delay*``) on its leaf; in release 1.4 it moved none.
 
 The mean clock arrival at the registers, from ``clk`` with a ``BUFx2_ASAP7_75t_R`` driving it, is
 the insertion delay that chip integration balances the neighbours' clocks to. Port budgets count
@@ -104,18 +106,36 @@ from it.
 ===================================================  ========  ========  ========
 mean clock arrival at the registers                  SS        TT        FF
 ===================================================  ========  ========  ========
-top ``base``, from ``clk``                           403.1 ps  304.4 ps  252.9 ps
-top ``north``, from ``clk``                          399.5 ps  298.0 ps  244.4 ps
-top ``north`` with the trunk (not signed off)        342.0 ps  262.1 ps  219.8 ps
+top ``base``, from ``clk``, release 1.4              361.6 ps  277.7 ps  233.0 ps
+top ``north``, from ``clk``, release 1.4             351.9 ps  268.7 ps  224.7 ps
+top ``base``, release 1.3                            403.1 ps  304.4 ps  252.9 ps
+top ``north``, release 1.3                           399.5 ps  298.0 ps  244.4 ps
 partition, from its ``clk`` pin (its views)          142.1 ps  111.7 ps  95.7 ps
 ===================================================  ========  ========  ========
 
-The top's figures are signoff's ``clock_arrival_core_clk_func_*`` of the release 1.2 run, which
-release 1.3 keeps, and they stay the figures that neighbours balance to until release 1.4 is
-signed off. The row with the trunk is from the release run of ``41305fc`` (runs/release_1_4.rst),
-whose ``north`` failed sign-off with one of its trunk nets open, so it is approximate. The
-partition's are measured on the routed partition when its views are written, with no driving
-cell on its clock pin.
+The figures that neighbours balance to change with release 1.4 to its rows above. They are the
+own clock report's means over the top's 3,509 clocked registers, each arrival midway between the
+early and the late clock, as signoff takes it for the port budgets (``own-clock-report-*`` of the
+release run; runs/release_1_4.rst, "Clock of both tops"). The target was at most 350 ps at SS;
+``base`` misses it by 11.6 ps and ``north`` by 1.9 ps (signoff/pending, ``clock_arrival_ss``).
+Release 1.3's rows are signoff's ``clock_arrival_core_clk_func_*`` of its run. The partition's are
+measured on the routed partition when its views are written, with no driving cell on its clock
+pin.
+
+At the partition pins, release 1.4 measures at SS:
+
+======================  ==================  ==================
+                        ``base``            ``north``
+======================  ==================  ==================
+``clk`` arrival         216.3 to 224.3 ps   205.6 to 209.2 ps
+``clk`` slew, most      17.3 ps             16.0 ps
+======================  ==================  ==================
+
+The partition's views hold for a ``clk`` slew of at most 20 ps at SS, and the own clock report
+fails above it. Port registers lie within 33.5 ps (``base``) and 16.6 ps (``north``) of the mean
+at SS, TT and FF, against 47.15 ps allowed. Every path between the top and a partition, or
+between two partitions, now shares the trunk up to its branch point and carries a clock
+reconvergence credit of 6.9 to 16.3 ps on its worst path (release 1.3: none).
 
 Reset
 -----
@@ -269,12 +289,24 @@ drops add:
 level               share    measured (signoff ir, TT, workload activity)
 ==================  =======  ====================================================
 partition           0.5%     0.380% (2.66 mV), from its own M6 pins
-top ``base``        2.5%     1.94% (13.6 mV), from the bumps
-top ``north``       2.5%     2.07% (14.5 mV), from the bumps
+top ``base``        2.5%     1.93% (13.5 mV), from the bumps, release 1.4
+top ``north``       2.5%     1.88% (13.2 mV), from the bumps, release 1.4
 ==================  =======  ====================================================
 
-Power at TT with the workload's activity is 211.3 mW for ``base`` and 212.8 mW for ``north``, of
-which the macros take 198.9 mW at the 3 mW a macro that the requirements give.
+Power at TT with the workload's activity is 210.3 mW for ``base`` and 211.5 mW for ``north`` in
+release 1.4, of which the macros take about 198.4 mW at the 3 mW a macro that the requirements
+give. The top's own logic, by group (own power groups, scripts/power_groups.tcl, with signoff's
+workload activity; runs/release_1_4.rst, "Power of the top's own logic"):
+
+===================  =====================  =====================
+mW, TT, ``func``     ``base``, 1.3 / 1.4    ``north``, 1.3 / 1.4
+===================  =====================  =====================
+clock network        3.595 / 3.323          5.164 / 4.527
+registers            4.938 / 4.943          5.046 / 5.052
+combinational        3.873 / 3.653          3.647 / 3.583
+top own              12.406 / 11.919        13.857 / 13.161
+leakage (top own)    0.036 / 0.033          0.040 / 0.038
+===================  =====================  =====================
 
 Hand-off views
 --------------
@@ -363,25 +395,27 @@ path through a macro pin are therefore estimates.
 Open weaknesses
 ---------------
 
+* The mean clock arrival at SS is over its 350 ps target (361.6 ps in ``base``, 351.9 ps in
+  ``north``): the trunk is routed at the layers' own width with double spacing, since double
+  width broke the kit's width rules at its jogs (signoff/pending, ``clock_arrival_ss``).
+* Two crossing directions have less slack than in release 1.3: top to partition setup at SS
+  (39.7 ps in ``base``, 38.0 ps in ``north``, on the reset stage's path to a far partition) and
+  partition to top hold at FF in ``base`` (17.9 ps). The tree is balanced at SS; at FF the far
+  partition pin arrives 17.6 ps after ``u_stage0``'s in ``base`` (signoff/pending,
+  ``crossing_slack``).
 * The clock trunk is steered onto its rows by route guides, not drawn ahead of routing, so the
-  router chooses its track and may rip it up when it reroutes neighbours: the ECO of the release
-  run of ``41305fc`` left a trunk net open without a violation. The ECO now routes such a net
-  again on the plan's guides; no release run has been through that step yet.
-* The tree step balances the branches on placement estimates. In ``north`` of the release run of
-  ``41305fc`` the partition pins came 127.0 to 147.1 ps before the mean at SS, against 142.1 ps of
-  insertion. The setup margin (+10.4 ps, ``u_flow_state.s1_key[1]`` to ``s2_early_valid``) is
-  followed by the reset stage's path to ``u_stage1`` (+12.5 ps).
-
-* Margins are thin in ``base``: setup at SS +10.1 ps (``u_event_queue.head_flow_slot[8]``) and
-  hold at FF +8.8 ps (``u_collector.delay_untracked[3]``) in sign-off; ``north`` reads +24.3 ps
-  and +10.9 ps (release 1.2 run). Port skew in ``base`` is 40.6 ps of the 47.15 ps allowed.
-* Port registers are balanced only after routing: the tree builder clocks them where their
-  leaves fall, and the ECO moves early ones later behind delay buffers (``north``: 57 registers
-  on 8 buffers in the release 1.2 run). A register that the tree clocks late is not moved, and
-  the ECO does not look at TT or FF.
+  router chooses its track and rips it up when it reroutes neighbours. The ECO routes a trunk
+  net again on the plan's guides whenever its wiring changed; it compares length and count, so
+  in the release run it rerouted all four trunk nets in each of its three rounds, though no
+  round changed a cell.
+* Margins: ``north``'s hold at FF is +10.0 ps in sign-off and flat timing, ``base``'s +13.3 ps
+  (flat +12.9 ps); setup at SS is +18.9 ps (``north``) and +26.7 ps (``base``).
+* Port registers are balanced by their own sub-roots, and the ECO would move an early one later
+  behind a delay buffer (none in release 1.4). A register that the tree clocks late is not moved,
+  and the ECO does not look at TT or FF.
 * The partition's views remain optimistic against flat timing by the margins per pin group that
   the specification gives. The partition's views carry no derate of their own.
-* The tops' views remain optimistic by up to 6.7 ps at the output ports (see "Hand-off views"),
+* The tops' views remain optimistic by up to 7.0 ps at the output ports (release 1.4) (see "Hand-off views"),
   the output nets' wire delay. A timer that reads only the late view of a top reads the late
   clock-to-output in hold analysis too, and the tops' views have no supply pins.
 * Three mutants survive sign-off's mutants check, within its bars. Formal checks of our own
@@ -389,8 +423,8 @@ Open weaknesses
   proof of the ahead check's release term in the partition holds in functional mode only
   (``scan_en`` low) and from one shared power-up state.
 * The spare flops are kept only by being untimed: the flow's repairs leave them alone, but they
-  carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.84% and
-  1.91% of spare area against the 1.5% planned, to cover the long strip within 22 um.
+  carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.86% and
+  1.93% of spare area against the 1.5% planned, to cover the long strip within 22 um.
 * A reply of ``0x15`` takes STATUS one cycle after the collector decides the reply,
   within the order that the interface leaves free. The testbench allows a later reserved
   acknowledgment to show until the reply reaches the port, looser than the interface; its drop

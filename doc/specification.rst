@@ -299,7 +299,12 @@ partition's own insertion                                   142.1
 mean arrival at the top's registers                         325 to 355
 ==========================================================  ============
 
-The target is a mean arrival of at most 350 ps at SS. The top's register tree is built from
+The target is a mean arrival of at most 350 ps at SS. Release 1.4 measures 361.6 ps (``base``)
+and 351.9 ps (``north``) in its release run (runs/release_1_4.rst), above the table's range for
+``base``, whose far partition pin arrives 9 ps later than ``north``'s. At double width the trunk
+gave 338.0 and 342.0 ps in the first release run, but broke the kit's width rules at its jogs
+(runs/release_1_4.rst, "Release run of 41305fc (failed)"). The target is missed and stands in signoff/pending
+(``clock_arrival_ss``). The top's register tree is built from
 sub-roots on the trunk, one for each partition's stretch of the strip and one more for the port
 registers of that stretch, so that the top's registers and the partition pins share the trunk up
 to their branch points. The tree builder grows a tree below each sub-root and below each clock

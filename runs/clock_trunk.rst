@@ -97,3 +97,12 @@ Extracted, the difference is smaller. On ``north``'s routed database before its 
 ECO's own extraction of sign-off (``SS.spef``), the registers' mean with a 5% late clock derate
 read 353.7 ps, against 350.8 ps on the final database of ``41305fc`` read the same way, where
 sign-off's mean was 342.0 ps.
+
+Release run
+-----------
+
+In the release run of ``2d6c0f8`` (runs/release_1_4.rst), with the single-width rule, the
+sign-off databases gave a mean arrival at SS of 361.6 ps (``base``) and 351.9 ps (``north``), and
+the far partition pin arrived at 216.3 and 207.0 ps. The tree step's estimates of the same run
+were not read for this record. The double-width run of ``41305fc`` had given 338.0 and 342.0 ps,
+so the single width cost 23.6 ps in ``base`` and 9.9 ps in ``north`` at sign-off.

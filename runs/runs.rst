@@ -552,11 +552,38 @@ stage did not produce the figure.
      - 0 (global route)
      - 0 (router)
      - \-
+   * - table_stage
+     - release 1.4 (2d6c0f8): release run (release_1_4.rst, "Release run of 2d6c0f8")
+     - GDS, ``signoff`` SIGNOFF PASS (28 checks); byte for byte release 1.2
+     - +15.4 (signoff)
+     - 0
+     - +12.9 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - 2,089 (signoff)
+   * - latency_monitor base
+     - release 1.4 (2d6c0f8): clock trunk at single width with double spacing, engineering change 1 in the RTL, release run (release_1_4.rst)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks); flat timing +26.7 / +12.9; mean clock arrival 361.6 ps at SS; ECO changed no cell in 3 rounds
+     - +26.7 (signoff)
+     - 0
+     - +13.3 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - 3,222 (signoff)
+   * - latency_monitor north
+     - release 1.4 (2d6c0f8): as ``base``, release run (release_1_4.rst)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks); flat timing +18.9 / +10.0; mean clock arrival 351.9 ps at SS; ECO changed no cell in 3 rounds
+     - +18.9 (signoff)
+     - 0
+     - +10.0 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - 3,283 (signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
 tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``), ``worst_paths.rst``,
 ``partition_views.rst``, ``handoff_views.rst``, ``release_1_0.rst`` (release 1.0),
-``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3), ``release_1_4.rst`` (release 1.4, not signed off), ``clock_trunk.rst`` (the tops' clock trunk) and ``mutant_proofs.rst`` (formal checks of the surviving
+``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3), ``release_1_4.rst`` (release 1.4), ``clock_trunk.rst`` (the tops' clock trunk) and ``mutant_proofs.rst`` (formal checks of the surviving
 mutants).
