@@ -549,14 +549,17 @@ rows C6 onwards were found while the trunk was built.
      - The trunk's rule is double spacing at the layers' own width.
      - ``signoff`` drc of both tops (release run of ``2d6c0f8``: pass)
    * - C9
-     - The ECO's trunk check compares each trunk net's wire length and shape count before and
-       after the route. The router rewrites those wires even when it leaves them in place, so in
-       the release run of ``2d6c0f8`` every round of both tops rerouted all four trunk nets,
-       and every round ran a full detailed route although no round changed a cell.
+     - The ECO's trunk check compares each trunk net's wire length and entry count before and
+       after the round's route. In the release run of ``2d6c0f8`` it found all four trunk nets
+       changed in every round of both tops and routed them again, and every round ran a full
+       detailed route although no round changed a cell. A probe of ``base``'s third round
+       (length, count and every wire shape, read by ``openroad -python``) found each trunk net
+       after the round equal to the net before it; whether the round's route moved the trunk
+       and the reroute restored it, or the route only wrote it again, was not measured.
      - minor
-     - Open: compare the trunk nets' shapes, and end the ECO at the first round that changes
-       nothing. The extra routes cost run time, not correctness: both tops' trunks were connected
-       at sign-off.
+     - Open: end the ECO at the first round that changes no cell, and find which route changes
+       the trunk. The extra routes cost run time, not correctness: both tops' trunks were
+       connected at sign-off.
      - ECO log of both tops (runs/release_1_4.rst)
    * - C10
      - At the layers' own width (C8) the trunk's wires are slower: the mean arrival at SS rose

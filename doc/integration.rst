@@ -405,9 +405,9 @@ Open weaknesses
   ``crossing_slack``).
 * The clock trunk is steered onto its rows by route guides, not drawn ahead of routing, so the
   router chooses its track and rips it up when it reroutes neighbours. The ECO routes a trunk
-  net again on the plan's guides whenever its wiring changed; it compares length and count, so
-  in the release run it rerouted all four trunk nets in each of its three rounds, though no
-  round changed a cell.
+  net again on the plan's guides whenever its wiring changed (length or entry count); in the
+  release run it did so for all four trunk nets in each of its three rounds, though no round
+  changed a cell, and ``base``'s trunk after the third round equalled the trunk before it.
 * Margins: ``north``'s hold at FF is +10.0 ps in sign-off and flat timing, ``base``'s +13.3 ps
   (flat +12.9 ps); setup at SS is +18.9 ps (``north``) and +26.7 ps (``base``).
 * Port registers are balanced by their own sub-roots, and the ECO would move an early one later

@@ -22,8 +22,11 @@ holds its recorded figures.
 
 Each top's routed ECO ran its three rounds and changed no cell in any of them: no hold buffer, no
 delay buffer at a port register, no split net. Each round still ran a detailed route, and its
-trunk check found all four trunk nets changed (the check compares the wire's length and count,
-which the router's rewrite of the wire changes) and routed them again on the plan's guides. Both
+trunk check (wire length and entry count before and after the round's route) found all four
+trunk nets changed and routed them again on the plan's guides. A probe of ``base``'s third round
+(the trunk nets' length, count and every wire shape in the round's source and result databases,
+read by ``openroad -python``) found each trunk net after the round equal to the net before it;
+whether the round's route moved the trunk and the reroute restored it was not measured. Both
 tops' trunks were connected at sign-off (``routing``, ``lvs`` and ``parasitics`` passed).
 
 ===========================  ==================  ==================  ==================
@@ -166,8 +169,7 @@ What is open
 
 * ``clock_arrival_ss`` and ``crossing_slack`` in signoff/pending, above.
 * The ECO runs its three rounds, each with a full detailed route and a trunk reroute, even when
-  a round changes nothing, as in both tops of this run; its trunk check compares the wire's
-  length and count, not its shapes, so it reroutes unchanged trunk nets.
+  a round changes no cell, as in both tops of this run.
 * ``trunk_preroute`` and ``partition_view_error`` stay in signoff/pending.
 
 Release run of 41305fc (failed)
