@@ -566,6 +566,9 @@ rows C6 onwards were found while the trunk was built.
        from 338.0 and 342.0 ps (``41305fc``, double width) to 361.6 and 351.9 ps, over the
        350 ps target of C1.
      - serious
-     - Open, in signoff/pending (``clock_arrival_ss``): double width on the straight M4 run
-       alone needs the run drawn on its track ahead of routing (``trunk_preroute``).
-     - own clock report of both tops (runs/release_1_4.rst)
+     - Open, in signoff/pending (``clock_arrival_ss``). A probe with the long run on M6 (lower
+       resistance, same rows, single width) brought the far partition pin 15 ps earlier and the
+       mean to 350.3 and 344.1 ps before any new balancing; the next step is that trunk with
+       the tree balanced for it, through sign-off.
+     - own clock report of both tops (runs/release_1_4.rst); trunk layer probe
+       (runs/clock_trunk.rst, "Trunk on M6")

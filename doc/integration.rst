@@ -397,7 +397,9 @@ Open weaknesses
 
 * The mean clock arrival at SS is over its 350 ps target (361.6 ps in ``base``, 351.9 ps in
   ``north``): the trunk is routed at the layers' own width with double spacing, since double
-  width broke the kit's width rules at its jogs (signoff/pending, ``clock_arrival_ss``).
+  width broke the kit's width rules at its jogs (signoff/pending, ``clock_arrival_ss``). A probe
+  with the trunk on M6 read 15 ps less at the far partition pin (runs/clock_trunk.rst, "Trunk on
+  M6"); it is not in a release.
 * Two crossing directions have less slack than in release 1.3: top to partition setup at SS
   (39.7 ps in ``base``, 38.0 ps in ``north``, on the reset stage's path to a far partition) and
   partition to top hold at FF in ``base`` (17.9 ps). The tree is balanced at SS; at FF the far

@@ -106,3 +106,33 @@ sign-off databases gave a mean arrival at SS of 361.6 ps (``base``) and 351.9 ps
 the far partition pin arrived at 216.3 and 207.0 ps. The tree step's estimates of the same run
 were not read for this record. The double-width run of ``41305fc`` had given 338.0 and 342.0 ps,
 so the single width cost 23.6 ps in ``base`` and 9.9 ps in ``north`` at sign-off.
+
+Trunk on M6
+-----------
+
+A probe of the trunk's layer, after the release run and outside the flow, on that run's
+databases (build of ``2d6c0f8``). ``scripts/trunk_layer_probe.tcl`` read each top's global-route
+database (``5_1_grt.odb``), gave the trunk nets the plan's guides with the long run on M6 over the
+same rows (y 87.78 to 90.06 um) and M5 columns from every pin (``::trunk_band_layer`` in
+flow/latency_monitor/trunk_guides.tcl; the flow keeps M4), routed the whole design in detail at
+seven threads (22.6 and 23.3 minutes, 0 violations in both) and extracted it with the platform's
+RC rules. The release run's own routed databases (``5_route.odb``, trunk on M4) were extracted the
+same way as the reference. ``scripts/trunk_layer_measure.sh`` then ran the clock report's SS
+session on each. The tree and its delay buffers are the release run's, balanced for M4; nothing
+was balanced again.
+
+=============================================  =================  =================
+SS, probe extraction, ps                       ``base`` M4 / M6   ``north`` M4 / M6
+=============================================  =================  =================
+far partition pin ``u_stage3/clk``             215.9 / 200.2      209.0 / 194.1
+nearest partition pin ``u_stage0/clk``         225.1 / 223.0      207.7 / 205.8
+mean clock arrival at the top's registers      361.2 / 350.3      353.7 / 344.1
+=============================================  =================  =================
+
+The reference reads within 1.8 ps of sign-off's means (361.6 and 351.9 ps). On M6 the trunk nets
+lay 78.6 to 99.4 um of M6 each and under 20 um of M5 (``base``). The far pin came 15 ps earlier
+in both revisions, and the mean 10 to 11 ps earlier without any new balancing; the near drops
+and the groups, still delayed for the M4 trunk, now arrive up to 23 ps after the far pin, so a
+tree balanced for M6 should bring the mean close to the far pin plus the partition's insertion,
+about 345 ps in ``base``. That was not run. Neither probe database went through sign-off (its
+``drc`` reads M6 jogs by the kit's rules, which the router's 0 violations do not prove).

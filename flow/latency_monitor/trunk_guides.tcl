@@ -4,7 +4,9 @@
 # channel and along the south edge, 324 um of wire for 87 um. The trunk nets' guides are
 # therefore replaced by the floorplan's plan: M4 along the rows of the trunk's track, and an M5
 # column from there to every pin outside those rows, so that detailed routing lays the trunk on
-# its track's rows.
+# its track's rows. A probe may set ::trunk_band_layer to M6, which puts the long run on M6 over
+# the same rows and reaches it by M5 columns from every pin (scripts/trunk_layer_probe.tcl); the
+# flow keeps M4.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set property [odb::dbStringProperty_find $block clock_trunk]
@@ -27,7 +29,11 @@ proc cell_of {value grid} {
   return [list $found $next]
 }
 
-set layer_names {M1 M2 M3 M4 M5}
+set layer_names {M1 M2 M3 M4 M5 M6}
+set band_layer [expr {[info exists ::trunk_band_layer] ? $::trunk_band_layer : {M4}}]
+if {$band_layer ni {M4 M6}} {
+  error "trunk_guides: band layer $band_layer is neither M4 nor M6"
+}
 foreach name $layer_names {
   set ::layers($name) [$tech findLayer $name]
 }
@@ -62,7 +68,10 @@ foreach net [$block getNets] {
     guide $net M1 M2 $x0 $y0 $x1 $y1 1
     guide $net M2 M3 $x0 $y0 $x1 $y1
     guide $net M3 M4 $x0 $y0 $x1 $y1
-    if {$y0 >= $band_low && $y1 <= $band_high} {
+    if {$band_layer eq "M6"} {
+      guide $net M4 M5 $x0 $y0 $x1 $y1
+      guide $net M5 M6 $x0 [expr {min($y0, $band_low)}] $x1 [expr {max($y1, $band_high)}]
+    } elseif {$y0 >= $band_low && $y1 <= $band_high} {
       guide $net M4 M4 $x0 $y0 $x1 $y1
     } else {
       guide $net M4 M5 $x0 $y0 $x1 $y1
@@ -70,10 +79,10 @@ foreach net [$block getNets] {
       guide $net M4 M5 $x0 $band_low $x1 $band_high
     }
   }
-  guide $net M4 M4 $west $band_low $east $band_high
+  guide $net $band_layer $band_layer $west $band_low $east $band_high
   incr count
 }
 if {![info exists ::trunk_guide_nets] && $count != 4} {
   error "trunk_guides: expected four trunk nets, found $count"
 }
-puts "trunk_guides: $count trunk nets on M4 from y [expr {$band_low / double($dbu)}] to [expr {$band_high / double($dbu)}] um"
+puts "trunk_guides: $count trunk nets on $band_layer from y [expr {$band_low / double($dbu)}] to [expr {$band_high / double($dbu)}] um"
