@@ -19,6 +19,7 @@ include flow/flow.mk
 include flow/common/gate_libs.mk
 include flow/top.mk
 include flow/check_top.mk
+include flow/reset_flops.mk
 include flow/handoff.mk
 include flow/flat_timing.mk
 include flow/worst_paths.mk
@@ -44,7 +45,7 @@ lint:
 
 # SIGN-OFF CHECKS OF THE SOURCES
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-unloaded ci-early-stage ci-early-top check-floorplan-selftest fourstate fourstate-selftest latency_monitor-compare-selftest mutant-proofs-selftest
+CI_STEPS := ci-bench-top ci-bench-stage ci-table_stage-place ci-unloaded ci-early-stage ci-early-top latency_monitor-reset-flops latency_monitor-reset-flops-selftest check-floorplan-selftest fourstate fourstate-selftest slots4 slots4-selftest latency_monitor-compare-selftest mutant-proofs-selftest
 
 ci-bench-top:
 	signoff run signoff/latency_monitor.toml -j $(THREADS) --only $(CI_TOP_CHECKS) --out $(SIGNOFF_OUT)/ci-top
@@ -98,6 +99,32 @@ fourstate-selftest:
 	    echo "fourstate could not run the copy with $$name"; exit 1; fi; \
 	  grep -m 3 "$$says" $$copy/run.log; \
 	  echo "fourstate failed on the copy with $$name, as it must"; \
+	done
+
+# FOUR SLOTS
+# Directed cases of the top built with four slots a bucket. The check must fail on a copy whose
+# stages keep eight slots, and on one whose four-slot age stamp is 13 bits.
+.PHONY: slots4 slots4-selftest
+
+slots4:
+	tests/slots4/run.sh $(BUILD)/slots4
+
+SLOTS4_FAULTS := tests/faults/slots4_stage_default.patch:'SLOTS4 FAIL ACK of C releases nothing' \
+  tests/faults/slots4_short_stamp.patch:'SLOTS4 FAIL ACK 2^29 + 1000 ticks later'
+
+slots4-selftest:
+	for entry in $(SLOTS4_FAULTS); do \
+	  fault=$${entry%%:*}; says=$${entry#*:}; name=$$(basename $$fault .patch); \
+	  copy=$(BUILD)/slots4-fault/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  cp -r rtl macros designs $$copy/; \
+	  patch -s -p1 -F0 --no-backup-if-mismatch -d $$copy <$$fault; \
+	  if tests/slots4/run.sh $$copy/out $$(cd $$copy && pwd) >$$copy/run.log 2>&1; then \
+	    echo "slots4 passed the copy with $$name"; exit 1; fi; \
+	  if grep -q 'SLOTS4 FAIL: build' $$copy/run.log; then \
+	    echo "slots4 could not build the copy with $$name"; exit 1; fi; \
+	  grep -m 3 -F "$$says" $$copy/run.log || { echo "slots4 failed the copy with $$name, but not with '$$says'"; exit 1; }; \
+	  echo "slots4 failed on the copy with $$name, as it must"; \
 	done
 
 # Scan shift through every chain of the partition, on its latest database (SCAN_STAGE_ODB).
@@ -202,7 +229,7 @@ SIGNOFF_RUNS := signoff-stage signoff-top-base signoff-top-north
 REVISION_LANES := signoff-stage top-final-base signoff-top-base \
   | top-final-north wait-signoff-stage signoff-top-north
 OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest own-fourstate own-check-stage \
-    own-compare-revisions \
+    own-compare-revisions own-reset-flops-base own-reset-flops-north own-reset-flops-selftest \
   | own-views own-views-lef own-views-liberty own-views-timing own-views-ports own-pin-order \
     own-views-lef-selftest own-views-liberty-selftest own-views-timing-selftest own-views-ports-selftest \
     own-pin-order-selftest \
@@ -212,7 +239,7 @@ OWN_LANES := own-flat-timing-base own-flat-timing-north own-flat-timing-selftest
   | own-clock-report-base own-clock-report-north own-clock-report-selftest own-power-groups-base \
     own-power-groups-north own-power-groups-selftest
 # The mutant proofs read the RTL alone, so they run beside the build, on one thread.
-RTL_LANES := own-mutant-proofs own-mutant-proofs-selftest
+RTL_LANES := own-mutant-proofs own-mutant-proofs-selftest own-slots4 own-slots4-selftest
 SIGNOFF_STEPS := $(filter-out | wait-signoff-stage,$(REVISION_LANES) $(OWN_LANES) $(RTL_LANES))
 STEP_THREADS ?= 4
 STEP_LOGS := $(SIGNOFF_OUT)/steps
@@ -256,12 +283,17 @@ own-check-top-base own-check-top-north:
 	$(MAKE) --no-print-directory latency_monitor-check-top REVISION=$(subst own-check-top-,,$@)
 own-compare-revisions:
 	$(MAKE) --no-print-directory latency_monitor-compare TOP_STAGE=6_final
+own-reset-flops-base own-reset-flops-north:
+	$(MAKE) --no-print-directory latency_monitor-reset-flops REVISION=$(subst own-reset-flops-,,$@)
+own-slots4: slots4
 
 # Each own check is run once on a bad input as well.
 own-scan-selftest: scan-selftest
 own-check-top-selftest:
 	$(MAKE) --no-print-directory latency_monitor-check-top-selftest TOP_STAGE=3_place
 own-flat-timing-selftest: flat-timing-selftest
+own-reset-flops-selftest: latency_monitor-reset-flops-selftest
+own-slots4-selftest: slots4-selftest
 
 # Hand-off views of every level from the signed-off databases, and their checks.
 own-views:

@@ -57,10 +57,12 @@ rows C6 onwards were found while the trunk was built.
      - Forward from the events one, two and three ahead.
      - bench run ``pipeline``; flow-state loop model
    * - R6
-     - With four slots the bucket needed 147 bits against 128.
+     - With four slots the bucket needed 147 bits against 128, and a 13-bit age stamp would wrap
+       after 2^29 ticks, far inside the timestamp's range.
      - minor
-     - Four-slot layout of 35-bit tag, 13-bit age stamp and four 20-bit timestamps.
-     - not run: ``SLOTS`` stays 8
+     - Four-slot layout of a 36-bit tag, the same 16-bit age stamp as eight slots and four 19-bit
+       timestamps, with the age limit capped at 6.
+     - four-slot testbench (own check); no layout run, ``SLOTS`` stays 8
    * - R7
      - During reset no configuration write arrives, so gated configuration flops get no edge and
        stay unknown; a counter reset in mid-traffic keeps its value.
@@ -198,11 +200,13 @@ rows C6 onwards were found while the trunk was built.
      - partition clock tree run
    * - D7
      - Request 200, then sixteen retransmissions of 190 in sixteen events: the epoch is back where
-       it was, so ACK 200 also releases the stale 200 of the first epoch.
-     - minor
-     - None in the design. The age limit bounds how long a stale entry can alias, as the
-       specification states; the protocol model found it and leaves it out with a guard.
-     - flow protocol model (``EPOCH_GUARD``)
+       it was, so ACK 200 also releases the stale 200 of the first epoch. The age limit bounds the
+       age of a bucket, not the number of advances.
+     - serious
+     - A 5-bit epoch, and a flow slot whose epoch wraps is retired until two period boundaries of
+       2^24 ticks have passed, by when every bucket that it started is over any age limit
+       (interface description, "Flow behaviour").
+     - bench run ``window`` (its epoch cases); flow protocol model (``EPOCH_GUARD``)
    * - D8
      - With ``pending`` saturated at 8191, a tracked request can fall behind the first
        unacknowledged PSN, and a PSN jump can bring the same PSN back in the same epoch, so one

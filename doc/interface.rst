@@ -4,7 +4,9 @@ Interface of the latency monitor
 The monitor takes one event per cycle from the ingress pipeline and returns latency samples and
 configuration read replies on a valid/ready stream. Everything here is seen at the ports of
 ``latency_monitor`` or of the partition ``table_stage``. The internal pipeline that produces it is
-described in the specification.
+described in the specification. The monitor is built with eight slots a bucket (``SLOTS`` = 8).
+A build with the define ``LATENCY_MONITOR_SLOTS=4`` gives four (``SLOTS`` = 4), and the figures
+that change with it stand beside the eight-slot ones.
 
 Top-level ports
 ---------------
@@ -112,7 +114,9 @@ bits     field                meaning
 =======  ===================  =========================================================
 
 The latency of one request is the acknowledgment's ``timestamp[23:0]`` minus the request's
-``timestamp[23:0]``, modulo 2^24. The newest request is the one with the smallest latency.
+``timestamp[23:0]``, modulo 2^24. With ``SLOTS`` = 4 latencies are 19 bits, ``timestamp[18:0]``
+differences modulo 2^19, zero-extended in both fields. The newest request is the one with the
+smallest latency.
 
 Configuration read reply, ``kind`` = 10:
 
@@ -138,7 +142,9 @@ address      name                   type  reset         fields
                                                         (bit 4 is ``u_stage0``); other bits read 0
 ``0x01``     SAMPLE                 RW    ``0``         bits 8:0 slot mask; bits 24:16 slot match
 ``0x02``     AGE_LIMIT              RW    ``0x000000FE`` bits 15:0 age limit in units of 2^16 ticks;
-                                                        a value above 254 is stored as 254
+                                                        a value above 254 is stored as 254; with
+                                                        ``SLOTS`` = 4 the reset value and the cap
+                                                        are 6
 ``0x04``     SEED0                  RW    ``0x00000000`` bits 4:0 rotation; bits 14:8 index mask
 ``0x05``     SEED1                  RW    ``0x00002A07`` as SEED0, for ``u_stage1``
 ``0x06``     SEED2                  RW    ``0x0000550D`` as SEED0, for ``u_stage2``
@@ -170,7 +176,7 @@ buckets keep their contents, and the age rule reclaims them after the stage is e
 Flow behaviour
 --------------
 
-For each flow slot the monitor keeps one entry: the key tag, a 4-bit epoch, the highest request
+For each flow slot the monitor keeps one entry: the key tag, a 5-bit epoch, the highest request
 PSN and the number of outstanding PSNs (``pending``, 0 to 8191, saturating). The first
 unacknowledged PSN is ``highest - pending + 1``. A bucket covers eight consecutive PSNs, those
 with equal ``psn[23:3]`` (the base). All PSN and base arithmetic is modulo 2^24 and 2^21.
@@ -197,14 +203,14 @@ unacknowledged PSN. A request whose bucket lies further ahead (``base(p) - base(
 updates the entry but is not inserted, and counts as an insert overflow. A release therefore
 covers at most four buckets, and every tracked request that it covers is released.
 
-A request that is inserted takes its slot (``psn[2:0]``) in the bucket of its flow, base and
-epoch in the lowest-numbered stage that has room. A stage has room when its bucket at the hashed
-index is empty, holds the same flow slot, base and epoch with this slot free, or is stale. A
-bucket is stale when it holds another epoch of the same flow slot and base, or when its age is
-over the age limit. The age is the request's ``timestamp[31:16]`` minus the bucket's age stamp,
-modulo 2^16. The age stamp is the ``timestamp[31:16]`` of the insert that started the bucket, when
-it was empty or stale. A stale bucket is cleared and reused, and counts as one eviction. A request
-with no room in any stage counts as an insert overflow.
+A request that is inserted takes its slot (``psn[2:0]``) in the bucket of its flow, base and epoch
+in the lowest-numbered stage that has room. A stage has room when its bucket at the hashed index is
+empty, holds the same flow slot, base and epoch with this slot free, or is stale. A bucket is stale
+when it holds another epoch of the same flow slot and base, or when its age is over the age limit.
+The age is the request's ``timestamp[31:16]`` minus the bucket's age stamp, modulo 2^16. The age
+stamp is the ``timestamp[31:16]`` of the insert that started the bucket, when it was empty or
+stale. Both are 16 bits with either ``SLOTS``. A stale bucket is cleared and reused, and counts as
+one eviction. A request with no room in any stage counts as an insert overflow.
 
 A release probes one bucket per covered base, newest first. In each stage, a bucket that holds the
 probe's flow slot, base and epoch releases its valid slots up to the acknowledged slot (every slot
@@ -213,11 +219,36 @@ nothing, is cleared, and counts as one eviction. The released entries of all pro
 one event form one latency sample, sent if at least one request was released. MATCHES counts the
 released requests.
 
-The age limit is capped at 254 units of 2^16 ticks, so a bucket is reclaimed before any of its
-timestamps can be 2^24 ticks old and no latency wraps silently. The age stamp itself wraps after
-2^32 ticks, and an epoch aliases after exactly 16 advances; the age limit bounds both.
+The age limit is capped at 254 units of 2^16 ticks (6 with ``SLOTS`` = 4), so a bucket is reclaimed
+before any of its timestamps can be 2^24 ticks old (2^19) and no latency wraps silently. The age
+stamp wraps after 2^32 ticks, so a bucket left untouched for that long looks young again.
 
-The hash for stage ``s`` takes ``x = {2'b00, base[20:0], flow_slot[8:0]}`` (32 bits), rotates it
+The epoch counts modulo 32, and a flow slot whose epoch wraps is retired until every bucket that it
+can have started is over any age limit. Time is divided into periods of 2^24 ticks, numbered by
+``timestamp[31:24]`` (2^19 ticks and ``timestamp[31:19]`` with ``SLOTS`` = 4). The monitor keeps
+the number of the current period and two sets of retired flow slots, those of the current period
+and those of the previous one. After reset the number is 0 and both sets are empty. Every request,
+response and acknowledgment (reserved syndrome too) that is admitted to the queue first updates
+them from its own timestamp:
+
+* when its period number is one above the current one (modulo 2^8, or 2^13), the current set
+  becomes the previous set and the current set is emptied;
+* when it is any other number than the current one, both sets are emptied;
+* in both cases its number becomes the current one.
+
+Configuration packets, other opcodes and events that are not admitted leave them alone. A flow
+slot is retired while it is in either set. An event of a slot that is not retired and that
+advances the epoch from 31 to 0 (a replacing request, a retransmission or a NAK) puts the slot in
+the current set. The two sets hold at most eight flow slots together. When eight are held after
+the event's own period update, the event puts every flow slot in the current set instead. While its slot is retired, and for the request that retires it, a request updates
+the entry as usual but is not inserted, and counts as an insert overflow. A response, ACK or NAK
+of a retired slot updates the entry as usual and releases nothing. A NAK that retires its slot
+still releases as an ACK of ``n - 1`` would, in the old epoch. A slot retired in period ``q``
+returns once an event of period ``q + 2`` or later arrives, when every bucket that it started is
+at least 256 units old (8 with ``SLOTS`` = 4), so an entry of an older epoch never matches again.
+
+The hash for stage ``s`` takes ``x = {2'b00, base[20:0], flow_slot[8:0]}`` (32 bits; with
+``SLOTS`` = 4, ``x = {1'b0, base[21:0], flow_slot[8:0]}``), rotates it
 left by ``SEEDs[4:0]`` bits, and folds it: the index is ``r[6:0] ^ r[13:7] ^ r[20:14] ^ r[27:21]
 ^ {3'b000, r[31:28]} ^ SEEDs[14:8]``.
 
@@ -256,7 +287,9 @@ a configuration write and the events around it                 CONTROL and SAMPL
                                                                and the stage enables of CONTROL apply to every event
                                                                after the write, and the order is free for the three
                                                                events just before it
-a configuration read and the events around it                  the reply shows every write before the read. MATCHES,
+a configuration read and the events around it                  the reply shows every write before the read, and the
+                                                               order is free for writes after it until its reply
+                                                               leaves the collector. MATCHES,
                                                                INSERT_OVERFLOWS and EVICTIONS count exactly the events
                                                                before the read. DROPPED_EVENTS counts every event
                                                                dropped before the read, and the order is free for
@@ -305,7 +338,7 @@ pin                     dir    width  meaning
 ``probe_valid``         in     1      a probe is on the probe pins
 ``probe_kind``          in     1      0 insert (request), 1 release (response, ACK or NAK)
 ``probe_index``         in     7      bucket index for this stage, straight to the macro read address
-``probe_tag``           in     34     ``{flow_slot[8:0], base[20:0], epoch[3:0]}``
+``probe_tag``           in     35     ``{flow_slot[8:0], base[20:0], epoch[4:0]}``
 ``probe_slot``          in     3      insert: the request's slot; release: highest slot released
 ``probe_timestamp``     in     32     the event's timestamp
 ``cfg_enable``          in     1      stage enable from CONTROL
@@ -325,5 +358,6 @@ pin                     dir    width  meaning
 The probe pins are sampled at the rising edge after the top's probe flops load them (edge 6);
 ``probe_index`` is sampled by the macros at that same edge. ``room`` is valid from edge 8 for the
 probe sampled at edge 6, and ``commit`` must be valid before edge 9. The result pins change at edge
-9 and are sampled by the top at edge 10. With ``SLOTS`` = 4 the tag is 35 bits and the latencies
-are 20 bits, zero-extended on the result pins.
+9 and are sampled by the top at edge 10. With ``SLOTS`` = 4 the tag is 36 bits
+(``{flow_slot[8:0], base[21:0], epoch[4:0]}``) and the latencies are 19 bits, zero-extended on the
+result pins.

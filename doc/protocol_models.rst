@@ -61,11 +61,13 @@ Two guards keep the model inside what the age limit is meant to bound. Without t
 finds two traces, both of which follow the description to the letter:
 
 * Epoch aliasing (``EPOCH_GUARD``). A request is inserted in epoch 0, and four go-back-N
-  retransmissions land in other buckets, so the epoch returns to 0 while the first bucket is
-  still young. The next ACK of that PSN releases the old request's slot with the old timestamp.
-  The description accepts this ("an epoch aliases after exactly 16 advances"), but note that
-  16 advances take only 16 events, far inside any age limit. What bounds the error is the age of
-  the old timestamp, not the count of advances.
+  retransmissions land in other buckets, so the model's small epoch returns to 0 while the first
+  bucket is still young. The next ACK of that PSN releases the old request's slot with the old
+  timestamp. The model has no time, so it cannot express the design's answer: a flow slot whose
+  epoch wraps is retired, and inserts and releases nothing until every bucket that it started is
+  over the age limit (interface description, "Flow behaviour"). The guard stands for that rule by
+  refusing the wrapping advance while such a bucket is young. The rule itself is checked by the
+  epoch cases of the bench run ``window``.
 * PSN laps (``LAP_GUARD``). With ``pending`` saturated, ``first`` passes a tracked request
   without releasing it, and PSN jumps carry the highest PSN a whole lap round. A request of the
   same PSN, base and epoch then finds the old slot taken, is inserted in the next stage, and one

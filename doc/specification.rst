@@ -47,12 +47,15 @@ in four macros. Slot bits 1:0 select the macro and bits 8:2 the row. An entry is
 bits     field       meaning
 =======  ==========  ===============================================
 63:41    tag         flow key bits 31:9
-40:37    epoch       retransmit epoch
+40:37    epoch       retransmit epoch, bits 3:0
 36:13    highest     highest request PSN
 12:0     pending     outstanding PSNs, saturating at 8191
 =======  ==========  ===============================================
 
-The 512 entry valid bits are flip-flops, so reset empties the flow state in one cycle.
+The 512 entry valid bits are flip-flops, so reset empties the flow state in one cycle. Epoch bit 4
+of each entry is a flip-flop too (512), written and forwarded with the word. The retired sets of
+the interface description are eight entries of a flow slot, an in-use bit and a period bit, with
+two bits for every slot retired at once and the current period number (98 flip-flops).
 
 Bucket
 ~~~~~~
@@ -64,9 +67,9 @@ consecutive PSNs of one flow and epoch. The slot of a PSN is ``psn[2:0]`` and it
 =======  ==========  =======  =============================================================
 macro    bits        width    field
 =======  ==========  =======  =============================================================
-0        33:0        34       tag ``{flow_slot[8:0], base[20:0], epoch[3:0]}``
-0        49:34       16       age stamp, ``timestamp[31:16]`` of the insert that started it
-0        63:50       14       unused, written 0
+0        34:0        35       tag ``{flow_slot[8:0], base[20:0], epoch[4:0]}``
+0        50:35       16       age stamp, ``timestamp[31:16]`` of the insert that started it
+0        63:51       13       unused, written 0
 1        63:0        64       request ``timestamp[23:0]`` of slots 0 and 1, and bits 15:0 of
                               slot 2
 2        63:0        64       bits 23:16 of slot 2, slots 3 and 4, bits 7:0 of slot 5
@@ -78,11 +81,14 @@ the least significant bits of macro 1. The eight slot valid bits of each of the 
 flip-flops (1,024 a stage). A write uses the macro's bit mask, so an insert writes its own slot's
 timestamp, and the tag and age stamp only when it starts the bucket.
 
-``SLOTS`` selects the bucket size. With 4 slots a bucket is 128 bits in two macros: a 35-bit tag
-(22-bit base) in bits 34:0, a 13-bit age stamp (``timestamp[28:16]``) in bits 47:35 and four
-20-bit timestamps from bit 48 up; ``probe_slot`` keeps 3 bits, of which bits 1:0 are used; the latency
-range is 2^20 ticks and the age limit is capped at 14. The stage then has two macros. The plan
-and every run use 8.
+``SLOTS`` selects the bucket size. With 4 slots a bucket is 128 bits in two macros: a 36-bit tag
+(22-bit base) in bits 35:0, the 16-bit age stamp (``timestamp[31:16]``) in bits 51:36 and four
+19-bit timestamps from bit 52 up. ``probe_slot`` keeps 3 bits, of which bits 1:0 are used. The
+latency range is 2^19 ticks and the age limit is capped at 6, its reset value. The stage then
+has two macros. The plan and every run use 8. Because the partition is instantiated without
+parameters, ``SLOTS`` of every level defaults to the package's ``BUCKET_SLOTS``, which a build
+sets to 4 with the define ``LATENCY_MONITOR_SLOTS=4``. The top stops elaboration with an error
+when its own ``SLOTS`` differs from the package's.
 
 Pipeline
 --------
@@ -118,7 +124,8 @@ Event input and admission
 
 The bus flops take ``event_valid`` and ``event_data`` at every edge. An event is admitted when the
 queue will have an entry for it four edges later. The input keeps a count of queue entries that are
-free and not promised to events still in the flow-state stages. A request, response or
+free and not promised to events still in the flow-state stages. An entry that the head frees at
+an edge already counts for the event sampled at that edge. A request, response or
 acknowledgment is admitted while at least two such entries are free; a configuration packet while
 at least one is free. So the last entry is kept for configuration packets. Because the head of the
 queue leaves at least once every four cycles, one kept entry is enough when configuration packets
@@ -145,6 +152,13 @@ cycle the PSN difference is split at bit 13. The low 13 bits are summed with ``p
 three-input adder, and the high 11 bits are compared for equality against the event's own high
 bits and their neighbours plus and minus one, which are computed a stage earlier. The window check
 and the probe list are closed forms of the loop flop's fields and do not feed back.
+
+Retirement is decided in the loop stage too. Each event's slot bits of the two retired sets are
+registered with its read data at edge 2, already updated for the event one ahead (its period
+change and its retirement), and the event's own period change is applied in the loop stage, so
+the event sees its slot as every earlier event left it. The sets and the period number are written
+at edge 3. A held request leaves the stage as an insert overflow, and a held release with no
+probes.
 
 The flow-state stage also gives each event its probe list: for a request that is inserted, one
 insert probe; for a release that covers PSNs from ``first`` to ``a``, probes from base
@@ -483,10 +497,11 @@ collide.
 RTL freeze
 ----------
 
-The RTL is frozen at ``06ff3ad``, the commit that applies engineering change 1, the last that changed
-``rtl/``. Its reason is engineering change 1 of release 1.3, which that commit moves from the
-spare cells into the RTL (see "Engineering changes"). Before it the RTL was frozen at
-``933efc2``, from which releases 1.2 and 1.3 were built. A later change needs a reason from a
+The RTL is frozen at the commit that repairs five faults found by directed simulation at the
+top's ports, the last that changed ``rtl/``: epoch aliasing, a CONTROL read that mixed two
+writes, four slots that did not reach the stages, the four-slot age stamp and the merged reset
+stage. Before it the RTL was frozen at ``06ff3ad`` (engineering change 1, release 1.4) and at
+``933efc2`` (releases 1.2 and 1.3). A later change needs a reason from a
 report, a review finding or a failing test, given in its commit message and in the design review
 or a run record.
 

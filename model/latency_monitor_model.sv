@@ -5,6 +5,12 @@ package latency_monitor_model_pkg;
   localparam int FLOW_SLOTS = 1 << FLOW_SLOT_BITS;
   localparam int BUCKET_SLOTS = 8;
   localparam logic [7:0] STATUS_REGISTER = 8'h15;
+  // the 8-slot build: 5-bit epochs, retirement periods of 2^24 ticks numbered by timestamp[31:24]
+  localparam int MODEL_EPOCH_BITS = 5;
+  localparam int MODEL_TAG_BITS = FLOW_SLOT_BITS + 21 + MODEL_EPOCH_BITS;
+  localparam int PERIOD_LSB = 24;
+  localparam int PERIOD_BITS = 8;
+  localparam int RETIRED_MAX = 8;   // slots the two sets hold together
 
   // What one event did
   typedef struct {
@@ -17,6 +23,7 @@ package latency_monitor_model_pkg;
     int          released;
     int          evicted;
     bit          overflow;    // a request that was not inserted
+    bit          retired;     // the flow slot was retired for this event (after the period update)
     bit          reserved;    // an acknowledgment with the reserved syndrome
     int          stage;       // stage that took the insert, else -1
   } outcome_t;
@@ -54,13 +61,20 @@ package latency_monitor_model_pkg;
     // FLOW STATE
     bit          flow_valid   [FLOW_SLOTS];
     logic [22:0] flow_tag     [FLOW_SLOTS];
-    logic [3:0]  flow_epoch   [FLOW_SLOTS];
+    logic [MODEL_EPOCH_BITS-1:0] flow_epoch [FLOW_SLOTS];
     logic [23:0] flow_highest [FLOW_SLOTS];
     logic [12:0] flow_pending [FLOW_SLOTS];
 
+    // RETIREMENT: the current period's number and the flow slots retired in it and in the period before
+    logic [PERIOD_BITS-1:0] period;
+    bit          retired_now  [FLOW_SLOTS];
+    bit          retired_prev [FLOW_SLOTS];
+    bit          all_now;     // every slot is in the current set
+    bit          all_prev;
+
     // BUCKETS
     logic [7:0]  bucket_valid [STAGES][BUCKETS];
-    logic [33:0] bucket_tag   [STAGES][BUCKETS];
+    logic [MODEL_TAG_BITS-1:0] bucket_tag [STAGES][BUCKETS];
     logic [15:0] bucket_stamp [STAGES][BUCKETS];
     logic [23:0] bucket_time  [STAGES][BUCKETS][BUCKET_SLOTS];
 
@@ -88,7 +102,12 @@ package latency_monitor_model_pkg;
       dropped_events = '0;
       dropped_samples = '0;
       status = '0;
+      period = '0;
+      all_now = 1'b0;
+      all_prev = 1'b0;
       for (int i = 0; i < FLOW_SLOTS; i++) begin
+        retired_now[i] = 1'b0;
+        retired_prev[i] = 1'b0;
         flow_valid[i] = 1'b0;
         flow_tag[i] = '0;
         flow_epoch[i] = '0;
@@ -127,7 +146,7 @@ package latency_monitor_model_pkg;
 
     // lowest stage whose bucket holds this PSN of the flow's current epoch, else -1
     function int stage_holding(logic [8:0] slot, logic [23:0] psn);
-      logic [33:0] tag;
+      logic [MODEL_TAG_BITS-1:0] tag;
       logic [6:0]  index;
       tag = {slot, psn[23:3], flow_epoch[slot]};
       for (int s = 0; s < STAGES; s++) begin
@@ -141,6 +160,42 @@ package latency_monitor_model_pkg;
       logic [15:0] age;
       age = stamp_time[31:16] - bucket_stamp[s][index];
       return 32'(age) > age_limit;
+    endfunction
+
+    function bit slot_retired(logic [8:0] slot);
+      return all_now || all_prev || retired_now[slot] || retired_prev[slot];
+    endfunction
+
+    function int retired_count();
+      int count;
+      count = 0;
+      for (int i = 0; i < FLOW_SLOTS; i++) count += int'(retired_now[i] || retired_prev[i]);
+      return count;
+    endfunction
+
+    // RETIREMENT
+    // an admitted request, response or acknowledgment moves the period to its own timestamp's
+    function void update_period(logic [31:0] stamp_time);
+      logic [PERIOD_BITS-1:0] number;
+      number = stamp_time[PERIOD_LSB +: PERIOD_BITS];
+      if (number == period) return;
+      for (int i = 0; i < FLOW_SLOTS; i++) begin
+        retired_prev[i] = (number == period + 1'b1) ? retired_now[i] : 1'b0;
+        retired_now[i] = 1'b0;
+      end
+      all_prev = (number == period + 1'b1) ? all_now : 1'b0;
+      all_now = 1'b0;
+      period = number;
+    endfunction
+
+    // advances the epoch of the slot; a slot that is not retired and wraps to 0 joins the current
+    // set, or with the sets full every slot does
+    function void advance_epoch(logic [8:0] slot);
+      if (flow_epoch[slot] == '1 && !slot_retired(slot)) begin
+        if (retired_count() >= RETIRED_MAX) all_now = 1'b1;
+        else retired_now[slot] = 1'b1;
+      end
+      flow_epoch[slot] = flow_epoch[slot] + 1'b1;
     endfunction
 
     // CONFIGURATION
@@ -178,7 +233,7 @@ package latency_monitor_model_pkg;
 
     // INSERT
     function int insert(logic [8:0] slot, logic [23:0] psn, logic [31:0] stamp_time, output bit reclaimed);
-      logic [33:0] tag;
+      logic [MODEL_TAG_BITS-1:0] tag;
       logic [6:0]  index;
       logic [7:0]  valid;
       bit          stale;
@@ -190,7 +245,8 @@ package latency_monitor_model_pkg;
         index = index_of(s, psn[23:3], slot);
         valid = bucket_valid[s][index];
         stale = valid != 8'd0 && (over_age(s, index, stamp_time) ||
-                (bucket_tag[s][index][33:4] == tag[33:4] && bucket_tag[s][index][3:0] != tag[3:0]));
+                (bucket_tag[s][index][MODEL_TAG_BITS-1:MODEL_EPOCH_BITS] == tag[MODEL_TAG_BITS-1:MODEL_EPOCH_BITS] &&
+                 bucket_tag[s][index][MODEL_EPOCH_BITS-1:0] != tag[MODEL_EPOCH_BITS-1:0]));
         start = valid == 8'd0 || stale;
         if (!start && !(bucket_tag[s][index] == tag && !valid[psn[2:0]])) continue;
         if (start) begin
@@ -207,7 +263,7 @@ package latency_monitor_model_pkg;
     endfunction
 
     // RELEASE
-    function void release_bucket(int s, logic [8:0] slot, logic [20:0] base, logic [3:0] epoch,
+    function void release_bucket(int s, logic [8:0] slot, logic [20:0] base, logic [MODEL_EPOCH_BITS-1:0] epoch,
                                  logic [2:0] last_slot, logic [31:0] stamp_time);
       logic [6:0]  index;
       logic [23:0] latency;
@@ -228,17 +284,22 @@ package latency_monitor_model_pkg;
       end
     endfunction
 
+    // buckets a release of first..last covers
+    function int release_probes(logic [23:0] first, logic [23:0] last);
+      logic [20:0] span;
+      span = last[23:3] - first[23:3];
+      return (span > 21'd3) ? 4 : int'(span) + 1;
+    endfunction
+
     // releases first..last (both outstanding) of the flow in its current epoch; returns the probe count
     function int release_range(logic [8:0] slot, logic [23:0] first, logic [23:0] last, logic [31:0] stamp_time);
       logic [20:0] base_first;
       logic [20:0] base_last;
-      logic [20:0] span;
       logic [20:0] base;
       int          probes;
       base_first = first[23:3];
       base_last = last[23:3];
-      span = base_last - base_first;
-      probes = (span > 21'd3) ? 4 : int'(span) + 1;
+      probes = release_probes(first, last);
       for (int k = probes - 1; k >= 0; k--) begin
         base = base_first + 21'(k);
         for (int s = 0; s < STAGES; s++)
@@ -280,6 +341,7 @@ package latency_monitor_model_pkg;
       out.released = 0;
       out.evicted = 0;
       out.overflow = 1'b0;
+      out.retired = 1'b0;
       out.reserved = 1'b0;
       out.stage = -1;
 
@@ -302,6 +364,8 @@ package latency_monitor_model_pkg;
         return out;
       end
 
+      update_period(stamp_time);
+
       // reserved acknowledgment
       if (opcode == OP_ACKNOWLEDGE && syndrome[6:5] == 2'b10) begin
         out.reserved = 1'b1;
@@ -310,11 +374,13 @@ package latency_monitor_model_pkg;
       end
 
       owned = flow_owns(key);
+      out.retired = slot_retired(slot);
 
       // request
       if (opcode == OP_REQUEST) begin
         if (!owned) begin
-          flow_epoch[slot] = flow_valid[slot] ? flow_epoch[slot] + 4'd1 : 4'd0;
+          if (flow_valid[slot]) advance_epoch(slot);
+          else flow_epoch[slot] = '0;
           flow_valid[slot] = 1'b1;
           flow_tag[slot] = key[31:9];
           flow_highest[slot] = psn;
@@ -327,13 +393,14 @@ package latency_monitor_model_pkg;
           flow_pending[slot] = (total > PENDING_MAX) ? 13'(PENDING_MAX) : 13'(total);
           flow_highest[slot] = psn;
         end else begin
-          flow_epoch[slot] = flow_epoch[slot] + 4'd1;
+          advance_epoch(slot);
           flow_highest[slot] = psn;
           flow_pending[slot] = 13'd1;
         end
+        out.retired = slot_retired(slot);
         first = flow_first(slot);
         reach = psn[23:3] - first[23:3];
-        if (reach > 21'd3) begin
+        if (reach > 21'd3 || out.retired) begin
           out.overflow = 1'b1;
         end else begin
           out.stage = insert(slot, psn, stamp_time, reclaimed);
@@ -355,11 +422,12 @@ package latency_monitor_model_pkg;
       release_newest = '0;
       release_largest = '0;
       if (24'(last - first) < 24'(flow_pending[slot])) begin
-        out.probes = release_range(slot, first, last, stamp_time);
+        // a retired slot sends no probe and releases nothing
+        if (!out.retired) out.probes = release_range(slot, first, last, stamp_time);
         flow_pending[slot] = 13'(flow_highest[slot] - last);
       end
       if (nak) begin
-        flow_epoch[slot] = flow_epoch[slot] + 4'd1;
+        advance_epoch(slot);
         flow_highest[slot] = last;
         flow_pending[slot] = '0;
       end

@@ -50,6 +50,7 @@ module config_registers
   logic                 reset_active;
   logic [15:0]          age_limit_written;
   logic [STAGES-1:0][15:0] seed_written;
+  logic [STAGES-1:0]    read_stage_enable;
 
   // WRITE DECODE
   assign reset_active = ~rst_n;
@@ -80,12 +81,15 @@ module config_registers
 
   // CONTROL
   // The monitor enable acts at the input and the stage enables at the table stages, so each
-  // half is written where the packet passes its consumer, in event order.
+  // half is written where the packet passes its consumer, in event order. A read must show one
+  // write's whole value, so the input keeps its own copy of the stage enables for reads.
   always_ff @(posedge gated_clk[CONTROL]) begin
     if (!rst_n) begin
       monitor_enable <= CONTROL_RESET[0];
+      read_stage_enable <= CONTROL_RESET[7:4];
     end else begin
       monitor_enable <= input_config_data[0];
+      read_stage_enable <= input_config_data[7:4];
     end
   end
 
@@ -156,7 +160,7 @@ module config_registers
   always_comb begin
     read_data = '0;
     case (read_address)
-      REG_CONTROL:   read_data = {24'd0, stage_enable, 3'b000, monitor_enable};
+      REG_CONTROL:   read_data = {24'd0, read_stage_enable, 3'b000, monitor_enable};
       REG_SAMPLE:    read_data = {7'd0, sample_match, 7'd0, sample_mask};
       REG_AGE_LIMIT: read_data = {16'd0, age_limit};
       REG_SEED0:     read_data = {16'd0, seed[0]};

@@ -35,7 +35,9 @@ module flow_state
   localparam int SLOT_BITS = slot_bits(SLOTS);
   localparam int BASE_BITS = base_bits(SLOTS);
   localparam int ENTRIES = 1 << FLOW_SLOT_BITS;
-  localparam int WORD_BITS = FLOW_TAG_BITS + EPOCH_BITS + PSN_BITS + PENDING_BITS;
+  localparam int WORD_BITS = FLOW_TAG_BITS + WORD_EPOCH_BITS + PSN_BITS + PENDING_BITS;
+  localparam int LAP_BITS = EPOCH_BITS - WORD_EPOCH_BITS;
+  localparam int PERIOD_BITS = 32 - time_bits(SLOTS);
 
   // A request is beyond the four-bucket window when pending >= 3 * SLOTS + 2 + psn slot, and a
   // release spans more than four buckets when (a - first) >= 3 * SLOTS + 1 + a slot.
@@ -49,6 +51,7 @@ module flow_state
   logic                      s1_nak;
   logic                      s1_read;
   logic                      s1_write;
+  logic                      s1_flow_event;
   logic [31:0]               s1_key;
   logic [23:0]               s1_psn;
   logic [31:0]               s1_timestamp;
@@ -60,13 +63,17 @@ module flow_state
   logic                      s2_nak;
   logic                      s2_read;
   logic                      s2_write;
+  logic                      s2_flow_event;
   logic [31:0]               s2_key;
   logic [23:0]               s2_psn;        // ACK point: psn - 1 for a NAK
   logic [PSN_BITS-1:PENDING_BITS] s2_psn_high_up;
   logic [PSN_BITS-1:PENDING_BITS] s2_psn_high_down;
   logic [31:0]               s2_timestamp;
   logic [WORD_BITS-1:0]      s2_early_word;
+  logic [LAP_BITS-1:0]       s2_early_lap;
   logic                      s2_early_valid;
+  logic                      s2_retired_now;     // the slot's retirement as the event ahead left it
+  logic                      s2_retired_before;
   logic                      s2_from_loop;
 
   // STAGE 3: LOOP FLOP
@@ -83,6 +90,7 @@ module flow_state
   logic [PSN_BITS-1:0]       s3_highest;
   logic [PENDING_BITS-1:0]   s3_pending;
   logic                      s3_entry_valid;
+  logic                      s3_held;            // request not inserted while its slot is retired
   logic                      s3_covered;
   logic [EPOCH_BITS-1:0]     s3_old_epoch;
   logic [PENDING_BITS-1:0]   s3_distance;   // a - first of a release
@@ -92,9 +100,12 @@ module flow_state
   logic                      w1_valid;
   logic [FLOW_SLOT_BITS-1:0] w1_slot;
   logic [WORD_BITS-1:0]      w1_word;
+  logic [LAP_BITS-1:0]       w1_lap;
   logic                      w1_entry_valid;
 
   logic [ENTRIES-1:0]        entry_valid;
+  logic [LAP_BITS-1:0]       entry_lap [ENTRIES];
+  logic [PERIOD_BITS-1:0]    period;
   logic [WORD_BITS-1:0]      macro_read_data [FLOW_MACROS];
 
   // STAGE 1
@@ -112,6 +123,7 @@ module flow_state
     s1_nak <= (bus_opcode == OP_ACKNOWLEDGE) && bus_syndrome[0];
     s1_read <= bus_opcode == OP_CONFIG_READ;
     s1_write <= bus_opcode == OP_CONFIG_WRITE;
+    s1_flow_event <= (bus_opcode == OP_REQUEST) || (bus_opcode == OP_RESPONSE) || (bus_opcode == OP_ACKNOWLEDGE);
     s1_key <= bus_key;
     s1_psn <= bus_psn;
     s1_timestamp <= bus_timestamp;
@@ -136,12 +148,18 @@ module flow_state
     );
   end
 
-  // ENTRY VALID BITS
+  // ENTRY VALID AND HIGH EPOCH BITS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else if (s3_valid && (s3_request || s3_release)) begin
       entry_valid[s3_slot] <= s3_entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid && (s3_request || s3_release)) begin
+      entry_lap[s3_slot] <= s3_epoch[EPOCH_BITS-1:WORD_EPOCH_BITS];
     end
   end
 
@@ -176,6 +194,7 @@ module flow_state
     s2_nak <= s1_nak;
     s2_read <= s1_read;
     s2_write <= s1_write;
+    s2_flow_event <= s1_flow_event;
     s2_key <= s1_key;
     s2_psn <= s1_point;
     s2_psn_high_up <= s1_point[PSN_BITS-1:PENDING_BITS] + 1'b1;
@@ -184,12 +203,15 @@ module flow_state
     s2_from_loop <= near_loop;
     if (near_second) begin
       s2_early_word <= s3_word;
+      s2_early_lap <= s3_epoch[EPOCH_BITS-1:WORD_EPOCH_BITS];
       s2_early_valid <= s3_entry_valid;
     end else if (near_third) begin
       s2_early_word <= w1_word;
+      s2_early_lap <= w1_lap;
       s2_early_valid <= w1_entry_valid;
     end else begin
       s2_early_word <= macro_read_data[s1_key[1:0]];
+      s2_early_lap <= entry_lap[s1_slot];
       s2_early_valid <= entry_valid[s1_slot];
     end
   end
@@ -199,6 +221,8 @@ module flow_state
   localparam int WIDE_BITS = PENDING_BITS + 2;
 
   logic [FLOW_TAG_BITS-1:0] old_tag;
+  logic [WORD_EPOCH_BITS-1:0] old_epoch_low;
+  logic [LAP_BITS-1:0]      old_lap;
   logic [EPOCH_BITS-1:0]    old_epoch;
   logic [PSN_BITS-1:0]      old_highest;
   logic [PENDING_BITS-1:0]  old_pending;
@@ -227,7 +251,9 @@ module flow_state
   logic [PENDING_BITS-1:0]  next_pending;
   logic                     next_valid;
 
-  assign {old_tag, old_epoch, old_highest, old_pending} = s2_from_loop ? s3_word : s2_early_word;
+  assign {old_tag, old_epoch_low, old_highest, old_pending} = s2_from_loop ? s3_word : s2_early_word;
+  assign old_lap = s2_from_loop ? s3_epoch[EPOCH_BITS-1:WORD_EPOCH_BITS] : s2_early_lap;
+  assign old_epoch = {old_lap, old_epoch_low};
   assign old_valid = s2_from_loop ? s3_entry_valid : s2_early_valid;
 
   // The PSN differences are split at bit 13. The low part is a narrow three-operand sum with
@@ -286,6 +312,89 @@ module flow_state
     end
   end
 
+  // RETIREMENT
+  // A slot whose epoch wraps stays out of the table until two period boundaries have passed, by
+  // when every bucket that it started is over any age limit, so that no old epoch can match.
+  // Wraps are rare, so the retired slots are kept in a few entries. When they are full, every
+  // slot is retired instead.
+  logic [PERIOD_BITS-1:0] event_period;
+  logic                   period_next;     // the event opens the period after the current one
+  logic                   period_other;    // the event opens any other period
+  logic                   period_change;
+  logic                   retired;         // the slot is retired when this event arrives
+  logic                   advance;
+  logic                   wrap;
+  logic                   retire;
+
+  logic [RETIRED_SLOTS-1:0]                     held;           // entry in use
+  logic [RETIRED_SLOTS-1:0]                     held_before;    // joined in the previous period
+  logic [RETIRED_SLOTS-1:0][FLOW_SLOT_BITS-1:0] held_slot;
+  logic                                         all_now;
+  logic                                         all_before;
+  logic [RETIRED_SLOTS-1:0]                     kept;           // in use after this event's period change
+  logic                                         kept_full;
+  logic [RETIRED_SLOTS-1:0]                     free_first;
+
+  assign event_period = s2_timestamp[31 -: PERIOD_BITS];
+  assign period_next = s2_valid && s2_flow_event && (event_period == period + 1'b1);
+  assign period_other = s2_valid && s2_flow_event && (event_period != period) && (event_period != period + 1'b1);
+  assign period_change = period_next || period_other;
+  assign retired = !period_other && (s2_retired_now || (!period_next && s2_retired_before));
+
+  assign advance = s2_request ? (flow_match ? !newer : old_valid) : (s2_release && flow_match && s2_nak);
+  assign wrap = advance && (old_epoch == '1);
+  assign retire = s2_valid && wrap && !retired;
+
+  assign kept = period_other ? '0 : (period_next ? held & ~held_before : held);
+  assign kept_full = &kept;
+  assign free_first = ~kept & (kept + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period <= '0;
+      held <= '0;
+      all_now <= 1'b0;
+      all_before <= 1'b0;
+    end else begin
+      if (period_change) begin
+        period <= event_period;
+        all_before <= period_next && all_now;
+      end
+      held <= kept | (retire ? free_first : '0);
+      all_now <= (!period_change && all_now) || (retire && kept_full);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RETIRED_SLOTS; entry++) begin
+      if (period_change) begin
+        held_before[entry] <= 1'b1;
+      end
+      if (retire && free_first[entry]) begin
+        held_before[entry] <= 1'b0;
+        held_slot[entry] <= s2_key[FLOW_SLOT_BITS-1:0];
+      end
+    end
+  end
+
+  // The event behind looks its slot up as this event leaves the entries
+  logic [RETIRED_SLOTS-1:0] behind_match;
+  logic                     behind_now;
+  logic                     behind_before;
+
+  for (genvar entry = 0; entry < RETIRED_SLOTS; entry++) begin : g_lookup
+    assign behind_match[entry] = held[entry] && (held_slot[entry] == s1_slot);
+  end
+
+  assign behind_now = all_now || |(behind_match & ~held_before);
+  assign behind_before = all_before || |(behind_match & held_before);
+
+  always_ff @(posedge clk) begin
+    s2_retired_now <= (!period_change && behind_now)
+                   || (retire && (kept_full || (s2_key[FLOW_SLOT_BITS-1:0] == s1_slot)));
+    s2_retired_before <= period_next ? behind_now : (!period_other && behind_before);
+  end
+
   // STAGE 3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,12 +417,13 @@ module flow_state
     s3_highest <= next_highest;
     s3_pending <= next_pending;
     s3_entry_valid <= next_valid;
-    s3_covered <= s2_release && flow_match && covered;
+    s3_held <= retired || wrap;
+    s3_covered <= s2_release && flow_match && covered && !retired;
     s3_old_epoch <= old_epoch;
     s3_distance <= distance;
   end
 
-  assign s3_word = {s3_tag, s3_epoch, s3_highest, s3_pending};
+  assign s3_word = {s3_tag, s3_epoch[WORD_EPOCH_BITS-1:0], s3_highest, s3_pending};
 
   // WRITE REGISTER
   always_ff @(posedge clk) begin
@@ -327,6 +437,7 @@ module flow_state
   always_ff @(posedge clk) begin
     w1_slot <= s3_slot;
     w1_word <= s3_word;
+    w1_lap <= s3_epoch[EPOCH_BITS-1:WORD_EPOCH_BITS];
     w1_entry_valid <= s3_entry_valid;
   end
 
@@ -344,8 +455,8 @@ module flow_state
   assign window_end = BASE_BITS'((s3_psn - PSN_BITS'(s3_distance) + PSN_BITS'(3 * SLOTS)) >> SLOT_BITS);
 
   assign queue_in_valid = s3_valid;
-  assign queue_in_insert = s3_valid && s3_request && !untracked;
-  assign queue_in_untracked = s3_valid && s3_request && untracked;
+  assign queue_in_insert = s3_valid && s3_request && !untracked && !s3_held;
+  assign queue_in_untracked = s3_valid && s3_request && (untracked || s3_held);
   assign queue_in_release = s3_valid && s3_covered;
   assign queue_in_read = s3_valid && s3_read;
   assign queue_in_write = s3_valid && s3_write;

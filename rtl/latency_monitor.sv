@@ -2,7 +2,7 @@
 module latency_monitor
   import latency_monitor_pkg::*;
 #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = BUCKET_SLOTS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -24,6 +24,11 @@ module latency_monitor
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [19:0]           scan_out
 );
+
+  // The stages take their slot count from the package
+  if (SLOTS != BUCKET_SLOTS) begin : g_slots_check
+    $error("SLOTS must equal BUCKET_SLOTS; set LATENCY_MONITOR_SLOTS to build four slots");
+  end
 
   localparam int TAG_BITS = bucket_tag_bits(SLOTS);
   localparam int BASE_BITS = base_bits(SLOTS);

@@ -28,18 +28,28 @@ package latency_monitor_pkg;
   // FLOW STATE
   localparam int FLOW_SLOT_BITS = 9;
   localparam int FLOW_TAG_BITS = 23;
-  localparam int EPOCH_BITS = 4;
+  localparam int EPOCH_BITS = 5;
+  localparam int WORD_EPOCH_BITS = 4;   // low epoch bits in the flow-state word, the rest in flops
   localparam int PSN_BITS = 24;
   localparam int PENDING_BITS = 13;
   localparam int PENDING_MAX = (1 << PENDING_BITS) - 1;
   localparam int FLOW_MACROS = 4;
   localparam int PROBES_MAX = 4;
+  localparam int RETIRED_SLOTS = 8;
 
   // TABLE STAGES
+  // Slots per bucket, 8 or 4, for every level at once: the hardened partition is instantiated
+  // without parameters, so a build sets LATENCY_MONITOR_SLOTS rather than a parameter.
+`ifdef LATENCY_MONITOR_SLOTS
+  localparam int BUCKET_SLOTS = `LATENCY_MONITOR_SLOTS;
+`else
+  localparam int BUCKET_SLOTS = 8;
+`endif
   localparam int STAGES = 4;
   localparam int INDEX_BITS = 7;
   localparam int BUCKETS = 128;
   localparam int AGE_STAMP_LSB = 16;
+  localparam int STAMP_BITS = 16;
 
   // SAMPLE KINDS
   localparam logic [1:0] KIND_LATENCY = 2'b01;
@@ -83,12 +93,8 @@ package latency_monitor_pkg;
     return FLOW_SLOT_BITS + base_bits(slots) + EPOCH_BITS;
   endfunction
 
-  function automatic int stamp_bits(input int slots);
-    return (slots == 8) ? 16 : 13;
-  endfunction
-
   function automatic int time_bits(input int slots);
-    return (slots == 8) ? 24 : 20;
+    return (slots == 8) ? 24 : 19;
   endfunction
 
   function automatic int age_limit_cap(input int slots);

@@ -8,13 +8,15 @@ module reset_stage
   output logic [STAGES-1:0] rst_n_stage
 );
 
-  // Each flop is meant to be placed next to the logic its net serves. They are identical, so
-  // synthesis must be told to keep them apart (keep attribute on these cells after proc).
+  // Each flop is placed next to the logic that its net serves. The flops are identical, so the
+  // keep attribute stops synthesis from merging them into one.
+  (* keep *)
   always_ff @(posedge clk) begin
     rst_n_top <= rst_n_sync;
   end
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    (* keep *)
     always_ff @(posedge clk) begin
       rst_n_stage[stage] <= rst_n_sync;
     end

@@ -5,12 +5,12 @@ module stage_bucket_match
   parameter int SLOTS = 8
 ) (
   input  logic [bucket_tag_bits(SLOTS)-1:0] probe_tag,
-  input  logic [stamp_bits(SLOTS)-1:0]      probe_stamp,
-  input  logic [stamp_bits(SLOTS)-1:0]      window_low,     // oldest stamp within the age limit
+  input  logic [STAMP_BITS-1:0]             probe_stamp,
+  input  logic [STAMP_BITS-1:0]             window_low,     // oldest stamp within the age limit
   input  logic                              window_wraps,
   input  logic                              window_all,     // the limit covers every stamp
   input  logic [bucket_tag_bits(SLOTS)-1:0] bucket_tag,
-  input  logic [stamp_bits(SLOTS)-1:0]      bucket_stamp,
+  input  logic [STAMP_BITS-1:0]             bucket_stamp,
   output logic                              same_tag,
   output logic                              other_epoch,
   output logic                              over_age

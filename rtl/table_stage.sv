@@ -2,7 +2,7 @@
 module table_stage
   import latency_monitor_pkg::*;
 #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = BUCKET_SLOTS
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -33,7 +33,6 @@ module table_stage
 );
 
   localparam int TAG_BITS = bucket_tag_bits(SLOTS);
-  localparam int STAMP_BITS = stamp_bits(SLOTS);
   localparam int TIME_BITS = time_bits(SLOTS);
   localparam int SLOT_BITS = slot_bits(SLOTS);
   localparam int HEADER_BITS = (SLOTS == 8) ? 64 : TAG_BITS + STAMP_BITS;

@@ -36,6 +36,11 @@ SLVT_SHARE_MAX = 32.0  # percent of standard cells
 PHYSICAL_ONLY = {"CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
                  "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
 
+# Manhattan, flop centre to pin centre. Half the 85 um partition pitch; base's placement puts the
+# farthest of the four flops 23 um from its pin.
+RESET_FLOP_DISTANCE = 40.0
+RESET_FLOP = re.compile(r"^u_reset_stage\.rst_n_stage\[(\d+)\](\$|$)")
+
 UTILIZATION_TARGET = 50.0
 # The partition's core is derived from exactly this ratio and then rounded up to whole rows and
 # sites, which moves it by well under a point. A netlist newer than the layout moves it further.
@@ -331,6 +336,42 @@ def check_pins(report, facts, stages, revision):
                     f"and scan_en in the margin and channels" + (f", not: {wrong[:8]}" if wrong else ""))
 
 
+# RESET FLOPS
+def check_reset_flops(report, facts, stages):
+    pins = {}
+    for stage in stages:
+        box = next((t["box"] for t in stage["terms"] if t["name"] == "rst_n"), None)
+        if box is not None:
+            pins[stage["name"]] = centre(box)
+    flops = {}
+    for inst in facts["instances"]:
+        found = RESET_FLOP.match(inst["name"].replace("\\", ""))
+        if found and inst["master"].startswith(("DFF", "SDF")):
+            flops.setdefault(int(found.group(1)), []).append(inst)
+
+    wrong = []
+    distances = []
+    for index, stage in enumerate(PARTITIONS):
+        flop = f"rst_n_stage[{index}]"
+        if stage not in pins:
+            wrong.append(f"no {stage}/rst_n")
+            continue
+        if len(flops.get(index, [])) != 1:
+            wrong.append(f"{len(flops.get(index, []))} flops for {flop}")
+            continue
+        x, y = centre(flops[index][0]["box"])
+        reach = {name: abs(x - pin[0]) + abs(y - pin[1]) for name, pin in pins.items()}
+        nearest = min(reach, key=reach.get)
+        distances.append(f"{reach[stage]:.1f}")
+        if nearest != stage:
+            wrong.append(f"{flop} nearest {nearest}/rst_n ({reach[nearest]:.1f} um, own {reach[stage]:.1f} um)")
+        elif reach[stage] > RESET_FLOP_DISTANCE:
+            wrong.append(f"{flop} {reach[stage]:.1f} um from {stage}/rst_n")
+    report.item("reset_flop_placement", not wrong,
+                f"rst_n_stage[k] flops nearest u_stagek/rst_n at {distances} um, at most {RESET_FLOP_DISTANCE:g}"
+                + (f", not: {wrong}" if wrong else ""))
+
+
 # PARTITION UTILIZATION
 def check_partition(report, stage_facts, cell_count, cell_area):
     core = area(stage_facts["core"])
@@ -369,6 +410,7 @@ def main():
         stages = check_outline(report, facts, args.revision, base_facts)
         slvt_item(report, "slvt_share", facts)
         check_pins(report, facts, stages, args.revision)
+        check_reset_flops(report, facts, stages)
         if args.stage_odb:
             stage_facts = read_facts(args.stage_odb, work, "stage")
             check_partition(report, stage_facts, *synthesized_area(args.stage_netlist, work))

@@ -77,6 +77,7 @@ module latency_monitor_tb;
   localparam int CHECK_EVENTS = 1;    // DROPPED_EVENTS reply, data within [low, high]
   localparam int CHECK_SAMPLES = 2;   // DROPPED_SAMPLES reply, data from what the port missed
   localparam int CHECK_STATUS = 3;    // STATUS reply, bit 0 may be set by a reserved ACK behind the read
+  localparam int CHECK_CONTROL = 4;   // CONTROL reply, the value at the read or one written after it before the reply shows
 
   function automatic logic [31:0] make_key(logic [22:0] tag, logic [8:0] slot);
     return {tag, slot};
@@ -148,6 +149,8 @@ module latency_monitor_tb;
   int          reserved_edge = 1 << 30;  // edge of the first reserved ACK admitted since reset
   int          reserved_percent = 2;     // percent of the random stimulus's flow events
   outcome_t    last_out;
+  int          control_edge [$];      // edges of the CONTROL writes, with the values they stored
+  logic [31:0] control_value [$];
 
   function automatic void note(logic [127:0] word, int sampled_at);
     expected_t item;
@@ -163,6 +166,14 @@ module latency_monitor_tb;
     admitted_seq++;
     if (last_out.reserved && sampled_at < reserved_edge) reserved_edge = sampled_at;
 
+    if (word[OPCODE_MSB:OPCODE_LSB] == OP_CONFIG_WRITE && word[PSN_LSB +: 8] == REG_CONTROL) begin
+      control_edge.push_back(sampled_at);
+      control_value.push_back(model.control);
+      if (control_edge.size() > 16) begin
+        void'(control_edge.pop_front());
+        void'(control_value.pop_front());
+      end
+    end
     if (word[OPCODE_MSB:OPCODE_LSB] == OP_CONFIG_WRITE || word[OPCODE_MSB:OPCODE_LSB] == OP_CONFIG_READ) begin
       if (sampled_at - last_config_edge < 4 && !config_spacing_free)
         fail("bench: configuration packets closer than four cycles");
@@ -192,6 +203,7 @@ module latency_monitor_tb;
       end
       if (last_out.address == REG_DROPPED_SAMPLES) item.check = CHECK_SAMPLES;
       if (last_out.address == STATUS_REGISTER) item.check = CHECK_STATUS;
+      if (last_out.address == REG_CONTROL) item.check = CHECK_CONTROL;
     end
     expected.push_back(item);
   endfunction
@@ -210,6 +222,13 @@ module latency_monitor_tb;
       end
       CHECK_STATUS:
         return got[63:1] === item.data[63:1] && (got[0] === item.data[0] || (got[0] === 1'b1 && reserved_edge < shown));
+      CHECK_CONTROL: begin
+        if (got === item.data) return 1'b1;
+        if (got[63:32] !== item.data[63:32]) return 1'b0;
+        foreach (control_edge[i])
+          if (control_edge[i] > item.event_edge && control_edge[i] < shown && got[31:0] === control_value[i]) return 1'b1;
+        return 1'b0;
+      end
       default:
         return got === item.data;
     endcase
@@ -222,6 +241,8 @@ module latency_monitor_tb;
       return $sformatf("%h with data %0d (less one if the event ahead lost its sample)", item.data[63:32], samples_skipped);
     if (item.check == CHECK_STATUS && item.data[0] == 1'b0 && reserved_edge < 1 << 30)
       return $sformatf("%h, or bit 0 set by the reserved ACK of edge %0d", item.data, reserved_edge);
+    if (item.check == CHECK_CONTROL)
+      return $sformatf("%h, or a CONTROL value written after the read of edge %0d", item.data, item.event_edge);
     return $sformatf("%h", item.data);
   endfunction
 
@@ -860,6 +881,29 @@ module latency_monitor_tb;
     drain();
     read_counters();
     summary("displaced flow");
+
+    // u_stage3 under every even rotation, the base's top bit set: a second flow on the same
+    // bucket finds no room
+    only_stage(3);
+    for (int rotation = 2; rotation < 32; rotation += 2) begin
+      config_write(REG_SEED3, {17'd0, 7'($urandom()), 3'd0, 5'(rotation)});
+      key_t = fresh_key();
+      do base_t = {1'b1, 20'($urandom())};
+      while (model.bucket_busy(3, model.index_of(3, base_t, key_t[8:0])));
+      psn = {base_t, 3'd1};
+      t0 = now_ticks();
+      request(key_t, psn, t0);
+      require(last_out.stage == 3, "first flow in u_stage3");
+      find_flow(3, model.index_of(3, base_t, key_t[8:0]), 4'b0000, key_a, base_a);
+      request(key_a, {base_a, 3'd1}, t0 + 10);
+      require(last_out.overflow, "second flow on the bucket finds no room");
+      acknowledge(key_t, psn, t0 + 20);
+      expect_sample(1, 20, 20);
+      drain();
+    end
+    config_write(REG_CONTROL, 32'hF1);
+    read_counters();
+    summary("u_stage3 rotations");
   endtask
 
   // PIPELINE: BACK-TO-BACK EVENTS AND TIMING
@@ -1223,7 +1267,7 @@ module latency_monitor_tb;
     drain();
     summary("go-back-N and NAK");
 
-    // 20 retransmissions of one PSN wrap the 4-bit epoch
+    // 20 retransmissions of one PSN, each reclaiming the bucket of the epoch before
     key = fresh_key();
     psn = {21'($urandom()), 3'd3};
     t0 = now_ticks();
@@ -1245,8 +1289,10 @@ module latency_monitor_tb;
       request(key, psn + 2, t0 + 600 + 32'(i));
       request(key, psn + 1, t0 + 600 + 32'(i));
     end
+    // the 32nd advance retired the slot, so the ACK releases nothing
+    require(model.slot_retired(key[8:0]), "the epoch's wrap retires the slot");
     acknowledge(key, psn + 1, t0 + 700);
-    expect_sample(1, 83, 83);
+    expect_nothing();
     drain();
     read_counters();
     summary("epoch wrap");
@@ -2126,6 +2172,276 @@ module latency_monitor_tb;
     summary("random mix with reserved ACKs");
   endtask
 
+  // EPOCH AND RETIREMENT
+  // The next cycle's timestamp in a directed case: the case's start plus the cycles since.
+  logic [31:0] case_time;
+  int          case_cycle;
+
+  function automatic logic [31:0] case_ticks();
+    return case_time + 32'(cycle + 1 - case_cycle);
+  endfunction
+
+  function automatic logic [63:0] latency_sample(logic [8:0] slot, int released, logic [23:0] newest, logic [23:0] largest);
+    return {KIND_LATENCY, slot, 5'(released - 1), newest, largest};
+  endfunction
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] value, string what);
+    config_read(address);
+    if (last_reply !== value) fail($sformatf("register %h %s: %h, expected %h", address, what, last_reply, value));
+  endtask
+
+  // a fresh key whose buckets for `count` bases from `base` are free in the stages of stage_mask
+  function automatic logic [31:0] key_with_free_buckets(logic [20:0] base, int count, logic [3:0] stage_mask);
+    logic [31:0] key;
+    bit          clear;
+    for (int tries = 0; tries < 1000; tries++) begin
+      key = fresh_key();
+      clear = 1'b1;
+      for (int b = 0; b < count; b++)
+        for (int s = 0; s < STAGES; s++)
+          if (stage_mask[s] && model.bucket_busy(s, model.index_of(s, base + 21'(b), key[8:0]))) clear = 1'b0;
+      if (clear) return key;
+    end
+    fail("bench: no flow with free buckets");
+    return '0;
+  endfunction
+
+  // Flow F keeps its first transmission in u_stage1 and advances its epoch 16 times; the ACK of the
+  // last transmission releases that transmission only.
+  task automatic epoch_sixteen();
+    logic [31:0] key_f;
+    logic [31:0] key_c;
+    logic [31:0] match_start;
+    key_f = make_key(23'h46F660, 9'd70);
+    key_c = make_key(23'h05070F, 9'd395);
+    slot_used[70] = 1'b1;
+    slot_used[395] = 1'b1;
+    // from reset, as the case is given
+    drain();
+    apply_reset(3, 1'b0, 1'b0);
+    idle(4);
+    require(model.index_of(0, 21'(24'hD4AB88 >> 3), 9'd70) == 7'd3 && model.index_of(0, 21'(24'h3D80E1 >> 3), 9'd395) == 7'd3,
+            "F and C hash to index 3 of u_stage0");
+    case_time = 32'h0000_1000;
+    case_cycle = cycle + 1;
+    match_start = model.match_count;
+    request(key_c, 24'h3D80E1, case_ticks());
+    require(last_out.stage == 0, "C in u_stage0");
+    for (int i = 0; i < 4; i++) begin
+      request(key_f, 24'hD4AB88 + 24'(i), case_ticks());
+      require(last_out.stage == 1, "first transmission of F in u_stage1");
+    end
+    idle(4);
+    acknowledge(key_c, 24'h3D80E1, case_ticks());
+    require(last_out.sample === latency_sample(9'd395, 1, 24'd9, 24'd9), "ACK of C");
+    idle(14);
+    for (int k = 0; k < 16; k++) begin
+      negative(key_f, 24'hD4AB88, case_ticks());
+      expect_nothing();
+      for (int i = 0; i < 4; i++) begin
+        request(key_f, 24'hD4AB88 + 24'(i), case_ticks());
+        require(last_out.stage == 0, $sformatf("transmission %0d of F in u_stage0", k + 2));
+      end
+    end
+    idle(10);
+    require(cycle + 1 - case_cycle == 114, "ACK of F at cycle 114");
+    acknowledge(key_f, 24'hD4AB8B, case_time + 32'd203);
+    require(last_out.sample === latency_sample(9'd70, 4, 24'h64, 24'h67),
+            $sformatf("ACK of F after 16 epochs releases the last transmission only (model %h)", last_out.sample));
+    drain();
+    expect_register(REG_MATCHES, match_start + 32'd5, "after the 16-epoch case");
+    summary("sixteen epochs, one bucket");
+  endtask
+
+  // As above with four full buckets: 32 requests in u_stage1, then 16 NAKs and transmissions in u_stage0.
+  task automatic epoch_sixteen_full();
+    logic [31:0] key;
+    logic [23:0] psn;
+    logic [31:0] match_start;
+    psn = {21'($urandom()), 3'd0};
+    key = key_with_free_buckets(psn[23:3], 4, 4'b0011);
+    case_time = now_ticks() & 32'h00FF_FFFF;
+    match_start = model.match_count;
+    only_stage(1);
+    case_cycle = cycle + 1;
+    for (int i = 0; i < 32; i++) begin
+      request(key, psn + 24'(i), case_ticks());
+      require(last_out.stage == 1, "first transmission in u_stage1");
+    end
+    config_write(REG_CONTROL, 32'hF1);
+    for (int k = 0; k < 16; k++) begin
+      negative(key, psn, case_ticks());
+      expect_nothing();
+      for (int i = 0; i < 32; i++) begin
+        request(key, psn + 24'(i), case_ticks());
+        require(last_out.stage == 0, "later transmissions in u_stage0");
+      end
+    end
+    idle(4);
+    acknowledge(key, psn + 24'd31, case_ticks() - 32'd5 + 32'd100);
+    require(last_out.sample === latency_sample(key[8:0], 32, 24'd100, 24'd131),
+            $sformatf("ACK after 16 epochs releases 32 (model %h)", last_out.sample));
+    drain();
+    expect_register(REG_MATCHES, match_start + 32'd32, "after the four-bucket 16-epoch case");
+    summary("sixteen epochs, four buckets");
+  endtask
+
+  // `count` retransmissions of psn, each advancing the epoch
+  task automatic retransmit(logic [31:0] key, logic [23:0] psn, int count);
+    repeat (count) request(key, psn, case_ticks());
+  endtask
+
+  task automatic expect_retired(logic [31:0] key, string what);
+    require(model.slot_retired(key[8:0]), {"model: retired ", what});
+  endtask
+
+  // 32 advances in one period retire a slot until two period boundaries have passed
+  task automatic retirement();
+    logic [31:0] key;
+    logic [31:0] key_b;
+    logic [23:0] psn;
+    logic [31:0] overflows;
+    logic [31:0] match_start;
+    logic [7:0]  period;
+
+    key = fresh_key();
+    psn = 24'($urandom());
+    period = 8'h40 + 8'($urandom_range(15));
+    case_time = {period, 24'h00_1000};
+    case_cycle = cycle + 1;
+    request(key, psn, case_ticks());
+    retransmit(key, psn, 31);
+    require(model.flow_epoch[key[8:0]] == 5'd31 && !last_out.retired, "31 advances leave the slot tracked");
+    request(key, psn + 1, case_ticks());
+    require(last_out.stage >= 0, "request of epoch 31 inserted");
+    idle(2);
+    // the 32nd advance is a NAK, which releases in epoch 31 and retires the slot
+    negative(key, psn + 2, case_ticks());
+    require(last_out.has_sample && last_out.released == 2, "retiring NAK releases epoch 31's requests");
+    expect_retired(key, "by the NAK");
+    idle(6);
+    overflows = model.insert_overflows;
+    match_start = model.match_count;
+    for (int i = 2; i < 6; i++) begin
+      request(key, psn + 24'(i), case_ticks());
+      require(last_out.overflow && last_out.stage < 0, "request of a retired slot counts an overflow");
+    end
+    acknowledge(key, psn + 5, case_ticks());
+    expect_nothing();
+    idle(6);
+    expect_register(REG_INSERT_OVERFLOWS, overflows + 32'd4, "after four requests of a retired slot");
+    expect_register(REG_MATCHES, match_start, "after the ACK of a retired slot");
+
+    // one boundary: still retired; 32 more advances there do not retire it again
+    case_time = {period + 8'd1, 24'h00_0100};
+    case_cycle = cycle + 1;
+    request(key, psn + 6, case_ticks());
+    require(last_out.overflow, "retired for the period after");
+    retransmit(key, psn + 6, 32);
+    require(last_out.overflow, "retired all the period after");
+    respond(key, psn + 6, case_ticks());
+    expect_nothing();
+    idle(6);
+
+    // second boundary: tracked again
+    case_time = {period + 8'd2, 24'h00_0100};
+    case_cycle = cycle + 1;
+    request(key, psn + 7, case_ticks());
+    require(!last_out.overflow && last_out.stage >= 0, "tracked two boundaries later");
+    request(key, psn + 8, case_ticks());
+    acknowledge(key, psn + 8, case_ticks() + 32'd19);
+    require(last_out.sample === latency_sample(key[8:0], 2, 24'd20, 24'd21), "ACK releases again");
+    drain();
+    summary("retirement by retransmissions and a NAK");
+
+    // a replacing request as the 32nd advance; a jump of two periods ends the retirement
+    key = fresh_key();
+    key_b = make_key(key[31:9] ^ 23'h1, key[8:0]);
+    psn = 24'($urandom());
+    case_time = {period + 8'd3, 24'h00_0200};
+    case_cycle = cycle + 1;
+    for (int i = 0; i < 33; i++) begin
+      request(i % 2 == 0 ? key : key_b, psn + 24'(i), case_ticks());
+      require(last_out.overflow == (i == 32), $sformatf("replacing request %0d", i));
+    end
+    expect_retired(key, "by the replacing request");
+    acknowledge(key, psn + 32, case_ticks());
+    expect_nothing();
+    idle(6);
+    overflows = model.insert_overflows;
+    request(key, psn + 33, case_ticks());
+    require(last_out.overflow, "retired after the replacing request");
+    case_time = {period + 8'd5, 24'h00_0300};
+    case_cycle = cycle + 1;
+    request(key, psn + 34, case_ticks());
+    require(!last_out.overflow && last_out.stage >= 0, "a jump of two periods ends the retirement");
+    acknowledge(key, psn + 34, case_ticks() + 32'd29);
+    require(last_out.sample === latency_sample(key[8:0], 1, 24'd30, 24'd30), "ACK after the jump releases");
+    drain();
+    expect_register(REG_INSERT_OVERFLOWS, overflows + 32'd1, "after the jump");
+    read_counters();
+    summary("retirement by a replacing request");
+
+    // eight retired slots fill the sets, and a ninth retires every slot for two boundaries
+    case_time = {period + 8'd7, 24'h00_0400};
+    case_cycle = cycle + 1;
+    for (int flow = 0; flow < 9; flow++) begin
+      key = fresh_key();
+      psn = 24'($urandom());
+      request(key, psn, case_ticks());
+      retransmit(key, psn, 32);
+      require(last_out.overflow, $sformatf("retiring request of flow %0d", flow));
+      require(model.all_now == (flow == 8), $sformatf("every slot retired after flow %0d", flow));
+    end
+    key_b = fresh_key();
+    psn = 24'($urandom());
+    request(key_b, psn, case_ticks());
+    require(last_out.overflow, "a fresh flow is retired with every slot");
+    case_time = {period + 8'd8, 24'h00_0400};
+    case_cycle = cycle + 1;
+    request(key_b, psn + 1, case_ticks());
+    require(last_out.overflow, "every slot retired in the period after");
+    case_time = {period + 8'd9, 24'h00_0400};
+    case_cycle = cycle + 1;
+    request(key_b, psn + 2, case_ticks());
+    require(!last_out.overflow && last_out.stage >= 0, "tracked two boundaries after the full sets");
+    acknowledge(key_b, psn + 2, case_ticks() + 32'd9);
+    require(last_out.sample === latency_sample(key_b[8:0], 1, 24'd10, 24'd10), "ACK after the full sets releases");
+    drain();
+    read_counters();
+    summary("retirement with the sets full");
+  endtask
+
+  task automatic run_epoch();
+    epoch_sixteen();
+    epoch_sixteen_full();
+    retirement();
+  endtask
+
+  // CONTROL READ AGAINST A LATER WRITE
+  // CONTROL = held; a read with the queue empty; `later` written `gap` cycles behind the read
+  task automatic control_read_write(logic [31:0] held, logic [31:0] later, int gap);
+    logic [7:0] address;
+    config_write(REG_CONTROL, held);
+    idle(12);
+    post_read(REG_CONTROL);
+    idle(gap - 1);
+    address = REG_CONTROL;
+    send(make_event(OP_CONFIG_WRITE, $urandom(), {16'($urandom()), address}, 8'($urandom()), later));
+    wait_reply();
+    if (last_reply !== held && last_reply !== later)
+      fail($sformatf("CONTROL read between %h and %h written %0d cycles later replied %h", held, later, gap, last_reply));
+    idle(8);
+  endtask
+
+  task automatic run_control_read();
+    for (int gap = 5; gap <= 9; gap++) control_read_write(32'h71, 32'h10, gap);
+    for (int gap = 5; gap <= 9; gap++) control_read_write(32'hA1, 32'h50, gap);
+    config_write(REG_CONTROL, 32'hF1);
+    read_registers();
+    summary("CONTROL read and a later write");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
@@ -2163,15 +2479,17 @@ module latency_monitor_tb;
       "workload":     run_workload();
       "collide":      run_collide();
       "pipeline":     run_pipeline();
-      "window":       run_window();
+      "window":       begin run_window(); run_epoch(); end
       "ageing":       run_ageing();
-      "config":       run_config();
+      "config":       begin run_config(); run_control_read(); end
       "overflow":     run_overflow();
       "backpressure": run_backpressure();
       "reset":        run_reset();
       "random":       run_random(1'b0);
       "random_ageing": run_random(1'b1);
       "reserved":     run_reserved();
+      "epoch":        run_epoch();            // alone, as in window
+      "control_read": run_control_read();     // alone, as in config
       default:        fail({"unknown test ", test});
     endcase
 

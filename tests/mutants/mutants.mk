@@ -69,7 +69,7 @@ mutant-proof-counter-gate:
 mutant-proof-array-write:
 	@echo "=== table stage: p2_room stuck at 1 in the valid array write"
 	$(call mutant_prepare,array_write,$(STAGE_CUT) MUTANT_MODE=const1 \
-	    MUTANT_SRC=rtl/table_stage.sv:509.37-509.55 MUTANT_PORT=B,table_stage_step.sby)
+	    MUTANT_SRC=rtl/table_stage.sv:508.37-508.55 MUTANT_PORT=B,table_stage_step.sby)
 	$(call mutant_pass,array_write,table_stage_step.sby)
 	$(call mutant_prepare,row_invariant,PROOF_TOP=table_stage_checked PROOF_SOURCES="$(CHECKED_SOURCES)" \
 	    PROOF_ENABLES=1 PROOF_SINGLE=1,table_stage_invariant.sby table_stage_invariant.sv)
@@ -152,7 +152,7 @@ mutant-proofs-selftest:
 	$(call mutant_fail,selftest_counter,event_counter.sby)
 	@echo "=== table stage with the result mask select inverted must differ"
 	$(call mutant_prepare,selftest_stage,$(STAGE_CUT) MUTANT_MODE=inv \
-	    MUTANT_SRC=rtl/table_stage.sv:517.24-517.79 MUTANT_PORT=S,table_stage_step.sby)
+	    MUTANT_SRC=rtl/table_stage.sv:516.24-516.79 MUTANT_PORT=S,table_stage_step.sby)
 	$(call mutant_fail,selftest_stage,table_stage_step.sby)
 	@echo "=== ahead check with the enable dropped between back-to-back probes must differ"
 	$(call mutant_prepare,selftest_enable,$(subst ahead_release,selftest_enable,$(STAGE_OBSERVED)) MUTANT_MODE=const1 \
@@ -166,7 +166,7 @@ mutant-proofs-selftest:
 	$(call mutant_fail,selftest_ahead_invariant,table_stage_ahead_invariant.sby,free_enable)
 	@echo "=== top with the stage enable register written every cycle must break the enable condition"
 	$(call top_prepare,selftest_top_enable,$(TOP_MODEL) MUTANT_MODE=const1 \
-	    MUTANT_SRC=rtl/config_registers.sv:59.40-59.98 MUTANT_PORT=Y,top_conditions.sby top_conditions_proof.sv)
+	    MUTANT_SRC=rtl/config_registers.sv:60.40-60.98 MUTANT_PORT=Y,top_conditions.sby top_conditions_proof.sv)
 	$(call mutant_fail,selftest_top_enable,top_conditions.sby,bmc)
 	@echo "=== top with the release context select inverted must break the release timing"
 	$(call top_prepare,selftest_top_release,$(TOP_MODEL) MUTANT_MODE=inv \

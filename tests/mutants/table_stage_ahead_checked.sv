@@ -7,7 +7,7 @@ module table_stage_ahead_checked
   input  logic        probe_valid,
   input  logic        probe_kind,
   input  logic [6:0]  probe_index,
-  input  logic [33:0] probe_tag,
+  input  logic [34:0] probe_tag,
   input  logic [2:0]  probe_slot,
   input  logic [31:0] probe_timestamp,
   input  logic        cfg_enable,

@@ -14,7 +14,8 @@ module top_conditions_model
 );
 
   localparam int DEPTH = EVENT_QUEUE_DEPTH - 1;
-  localparam int KIND_MSB = 83;            // insert, untracked, release, read, write
+  // insert, untracked, release, read and write at the top of a queue entry
+  localparam int KIND_MSB = 5 + FLOW_SLOT_BITS + base_bits(8) + EPOCH_BITS + 3 + 2 + 32 + 8 - 1;
 
   logic [19:0] scan_out;
   logic        sample_valid;
