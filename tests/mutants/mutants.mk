@@ -14,7 +14,7 @@ STAGE_SOURCES := rtl/latency_monitor_pkg.sv rtl/clock_gate.sv rtl/sram_2p_128x64
 CHECKED_SOURCES := $(STAGE_SOURCES) $(MUTANT_DIR)/table_stage_checked.sv
 
 .PHONY: mutant-proofs mutant-proofs-selftest mutant-proof-counter-gate mutant-proof-array-write \
-    mutant-proof-ahead-release mutant-proof-ahead-release-step mutant-proof-top-conditions
+    mutant-proof-ahead-release mutant-proof-ahead-release-step mutant-proof-top-conditions mutant-proof-lap-write
 
 # MITER
 # $(1) folder, $(2) settings for prepare.tcl, $(3) files for sby
@@ -53,7 +53,7 @@ STAGE_OBSERVED := PROOF_TOP=table_stage PROOF_SOURCES="$(STAGE_SOURCES)" PROOF_E
     PROOF_OBSERVED="result_count result_newest result_largest"
 
 mutant-proofs: mutant-proof-counter-gate mutant-proof-array-write mutant-proof-ahead-release \
-    mutant-proof-ahead-release-step mutant-proof-top-conditions
+    mutant-proof-ahead-release-step mutant-proof-top-conditions mutant-proof-lap-write
 
 # EVENT COUNTER
 # Both copies start from one arbitrary state behind the clock gate's latch model (k-induction).
@@ -144,6 +144,18 @@ mutant-proof-top-conditions:
 	$(call top_prepare,top_collector,$(TOP_COLLECTOR),top_collector.sby)
 	$(call mutant_pass,top_collector,top_collector.sby,prove)
 
+# HIGH EPOCH BIT WRITE
+# The mutant also writes the bit for events that update no entry. Those carry the bit already
+# stored for their slot, as k-induction from reset proves on the original, so the write changes
+# nothing.
+FLOW_CHECKED := PROOF_TOP=flow_state_checked PROOF_SINGLE=1 \
+    PROOF_SOURCES="rtl/latency_monitor_pkg.sv rtl/sram_2p_128x64.sv rtl/flow_state.sv $(MUTANT_DIR)/flow_state_checked.sv"
+
+mutant-proof-lap-write:
+	@echo "=== flow state: 's3_request || s3_release' stuck at 1 in the high epoch bit write"
+	$(call mutant_prepare,lap_invariant,$(FLOW_CHECKED),flow_state_lap_invariant.sby flow_state_lap_invariant.sv)
+	$(call mutant_pass,lap_invariant,flow_state_lap_invariant.sby,prove)
+
 # SELF-TEST
 mutant-proofs-selftest:
 	@echo "=== counter with its increment stuck at 0 must differ"
@@ -164,6 +176,9 @@ mutant-proofs-selftest:
 	@echo "=== ahead invariant without the enable condition must fail"
 	$(call mutant_prepare,selftest_ahead_invariant,$(STAGE_AHEAD) PROOF_ENABLES=1 PROOF_SINGLE=1,table_stage_ahead_invariant.sby table_stage_ahead_invariant.sv)
 	$(call mutant_fail,selftest_ahead_invariant,table_stage_ahead_invariant.sby,free_enable)
+	@echo "=== high epoch bit held for every event must break at an epoch advance"
+	$(call mutant_prepare,selftest_lap,$(FLOW_CHECKED),flow_state_lap_invariant.sby flow_state_lap_invariant.sv)
+	$(call mutant_fail,selftest_lap,flow_state_lap_invariant.sby,every_event)
 	@echo "=== top with the stage enable register written every cycle must break the enable condition"
 	$(call top_prepare,selftest_top_enable,$(TOP_MODEL) MUTANT_MODE=const1 \
 	    MUTANT_SRC=rtl/config_registers.sv:60.40-60.98 MUTANT_PORT=Y,top_conditions.sby top_conditions_proof.sv)
