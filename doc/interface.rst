@@ -246,6 +246,8 @@ of a retired slot updates the entry as usual and releases nothing. A NAK that re
 still releases as an ACK of ``n - 1`` would, in the old epoch. A slot retired in period ``q``
 returns once an event of period ``q + 2`` or later arrives, when every bucket that it started is
 at least 256 units old (8 with ``SLOTS`` = 4), so an entry of an older epoch never matches again.
+The rule takes event timestamps as never decreasing. A timestamp that moves back into an earlier
+period empties both sets like a jump forward, and then an older epoch can match again.
 
 The hash for stage ``s`` takes ``x = {2'b00, base[20:0], flow_slot[8:0]}`` (32 bits; with
 ``SLOTS`` = 4, ``x = {1'b0, base[21:0], flow_slot[8:0]}``), rotates it
