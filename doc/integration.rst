@@ -398,8 +398,7 @@ Open weaknesses
 * A flow slot whose 5-bit epoch wraps (32 retransmissions, NAKs or replacing requests) is
   retired for 2^24 to 2 x 2^24 ticks (16.8 to 33.6 ms at 1 ns a tick): its requests count as
   insert overflows and its acknowledgments give no sample, so that no old epoch can match
-  (interface, "Flow behaviour"). When nine slots wrap within that time, every slot is retired
-  for as long. Telemetry should read a burst of insert overflows on one slot this way.
+  (interface, "Flow behaviour"). Only the slots that wrapped are retired. Telemetry should read a burst of insert overflows on one slot this way.
 * The mean clock arrival at SS is over its 350 ps target (361.6 ps in ``base``, 351.9 ps in
   ``north``): the trunk is routed at the layers' own width with double spacing, since double
   width broke the kit's width rules at its jogs (signoff/pending, ``clock_arrival_ss``). A probe

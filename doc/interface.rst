@@ -239,8 +239,8 @@ them from its own timestamp:
 Configuration packets, other opcodes and events that are not admitted leave them alone. A flow
 slot is retired while it is in either set. An event of a slot that is not retired and that
 advances the epoch from 31 to 0 (a replacing request, a retransmission or a NAK) puts the slot in
-the current set. The two sets hold at most eight flow slots together. When eight are held after
-the event's own period update, the event puts every flow slot in the current set instead. While its slot is retired, and for the request that retires it, a request updates
+the current set. Any number of flow slots can be retired at once, and only a slot that wrapped
+is retired. While its slot is retired, and for the request that retires it, a request updates
 the entry as usual but is not inserted, and counts as an insert overflow. A response, ACK or NAK
 of a retired slot updates the entry as usual and releases nothing. A NAK that retires its slot
 still releases as an ACK of ``n - 1`` would, in the old epoch. A slot retired in period ``q``

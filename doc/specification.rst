@@ -53,9 +53,9 @@ bits     field       meaning
 =======  ==========  ===============================================
 
 The 512 entry valid bits are flip-flops, so reset empties the flow state in one cycle. Epoch bit 4
-of each entry is a flip-flop too (512), written and forwarded with the word. The retired sets of
-the interface description are eight entries of a flow slot, an in-use bit and a period bit, with
-two bits for every slot retired at once and the current period number (98 flip-flops).
+of each entry is a flip-flop too (512), written and forwarded with the word. The two retired sets
+of the interface description are a bit for each flow slot in each set (1,024 flip-flops), which a
+period change moves or clears at once, beside the current period number.
 
 Bucket
 ~~~~~~
@@ -156,8 +156,10 @@ and the probe list are closed forms of the loop flop's fields and do not feed ba
 Retirement is decided in the loop stage too. Each event's slot bits of the two retired sets are
 registered with its read data at edge 2, already updated for the event one ahead (its period
 change and its retirement), and the event's own period change is applied in the loop stage, so
-the event sees its slot as every earlier event left it. The sets and the period number are written
-at edge 3. A held request leaves the stage as an insert overflow, and a held release with no
+the event sees its slot as every earlier event left it. The period number and a period change
+are written at edge 3. A wrap is written to its slot's bit a cycle later, from the loop flop, so
+that the loop result drives one flop, and the lookup of the event behind takes that write as a
+forward. A held request leaves the stage as an insert overflow, and a held release with no
 probes.
 
 The flow-state stage also gives each event its probe list: for a request that is inserted, one

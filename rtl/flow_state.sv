@@ -315,8 +315,10 @@ module flow_state
   // RETIREMENT
   // A slot whose epoch wraps stays out of the table until two period boundaries have passed, by
   // when every bucket that it started is over any age limit, so that no old epoch can match.
-  // Wraps are rare, so the retired slots are kept in a few entries. When they are full, every
-  // slot is retired instead.
+  // Each flow slot has two flags: retired in the current period, and retired in the previous
+  // one. A period change moves or clears all of them at once. A wrap is written a cycle after
+  // its event, from the loop flop, so that the late loop result drives only that flop; the
+  // event behind looks the slot up with that write forwarded.
   logic [PERIOD_BITS-1:0] event_period;
   logic                   period_next;     // the event opens the period after the current one
   logic                   period_other;    // the event opens any other period
@@ -325,15 +327,11 @@ module flow_state
   logic                   advance;
   logic                   wrap;
   logic                   retire;
+  logic                   s3_retire;       // the event in the loop flop retires s3_slot
 
-  logic [RETIRED_SLOTS-1:0]                     held;           // entry in use
-  logic [RETIRED_SLOTS-1:0]                     held_before;    // joined in the previous period
-  logic [RETIRED_SLOTS-1:0][FLOW_SLOT_BITS-1:0] held_slot;
-  logic                                         all_now;
-  logic                                         all_before;
-  logic [RETIRED_SLOTS-1:0]                     kept;           // in use after this event's period change
-  logic                                         kept_full;
-  logic [RETIRED_SLOTS-1:0]                     free_first;
+  logic [ENTRIES-1:0]     retired_now;     // retired in the current period
+  logic [ENTRIES-1:0]     retired_before;  // retired in the previous period
+  logic [ENTRIES-1:0]     retiring;        // retired_now with the loop flop's wrap written
 
   assign event_period = s2_timestamp[31 -: PERIOD_BITS];
   assign period_next = s2_valid && s2_flow_event && (event_period == period + 1'b1);
@@ -345,54 +343,37 @@ module flow_state
   assign wrap = advance && (old_epoch == '1);
   assign retire = s2_valid && wrap && !retired;
 
-  assign kept = period_other ? '0 : (period_next ? held & ~held_before : held);
-  assign kept_full = &kept;
-  assign free_first = ~kept & (kept + 1'b1);
+  // The loop flop's wrap happened in the period before this event's change.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_retiring
+    assign retiring[entry] = retired_now[entry] || (s3_retire && (s3_slot == FLOW_SLOT_BITS'(entry)));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period <= '0;
-      held <= '0;
-      all_now <= 1'b0;
-      all_before <= 1'b0;
+      s3_retire <= 1'b0;
+      retired_now <= '0;
+      retired_before <= '0;
     end else begin
+      s3_retire <= retire;
       if (period_change) begin
         period <= event_period;
-        all_before <= period_next && all_now;
-      end
-      held <= kept | (retire ? free_first : '0);
-      all_now <= (!period_change && all_now) || (retire && kept_full);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < RETIRED_SLOTS; entry++) begin
-      if (period_change) begin
-        held_before[entry] <= 1'b1;
-      end
-      if (retire && free_first[entry]) begin
-        held_before[entry] <= 1'b0;
-        held_slot[entry] <= s2_key[FLOW_SLOT_BITS-1:0];
+        retired_now <= '0;
+        retired_before <= period_next ? retiring : '0;
+      end else begin
+        retired_now <= retiring;
       end
     end
   end
 
-  // The event behind looks its slot up as this event leaves the entries
-  logic [RETIRED_SLOTS-1:0] behind_match;
-  logic                     behind_now;
-  logic                     behind_before;
+  // The event behind looks its slot up as this event's period change and wrap are applied.
+  logic behind_now;     // retired_now of the event behind's slot, with the loop flop's wrap
 
-  for (genvar entry = 0; entry < RETIRED_SLOTS; entry++) begin : g_lookup
-    assign behind_match[entry] = held[entry] && (held_slot[entry] == s1_slot);
-  end
-
-  assign behind_now = all_now || |(behind_match & ~held_before);
-  assign behind_before = all_before || |(behind_match & held_before);
+  assign behind_now = retired_now[s1_slot] || (s3_retire && (s3_slot == s1_slot));
 
   always_ff @(posedge clk) begin
-    s2_retired_now <= (!period_change && behind_now)
-                   || (retire && (kept_full || (s2_key[FLOW_SLOT_BITS-1:0] == s1_slot)));
-    s2_retired_before <= period_next ? behind_now : (!period_other && behind_before);
+    s2_retired_now <= (!period_change && behind_now) || (retire && (s2_key[FLOW_SLOT_BITS-1:0] == s1_slot));
+    s2_retired_before <= period_next ? behind_now : (!period_other && retired_before[s1_slot]);
   end
 
   // STAGE 3

@@ -35,7 +35,6 @@ package latency_monitor_pkg;
   localparam int PENDING_MAX = (1 << PENDING_BITS) - 1;
   localparam int FLOW_MACROS = 4;
   localparam int PROBES_MAX = 4;
-  localparam int RETIRED_SLOTS = 8;
 
   // TABLE STAGES
   // Slots per bucket, 8 or 4, for every level at once: the hardened partition is instantiated
