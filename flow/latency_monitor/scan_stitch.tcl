@@ -1,6 +1,7 @@
 # The reset synchronizer's flops have an asynchronous reset, so they are no scan flops and never
 # end a chain.
 source $::env(PROJECT_ROOT)/flow/common/scan.tcl
+source $::env(PROJECT_ROOT)/flow/latency_monitor/reset_place.tcl
 
 # PARTITION CHAINS
 # Chain 4P+b runs through u_stageP's chain b and then a segment of the top's own flops, so that
