@@ -227,7 +227,8 @@ views-check-timing: $(GATE_LIBS)
 	  $(HANDOFF_FOLDER)/$(level)/$(call handoff_name,$(level)).spef,--out $(HANDOFF_CHECKS)/timing_$(level).csv) || status=1;) \
 	exit $$status
 
-# The partition's func SDC with a port that doesn't exist, and its SPEF without one net, must
+# The partition's func SDC with a port that doesn't exist, its SPEF without one net, and base's
+# port budgets moved to a register that signoff's constraints name but the netlist lacks, must
 # each fail at SS.
 views-check-timing-selftest: $(GATE_LIBS)
 	mkdir -p $(HANDOFF_CHECKS)/selftest/sdc
@@ -245,6 +246,17 @@ views-check-timing-selftest: $(GATE_LIBS)
 	    >$(HANDOFF_CHECKS)/selftest/timing_spef.log 2>&1; then \
 	  echo "check_timing passed a SPEF without one net"; exit 1; fi
 	grep -m1 'TIMING FAIL: .*unannotated drivers' $(HANDOFF_CHECKS)/selftest/timing_spef.log | cut -c1-160
+	mkdir -p $(HANDOFF_CHECKS)/selftest/reference/timing/func/SS
+	cp $(call handoff_signoff,latency_monitor-base)/report.json $(HANDOFF_CHECKS)/selftest/reference/
+	sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	  $(call handoff_signoff,latency_monitor-base)/timing/func/SS/effective.sdc \
+	  >$(HANDOFF_CHECKS)/selftest/reference/timing/func/SS/effective.sdc
+	if $(call check_timing,latency_monitor-base,$(HANDOFF_CHECKS)/selftest/timing_reference,\
+	    $(HANDOFF_FOLDER)/latency_monitor-base,$(HANDOFF_FOLDER)/latency_monitor-base/latency_monitor.spef,\
+	    --runs func:SS --report $(HANDOFF_CHECKS)/selftest/reference/report.json \
+	    --out $(HANDOFF_CHECKS)/selftest/timing_reference.csv) >$(HANDOFF_CHECKS)/selftest/timing_reference.log 2>&1; then \
+	  echo "check_timing passed port budgets at a register that the netlist lacks"; exit 1; fi
+	grep -m1 'TIMING FAIL: .*no_such_register' $(HANDOFF_CHECKS)/selftest/timing_reference.log | cut -c1-160
 
 # PORT GROUPS OF THE TOPS' VIEWS
 # A view may promise no more than HANDOFF_PORT_LIMIT ps beyond what the netlist gives, the

@@ -20,10 +20,46 @@ CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_timing.tcl")
 
 
+REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
+
+
+def reference_sdc(arguments, mode, corner):
+    """The mode's hand-off SDC, with its port budgets moved to signoff's reference register of the
+    corner. The hand-off SDC names the register at the mean clock arrival at SS, and signoff takes
+    the one at the corner's own mean, which at TT and FF can be another by a few ps."""
+    sdc = getattr(arguments, f"sdc_{mode}")
+    with open(sdc) as handle:
+        text = handle.read()
+    named = set(REFERENCE.findall(text))
+    if not named:
+        return sdc, None
+    effective = os.path.join(os.path.dirname(arguments.report), "timing", mode, corner, "effective.sdc")
+    try:
+        with open(effective) as handle:
+            wanted = set(REFERENCE.findall(handle.read()))
+    except OSError as error:
+        raise ValueError(f"cannot read signoff's constraints: {error}")
+    if len(named) != 1 or len(wanted) != 1:
+        raise ValueError(f"{len(named)} reference registers in {sdc} and {len(wanted)} in {effective}, not one each")
+    (own,), (theirs,) = named, wanted
+    if own == theirs:
+        return sdc, None
+    moved = os.path.join(arguments.work, f"{mode}_{corner}.sdc")
+    with open(moved, "w") as handle:
+        handle.write(text.replace("{" + own + "}", "{" + theirs + "}"))
+    return moved, f"port budgets at {theirs} in place of {own}"
+
+
 def session(arguments, mode, corner):
     log = os.path.join(arguments.work, f"{mode}_{corner}.log")
+    try:
+        sdc, note = reference_sdc(arguments, mode, corner)
+    except (OSError, ValueError) as error:
+        return mode, corner, [str(error)], {}
+    if note:
+        print(f"timing: {arguments.level} {mode} {corner}: {note}")
     environment = dict(os.environ, CHECK_NAME=arguments.name, CHECK_NETLIST=arguments.netlist,
-                       CHECK_SPEF=arguments.spef, CHECK_SDC=getattr(arguments, f"sdc_{mode}"),
+                       CHECK_SPEF=arguments.spef, CHECK_SDC=sdc,
                        CHECK_LIBS=getattr(arguments, f"libs_{CORNERS[corner]}"))
     try:
         with open(log, "w") as handle:
@@ -114,7 +150,8 @@ def main():
     if failed:
         sys.exit(1)
     print(f"TIMING PASS: {arguments.level}: both SDCs read without warning at SS, TT and FF, every driver annotated, "
-          f"worst slacks within {arguments.tolerance * 1000:.0f} ps of signoff's")
+          f"worst slacks within {arguments.tolerance * 1000:.0f} ps of signoff's, "
+          f"port budgets at signoff's reference register of each corner")
 
 
 if __name__ == "__main__":
