@@ -10,7 +10,6 @@ package latency_monitor_model_pkg;
   localparam int MODEL_TAG_BITS = FLOW_SLOT_BITS + 21 + MODEL_EPOCH_BITS;
   localparam int PERIOD_LSB = 24;
   localparam int PERIOD_BITS = 8;
-  localparam int RETIRED_MAX = 8;   // slots the two sets hold together
 
   // What one event did
   typedef struct {
@@ -69,8 +68,6 @@ package latency_monitor_model_pkg;
     logic [PERIOD_BITS-1:0] period;
     bit          retired_now  [FLOW_SLOTS];
     bit          retired_prev [FLOW_SLOTS];
-    bit          all_now;     // every slot is in the current set
-    bit          all_prev;
 
     // BUCKETS
     logic [7:0]  bucket_valid [STAGES][BUCKETS];
@@ -103,8 +100,6 @@ package latency_monitor_model_pkg;
       dropped_samples = '0;
       status = '0;
       period = '0;
-      all_now = 1'b0;
-      all_prev = 1'b0;
       for (int i = 0; i < FLOW_SLOTS; i++) begin
         retired_now[i] = 1'b0;
         retired_prev[i] = 1'b0;
@@ -163,14 +158,7 @@ package latency_monitor_model_pkg;
     endfunction
 
     function bit slot_retired(logic [8:0] slot);
-      return all_now || all_prev || retired_now[slot] || retired_prev[slot];
-    endfunction
-
-    function int retired_count();
-      int count;
-      count = 0;
-      for (int i = 0; i < FLOW_SLOTS; i++) count += int'(retired_now[i] || retired_prev[i]);
-      return count;
+      return retired_now[slot] || retired_prev[slot];
     endfunction
 
     // RETIREMENT
@@ -183,18 +171,13 @@ package latency_monitor_model_pkg;
         retired_prev[i] = (number == period + 1'b1) ? retired_now[i] : 1'b0;
         retired_now[i] = 1'b0;
       end
-      all_prev = (number == period + 1'b1) ? all_now : 1'b0;
-      all_now = 1'b0;
       period = number;
     endfunction
 
-    // advances the epoch of the slot; a slot that is not retired and wraps to 0 joins the current
-    // set, or with the sets full every slot does
+    // advances the epoch of the slot; a slot that is not retired and wraps to 0 is retired in the
+    // current period, however many other slots are
     function void advance_epoch(logic [8:0] slot);
-      if (flow_epoch[slot] == '1 && !slot_retired(slot)) begin
-        if (retired_count() >= RETIRED_MAX) all_now = 1'b1;
-        else retired_now[slot] = 1'b1;
-      end
+      if (flow_epoch[slot] == '1 && !slot_retired(slot)) retired_now[slot] = 1'b1;
       flow_epoch[slot] = flow_epoch[slot] + 1'b1;
     endfunction
 

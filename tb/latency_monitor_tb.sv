@@ -2300,6 +2300,7 @@ module latency_monitor_tb;
     logic [31:0] key;
     logic [31:0] key_b;
     logic [23:0] psn;
+    logic [23:0] psn_b;
     logic [31:0] overflows;
     logic [31:0] match_start;
     logic [7:0]  period;
@@ -2382,7 +2383,7 @@ module latency_monitor_tb;
     read_counters();
     summary("retirement by a replacing request");
 
-    // eight retired slots fill the sets, and a ninth retires every slot for two boundaries
+    // nine slots wrap in one period: those nine are retired for two boundaries, other flows are not
     case_time = {period + 8'd7, 24'h00_0400};
     case_cycle = cycle + 1;
     for (int flow = 0; flow < 9; flow++) begin
@@ -2391,31 +2392,108 @@ module latency_monitor_tb;
       request(key, psn, case_ticks());
       retransmit(key, psn, 32);
       require(last_out.overflow, $sformatf("retiring request of flow %0d", flow));
-      require(model.all_now == (flow == 8), $sformatf("every slot retired after flow %0d", flow));
+      expect_retired(key, $sformatf("flow %0d", flow));
     end
     key_b = fresh_key();
-    psn = 24'($urandom());
-    request(key_b, psn, case_ticks());
-    require(last_out.overflow, "a fresh flow is retired with every slot");
+    psn_b = 24'($urandom());
+    request(key_b, psn_b, case_ticks());
+    require(!last_out.overflow && last_out.stage >= 0, "a fresh flow is tracked beside nine retired slots");
+    acknowledge(key_b, psn_b, case_ticks() + 32'd9);
+    require(last_out.sample === latency_sample(key_b[8:0], 1, 24'd10, 24'd10), "ACK of the fresh flow releases");
+    idle(6);
+
     case_time = {period + 8'd8, 24'h00_0400};
     case_cycle = cycle + 1;
-    request(key_b, psn + 1, case_ticks());
-    require(last_out.overflow, "every slot retired in the period after");
+    request(key, psn + 1, case_ticks());
+    require(last_out.overflow, "the ninth wrapped slot retired in the period after");
+    request(key_b, psn_b + 1, case_ticks());
+    require(!last_out.overflow && last_out.stage >= 0, "the fresh flow tracked in the period after");
+    idle(6);
+
     case_time = {period + 8'd9, 24'h00_0400};
     case_cycle = cycle + 1;
-    request(key_b, psn + 2, case_ticks());
-    require(!last_out.overflow && last_out.stage >= 0, "tracked two boundaries after the full sets");
-    acknowledge(key_b, psn + 2, case_ticks() + 32'd9);
-    require(last_out.sample === latency_sample(key_b[8:0], 1, 24'd10, 24'd10), "ACK after the full sets releases");
+    request(key, psn + 2, case_ticks());
+    require(!last_out.overflow && last_out.stage >= 0, "the ninth wrapped slot tracked two boundaries later");
+    acknowledge(key, psn + 2, case_ticks() + 32'd9);
+    require(last_out.sample === latency_sample(key[8:0], 1, 24'd10, 24'd10), "ACK of the ninth wrapped slot releases");
     drain();
     read_counters();
-    summary("retirement with the sets full");
+    summary("retirement of nine slots");
+  endtask
+
+  // Flow X waits in u_stage0 while nine flows Y wrap their epochs in period 5, one event a cycle
+  // from reset. Only the Y slots are retired, so the ACK of X at cycle 310 releases its four requests.
+  task automatic nine_wraps();
+    logic [31:0] key_x;
+    logic [31:0] key_y [9];
+    logic [31:0] match_start;
+    logic [31:0] overflows;
+    int          taken;
+
+    key_x = make_key(23'h2C9E15, 9'h07B);
+    slot_used[9'h07B] = 1'b1;
+    for (int k = 0; k < 9; k++) begin
+      key_y[k] = make_key(23'h51A3C0 + 23'(k), 9'h010 + 9'(k));
+      slot_used[9'h010 + k] = 1'b1;
+    end
+
+    // from reset, as the case is given
+    drain();
+    apply_reset(3, 1'b0, 1'b0);
+    idle(4);
+    case_time = 32'h0500_0010;
+    case_cycle = cycle + 1;
+    match_start = model.match_count;
+    taken = samples_taken;
+
+    for (int i = 0; i < 4; i++) begin
+      request(key_x, 24'h10_0000 + 24'(i), case_ticks());
+      require(last_out.stage == 0, "request of X in u_stage0");
+    end
+
+    for (int k = 0; k < 9; k++) begin
+      request(key_y[k], 24'h20_0000, case_ticks());
+      require(last_out.stage == 0, $sformatf("request of Y%0d in u_stage0", k));
+
+      // NAKs with syndrome[6:5] = 11, the last wrapping the epoch
+      for (int n = 0; n < 32; n++) begin
+        send(make_event(OP_ACKNOWLEDGE, key_y[k], 24'h20_0000, 8'h60, case_ticks()));
+        expect_nothing();
+      end
+      require(model.flow_epoch[key_y[k][8:0]] == 5'd0, $sformatf("Y%0d epoch wrapped", k));
+      expect_retired(key_y[k], $sformatf("Y%0d by its 32nd NAK", k));
+      require(!model.slot_retired(key_x[8:0]), $sformatf("X not retired after Y%0d", k));
+    end
+
+    idle(9);
+    require(cycle + 1 - case_cycle == 310, "ACK of X at cycle 310");
+    acknowledge(key_x, 24'h10_0003, case_ticks());
+    require(last_out.sample === latency_sample(9'h07B, 4, 24'h133, 24'h136),
+            $sformatf("model: ACK of X releases its four requests (%h)", last_out.sample));
+    idle(20);
+    if (samples_taken != taken + 1)
+      fail("no sample for the ACK of X after nine other slots wrapped");
+    expect_register(REG_MATCHES, match_start + 32'd4, "after the ACK of X");
+
+    // X is still tracked and Y8 still retired
+    overflows = model.insert_overflows;
+    request(key_x, 24'h10_0004, case_ticks());
+    require(!last_out.overflow && last_out.stage == 0, "later request of X inserted");
+    request(key_y[8], 24'h20_0000, case_ticks());
+    require(last_out.overflow, "request of Y8 counts an overflow");
+    acknowledge(key_x, 24'h10_0004, case_ticks() + 32'd9);
+    require(last_out.sample === latency_sample(9'h07B, 1, 24'd11, 24'd11), "ACK of the later request of X");
+    drain();
+    expect_register(REG_INSERT_OVERFLOWS, overflows + 32'd1, "after the requests of X and Y8");
+    read_counters();
+    summary("nine wraps beside a waiting flow");
   endtask
 
   task automatic run_epoch();
     epoch_sixteen();
     epoch_sixteen_full();
     retirement();
+    nine_wraps();
   endtask
 
   // CONTROL READ AGAINST A LATER WRITE
