@@ -398,7 +398,8 @@ Open weaknesses
 * A flow slot whose 5-bit epoch wraps (32 retransmissions, NAKs or replacing requests) is
   retired for 2^24 to 2 x 2^24 ticks (16.8 to 33.6 ms at 1 ns a tick): its requests count as
   insert overflows and its acknowledgments give no sample, so that no old epoch can match
-  (interface, "Flow behaviour"). Only the slots that wrapped are retired. Telemetry should read a burst of insert overflows on one slot this way.
+  (interface, "Flow behaviour"). Only the slots that wrapped are retired. Telemetry should read
+  a burst of insert overflows on one slot this way.
 * The mean clock arrival at SS is over its 350 ps target (361.6 ps in ``base``, 351.9 ps in
   ``north``): the trunk is routed at the layers' own width with double spacing, since double
   width broke the kit's width rules at its jogs (signoff/pending, ``clock_arrival_ss``). A probe
@@ -437,6 +438,13 @@ Open weaknesses
   case assumes that two equal floods from an empty queue drop at the same places; and with 2%
   reserved acknowledgments in the random runs STATUS sets early, so only the directed run
   exercises its changes.
+* Of seeds 2 to 30, tried beside signoff's seed 1, the testbench's random run fails at seeds 3
+  and 30, and its ageing-random and reset runs at seed 30: a read of SAMPLE with a SAMPLE write 7 to 10 cycles after it replies
+  the later value, which the interface allows (writes after a read are free until its reply
+  leaves the collector), but the testbench allows it for CONTROL only. The collide run stops at
+  seeds 5 and 10 before any output is compared, because the model places the request that the
+  scenario plants in another stage than the one it builds for. All fail the same way with the
+  earlier eight-entry retirement.
 * The last flop of each partition chain's segment is an event-bus flop, so 16 scan paths cross
   the strip from the centre to the south edge (up to about 300 um). Shift timing has 4 ns for
   them.
