@@ -207,7 +207,7 @@ TOP_ECO_ROUNDS = 3
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/latency_monitor/$(REVISION)_eco
 TOP_ECO_SIGNOFF = $(TOP_ROOT)/build/signoff/latency_monitor-$(REVISION)-eco-input
 TOP_ECO_PARASITICS = $(TOP_ECO_SIGNOFF)/parasitics
-TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/trunk_guides.tcl,$(TOP_FINAL_HASH) $(TOP_ECO_ROUNDS) $(TOP_DONT_USE))
+TOP_ECO_HASH = $(call top_hash,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/trunk_guides.tcl,$(TOP_FINAL_HASH) $(TOP_ECO_ROUNDS) $(TOP_DONT_USE))
 # The fill list of every Vt flavour in use, as the flow gives it.
 TOP_FILL_CELLS = $(shell $(TOP_ORFS) --eval 'print-fill: ; @echo $$(FILL_CELLS)' print-fill)
 TOP_ECO_ORFS = $(subst FLOW_VARIANT=$(REVISION),FLOW_VARIANT=$(REVISION)_eco,$(TOP_ORFS))
@@ -249,7 +249,19 @@ latency_monitor-eco-round:
 	  ECO_LIBS_SLOW="$(call TOP_VIEW_LIBS,SLOW) $(TABLE_STAGE_VIEWS)/table_stage_slow.lib" \
 	  ECO_LIBS_FAST="$(call TOP_VIEW_LIBS,FAST) $(TABLE_STAGE_VIEWS)/table_stage_fast.lib" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FILL_CELLS="$(TOP_FILL_CELLS)" ECO_DONT_USE="$(TOP_DONT_USE)" \
+	  ECO_PREROUTE=$(TOP_ECO_RESULTS)/eco_preroute.odb \
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP_REPORTS)/eco.log $(TOP_FLOW)/eco.tcl
+# The route stops with status 3 on a pin without access point or an open trunk net, which it
+# writes down for the next attempt, in a new session.
+	rm -f $(TOP_ECO_RESULTS)/eco_retry.txt
+	for attempt in 1 2 3; do \
+	  cd $(TOP_REPORTS) && ECO_PREROUTE=$(TOP_ECO_RESULTS)/eco_preroute.odb ECO_TARGET=$(TOP_ECO_RESULTS)/6_1_fill.odb \
+	    ECO_RETRY=$(TOP_ECO_RESULTS)/eco_retry.txt ECO_REPORTS=$(TOP_REPORTS) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	    $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP_REPORTS)/eco_route_$$attempt.log \
+	    $(TOP_FLOW)/eco_route.tcl && break; \
+	  status=$$?; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then echo "eco: route attempt $$attempt ended with status $$status"; exit 1; fi; \
+	done
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	$(PYTHON) $(TOP_ROOT)/flow/common/fixed_dates.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.spef
 	for file in $(TOP_ECO_RESULTS)/6_final.*; do cp $$file $(TOP_RESULTS)/; done
