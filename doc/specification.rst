@@ -499,10 +499,10 @@ collide.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that repairs five faults found by directed simulation at the
-top's ports, the last that changed ``rtl/``: epoch aliasing, a CONTROL read that mixed two
-writes, four slots that did not reach the stages, the four-slot age stamp and the merged reset
-stage. Before it the RTL was frozen at ``06ff3ad`` (engineering change 1, release 1.4) and at
+The RTL is frozen at ``c977dad``, the last commit that changed ``rtl/``. It and ``62815be`` repair
+six faults found by directed simulation at the top's ports: epoch aliasing, a CONTROL read that
+mixed two writes, four slots that did not reach the stages, the four-slot age stamp, the merged
+reset stage, and the retirement of every flow slot once eight had wrapped. Before them the RTL was frozen at ``06ff3ad`` (engineering change 1, release 1.4) and at
 ``933efc2`` (releases 1.2 and 1.3). A later change needs a reason from a
 report, a review finding or a failing test, given in its commit message and in the design review
 or a run record.
