@@ -375,6 +375,16 @@ rows C6 onwards were found while the trunk was built.
        gates"). The first form, for the 40 ps rule alone, passed port skew (27.9 ps) and left
        ``sample_data[29]`` at -0.2 ps of setup (runs/release_1_2.rst).
      - ``signoff`` clocks (port skew) and slack of the release run
+   * - D26
+     - In ``north`` of release 1.5, ``u_stage0``'s ``room`` reaches ``u_stage1``'s ``commit``
+       over a 490 ps detour with a 132 ps edge at the pin. Flat timing reads 2.3 ps of setup
+       at SS where the partition's views read 17.5 ps, 15.2 ps of error against a margin of
+       7 ps; nine other group figures also exceeded their margins (up to 16.2 ps of hold on
+       ``commit``).
+     - major
+     - The margins per pin group are the largest error measured in any build, this one
+       included (specification, "Timing budgets"), and flat timing stays part of sign-off.
+     - own view-error check and own flat timing of the release run (runs/release_1_5.rst)
    * - E1
      - ``[frozen]`` holds M6 to M9. A net that the patch must reroute (a clock leaf, a reset or an
        opcode branch near the flow-state macros, where M6 is the only free horizontal layer)

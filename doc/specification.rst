@@ -389,12 +389,14 @@ partition pins included, and the top's repair buffers long nets into them. The p
 views give each input a single setup and a single hold value, so each is written at the edge that
 makes it pessimistic: setup at a 320 ps data slew, which the view also sets as the input's
 ``max_transition``, and hold at a 5 ps data edge against a 20 ps clock edge, with no driving cell
-on any port. Measured against flat timing of the tops of ``44f583e`` and of release 1.0, the
-views then remain optimistic by up to the margins below (ps, worst of both revisions and both
-builds, ``func``), because the
-clock-to-output arcs of ``room`` and ``result_*`` and the paths that start at them are read 3 to
-10 ps early, and because hold inside the partition depends on its input edge more than the single
-value can hold. A top timed with these views must keep these margins on the paths through the
+on any port. Measured against flat timing of the tops of ``44f583e``, of release 1.0 and of
+release 1.5, the views then remain optimistic by up to the margins below (ps, worst of both
+revisions and all three builds, ``func``), because the clock-to-output arcs of ``room`` and
+``result_*`` and the paths that start at them are read 3 to 10 ps early, and because hold inside
+the partition depends on its input edge more than the single value can hold. The largest setup
+error, 15.2 ps on ``commit`` in release 1.5's ``north``, is on a path that reaches the pin over
+a long detour with a 132 ps edge; its split between the launching arc and the logic behind the
+pin was not analysed. A top timed with these views must keep these margins on the paths through the
 partition pins. Flat timing of the top, which needs no such margin, is part of sign-off, and the
 measured errors are in the integration notes ("Hand-off views").
 
@@ -402,11 +404,11 @@ measured errors are in the integration notes ("Hand-off views").
 group       setup SS  hold SS  setup FF  hold FF
 ==========  ========  =======  ========  =======
 ``probe``   0         2        0         5
-``cfg``     2         3        0         3
-``commit``  7         13       7         9
-``room``    7         7        7         8
-``result``  8         10       11        6
-``rst_n``   10        3        0         3
+``cfg``     2         5        0         4
+``commit``  16        17       9         10
+``room``    16        7        9         8
+``result``  8         12       11        6
+``rst_n``   10        3        0         4
 scan        0         12       0         6
 ==========  ========  =======  ========  =======
 

@@ -88,10 +88,10 @@ beside ``u_stage2`` in ``base``, beside ``u_stage1`` in ``north``, moves east pa
 halo); the cause of the 9 ps was not analysed further. Each partition pin arrives 137.4 to 146.3 ps before the mean
 at SS, against the partitions' 142.1 ps of insertion.
 
-.. image:: latency_monitor_base_6_final_clock.png
+.. image:: latency_monitor_base_6_final_clock_release_1_4.png
    :alt: base, final: the trunk in green along the partitions' top edge, with the drops, taps, sub-roots and delay buffers
 
-.. image:: latency_monitor_north_6_final_clock.png
+.. image:: latency_monitor_north_6_final_clock_release_1_4.png
    :alt: north, final: the trunk in green, unbuffered under the flow-state macros, with the drops, taps, sub-roots and delay buffers
 
 The pictures are both tops' final databases of the run, with the trunk's, taps', drops' and
