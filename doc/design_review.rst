@@ -384,6 +384,9 @@ rows C6 onwards were found while the trunk was built.
      - major
      - The margins per pin group are the largest error measured in any build, this one
        included (specification, "Timing budgets"), and flat timing stays part of sign-off.
+       Open: the top ECO's hold margins at partition inputs keep the earlier FF figures
+       (``commit`` 9, ``cfg`` 3, ``rst_n`` 3 ps against 10, 4 and 4), since a change to the
+       script reruns the ECO stage; release 1.5's layout meets the raised margins.
      - own view-error check and own flat timing of the release run (runs/release_1_5.rst)
    * - E1
      - ``[frozen]`` holds M6 to M9. A net that the patch must reroute (a clock leaf, a reset or an
