@@ -2186,6 +2186,7 @@ module latency_monitor_tb;
   endfunction
 
   task automatic expect_register(logic [7:0] address, logic [31:0] value, string what);
+    log_line($sformatf("read of register %h %s, expecting %h", address, what, value));
     config_read(address);
     if (last_reply !== value) fail($sformatf("register %h %s: %h, expected %h", address, what, last_reply, value));
   endtask
@@ -2489,11 +2490,135 @@ module latency_monitor_tb;
     summary("nine wraps beside a waiting flow");
   endtask
 
+  // a base whose bucket for `slot` is free in at least one stage, so that a request there is inserted
+  function automatic logic [20:0] base_with_room(logic [8:0] slot);
+    logic [20:0] base;
+    for (int tries = 0; tries < 100000; tries++) begin
+      base = 21'($urandom());
+      for (int s = 0; s < STAGES; s++)
+        if (model.stage_enabled(s) && !model.bucket_busy(s, model.index_of(s, base, slot))) return base;
+    end
+    fail("bench: no base with a free bucket");
+    return '0;
+  endfunction
+
+  // Every flow slot but a kept one wraps its epoch in one period, one event a cycle from reset, so
+  // that each slot needs its own flag; the kept slot wraps two periods later. The first requests fill
+  // the table, one bucket each: a later request of a slot without its flag would join its first
+  // request's bucket instead of overflowing, and its ACK would release that request, of epoch 0 again.
+  task automatic retirement_every_slot();
+    logic [31:0] keys [512];
+    logic [23:0] psns [512];
+    logic [8:0]  kept;
+    logic [7:0]  period;
+    logic [31:0] overflows;
+    logic [31:0] match_start;
+    logic [31:0] stamp_first;
+    logic [31:0] stamp_second;
+    logic [31:0] stamp_ack;
+
+    // from reset; the case takes every slot
+    drain();
+    apply_reset(3, 1'b0, 1'b0);
+    idle(4);
+    foreach (slot_used[i]) slot_used[i] = 1'b1;
+    kept = 9'($urandom());
+    foreach (keys[slot]) keys[slot] = make_key(23'($urandom()), 9'(slot));
+    psns[kept] = {21'($urandom()), 3'($urandom_range(5))};
+
+    // The wraps end within the last 2^16 ticks of the period, so their buckets are still young
+    // in the period after.
+    period = 8'h60 + 8'($urandom_range(15));
+    case_time = {period, 24'hFF_0000};
+    case_cycle = cycle + 1;
+    match_start = model.match_count;
+
+    // kept slot on the empty table
+    stamp_first = case_ticks();
+    request(keys[kept], psns[kept], stamp_first);
+    require(last_out.stage == 0, "request of the kept slot in u_stage0");
+
+    // request and 32 NAKs of every other slot
+    foreach (keys[slot]) begin
+      if (slot == kept) continue;
+      psns[slot] = {base_with_room(9'(slot)), 3'($urandom_range(5))};
+      request(keys[slot], psns[slot], case_ticks());
+      require(last_out.stage >= 0, $sformatf("first request of slot %0d inserted", slot));
+      for (int n = 0; n < 32; n++) begin
+        send(make_event(OP_ACKNOWLEDGE, keys[slot], psns[slot], 8'h60, case_ticks()));
+        expect_nothing();
+      end
+      require(model.flow_epoch[slot] == 5'd0, $sformatf("slot %0d epoch wrapped", slot));
+      expect_retired(keys[slot], $sformatf("slot %0d by its 32nd NAK", slot));
+    end
+    require(!model.slot_retired(kept), "kept slot not retired");
+    idle(8);
+
+    // one request of every wrapped slot overflows; the kept slot's joins its bucket
+    overflows = model.insert_overflows;
+    foreach (keys[slot]) begin
+      if (slot == kept) continue;
+      request(keys[slot], psns[slot] + 24'd1, case_ticks());
+      require(last_out.overflow && last_out.retired, $sformatf("request of wrapped slot %0d counts an overflow", slot));
+    end
+    stamp_second = case_ticks();
+    request(keys[kept], psns[kept] + 24'd1, stamp_second);
+    require(!last_out.overflow && last_out.stage == 0, "later request of the kept slot inserted");
+    stamp_ack = case_ticks() + 32'd9;
+    acknowledge(keys[kept], psns[kept] + 24'd1, stamp_ack);
+    require(last_out.sample === latency_sample(kept, 2, 24'(stamp_ack - stamp_second), 24'(stamp_ack - stamp_first)),
+            $sformatf("model: ACK of the kept slot releases its two requests (%h)", last_out.sample));
+    drain();
+    expect_register(REG_INSERT_OVERFLOWS, overflows + 32'd511, "after one request of each wrapped slot");
+    expect_register(REG_MATCHES, match_start + 32'd2, "after the ACK of the kept slot");
+
+    // period after: still retired, so ACKs release nothing though the first requests are young
+    case_time = {period + 8'd1, 24'h00_0100};
+    case_cycle = cycle + 1;
+    foreach (keys[slot]) begin
+      if (slot == kept) continue;
+      acknowledge(keys[slot], psns[slot] + 24'd1, case_ticks());
+      require(last_out.retired, $sformatf("wrapped slot %0d retired in the period after", slot));
+      expect_nothing();
+    end
+    drain();
+    expect_register(REG_MATCHES, match_start + 32'd2, "after the ACKs of the wrapped slots");
+
+    // second boundary: slots across the range tracked again
+    case_time = {period + 8'd2, 24'h00_0100};
+    case_cycle = cycle + 1;
+    for (int slot = 0; slot < 512; slot += 73) begin
+      if (slot == kept) continue;
+      request(keys[slot], psns[slot] + 24'd2, case_ticks());
+      require(!last_out.overflow && last_out.stage >= 0, $sformatf("slot %0d tracked two boundaries later", slot));
+      acknowledge(keys[slot], psns[slot] + 24'd2, case_ticks() + 32'd9);
+      require(last_out.sample === latency_sample(9'(slot), 1, 24'd10, 24'd10), $sformatf("ACK of slot %0d releases", slot));
+    end
+
+    // kept slot wraps in turn
+    for (int n = 0; n < 32; n++) begin
+      send(make_event(OP_ACKNOWLEDGE, keys[kept], psns[kept] + 24'd2, 8'h60, case_ticks()));
+      expect_nothing();
+    end
+    expect_retired(keys[kept], "kept slot by its 32nd NAK");
+    idle(8);
+    overflows = model.insert_overflows;
+    request(keys[kept], psns[kept] + 24'd2, case_ticks());
+    require(last_out.overflow, "request of the kept slot counts an overflow once it wrapped");
+    acknowledge(keys[kept], psns[kept] + 24'd2, case_ticks());
+    expect_nothing();
+    drain();
+    expect_register(REG_INSERT_OVERFLOWS, overflows + 32'd1, "after the kept slot wrapped");
+    read_counters();
+    summary("retirement of every slot");
+  endtask
+
   task automatic run_epoch();
     epoch_sixteen();
     epoch_sixteen_full();
     retirement();
     nine_wraps();
+    retirement_every_slot();
   endtask
 
   // CONTROL READ AGAINST A LATER WRITE
