@@ -6,18 +6,16 @@ The top ``latency_monitor`` is a rectangle of about 2.5:1 that holds four harden
 delivered in two revisions. ``north`` has the same width as ``base`` and is 10.8 um lower, so that
 a parser stage of the neighbouring pipeline can use the strip along its north edge. Both
 revisions have the same partitions at the same places and the same west, south and east pins.
-Figures of the clock, power and the open weaknesses come from the release run of release 1.4
-(runs/release_1_4.rst, "Release run of 2d6c0f8"); other figures come from the run that each names,
-or else from the databases of release 1.1 (runs/release_1_1.rst), which hold for the outline and
-pins of every later release.
+Figures come from the release run of release 1.5 (runs/release_1_5.rst) unless another run is
+named.
 
 Outline
 -------
 
-The outline follows from the size of the partition's abstract, 75.015 x 82.301 um:
+The outline follows from the size of the partition's abstract, 75.129 x 82.426 um:
 
 * the partitions stand 5 um above the south edge, 5.04 um from the west edge, with channels of
-  10.041 um (the partition origins are kept on the 48 nm grid of the M5 tracks);
+  10.023 um (the partition origins are kept on the 48 nm grid of the M5 tracks);
 * the width is four partition widths plus 40 um, rounded up to 0.216 um;
 * the ``base`` height is the larger of width / 2.5 and (5 + 82.301 + 40) / 0.92 um, rounded up
   to 0.54 um (two rows);
@@ -27,20 +25,21 @@ The outline follows from the size of the partition's abstract, 75.015 x 82.301 u
 =================================  ===========================  ===========================
 item                               ``base``                     ``north``
 =================================  ===========================  ===========================
-die                                340.416 x 138.78 um          340.416 x 127.44 um
-die area, goal at most 47,300 um2  47,243 um2                   43,566 um2
-partition origins                  x = 5.04, 90.096, 175.152,   the same
-                                   260.208 um, y = 5.0 um
-strip above the partitions         51.48 um                     40.14 um
+die                                340.632 x 138.78 um          340.632 x 127.44 um
+die area, goal at most 47,300 um2  47,273 um2                   43,410 um2
+partition origins                  x = 5.04, 90.192, 175.344,   the same
+                                   260.496 um, y = 5.0 um
+strip above the partitions         51.354 um                    40.014 um
 strip given to the neighbour       none                         11.34 um along the north edge,
                                                                 8.17% of the ``base`` height
 =================================  ===========================  ===========================
 
 Release 1.1 rounded the ``north`` height up, to 127.98 um, which left the neighbour 10.80 um or
-7.8% (design review, D15). The partition's own die is 75.015 x 82.301 um (6,174 um2, goal at most
-6,200 um2).
+7.8% (design review, D15). The partition's own die is 75.129 x 82.426 um (6,193 um2, goal at most
+6,200 um2). Release 1.5's partition is 0.114 um wider and 0.125 um taller than release 1.4's,
+because the 5-bit epoch widens its bucket tag.
 
-The four flow-state macros stand upright in the strip, 24 um apart (x = 134.208 to 206.208 um in
+The four flow-state macros stand upright in the strip, 24 um apart (x = 134.316 to 206.316 um in
 ``base``), with their pins facing west. The event input flops sit under the north pins and the
 collector and output stage at the east end.
 
@@ -54,7 +53,7 @@ tracks of their layer. The generated tables ``runs/pin_order_base.csv`` and
 ==========================================================  =====  ============================================
 pins                                                        edge   position
 ==========================================================  =====  ============================================
-``clk``                                                     west   *y* = 107.388 um, the middle of the strip
+``clk``                                                     west   *y* = 107.436 um, the middle of the strip
                                                                    of ``north`` above the partitions
 ``rst_n``                                                   west   1.92 um below ``clk``
 ``event_valid``, ``event_data[0]`` to ``event_data[127]``   north  0.576 um apart from west to east in this
@@ -73,10 +72,13 @@ pins                                                        edge   position
 
 The north pins keep their order and x positions in ``north`` and move down with the edge. The
 west and east pins lie between the partitions' top edge and the ``north`` outline, so both
-revisions have them at the same coordinates. Against release 1.1 they are 0.240 um lower in both
-revisions, because the ``north`` outline that centres them is 0.54 um lower; the north and south
-pins have not moved. The flow's revision comparison checks this on the
+revisions have them at the same coordinates. The flow's revision comparison checks this on the
 final databases of both revisions, and the pin order check compares the two tables.
+
+Against release 1.4 the wider and taller partition moved the pins in both revisions: the north
+pins 0.096 um east (they stay centred on a die 0.216 um wider), the west and east pins 0.048 um
+up and the east edge 0.216 um east, and the south scan pins with their partitions' pins, by 0 to
+0.480 um east. Their order is unchanged.
 
 Clock
 -----
@@ -97,7 +99,8 @@ beside each of the first three partition pins (specification, "Clocks, scan and 
 * a macro's ``rclk`` and ``wclk`` get a chain from the register tree that arrives at the mean;
 * after routing, the ECO still puts a port register that the tree clocks more than 40 ps before
   the mean at SS, or more than 15 ps before it with under 20 ps of setup slack at its data input,
-  behind a delay buffer (``eco_clock_delay*``) on its leaf; in release 1.4 it moved none.
+  behind a delay buffer (``eco_clock_delay*``) on its leaf; in release 1.5 it moved 31 of
+  ``north``'s ``sample_data`` registers behind five buffers, and none in ``base``.
 
 The mean clock arrival at the registers, from ``clk`` with a ``BUFx2_ASAP7_75t_R`` driving it, is
 the insertion delay that chip integration balances the neighbours' clocks to. Port budgets count
@@ -106,36 +109,36 @@ from it.
 ===================================================  ========  ========  ========
 mean clock arrival at the registers                  SS        TT        FF
 ===================================================  ========  ========  ========
-top ``base``, from ``clk``, release 1.4              361.6 ps  277.7 ps  233.0 ps
-top ``north``, from ``clk``, release 1.4             351.9 ps  268.7 ps  224.7 ps
-top ``base``, release 1.3                            403.1 ps  304.4 ps  252.9 ps
-top ``north``, release 1.3                           399.5 ps  298.0 ps  244.4 ps
-partition, from its ``clk`` pin (its views)          142.1 ps  111.7 ps  95.7 ps
+top ``base``, from ``clk``, release 1.5              351.2 ps  269.5 ps  226.0 ps
+top ``north``, from ``clk``, release 1.5             353.8 ps  270.0 ps  225.4 ps
+top ``base``, release 1.4                            361.6 ps  277.7 ps  233.0 ps
+top ``north``, release 1.4                           351.9 ps  268.7 ps  224.7 ps
+partition, from its ``clk`` pin (its views)          141.8 ps  111.3 ps  95.4 ps
 ===================================================  ========  ========  ========
 
-The figures that neighbours balance to change with release 1.4 to its rows above. They are the
-own clock report's means over the top's 3,509 clocked registers, each arrival midway between the
+The figures that neighbours balance to change with release 1.5 to its rows above. They are the
+own clock report's means over the top's 5,084 clocked registers, each arrival midway between the
 early and the late clock, as signoff takes it for the port budgets (``own-clock-report-*`` of the
-release run; runs/release_1_4.rst, "Clock of both tops"). The target was at most 350 ps at SS;
-``base`` misses it by 11.6 ps and ``north`` by 1.9 ps (signoff/pending, ``clock_arrival_ss``).
-Release 1.3's rows are signoff's ``clock_arrival_core_clk_func_*`` of its run. The partition's are
+release run; runs/release_1_5.rst, "Clock of both tops"). The target was at most 350 ps at SS;
+``base`` misses it by 1.2 ps and ``north`` by 3.8 ps (signoff/pending, ``clock_arrival_ss``).
+The partition's are
 measured on the routed partition when its views are written, with no driving cell on its clock
 pin.
 
-At the partition pins, release 1.4 measures at SS:
+At the partition pins, release 1.5 measures at SS:
 
 ======================  ==================  ==================
                         ``base``            ``north``
 ======================  ==================  ==================
-``clk`` arrival         216.3 to 224.3 ps   205.6 to 209.2 ps
-``clk`` slew, most      17.3 ps             16.0 ps
+``clk`` arrival         209.8 to 216.5 ps   201.7 to 211.2 ps
+``clk`` slew, most      17.0 ps             17.5 ps
 ======================  ==================  ==================
 
 The partition's views hold for a ``clk`` slew of at most 20 ps at SS, and the own clock report
-fails above it. Port registers lie within 33.5 ps (``base``) and 16.6 ps (``north``) of the mean
+fails above it. Port registers lie within 29.1 ps (``base``) and 21.0 ps (``north``) of the mean
 at SS, TT and FF, against 47.15 ps allowed. Every path between the top and a partition, or
-between two partitions, now shares the trunk up to its branch point and carries a clock
-reconvergence credit of 6.9 to 16.3 ps on its worst path (release 1.3: none).
+between two partitions, shares the trunk up to its branch point and carries a clock
+reconvergence credit of 6.5 to 15.8 ps on its worst path.
 
 Reset
 -----
@@ -145,38 +148,33 @@ Reset
 path to the synchronizer to 500 ps and check no hold on it. It must be low across three rising
 edges of ``clk`` (specification, "Reset"), and the monitor accepts events from the fourth rising
 edge after it rises. The reset stage behind the synchronizer drives one flop for each partition's
-``rst_n`` and one for the top's control logic.
+``rst_n`` and one for the top's control logic. Each partition's flop is placed beside that
+partition's ``rst_n`` pin, at most 7.2 um from it in either revision.
 
 Scan
 ----
 
 In shift mode ``scan_en`` is 1 and ``clk`` runs at 250 MHz (4 ns). There are 20 chains on 20
 pairs of scan ports. Chain 4P+k enters at ``scan_in[4P+k]``, runs through chain k of
-``u_stageP``, then through 68 to 70 of the top's own flops, and leaves at ``scan_out[4P+k]``.
+``u_stageP``, then through 146 to 148 of the top's own flops, and leaves at ``scan_out[4P+k]``.
 Chains 16 to 19 run through the top's own flops alone. A chain's shift data leaves inverted when
 the chain holds an odd number of flops, because the scan flops have only an inverting output.
 
 =====================================  =========  ==========================  =======  ================
 chains                                 top flops  partition chain             flops    shift data
 =====================================  =========  ==========================  =======  ================
-0, 4, 8                                70         chain 0, 531 flops          601      inverted
-1 to 3, 5 to 7, 9                      69         chains 1 to 3, 532 flops    601      inverted
-10, 11, 13 to 15                       68         chains 1 to 3, 532 flops    600      as shifted in
-12                                     69         chain 0, 531 flops          600      as shifted in
-16 to 19                               601        none                        601      inverted
+0 to 2, 4 to 6, 8, 9                   148        chains 0 to 2, 533 flops    681      inverted
+3, 7                                   147        chain 3, 534 flops          681      inverted
+10, 12 to 14                           147        chains 0 to 2, 533 flops    680      as shifted in
+11, 15                                 146        chain 3, 534 flops          680      as shifted in
+16 to 19                               681        none                        681      inverted
 =====================================  =========  ==========================  =======  ================
 
-The chains hold 12,014 flops (8,508 in the partitions and 3,506 in the top), a mean of 600.7, and
+The chains hold 13,614 flops (8,532 in the partitions and 5,082 in the top), a mean of 680.7, and
 are the same in both revisions. With the unload of one pattern overlapped with the load of the
-next, a pattern takes 601 shift cycles and one capture cycle, 602 cycles or 2.41 us at 250 MHz,
-and *N* patterns take (602 *N* + 601) cycles, 31% fewer than the 878 a pattern of release 1.1,
-whose top chains held 877 flops.
-
-The table and the counts above are of release 1.2's layout. With STATUS in scan the top holds
-3,507 flops of its own (synthesized netlist of ``base``, ``make latency_monitor-synth`` on the
-commit that applies engineering change 1), so the chains hold 12,015, a mean of 600.75, and 15
-of them hold 601 flops instead of 14. The stitch report of the next build gives which chain takes
-the extra flop. A pattern still takes 602 cycles.
+next, a pattern takes 681 shift cycles and one capture cycle, 682 cycles or 2.73 us at 250 MHz,
+and *N* patterns take (682 *N* + 681) cycles. The chains are 80 flops longer than release 1.4's,
+mostly with the flow state's retirement flags.
 
 The top's chains are stitched after global placement. The stitch reads the partition's own
 stitch report and sizes each segment so that every chain is within one flop of the mean. Each
@@ -218,16 +216,16 @@ the pins it needs and routes to them.
 level          groups  cells  spare area   share of the cell area      farthest register
                                            before the spares           from a group
 =============  ======  =====  ===========  ==========================  ==================
-partition      16      256    31.73 um2    1.62% of 1,952.7 um2        21.09 um
-``base``       28      448    55.52 um2    1.84% of 3,010.3 um2        21.76 um
-``north``      29      464    57.50 um2    1.91% of 3,003.6 um2        20.93 um
+partition      15      240    29.74 um2    1.52% of 1,955.5 um2        20.89 um
+``base``       38      608    75.35 um2    1.81% of 4,168.6 um2        21.21 um
+``north``      39      624    77.33 um2    1.84% of 4,203.1 um2        21.05 um
 =============  ======  =====  ===========  ==========================  ==================
 
-Eight groups of the partition and eleven of each top sit at the registers where late changes
+Eight groups of the partition and sixteen of each top sit at the registers where late changes
 fall; the rest cover. The tops need more than 1.5% because the strip and the channels are long
 and narrow. Distances are Manhattan, from a register to its group's point before legalization.
-The figures are the place stage's spare-cell report of release 1.2. The partition's utilization
-is 52.8% without the spares and 53.4% with them, against the plan's 50% (own floorplan check).
+The figures are the place stage's spare-cell report. The partition's utilization is 52.6%
+without the spares and 53.1% with them, against the plan's 50% (own floorplan check).
 
 signoff finds nothing to list for the spare cells: its structure check passes with them in
 place, and an ``[[allow]]`` entry naming them fails as a name that matches no finding.
@@ -237,9 +235,7 @@ Engineering change 1
 
 Engineering change 1 (specification, "Engineering changes") is in the RTL: an acknowledgment with
 the reserved syndrome 10 is queued and does nothing, and sets bit 0 of the read-only register
-STATUS at ``0x15``. The partition does not use the change, and its synthesized netlist is release
-1.2's byte for byte (``make table_stage-synth`` on ``06ff3ad``, the commit that applies engineering change 1).
-STATUS is a register of the top like any other, on the free-running clock with a synchronous
+STATUS at ``0x15``. The partition does not use the change. STATUS is a register of the top like any other, on the free-running clock with a synchronous
 reset, so it is swapped for a scan flop and stitched into a chain with the rest.
 
 Release 1.3 (``0ae0366``) has the same function as a metal-only patch of release 1.2's tops on
@@ -288,25 +284,28 @@ drops add:
 ==================  =======  ====================================================
 level               share    measured (signoff ir, TT, workload activity)
 ==================  =======  ====================================================
-partition           0.5%     0.380% (2.66 mV), from its own M6 pins
-top ``base``        2.5%     1.93% (13.5 mV), from the bumps, release 1.4
-top ``north``       2.5%     1.88% (13.2 mV), from the bumps, release 1.4
+partition           0.5%     0.341% (2.38 mV), from its own M6 pins
+top ``base``        2.5%     1.96% (13.7 mV), from the bumps
+top ``north``       2.5%     1.90% (13.3 mV), from the bumps
 ==================  =======  ====================================================
 
-Power at TT with the workload's activity is 210.3 mW for ``base`` and 211.5 mW for ``north`` in
-release 1.4, of which the macros take about 198.4 mW at the 3 mW a macro that the requirements
-give. The top's own logic, by group (own power groups, scripts/power_groups.tcl, with signoff's
-workload activity; runs/release_1_4.rst, "Power of the top's own logic"):
+Power at TT with the workload's activity is 211.3 mW for ``base`` and 213.8 mW for ``north``,
+of which the macros take about 195.0 mW at the 3 mW a macro that the requirements give. The
+top's own logic, by group (own power groups, scripts/power_groups.tcl, with signoff's workload
+activity; runs/release_1_5.rst, "Power of the top's own logic"):
 
-===================  =====================  =====================
-mW, TT, ``func``     ``base``, 1.3 / 1.4    ``north``, 1.3 / 1.4
-===================  =====================  =====================
-clock network        3.595 / 3.323          5.164 / 4.527
-registers            4.938 / 4.943          5.046 / 5.052
-combinational        3.873 / 3.653          3.647 / 3.583
-top own              12.406 / 11.919        13.857 / 13.161
-leakage (top own)    0.036 / 0.033          0.040 / 0.038
-===================  =====================  =====================
+===================  ==============================  ==============================
+mW, TT, ``func``     ``base``, 1.3 / 1.4 / 1.5       ``north``, 1.3 / 1.4 / 1.5
+===================  ==============================  ==============================
+clock network        3.595 / 3.323 / 4.483           5.164 / 4.527 / 6.360
+registers            4.938 / 4.943 / 6.959           5.046 / 5.052 / 7.080
+combinational        3.873 / 3.653 / 4.897           3.647 / 3.583 / 5.332
+top own              12.406 / 11.919 / 16.339        13.857 / 13.161 / 18.773
+leakage (top own)    0.036 / 0.033 / 0.043           0.040 / 0.038 / 0.052
+===================  ==============================  ==============================
+
+Release 1.5's retirement flags (1,024 flops, clocked every cycle) and their lookup raise the
+top's own power over release 1.3's (signoff/pending, ``top_power``).
 
 Hand-off views
 --------------
@@ -359,7 +358,9 @@ further derate. ``rst_n`` has no check in the top's views, because it is asynchr
 "Reset"). The partition's views declare ``VDD`` and ``VSS`` as supply pins under a voltage map.
 
 The partition's views remain optimistic against flat timing by the margins per pin group that
-the specification gives ("Timing budgets"). The top's views, against timing of the top's own
+the specification gives ("Timing budgets"). In release 1.5 the largest errors are 15.2 ps of
+setup and 16.2 ps of hold, both at ``commit`` at SS in ``north`` (runs/release_1_5.rst,
+"Partition views"). The top's views, against timing of the top's own
 netlist and SPEF with the derates, are optimistic by at most the figures below (ps, worst port of
 each group and corner of both revisions, ``func`` mode; 0.0 where the view is pessimistic).
 What remains is the wire delay of the output ports' nets, which the writer session does not see.
@@ -373,13 +374,13 @@ ports                                     check     SS         TT         FF
                                           hold      0.0        0.0        0.0
 ``sample_ready``                          setup     0.0        0.0        0.0
                                           hold      0.0        0.0        0.0
-``sample_valid``, ``sample_data``         setup     6.7        6.5        6.5
+``sample_valid``, ``sample_data``         setup     4.4        4.3        4.7
                                           hold      0.0        0.0        0.0
-``scan_en``, ``scan_in``, ``scan_out``    setup     5.3        5.3        5.3
+``scan_en``, ``scan_in``, ``scan_out``    setup     1.2        1.1        1.0
                                           hold      0.0        0.0        0.0
 ========================================  ========  =========  =========  =========
 
-These figures come from the first run of release 1.2 (runs/release_1_2.rst, "First run").
+These figures come from ``own-views-ports`` of the release run of release 1.5.
 
 The GDS and SPEF are written with fixed dates (zero in the GDS, 1 January 1970 in the SPEF), so
 two builds of one commit at one thread count give the same manifests.
@@ -400,38 +401,49 @@ Open weaknesses
   insert overflows and its acknowledgments give no sample, so that no old epoch can match
   (interface, "Flow behaviour"). Only the slots that wrapped are retired. Telemetry should read
   a burst of insert overflows on one slot this way.
-* The mean clock arrival at SS is over its 350 ps target (361.6 ps in ``base``, 351.9 ps in
+* The mean clock arrival at SS is over its 350 ps target (351.2 ps in ``base``, 353.8 ps in
   ``north``): the trunk is routed at the layers' own width with double spacing, since double
   width broke the kit's width rules at its jogs (signoff/pending, ``clock_arrival_ss``). A probe
   with the trunk on M6 read 15 ps less at the far partition pin (runs/clock_trunk.rst, "Trunk on
-  M6"); it is not in a release.
-* Two crossing directions have less slack than in release 1.3: top to partition setup at SS
-  (39.7 ps in ``base``, 38.0 ps in ``north``, on the reset stage's path to a far partition) and
-  partition to top hold at FF in ``base`` (17.9 ps). The tree is balanced at SS; at FF the far
-  partition pin arrives 17.6 ps after ``u_stage0``'s in ``base`` (signoff/pending,
-  ``crossing_slack``).
+  M6", on release 1.4's layout); it is not in a release.
+* Six crossing directions have less slack than in release 1.3, all positive
+  (signoff/pending, ``crossing_slack``). The smallest is ``north``'s partition to partition
+  setup at SS, 2.3 ps in flat timing: ``u_stage0``'s ``room`` reaches the insert-priority gates
+  through four wire buffers on a route round ``u_stage0`` and arrives at ``u_stage1``'s
+  ``commit`` with a 132 ps edge. The detour was not analysed further.
 * The clock trunk is steered onto its rows by route guides, not drawn ahead of routing, so the
   router chooses its track and rips it up when it reroutes neighbours. The ECO routes a trunk
-  net again on the plan's guides whenever its wiring changed (length or entry count); in the
-  release run it did so for all four trunk nets in each of its three rounds, though no round
-  changed a cell, and ``base``'s trunk after the third round equalled the trunk before it.
-* Margins: ``north``'s hold at FF is +10.0 ps in sign-off and flat timing, ``base``'s +13.3 ps
-  (flat +12.9 ps); setup at SS is +18.9 ps (``north``) and +26.7 ps (``base``).
+  net again on the plan's guides whenever its wiring changed (length or entry count); in
+  release 1.5 it did so for all four trunk nets in every round of both tops, also in the rounds
+  that changed no cell. A round's detailed route can stop on a pin without an access point
+  (DRT-1231, once in each top's first round); the ECO then starts the route again from the
+  round's database.
+* Margins: setup at SS is +6.9 ps in ``north`` (``bus_psn[1]`` to ``scan_out[1]`` against the
+  scan ports' 300 ps budget in ``func``) and +10.4 ps in ``base`` (the retirement lookup), and
+  flat setup in ``north`` is +2.3 ps (above); hold at FF is +11.1 ps in ``north`` and +13.2 ps in
+  ``base`` (flat +11.2 ps).
 * Port registers are balanced by their own sub-roots, and the ECO would move an early one later
-  behind a delay buffer (none in release 1.4). A register that the tree clocks late is not moved,
+  behind a delay buffer (31 of ``north``'s in release 1.5). A register that the tree clocks late is not moved,
   and the ECO does not look at TT or FF.
 * The partition's views remain optimistic against flat timing by the margins per pin group that
-  the specification gives. The partition's views carry no derate of their own.
-* The tops' views remain optimistic by up to 7.0 ps at the output ports (release 1.4) (see "Hand-off views"),
+  the specification gives, up to 16.2 ps at ``commit``. The partition's views carry no derate of
+  their own. The top ECO still holds partition inputs to the earlier FF hold margins
+  (``commit`` 9, ``cfg`` 3 and ``rst_n`` 3 ps, against 10, 4 and 4 now); in release 1.5 every
+  group's view slack is at least its raised margin.
+* The tops' views remain optimistic by up to 4.7 ps at the output ports (see "Hand-off views"),
   the output nets' wire delay. A timer that reads only the late view of a top reads the late
   clock-to-output in hold analysis too, and the tops' views have no supply pins.
-* Three mutants survive sign-off's mutants check, within its bars. Formal checks of our own
-  prove all three equivalent where the design's outputs are read (runs/mutant_proofs.rst). The
-  proof of the ahead check's release term in the partition holds in functional mode only
-  (``scan_en`` low) and from one shared power-up state.
+* Five mutants survive sign-off's mutants check in release 1.5, within its bars, two in the
+  partition and three in the top. Formal checks of our own prove four of them equivalent where
+  the design's outputs are read (runs/mutant_proofs.rst); the proof of the ahead check's release
+  term in the partition holds in functional mode only (``scan_en`` low) and from one shared
+  power-up state. The fifth, flow slot 123's retirement flag held at 0, changes the function; the
+  testbench's case that retires every flow slot fails on it.
 * The spare flops are kept only by being untimed: the flow's repairs leave them alone, but they
-  carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.86% and
-  1.93% of spare area against the 1.5% planned, to cover the long strip within 22 um.
+  carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.81% and
+  1.84% of spare area against the 1.5% planned, to cover the long strip within 22 um.
+* The top's own power is 32% (``base``) and 35% (``north``) over release 1.3's, because the
+  retirement flags are clocked every cycle (signoff/pending, ``top_power``).
 * A reply of ``0x15`` takes STATUS one cycle after the collector decides the reply,
   within the order that the interface leaves free. The testbench allows a later reserved
   acknowledgment to show until the reply reaches the port, looser than the interface; its drop
