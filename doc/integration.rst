@@ -433,12 +433,12 @@ Open weaknesses
 * The tops' views remain optimistic by up to 4.7 ps at the output ports (see "Hand-off views"),
   the output nets' wire delay. A timer that reads only the late view of a top reads the late
   clock-to-output in hold analysis too, and the tops' views have no supply pins.
-* Five mutants survive sign-off's mutants check in release 1.5, within its bars, two in the
-  partition and three in the top. Formal checks of our own prove four of them equivalent where
-  the design's outputs are read (runs/mutant_proofs.rst); the proof of the ahead check's release
-  term in the partition holds in functional mode only (``scan_en`` low) and from one shared
-  power-up state. The fifth, flow slot 123's retirement flag held at 0, changes the function; the
-  testbench's case that retires every flow slot fails on it.
+* In the release run mutants 18 and 94 of the partition and 18 and 98 of the top survive
+  sign-off's mutants check, within its bars (98 only in ``base``). Formal checks of our own prove
+  all four equivalent where the design's outputs are read (runs/mutant_proofs.rst); the proof of
+  the ahead check's release term in the partition holds in functional mode only (``scan_en`` low)
+  and from one shared power-up state. Flow slot 123's retirement flag held at 0 survived the run
+  before the release; the testbench's case that retires every flow slot catches it.
 * The spare flops are kept only by being untimed: the flow's repairs leave them alone, but they
   carry no ``dont_touch``, because the tree builder stops on one. The tops hold 1.81% and
   1.84% of spare area against the 1.5% planned, to cover the long strip within 22 um.

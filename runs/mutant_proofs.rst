@@ -1,18 +1,26 @@
 Formal checks of the surviving mutants
 ======================================
 
-Three mutants survive the testbench in ``signoff``'s mutants check, within its bars, and
-``signoff``'s own equivalence proof of each did not end within its time. We settle them with
-SymbiYosys on the frozen RTL. Each mutation is applied by Yosys's ``mutate`` to the one netlist
-cell that its source range selects, and the mutant is compared with the original in a miter.
-Macro read data is a free input shared by both copies, and every macro write pin must match, so
-both copies would hold the same macro contents.
+Mutants that survive the testbench in ``signoff``'s mutants check, within its bars, and whose
+equivalence ``signoff``'s own proof did not settle within its time, are settled here with
+SymbiYosys on the frozen RTL, or else given a testbench case. Each mutation is applied by Yosys's
+``mutate`` to the one netlist cell that its source range selects, and the mutant is compared with
+the original in a miter. Macro read data is a free input shared by both copies, and every macro
+write pin must match, so both copies would hold the same macro contents.
+
+In the sign-off run of ``61e15da`` the partition's survivors were 18 and 94 and the top's 1, 18
+and 98. Four are proved equivalent below. The top's mutant 1 (``retiring[123]`` stuck at 0, so
+flow slot 123 is never retired) changes the function, and the testbench gained a case for it
+("Top, mutant 1"). In release 1.5's release run mutant 1 is caught, and the survivors are 18 and
+94 in the partition, 18 and 98 in ``base`` and 18 in ``north``, where sign-off set 98 aside by its
+rule for control mutants and drew another (runs/release_1_5.rst, "Mutants").
 
 The runs: ``make mutant-proofs`` and ``make mutant-proofs-selftest``, one job at a time. The
 first three checks ran on the files of commit ``af13dc8`` (about 9 minutes). The proof of the
-partition's mutant 18 and the top's conditions came later, and every check and self-test ran
-again on the files of the commit that adds that proof (about 12 minutes and 32 seconds). Times are
-from the SymbiYosys logs.
+partition's mutant 18 and the top's conditions came later, then the proof of the top's mutant 98
+(``9238b5a``). Every check and self-test ran again in the release run of release 1.5 on the RTL of
+``c977dad``: ``own-mutant-proofs`` took 14 min 49 s beside the start of the run, and its self-test
+passed.
 
 Verdicts
 --------
@@ -30,6 +38,13 @@ Verdicts
      - equivalent, proved
      - ``event_counter`` with free inputs, both copies from one arbitrary state behind the
        testbench's latch model of the clock gate; k-induction closed at one step, under 1 s
+   * - top, 98
+     - ``s3_request || s3_release`` stuck at 1 in the write enable of ``u_flow_state.entry_lap``,
+       so the high epoch bit is also written for events that update no entry
+     - equivalent, proved
+     - those events carry the bit already stored for their slot, an invariant of the original
+       proved by k-induction from reset (``flow_state_checked``, ``make
+       mutant-proof-lap-write``), so the extra write stores the value that is there
    * - partition, 94
      - ``p2_room`` stuck at 1 in ``array_write``
      - equivalent, proved
@@ -93,16 +108,34 @@ free. The top starts from an arbitrary state with ``rst_n`` low in the first cyc
 Both checks prove their own helper invariants in the same run (queue pointers and credits, one
 kind bit an entry, the release context against the release history, each stage's reset equal to
 the top's), and none is assumed.
+Top, mutant 1
+-------------
+
+``retiring[123]`` stuck at 0 leaves flow slot 123 without its retirement flag, so its requests
+are inserted again in the period in which its epoch wrapped. The window run's retirement cases
+used a few slots, none of them 123. The testbench's case ``retirement_every_slot`` (bench run
+``window``) wraps every slot but one in one period on a full table, and requires each slot's
+later request to count an insert overflow, its ACK in the next period to release nothing, and the
+remaining slot to wrap last. On copies of the flow state with ``retiring[123]``, ``[0]`` or
+``[511]`` held at 0 the run fails with INSERT_OVERFLOWS at 510 where the model has 511 (``BENCH
+FAIL cycle 19732: sample mismatch: expected 80110000000001ff, got 80110000000001fe``), and with
+``[218]``, the slot left for last at seed 1, when that slot's ACK releases a request after its
+wrap. Those copies were built outside the flow (Verilator at -O0) and are not in the makefile.
+In the release run of release 1.5 (``2c2bcaf``) sign-off's mutants check caught mutant 1 in
+both revisions.
+
 Self-test
 ---------
 
 ``make mutant-proofs-selftest`` must find a counterexample in the base case, never only an
-induction failure, an error or a time-out. All eight failed as required (about 32 s): the counter with
+induction failure, an error or a time-out. All nine failed as required in the release run of
+release 1.5: the counter with
 its increment stuck at 0 (step 1), the table stage with the result mask select inverted (one-cycle
 check), the ahead check without the enable condition (step 5), the ahead step with the release
 term stuck at 0, the ahead invariant without the enable condition, the top with the stage enable
 register written every cycle (step 8), the top with the release context select inverted (step 7),
-and collectors that decode every probe as a release (step 1).
+collectors that decode every probe as a release (step 1), and the high epoch bit required of
+every event, which an epoch advance breaks (step 4).
 
 Weaknesses
 ----------

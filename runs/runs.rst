@@ -579,11 +579,65 @@ stage did not produce the figure.
      - 0
      - 0 (router, signoff routing and drc)
      - 3,283 (signoff)
+   * - table_stage
+     - run of 9238b5a (RTL of ef429c6, first repair): make signoff from an empty build folder, 45 passed, 3 failed (release_1_5.rst, "Run of 9238b5a")
+     - GDS, ``signoff`` SIGNOFF PASS (28 checks); the same layout as release 1.5
+     - +11.7 (signoff)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - 2,082 (signoff)
+   * - latency_monitor base
+     - run of 9238b5a: as the partition; own top check failed (reset flop 43.2 um from its pin)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks)
+     - +6.5 (signoff)
+     - 0
+     - +10.0 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - \-
+   * - latency_monitor north
+     - run of 9238b5a: as the partition
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks)
+     - +3.7 (signoff)
+     - 0
+     - +10.7 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - \-
+   * - table_stage
+     - release 1.5: RTL of c977dad (six faults repaired), built from an empty build folder, make signoff 48 passed, 0 failed (release_1_5.rst)
+     - GDS, ``signoff`` SIGNOFF PASS (28 checks); 5-bit epoch widens the bucket tag
+     - +11.7 (signoff)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - 2,082 (signoff)
+   * - latency_monitor base
+     - release 1.5: as the partition; ECO route attempts in sessions of their own (release_1_5.rst)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks); flat timing +10.4 / +11.2; mean clock arrival 351.2 ps at SS; ECO added no cell
+     - +10.4 (signoff)
+     - 0
+     - +13.2 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - 4,509 (signoff)
+   * - latency_monitor north
+     - release 1.5: as ``base`` (release_1_5.rst)
+     - GDS, ``signoff`` SIGNOFF PASS (29 checks); flat timing +2.3 / +11.1; mean clock arrival 353.8 ps at SS; ECO put 31 port registers behind 5 delay buffers
+     - +6.9 (signoff)
+     - 0
+     - +11.1 (signoff)
+     - 0
+     - 0 (router, signoff routing and drc)
+     - 4,643 (signoff)
 
 Records: ``table_stage_place.rst`` (partition placement and first clock tree),
 ``latency_monitor_place.rst`` (top placement of both revisions), ``table_stage_route.rst``
 (partition clock tree, routing and sign-off), ``latency_monitor_route.rst`` (top clock
 tree, routing of both revisions), ``make_signoff_clean.txt`` (the clean-checkout run at ``44f583e``), ``worst_paths.rst``,
 ``partition_views.rst``, ``handoff_views.rst``, ``release_1_0.rst`` (release 1.0),
-``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3), ``release_1_4.rst`` (release 1.4), ``clock_trunk.rst`` (the tops' clock trunk) and ``mutant_proofs.rst`` (formal checks of the surviving
+``release_1_1.rst`` (release 1.1), ``release_1_2.rst`` (release 1.2), ``release_1_3.rst`` (release 1.3), ``release_1_4.rst`` (release 1.4), ``release_1_5.rst`` (release 1.5), ``clock_trunk.rst`` (the tops' clock trunk) and ``mutant_proofs.rst`` (formal checks of the surviving
 mutants).
